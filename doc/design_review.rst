@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it, and again later from the requirements and the plan alone. Each finding below gives the failing case, its severity, the fix made to the plan or the reason for none, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A start counted on staged words overwrites the ring at T = D. With D = T = 8 and no idle cycles, word 7 is staged at edge 9, the start is set at 10 and word 0 is read at 12, but word 8 is written into slot 0 at edge 10, so every read returns the word eight places later.
+     - serious
+     - The start is decided in the cycle that accepts the T-th word and set at the next edge. The write path (W0 to W2) and the read path (S0 to S2) are equal, T counts accepted words, and the overflow test subtracts a read of the same cycle.
+     - ``workload`` at T = D and ``threshold`` at every T from 1 to D, every word compared with the model
+   * - R2
+     - Holding a start until the last read has issued leaves an idle slot. Cell B's T-th word arrives in the cycle of cell A's 32nd read, B starts one cycle late, one bank in 33 goes unwritten (97.0%) and B's word 0 is overwritten.
+     - serious
+     - A slot is free when it is idle or issues its last read in the current cycle.
+     - ``workload``: ``bank_write_pct`` of 100 and an assertion that back-to-back cells on a port start exactly 32 cycles apart
+   * - R3
+     - A spine register on the control bus breaks the staging balance. On ``ctl_read`` alone it delays every read by one cycle and the ring is overwritten as in R1. On both strobes it needs a second 256-flop alignment register per tile, which limits D to 10.
+     - serious
+     - The control bus crosses the spine in one cycle with no register. The spare latency cycles are kept for rotator or output stages.
+     - placed timing of the control-bus paths from the top region to tile 0 and tile 7, func mode at SS, in the record of the first placed top
+   * - R4
+     - Short, cut or dropped cells leave the tile pointers out of step until reset. A cell cut after 20 words that still issues 32 reads writes 12 words of the next cell into its own banks.
+     - serious
+     - One invariant: as many reads as accepted words over every cell. A cut cell reads only its accepted words and leaves its missing banks unwritten, a cut cell under T starts at once, stray words are dropped and counted, the enable is sampled at start of cell, and every accepted start of cell gets one cell done.
+     - ``errors``: each error case followed by clean traffic on the same port, checked word by word
+   * - R5
+     - Two-word configuration packets lose alignment after a reset of the block alone. The master's data word is decoded as a request.
+     - serious
+     - Every request and response is a single word. A request taken before reset acts may get no response, as stated in the interface.
+     - ``reset_config``: reset in mid-configuration and a request in the first cycle after reset ends
+   * - R6
+     - Shift-mode insertion exceeds 600 ps with the clock mux in the southwest corner, because ``scan_clk`` enters on the east edge and would run the row's length twice.
+     - serious
+     - The clock mux sits at the middle of the row, with ``clk`` and ``scan_clk`` each about 350 um away. Insertion and skew are measured in each mode from that mode's clock pin.
+     - flat timing script, insertion and skew in func and shift (not run yet)
+   * - R7
+     - 20 um bump landings on M9 break the 2 um maximum width, and with rows at y = 25 and 75 um the upper row falls off an outline under 85 um high.
+     - serious
+     - Each footprint is filled with parallel M9 straps of at most 2 um, feed points lie on those straps, and the rows lie at y = H/2 - 25 and H/2 + 25.
+     - DRC of the top, and the feed-point list printed in the IR record (not run yet)
+   * - R8
+     - The locked cell ceilings are twice the estimates, so the size check allows three times them.
+     - serious
+     - None. The ceiling stays at twice the estimate because synthesis settings alone move the count by half and the estimate was not measured. The planned size is corrected after the first synthesis.
+     - cell counts of the first synthesis of each level, in the run records
+   * - R9
+     - The ``ctl_phase`` definition and the pipeline table disagreed by one cycle, which pairs each bank's data with a neighbouring port's address.
+     - minor
+     - ``ctl_phase`` is the bank-pin phase of the words requested on ``ctl_read`` in the same cycle, and the address diagonal takes its phase at the same depth.
+     - every bench run's comparison of ``bank_addr`` and ``bank_data``
+   * - R10
+     - Threshold values outside 1 to D, and a threshold lowered while a cell waits, were undefined.
+     - minor
+     - Such writes are refused with an error response, and a waiting cell is compared with T in every cycle.
+     - ``config``: writes of 0, D + 1 and 15, and T lowered while a cell waits
+   * - R11
+     - Outputs keep working values until the synchronized reset arrives, and are unknown after power-up and shift.
+     - minor
+     - The interface gives the assertion and release latency in clock cycles and the minimum reset length.
+     - ``reset_traffic`` and ``reset_config``, and the four-state reset simulation (not run yet)
+   * - R12
+     - Flop counts left out the 4-bit pointers above D = 8 and the front end's word counters.
+     - minor
+     - Recounted, so D is at most 11 with a 5% scan margin.
+     - flops per level at the first synthesis, and chain lengths after stitching
+   * - R13
+     - Func-mode insertion had no margin with the kit's default clock cells, and the staging clock gates add about 60 ps to gated leaves.
+     - minor
+     - An insertion budget per segment, an M6 trunk with a wide rule and repeaters, low-Vt clock buffers where needed, and gated leaves balanced against ungated ones.
+     - clock tree reports of both levels and the flat timing script (not run yet)
+   * - R14
+     - The tile's limits allowed supply straps above M6, where the top's M7 straps run.
+     - minor
+     - The tile's top supply layer is M6.
+     - the tile's routing check in sign-off (not run yet)
+   * - R15
+     - One pending record per port loses the address, length and cell done of a cut cell. With D = T = 8, cell A in cycles 0 to 31, cell B starting at 32 with 3 words and cell C starting at 35, B must start at once but the slot is busy until 39. C's address overwrites B's, and B's words go to C's address.
+     - serious
+     - ``rx_addr`` is registered ahead of the waiting cell's address, which is loaded only when a start of cell is accepted. A waiting cell keeps its own address and count until it starts. While a cut cell still waits for the slot, a new start of cell and its words are refused and counted.
+     - ``cut_wait``: the case above, with B's first bank, error flag and address checked and C refused
+   * - R16
+     - Port budgets had no stated clock reference. Counted from the clock pin, ``bank_data`` would be launched about 54 ps too late, and budgets met against a latency chosen after clock tree synthesis would not bind the neighbours.
+     - serious
+     - The budgets count from the mean clock arrival at the block's registers, which is the block's clock reference. The specification states its target (450 ps at SS), chip integration aligns the neighbours' clocks to it, and the measured arrival at SS and FF is handed over with the views.
+     - sign-off's port timing and clock-arrival check, and the flat timing script's mean arrival per corner (not run yet)

@@ -1,0 +1,359 @@
+Interface
+=========
+
+This chapter defines what is seen at the ports and registers of xbar_top, cycle by cycle. It is the contract for the testbench and its reference model. The tile's ports are internal and are defined in the specification.
+
+Conventions
+-----------
+
+All ports are synchronous to ``clk`` except ``rst_n``, ``scan_clk`` and the test pins. Edge *n* is the *n*-th rising edge of ``clk`` and cycle *n* is the interval that it begins. An input is sampled at an edge. An output driven in cycle *n* comes from a register that was loaded at edge *n*.
+
+Parameters used below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - P
+     - 32
+     - ports and banks
+   * - D
+     - 8
+     - staging words per port (``STAGING_DEPTH`` in ``xbar_pkg``)
+   * - A
+     - 14
+     - buffer address bits
+
+Ports
+-----
+
+Buses are packed vectors. Lane-major order puts byte lane L of port or bank p at bits ``((L * 32) + p) * 8 + 7`` down to ``((L * 32) + p) * 8``. Byte lane L of a 64-bit word is its bits 8L + 7 to 8L. Per-port fields are packed by port: the address of port p is ``rx_addr[p * 14 +: 14]`` and the first bank of port p is ``done_bank[p * 5 +: 5]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0625 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, asynchronous, active low
+   * - ``rx_valid``
+     - in
+     - 32
+     - port p delivers a word in this cycle
+   * - ``rx_sop``
+     - in
+     - 32
+     - the word of port p is the first word of a cell
+   * - ``rx_addr``
+     - in
+     - 448
+     - buffer address of the cell, read with the word that has ``rx_sop`` set
+   * - ``rx_data``
+     - in
+     - 2048
+     - one 64-bit word per port, lane-major
+   * - ``bank_we``
+     - out
+     - 32
+     - bank b is written in this cycle
+   * - ``bank_addr``
+     - out
+     - 448
+     - write address of bank b, zero when ``bank_we[b]`` is low
+   * - ``bank_data``
+     - out
+     - 2048
+     - write data of bank b, lane-major, zero when ``bank_we[b]`` is low
+   * - ``done_valid``
+     - out
+     - 32
+     - a cell of port p has ended
+   * - ``done_bank``
+     - out
+     - 160
+     - the bank that received the cell's first word, zero when ``done_valid[p]`` is low
+   * - ``done_error``
+     - out
+     - 32
+     - the cell was cut, overflowed or underran, zero when ``done_valid[p]`` is low
+   * - ``cfg_in_valid``
+     - in
+     - 1
+     - a configuration request is offered
+   * - ``cfg_in_ready``
+     - out
+     - 1
+     - the block takes a request at the next edge
+   * - ``cfg_in_data``
+     - in
+     - 32
+     - request word
+   * - ``cfg_out_valid``
+     - out
+     - 1
+     - a response is offered
+   * - ``cfg_out_ready``
+     - in
+     - 1
+     - the receiver takes the response at the next edge
+   * - ``cfg_out_data``
+     - out
+     - 32
+     - response word
+   * - ``scan_clk``
+     - in
+     - 1
+     - scan shift clock, 100 MHz, used only with ``scan_mode`` high
+   * - ``scan_mode``
+     - in
+     - 1
+     - selects ``scan_clk`` as the core clock; low in functional operation
+   * - ``scan_enable``
+     - in
+     - 1
+     - shift enable of every scan flop and clock gate; low in functional operation
+   * - ``scan_in``
+     - in
+     - 36
+     - chain inputs; chains 0 to 3 belong to the top, 4L to 4L + 3 to tile L
+   * - ``scan_out``
+     - out
+     - 36
+     - chain outputs, in the same order
+
+Every output comes straight from a register. An input is registered before any decision is taken on it.
+
+Write path
+----------
+
+Every port has its own cell state, which the rules below change once per cycle. A cell is a sequence of up to 32 words that begins with a word with ``rx_sop`` set. Its words are counted from 0.
+
+The state of port p is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - open cell
+     - the cell that can still take words, with its count of accepted words. There is at most one.
+   * - waiting cell
+     - an accepted cell that has not started, with its address, its count of accepted words and its error flag. There is at most one. It is either the open cell or closed.
+   * - active cell
+     - the started cell that owns the port's slot, with its address, its number of accepted words not yet read (unread), its first bank and its error flag. It is either the open cell or closed.
+   * - occupancy
+     - unread words of the active cell plus the words of the waiting cell, 0 to D
+
+A word of port p is sampled at edge n (``rx_valid[p]`` high) and decided in cycle n. In cycle n the following is evaluated in this order, from the state at the start of cycle n and the word sampled at edge n. The state changes at edge n + 1.
+
+1. **Read.** A read is issued (``ctl_read[p]`` internally) when the port has an active cell and its unread count is not zero. Each read takes the oldest unread word.
+2. **Cut.** A word with ``rx_sop`` set closes the open cell, if there is one. A closed cell that had fewer than 32 words is marked cut, which sets its error flag.
+3. **Active end.** The active cell ends in cycle n when it is closed (after step 2) and its unread count is at most one, so that the read of step 1 is its last or there is none left. It also ends, as an underrun, when it is still open after step 2 and its unread count is zero: it is closed and its error flag is set. The slot is free in cycle n when there is no active cell or the active cell ends.
+4. **Room.** There is room for a word when the occupancy minus the read of step 1 is less than D.
+5. **Continuation word** (``rx_sop`` low). It is accepted when there is an open cell after step 3 and there is room. An accepted word adds one to the open cell's count, and the cell closes when the count reaches 32. Without room the word is refused as an overflow, the open cell is closed and its error flag is set. Without an open cell the word is a stray word and is refused.
+6. **Start of the waiting cell.** An existing waiting cell starts in cycle n when the slot is free and either it is closed (after steps 2 and 5) or its count, including a word accepted in step 5, is at least the start threshold T.
+7. **Start of cell** (``rx_sop`` high). The new cell is accepted when the port is enabled, there is room, and there is no waiting cell or the waiting cell starts in step 6. It then becomes the open cell and the waiting cell, with a count of one, the address sampled with it and a clear error flag. It starts at once when T is one, there was no waiting cell and the slot is free. Otherwise the start of cell and every later word of that cell are refused.
+8. **Start.** A cell that starts in cycle n becomes the active cell at edge n + 1. Its unread count is its accepted words, and its first read is issued in cycle n + 1. Its first bank is (p + t) mod 32, where t is the phase of cycle n + 1.
+9. **Occupancy.** The occupancy at edge n + 1 is the occupancy in cycle n, minus the read of step 1, plus one for an accepted word.
+
+An accepted word is written into staging and will be read exactly once. A refused word is dropped and counted. The number of reads of every cell equals its number of accepted words. The banks of a cell's missing words are not written.
+
+At most D - 1 idle cycles may occur inside a cell. At T = D this guarantees that no started cell underruns, and overflow cannot occur while every cell keeps that rule. A cell of fewer than 32 words waits until a start of cell cuts it, so an upstream that ends a short cell without starting another leaves it waiting.
+
+Bank writes
+-----------
+
+The phase t is a 5-bit counter that is zero in the last cycle of reset and increases by one every cycle. A read issued for port p in cycle c, with phase t in cycle c, writes bank b = (p + t) mod 32 in cycle c + 4:
+
+- ``bank_we[b]`` is high,
+- ``bank_addr[b * 14 +: 14]`` is the address of the cell,
+- byte lane L of ``bank_data`` for bank b carries byte lane L of the word.
+
+Word j of a cell therefore goes to bank (first bank + j) mod 32. In a cycle in which no port writes bank b, ``bank_we[b]``, its address and its data are zero. With every port sending cells back to back, every bank is written in every cycle.
+
+A cell whose start is decided in cycle n has its first word at the bank pins in cycle n + 5. This is 4 cycles after its start register is set, against a limit of 6.
+
+Cell done
+---------
+
+A cell ends in the cycle of its last read, or in the cycle in which it ends without a read (an underrun, or a cut with no unread word). In the next cycle ``done_valid[p]`` is high for one cycle, with the cell's first bank on ``done_bank`` and ``done_error[p]`` set when the cell was cut, overflowed or underran. A cell's last word reaches its bank 3 cycles after its ``done_valid``, so the queue manager must not read the cell from the buffer earlier than that.
+
+Every accepted start of cell gets exactly one cell done, and a refused start of cell gets none.
+
+Configuration
+-------------
+
+Requests and responses are single 32-bit words, so the parser keeps no state between words.
+
+.. list-table:: Request word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 31:30
+     - opcode
+     - 1 read, 2 write; 0 and 3 are invalid
+   * - 29:24
+     - reserved
+     - ignored
+   * - 23:16
+     - register index
+     -
+   * - 15:0
+     - write data
+     - ignored by a read
+
+.. list-table:: Response word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 31:30
+     - opcode
+     - the request's opcode
+   * - 29
+     - error
+     - invalid opcode, unknown index, write to a read-only register or an out-of-range threshold
+   * - 28:24
+     - reserved
+     - zero
+   * - 23:16
+     - register index
+     - the request's index
+   * - 15:0
+     - data
+     - a read returns the register's value, a write returns the register's value after the write, an error returns zero
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x5800 + D
+     - identification and staging depth
+   * - 0x01
+     - ``PORT_ENABLE_LO``
+     - read, write
+     - 0xFFFF
+     - bit i enables port i
+   * - 0x02
+     - ``PORT_ENABLE_HI``
+     - read, write
+     - 0xFFFF
+     - bit i enables port 16 + i
+   * - 0x03
+     - ``START_THRESHOLD``
+     - read, write
+     - D
+     - T, from 1 to D. A write of any other value is refused with an error and leaves T unchanged.
+   * - 0x04
+     - ``DROPPED_WORDS``
+     - read, write clears
+     - 0
+     - refused words of all ports, saturating at 0xFFFF
+   * - 0x05
+     - ``REFUSED_CELLS``
+     - read, write clears
+     - 0
+     - refused starts of cell of all ports, saturating at 0xFFFF
+   * - 0x06
+     - ``ERROR_CELLS``
+     - read, write clears
+     - 0
+     - cells that ended with the error flag, saturating at 0xFFFF
+
+Any other index returns an error.
+
+**Handshakes.** A request is taken at an edge at which ``cfg_in_valid`` and ``cfg_in_ready`` are both high. It is held in a request register until the response register is empty or its response is taken at the same edge. At that edge the request is executed and its response is loaded. ``cfg_in_ready`` is high whenever the request register will be empty in the next cycle, so the block takes at most one request every two cycles, and it stops taking requests while a response waits with ``cfg_out_ready`` low. No request or response is lost under back-pressure. A response is held, unchanged, until it is taken at an edge at which ``cfg_out_valid`` and ``cfg_out_ready`` are both high.
+
+**When a request acts.** A write takes effect at the edge that loads its response. A read returns the value that the register held in the cycle before that edge. A new port enable applies to a start of cell decided in the cycle that begins at that edge or later. A new threshold applies from that cycle, and a waiting cell is compared with it in every cycle, so lowering T below a waiting cell's count starts it as soon as the slot is free.
+
+**Counters.** An event decided in cycle n (a refused word, a refused start of cell, or a cell that ends with the error flag) is added to its counter at edge n + 2. All ports' events of one cycle are added together. A read returns the count before the edge that loads its response, so it does not include an increment that lands at that edge. A clear wins over an increment at the same edge, and that increment is lost.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - counter read and its increment in one cycle
+     - the read returns the count without that increment, which is in the next read
+   * - counter clear and an increment at the same edge
+     - the counter is zero and the increment is lost
+   * - enable write against a start of cell
+     - the start of cell sees the enable held in its decision cycle. The enable is sampled only at start of cell, so disabling a port does not stop its open cell.
+   * - threshold write against a waiting cell
+     - the cell starts in the first cycle in which its count is at least the new T and the slot is free
+   * - start of cell in the cycle of a start decision
+     - the waiting cell starts and the new cell is accepted as the next waiting cell. It cannot start in that cycle.
+   * - start of cell while a cut cell waits for the slot
+     - the new start of cell and its words are refused and counted, and the cut cell keeps its address and count
+   * - response back-pressure
+     - the response is held, the next request stays in the request register, and ``cfg_in_ready`` stays low until the response is taken
+   * - two requests back to back
+     - executed in order, one every two cycles at the most
+   * - read and write of one register
+     - executed in request order
+
+Error cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Detected
+     - Outcome
+   * - cut cell
+     - a start of cell arrives while a cell is open with fewer than 32 words
+     - the cut cell keeps its accepted words, starts as soon as the slot is free, writes only those words and reports done with error. The banks of its missing words are not written.
+   * - stray word
+     - a continuation word with no open cell, including words after the 32nd
+     - refused and counted in ``DROPPED_WORDS``
+   * - disabled port
+     - a start of cell on a port whose enable is low
+     - the start of cell and its words are refused and counted. No cell done.
+   * - overflow
+     - a word arrives and the occupancy, less this cycle's read, is already D
+     - the word is refused and counted. The open cell is closed with its error flag set. Its later words are stray words.
+   * - underrun
+     - an open active cell has no unread word when its next read is due
+     - the cell ends without that read and reports done with error. Its later words are stray words.
+   * - refused start of cell
+     - disabled port, no room, or a cut cell still waiting
+     - counted in ``REFUSED_CELLS`` and ``DROPPED_WORDS``. No cell done.
+
+Every accepted start of cell leads to one cell done, one read for each accepted word, and nothing else, so the staging pointers of the eight tiles and the top stay in step after every error.
+
+Reset
+-----
+
+``rst_n`` is synchronized by two flops and reaches every register of the top and the tiles through two further registers, so all of them see the same reset cycle. Let A be the first edge that samples ``rst_n`` low. Reset acts at edge A + 4: from that edge ``bank_we``, ``bank_addr``, ``done_valid``, ``done_bank``, ``done_error``, ``cfg_in_ready`` and ``cfg_out_valid`` are low, all cell state, counters and configuration registers hold their reset values, and nothing is accepted on any port. Reads issued before reset acted can still bring data to ``bank_data`` until edge A + 7, with ``bank_we`` low, and from edge A + 7 ``bank_data`` is zero.
+
+Let E be the first edge that samples ``rst_n`` high again. Edge E + 3 is the last at which reset acts, so cycle E + 3 is the last cycle of reset, in which the phase is zero. The first word that can be accepted is the one sampled at edge E + 4. ``cfg_in_ready`` rises at edge E + 4, so the first request can be taken at edge E + 5.
+
+``rst_n`` must be low for at least 8 ``clk`` cycles: 2 for the synchronizer, 2 for the distribution registers, 1 to reset the control registers and 3 for zeros to reach ``bank_data`` through the tiles' data pipeline. ``clk`` must run throughout.
+
+A word accepted before reset acts is lost with its cell, and no cell done is reported for it. A request taken before reset acts gets its response only if the response is loaded before edge A + 4, and a response that is still waiting at that edge is discarded.
+
+The outputs are unknown after power-up and after scan shift until a reset has acted.

@@ -1,0 +1,347 @@
+Waiheke-XBAR specification
+===========================
+
+Waiheke-XBAR is the write side of the shared cell buffer of one switch pipe of 32 ports of 50GbE. Every cycle each port may deliver one 64-bit word of a 256-byte cell. The block writes a cell as 32 words, one to each of 32 buffer banks, all at the buffer address that the queue manager gave with the cell. In slot phase t, port p writes bank (p + t) mod 32, so at full load every bank takes one word in every cycle and every port moves one cell every 32 cycles. A switch ASIC of 12.8 Tb/s holds eight of these blocks, one per pipe.
+
+The block is built in ASAP7 as eight identical byte-lane tiles (``xbar_tile``) and a top level (``xbar_top``). Each tile holds one byte lane of every port: its input registers, its staging and a pipelined 32-way rotator. The top holds all per-port control, the bank addresses, cell-done reporting, configuration, and the clock and reset distribution. There are no macros. The ports, registers and cycle behaviour are defined in :doc:`interface`.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - front end
+     - registers ``rx_valid``, ``rx_sop`` and ``rx_addr``, decides per port and cycle whether the word is accepted, and drives ``ctl_write``
+   * - top
+     - start control
+     - keeps each port's waiting and active cell, occupancy and error flags, decides starts, issues one read per accepted word on ``ctl_read``, detects cut cells, overflow and underrun
+   * - top
+     - control bus
+     - the phase counter and the ``ctl_write``, ``ctl_read`` and ``ctl_phase`` wires along the south spine to all eight tiles
+   * - top
+     - address diagonal
+     - registers each reading port's address and write enable in port order, rotates them by the phase with the shared rotator (15 bits wide), registers ``bank_addr`` and ``bank_we``
+   * - top
+     - cell done
+     - registers ``done_valid``, ``done_bank`` and ``done_error``
+   * - top
+     - configuration
+     - request register, port enables, start threshold, error counters, identification, response register
+   * - top
+     - reset and clock
+     - reset synchronizer, reset distribution registers, clock mux
+   * - tile
+     - lane input
+     - input register and alignment register for the 256 lane bits
+   * - tile
+     - staging
+     - a ring of D words of 8 bits per port in flops, one clock gate per port and word, a D:1 read multiplexer per port
+   * - tile
+     - tile control
+     - strobe, phase and reset registers, each port's write and read pointer, one-hot decode for the clock gate enables and read selects
+   * - tile
+     - rotator
+     - read register, five 2:1 levels (shift by 16, 8, 4, 2 and 1 lanes), a middle register after the first three levels, output register
+
+Clock gates, the clock mux and the reset synchronizer are kit cells behind wrapper modules (``xbar_clock_gate``, ``xbar_clock_mux``, ``xbar_reset_sync``).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Mode
+   * - ``clk``
+     - ``clk``, at the west end of the south edge
+     - 941 ps (1.0625 GHz, a fiftieth of the 53.125 Gb/s lane rate)
+     - func
+   * - ``scan_clk``
+     - ``scan_clk``, on the east edge
+     - 10 ns (100 MHz)
+     - shift
+
+In mode func, ``scan_mode`` and ``scan_enable`` are low and ``clk`` runs the core. In mode shift, both are high and ``scan_clk`` runs the core through the clock mux. The two clocks never run together, so no path between them is timed. The tile sees only its ``clk`` pin, which carries either clock.
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% derates on cells and nets, 30 ps of setup uncertainty and 10 ps of hold uncertainty in both modes.
+
+Pipeline
+--------
+
+A word sampled at the pins at edge W0 is accepted or refused in the cycle that W0 begins. ``ctl_write`` carries that decision along the spine and every tile captures it at W1, while the word waits in the tile's alignment register. The word is written into staging at W2.
+
+A start that is decided in cycle n sets the port's active cell at edge S0 = n + 1, which for a cell that starts on its T-th word is W0 + 1 of that word. The read side then runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Read side
+     - Location
+   * - S0
+     - active cell set, first ``ctl_read[p]`` driven in the cycle that follows
+     - top region
+   * - S1
+     - ``ctl_read[p]`` and ``ctl_phase`` captured
+     - each tile's control register, up to 650 um along the spine; the top's address stage 1
+   * - S2
+     - word of port p captured in the read register after the D:1 multiplexer
+     - tile staging; the top's address stage 2
+   * - S3
+     - rotator middle register
+     - tile and top
+   * - S4
+     - word on ``bank_data`` of bank (p + t) mod 32, with ``bank_addr`` and ``bank_we``
+     - tile and top output registers
+
+The first word of a cell reaches its bank 4 cycles after S0, within the limit of 6 cycles from the start decision. The two spare cycles are kept for a second rotator register or an extra output stage. They are not used on the control bus, because a register there would need the same register on ``ctl_write`` and a second alignment register in every tile.
+
+The write path (W0 to W2) and the read path (S0 to S2) have the same length. At T = D, with no idle cycles, the read of a ring slot is captured at the latest at the edge that overwrites it, so D words of staging are enough. The upstream may leave at most D - 1 idle cycles inside a cell, which at T = D can delay no word past its read.
+
+Control bus
+-----------
+
+The control bus is the only logic signal from the top into the tiles. ``ctl_write`` comes from the front end's decision on its input registers, ``ctl_read`` from the start control's active-cell registers through a few gates, and ``ctl_phase`` straight from the phase counter. The bus crosses the spine in one cycle with repeaters and no register, and every tile registers it at its boundary.
+
+Each tile keeps a write and a read pointer for every port and advances them only on these strobes, exactly as the top's occupancy does. No signal can realign them, so the top keeps one invariant in every case, errors included: over each cell, port p gets exactly as many ``ctl_read`` strobes as ``ctl_write`` strobes. The rules in :doc:`interface` keep it.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``rx_data``
+     - in
+     - 256
+     - north
+     - lane bits, index port * 8 + bit
+   * - ``bank_data``
+     - out
+     - 256
+     - south
+     - lane bits, index bank * 8 + bit
+   * - ``ctl_write``
+     - in
+     - 32
+     - south
+     - write the port's word in the alignment register into staging
+   * - ``ctl_read``
+     - in
+     - 32
+     - south
+     - read the port's oldest staged word
+   * - ``ctl_phase``
+     - in
+     - 5
+     - south
+     - phase t at the bank pins of the words requested by ``ctl_read`` in the same cycle
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - clock
+   * - ``rst``
+     - in
+     - 1
+     - south
+     - synchronous reset, active high
+   * - ``scan_enable``
+     - in
+     - 1
+     - south
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - south
+     - the tile's four chains
+
+Sizing
+------
+
+The staging depth D is the sizing parameter, planned at 8 and accepted from 6 to 12. The tile holds 256 D + 1,551 flops at D = 8 (3,599) and 256 D + 1,615 from D = 9 up, because the pointers widen to 4 bits. Four chains of at most 1,200 flops cap a level at 4,800 flops. D is set after the first synthesis to the value in range that comes nearest the tile estimate of 21,500 cells with at least 5% margin under that cap, which allows D of at most 11.
+
+.. list-table:: Planned flops at D = 8
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Flops
+   * - tile
+     - lane input
+     - 512
+   * - tile
+     - staging
+     - 2,048
+   * - tile
+     - tile control
+     - 271
+   * - tile
+     - rotator
+     - 768
+   * - top
+     - front end input registers
+     - 512
+   * - top
+     - start control (32 ports of waiting cell, active cell, open cell and occupancy)
+     - 1,600
+   * - top
+     - address diagonal (four stages of 32 x 15 bits)
+     - 1,920
+   * - top
+     - cell done
+     - 224
+   * - top
+     - configuration
+     - 250
+   * - top
+     - phase, reset and distribution
+     - 20
+
+The top's input registers for ``rx_addr`` come ahead of the waiting cell's address, so that a start of cell never overwrites the address of a cell that still waits.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the block's registers. That arrival is the block's clock reference for chip integration: the neighbours' launch and capture clocks must be aligned to it, and the measured mean arrival at SS and FF is given with the hand-off views. The block aims at a mean arrival of 450 ps at SS, within the insertion limit of 600 ps.
+
+.. list-table:: Top port budgets, mode func
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``rx_data``, ``rx_valid``, ``rx_sop``, ``rx_addr``
+     - 0 to 376 ps
+     -
+   * - ``bank_data``, ``bank_we``, ``bank_addr``
+     -
+     - 0 to 425 ps
+   * - ``done_valid``, ``done_bank``, ``done_error``
+     -
+     - 0 to 470 ps
+   * - ``cfg_*``
+     - 0 to 500 ps
+     - 0 to 500 ps
+
+In mode shift, ``scan_in`` and ``scan_out`` have 2.0 ns. Every port is driven by a BUFx4 and loaded with 4 fF. No input reaches an output without a register, because no such path fits the budgets: 500 ps in and 500 ps out on the configuration pair already exceed the period.
+
+The tile's budgets follow from the top's. A lane word crosses the north band, one buffer and a few micrometres of wire, in about 40 ps, and a bank word crosses the spine in the same time. The control bus leaves the top's registers, passes the front end's decision (about 250 ps at SS) and runs up to 650 um along the spine with repeaters (about 250 ps), so it must arrive by 700 ps. The tile registers it at its boundary and needs about 100 ps of the rest.
+
+.. list-table:: Tile port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+   * - ``rx_data``
+     - func
+     - 0 to 420 ps
+     -
+   * - ``ctl_write``, ``ctl_read``, ``ctl_phase``
+     - func
+     - 0 to 700 ps
+     -
+   * - ``rst``
+     - func
+     - 0 to 600 ps
+     -
+   * - ``bank_data``
+     - func
+     -
+     - 0 to 465 ps
+   * - ``scan_in``, ``scan_out`` and all other ports
+     - shift
+     - 0 to 2.5 ns
+     - 0 to 2.5 ns
+
+Floorplan
+---------
+
+The outline is a rectangle about nine times as wide as tall. From west to east it holds tiles 0 to 7 in one row and then the top region. Tiles are square, with side s set by 52% utilization of the tile's cells, and the channels between them are at most 12 um wide and hold no rows. A north band of about 3 um holds the top's input buffers for ``rx_data``, and a south spine of about 10 um holds the control bus and its repeaters, the clock trunk, the output buffers for ``bank_data``, and the reset and scan distribution. The outline height is H = 3 + s + 10 um.
+
+The top region at the east end holds the front end, start control, address diagonal, cell done and configuration. Port control enters at its north edge, bank addresses leave at its south edge, and configuration, cell done and test use the east edge beside it.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layer
+   * - ``rx_data`` lane L
+     - north, above tile L
+     - M5
+   * - ``rx_valid``, ``rx_sop``, ``rx_addr``
+     - north, above the top region
+     - M5
+   * - ``bank_data`` lane L
+     - south, below tile L
+     - M5
+   * - ``bank_we``, ``bank_addr``
+     - south, below the top region
+     - M5
+   * - ``done_*``, ``cfg_*``, ``scan_*``, ``rst_n``
+     - east
+     - M4 and M6
+   * - ``clk``
+     - west end of the south edge
+     - M5
+
+Inside a tile, port p's lane pins and staging column lie in the p-th of 32 columns from the west, and bank b's output pins in the b-th column. The rotator sits between the staging and the south edge, and the control pins and the clock pin at the middle of the south edge. Tiles route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+
+Clock
+-----
+
+``clk`` enters at the west end of the south edge and ``scan_clk`` on the east edge. Each runs along the spine to the clock mux at the middle of the row, over matched distances of about 350 um. From the mux a balanced trunk runs along the spine by equal branches to each tile's clock pin and to the top region, so that every tile sees the same trunk latency in both modes. The trunk is on M6 with a wide non-default rule and repeaters about every 200 um. Each tile builds its own tree from its clock pin, with the staging clock gates as leaves next to their eight flops, and balances the gated leaves against the ungated ones.
+
+Insertion is at most 600 ps and skew at most 100 ps over every register of all tiles and the top together, in each mode from that mode's clock pin, at both corners.
+
+.. list-table:: Insertion budget at SS
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+   * - pin buffer and clock mux
+     - 40 ps
+   * - 700 um from the pin to a tile's clock pin
+     - 300 ps
+   * - tile tree, including the clock gate
+     - 200 ps
+   * - margin
+     - 60 ps
+
+Low-Vt clock buffers are used where the budget needs them. SLVT cells are at most 28% of the cells of each level.
+
+Power
+-----
+
+The package places bumps on a 50 um grid over the outline, in two rows at y = H/2 - 25 and H/2 + 25 um and in columns at x = 25 + 50 i um from the west edge. Row j and column i carry VDD where i + j is even and VSS otherwise. Each bump lands on a 20 um footprint filled with parallel M9 straps of at most 2 um, and the feed points for the IR analysis are points on those straps. The tile pitch is not a multiple of 50 um, so the eight tiles meet the bump array at eight different offsets.
+
+The tile grid has M1 and M2 rails, M5 and M6 straps and its supply pins on M6, with nothing above M6. The top grid has M7 straps over the whole outline, joined to each tile's M6 pins, and M8 and M9 meshes fed from the bumps. The rotator's shift wires run on M4 and M6 and its vertical hops on M5, so the M5 and M6 strap pitch over the rotator is chosen from its track demand and more current is carried on M7 above it.
+
+Static drop is linear in current, so the limit of 3% at 1.25 times the peak workload's power equals 2.4% at the workload's own power. It is shared as 0.8% for the tile, from its M6 pins down, and 1.6% for the top, from the bumps to the tile pins and the top's own cells. The peak workload is the testbench run in which every port sends back-to-back cells of random data. The IR figure of each placement adds the top's drop at that tile's pins to the tile's own drop when fed at that placement's M7 crossings.
+
+Test
+----
+
+Every flop is an SDFH scan flop, stitched by location into four chains per level of at most 1,200 flops each. Chains 0 to 3 are the top's own and chains 4L to 4L + 3 are tile L's. The staging clock gates take ``scan_enable`` on their test enable. No chain ends on the reset synchronizer's first stage.
+
+Reset
+-----
+
+``rst_n`` is synchronized in the top region by two flops. It then passes a distribution register in the top region, one for the top and one for each tile, and a local register, at each tile's boundary and in the top region, so every register of the block sees reset in the same cycle. Reset is applied synchronously. The latencies and the minimum length are given in :doc:`interface`.

@@ -1,0 +1,60 @@
+# xbar_top: eight xbar_tile placements and the shared top logic
+kind = "block"
+kit = "asap7"
+cells = 25000                  # twice the estimate of 12,500 for the top's own logic
+
+[limits]
+ir_drop_pct = 1.6              # top share of 2.4% at 1.0x workload power (3% at 1.25x)
+
+[routing]
+top_layer = "M7"
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941              # 1.0625 GHz
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0               # scan shift, 100 MHz
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "bank_*"
+modes = ["func"]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "done_*"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[goal]]
+figure = "bench_bank_write_pct"
+min = 100.0

@@ -1,0 +1,43 @@
+include = "signoff/xbar_top.limits.toml"
+design = "designs/xbar_top.json"
+patience = 4
+
+[files]
+synth = "build/xbar_top/1_synth.v"
+odb = "build/xbar_top/6_final.odb"
+gds = "build/xbar_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_top.shift.sdc"]
+
+[[macro]]
+name = "xbar_tile"
+lef = "build/xbar_tile/xbar_tile.lef"
+gds = "build/xbar_tile/6_final.gds"
+lib = { slow = "build/xbar_tile/xbar_tile_SS.lib", typical = "build/xbar_tile/xbar_tile_TT.lib", fast = "build/xbar_tile/xbar_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pin, synchronized by two flops before it reaches any other register"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "reset is not used during scan shift, which loads every flop through its scan input"
+
+[power]
+workload = "test=workload"

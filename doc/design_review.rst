@@ -15,7 +15,7 @@ The plan was reviewed before design work by working concrete cases through it, a
    * - R1
      - A start counted on staged words overwrites the ring at T = D. With D = T = 8 and no idle cycles, word 7 is staged at edge 9, the start is set at 10 and word 0 is read at 12, but word 8 is written into slot 0 at edge 10, so every read returns the word eight places later.
      - serious
-     - The start is decided in the cycle that accepts the T-th word and set at the next edge. The write path (W0 to W2) and the read path (S0 to S2) are equal, T counts accepted words, and the overflow test subtracts a read of the same cycle.
+     - The start is decided in the cycle that accepts the T-th word and set at the next edge. The write path (W0 to W2) and the read path (S0 to S2) are equal, T counts accepted words, and the occupancy is then bounded by T, so staging cannot overflow (the interface, section write path).
      - ``workload`` at T = D and ``threshold`` at every T from 1 to D, every word compared with the model
    * - R2
      - Holding a start until the last read has issued leaves an idle slot. Cell B's T-th word arrives in the cycle of cell A's 32nd read, B starts one cycle late, one bank in 33 goes unwritten (97.0%) and B's word 0 is overwritten.

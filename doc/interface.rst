@@ -85,7 +85,7 @@ Buses are packed vectors. Lane-major order puts byte lane L of port or bank p at
    * - ``done_error``
      - out
      - 32
-     - the cell was cut, overflowed or underran, zero when ``done_valid[p]`` is low
+     - the cell was cut or underran, zero when ``done_valid[p]`` is low
    * - ``cfg_in_valid``
      - in
      - 1
@@ -109,7 +109,7 @@ Buses are packed vectors. Lane-major order puts byte lane L of port or bank p at
    * - ``cfg_out_data``
      - out
      - 32
-     - response word
+     - response word, zero when ``cfg_out_valid`` is low
    * - ``scan_clk``
      - in
      - 1
@@ -125,13 +125,13 @@ Buses are packed vectors. Lane-major order puts byte lane L of port or bank p at
    * - ``scan_in``
      - in
      - 36
-     - chain inputs; chains 0 to 3 belong to the top, 4L to 4L + 3 to tile L
+     - chain inputs; chains 0 to 3 belong to the top, 4L + 4 to 4L + 7 to tile L
    * - ``scan_out``
      - out
      - 36
      - chain outputs, in the same order
 
-Every output comes straight from a register. An input is registered before any decision is taken on it.
+Every output comes straight from a register. Every input except ``cfg_out_ready`` is registered before any decision is taken on it, and ``cfg_out_ready`` acts only on the response register.
 
 Write path
 ----------
@@ -159,16 +159,18 @@ A word of port p is sampled at edge n (``rx_valid[p]`` high) and decided in cycl
 1. **Read.** A read is issued (``ctl_read[p]`` internally) when the port has an active cell and its unread count is not zero. Each read takes the oldest unread word.
 2. **Cut.** A word with ``rx_sop`` set closes the open cell, if there is one. A closed cell that had fewer than 32 words is marked cut, which sets its error flag.
 3. **Active end.** The active cell ends in cycle n when it is closed (after step 2) and its unread count is at most one, so that the read of step 1 is its last or there is none left. It also ends, as an underrun, when it is still open after step 2 and its unread count is zero: it is closed and its error flag is set. The slot is free in cycle n when there is no active cell or the active cell ends.
-4. **Room.** There is room for a word when the occupancy minus the read of step 1 is less than D.
-5. **Continuation word** (``rx_sop`` low). It is accepted when there is an open cell after step 3 and there is room. An accepted word adds one to the open cell's count, and the cell closes when the count reaches 32. Without room the word is refused as an overflow, the open cell is closed and its error flag is set. Without an open cell the word is a stray word and is refused.
-6. **Start of the waiting cell.** An existing waiting cell starts in cycle n when the slot is free and either it is closed (after steps 2 and 5) or its count, including a word accepted in step 5, is at least the start threshold T.
-7. **Start of cell** (``rx_sop`` high). The new cell is accepted when the port is enabled, there is room, and there is no waiting cell or the waiting cell starts in step 6. It then becomes the open cell and the waiting cell, with a count of one, the address sampled with it and a clear error flag. It starts at once when T is one, there was no waiting cell and the slot is free. Otherwise the start of cell and every later word of that cell are refused.
+4. **Room.** Staging always has room for the word of this cycle, because the occupancy never exceeds the largest T in force, which is at most D (see below).
+5. **Continuation word** (``rx_sop`` low). It is accepted when there is an open cell after step 3. An accepted word adds one to the open cell's count, and the cell closes when the count reaches 32. Without an open cell the word is a stray word and is refused.
+6. **Start of the waiting cell.** An existing waiting cell starts in cycle n when the slot is free and either it is closed (after step 2) or its count, including a word accepted in step 5, is at least the start threshold T.
+7. **Start of cell** (``rx_sop`` high). The new cell is accepted when the port is enabled and there is no waiting cell or the waiting cell starts in step 6. It then becomes the open cell and the waiting cell, with a count of one, the address sampled with it and a clear error flag. It starts at once when T is one, there was no waiting cell and the slot is free. Otherwise the start of cell and every later word of that cell are refused.
 8. **Start.** A cell that starts in cycle n becomes the active cell at edge n + 1. Its unread count is its accepted words, and its first read is issued in cycle n + 1. Its first bank is (p + t) mod 32, where t is the phase of cycle n + 1.
 9. **Occupancy.** The occupancy at edge n + 1 is the occupancy in cycle n, minus the read of step 1, plus one for an accepted word.
 
 An accepted word is written into staging and will be read exactly once. A refused word is dropped and counted. The number of reads of every cell equals its number of accepted words. The banks of a cell's missing words are not written.
 
-At most D - 1 idle cycles may occur inside a cell. At T = D this guarantees that no started cell underruns, and overflow cannot occur while every cell keeps that rule. A cell of fewer than 32 words waits until a start of cell cuts it, so an upstream that ends a short cell without starting another leaves it waiting.
+The occupancy is bounded by T. A waiting cell grows only until its count reaches T, and then starts in the same cycle if the slot is free. While the slot is busy the active cell reads one word in every cycle, so the occupancy cannot grow, and a waiting cell that is ready when the active cell issues its last read starts in that cycle, so the reads go on without a gap. Staging therefore never overflows, and no word is refused for lack of room.
+
+At most D - 1 idle cycles may occur inside a cell. At T = D this guarantees that no started cell underruns. A cell of fewer than 32 words waits until a start of cell cuts it, so an upstream that ends a short cell without starting another leaves it waiting.
 
 Bank writes
 -----------
@@ -186,7 +188,7 @@ A cell whose start is decided in cycle n has its first word at the bank pins in 
 Cell done
 ---------
 
-A cell ends in the cycle of its last read, or in the cycle in which it ends without a read (an underrun, or a cut with no unread word). In the next cycle ``done_valid[p]`` is high for one cycle, with the cell's first bank on ``done_bank`` and ``done_error[p]`` set when the cell was cut, overflowed or underran. A cell's last word reaches its bank 3 cycles after its ``done_valid``, so the queue manager must not read the cell from the buffer earlier than that.
+A cell ends in the cycle of its last read, or in the cycle in which it ends without a read (an underrun, or a cut with no unread word). In the next cycle ``done_valid[p]`` is high for one cycle, with the cell's first bank on ``done_bank`` and ``done_error[p]`` set when the cell was cut or underran. A cell's last word reaches its bank 3 cycles after its ``done_valid``, so the queue manager must not read the cell from the buffer earlier than that.
 
 Every accepted start of cell gets exactly one cell done, and a refused start of cell gets none.
 
@@ -282,7 +284,7 @@ Requests and responses are single 32-bit words, so the parser keeps no state bet
 
 Any other index returns an error.
 
-**Handshakes.** A request is taken at an edge at which ``cfg_in_valid`` and ``cfg_in_ready`` are both high. It is held in a request register until the response register is empty or its response is taken at the same edge. At that edge the request is executed and its response is loaded. ``cfg_in_ready`` is high whenever the request register will be empty in the next cycle, so the block takes at most one request every two cycles, and it stops taking requests while a response waits with ``cfg_out_ready`` low. No request or response is lost under back-pressure. A response is held, unchanged, until it is taken at an edge at which ``cfg_out_valid`` and ``cfg_out_ready`` are both high.
+**Handshakes.** A request is taken at an edge at which ``cfg_in_valid`` and ``cfg_in_ready`` are both high. It is held in a request register until the first edge before which the response register was empty for a cycle. At that edge the request is executed and its response is loaded. ``cfg_out_ready`` acts only on the response register, so a response taken at edge n lets the next request execute at edge n + 1. ``cfg_in_ready`` is high whenever the request register will be empty in the next cycle, so the block takes at most one request every two cycles, and it stops taking requests while a response waits with ``cfg_out_ready`` low. No request or response is lost under back-pressure. A response is held, unchanged, until it is taken at an edge at which ``cfg_out_valid`` and ``cfg_out_ready`` are both high.
 
 **When a request acts.** A write takes effect at the edge that loads its response. A read returns the value that the register held in the cycle before that edge. A new port enable applies to a start of cell decided in the cycle that begins at that edge or later. A new threshold applies from that cycle, and a waiting cell is compared with it in every cycle, so lowering T below a waiting cell's count starts it as soon as the slot is free.
 
@@ -333,14 +335,11 @@ Error cases
    * - disabled port
      - a start of cell on a port whose enable is low
      - the start of cell and its words are refused and counted. No cell done.
-   * - overflow
-     - a word arrives and the occupancy, less this cycle's read, is already D
-     - the word is refused and counted. The open cell is closed with its error flag set. Its later words are stray words.
    * - underrun
      - an open active cell has no unread word when its next read is due
      - the cell ends without that read and reports done with error. Its later words are stray words.
    * - refused start of cell
-     - disabled port, no room, or a cut cell still waiting
+     - disabled port, or a cut cell still waiting
      - counted in ``REFUSED_CELLS`` and ``DROPPED_WORDS``. No cell done.
 
 Every accepted start of cell leads to one cell done, one read for each accepted word, and nothing else, so the staging pointers of the eight tiles and the top stay in step after every error.

@@ -19,7 +19,7 @@ Levels and units
      - registers ``rx_valid``, ``rx_sop`` and ``rx_addr``, decides per port and cycle whether the word is accepted, and drives ``ctl_write``
    * - top
      - start control
-     - keeps each port's waiting and active cell, occupancy and error flags, decides starts, issues one read per accepted word on ``ctl_read``, detects cut cells, overflow and underrun
+     - keeps each port's waiting and active cell, occupancy and error flags, decides starts, issues one read per accepted word on ``ctl_read``, detects cut cells and underrun
    * - top
      - control bus
      - the phase counter and the ``ctl_write``, ``ctl_read`` and ``ctl_phase`` wires along the south spine to all eight tiles
@@ -339,7 +339,7 @@ Static drop is linear in current, so the limit of 3% at 1.25 times the peak work
 Test
 ----
 
-Every flop is an SDFH scan flop, stitched by location into four chains per level of at most 1,200 flops each. Chains 0 to 3 are the top's own and chains 4L to 4L + 3 are tile L's. The staging clock gates take ``scan_enable`` on their test enable. No chain ends on the reset synchronizer's first stage.
+Every flop is an SDFH scan flop, stitched by location into four chains per level of at most 1,200 flops each. Chains 0 to 3 are the top's own and chains 4L + 4 to 4L + 7 are tile L's, which makes 36 chains in all. The staging clock gates take ``scan_enable`` on their test enable. No chain ends on the reset synchronizer's first stage.
 
 Reset
 -----

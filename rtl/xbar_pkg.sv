@@ -5,7 +5,7 @@ package xbar_pkg;
   localparam int LANES = 8;
   localparam int ADDR_WIDTH = 14;
   localparam int PHASE_WIDTH = 5;
-  localparam int STAGING_DEPTH = 8;
+  localparam int STAGING_DEPTH = 11;
 
   // derived sizes
   localparam int LANE_BITS = 8;

@@ -12,7 +12,7 @@ module xbar_config
   input  logic [PORTS-1:0]           dropped_words,
   input  logic [PORTS-1:0]           refused_cells,
   input  logic [PORTS-1:0]           error_cells,
-  output logic [PORTS-1:0]           port_enable,
+  output logic [PORTS-1:0]           port_enable_next,
   output logic [OCCUPANCY_WIDTH-1:0] threshold
 );
 
@@ -31,6 +31,7 @@ module xbar_config
   localparam logic [7:0] INDEX_REFUSED_CELLS = 8'h05;
   localparam logic [7:0] INDEX_ERROR_CELLS = 8'h06;
 
+  logic [PORTS-1:0]          port_enable;
   logic                      request_valid;
   logic [25:0]               request;
   logic                      take;
@@ -179,18 +180,23 @@ module xbar_config
   end
 
   // port enables and threshold
+  always_comb begin
+    port_enable_next = port_enable;
+    if (execute & write_enable_lo) begin
+      port_enable_next[15:0] = value;
+    end
+    if (execute & write_enable_hi) begin
+      port_enable_next[31:16] = value;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       port_enable <= '1;
       threshold <= OCCUPANCY_WIDTH'(STAGING_DEPTH);
-    end else if (execute) begin
-      if (write_enable_lo) begin
-        port_enable[15:0] <= value;
-      end
-      if (write_enable_hi) begin
-        port_enable[31:16] <= value;
-      end
-      if (write_threshold) begin
+    end else begin
+      port_enable <= port_enable_next;
+      if (execute & write_threshold) begin
         threshold <= OCCUPANCY_WIDTH'(value);
       end
     end

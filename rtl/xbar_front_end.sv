@@ -6,7 +6,6 @@ module xbar_front_end
   input  logic [PORTS-1:0]                 rx_valid,
   input  logic [PORTS-1:0]                 rx_sop,
   input  logic [PORTS*ADDR_WIDTH-1:0]      rx_addr,
-  input  logic [PORTS-1:0]                 port_enable,
   input  logic [PORTS-1:0]                 start_ready,
   input  logic [PORTS-1:0]                 continue_ready,
   output logic [PORTS-1:0]                 word_valid,
@@ -35,7 +34,7 @@ module xbar_front_end
   // acceptance
   // ctl_write crosses the spine to tile 0 in this cycle, so it is decided
   // from registers through a few gates only.
-  assign ctl_write = word_valid & ((word_sop & port_enable & start_ready) | (~word_sop & continue_ready));
+  assign ctl_write = word_valid & ((word_sop & start_ready) | (~word_sop & continue_ready));
 
   // refused words
   assign dropped_words = word_valid & ~ctl_write;

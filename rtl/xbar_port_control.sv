@@ -11,6 +11,7 @@ module xbar_port_control
   input  logic                       word_sop,
   input  logic [ADDR_WIDTH-1:0]      word_addr,
   input  logic                       write,
+  input  logic                       enable_next,
   output logic                       start_ready,
   output logic                       continue_ready,
   output logic                       read,
@@ -64,9 +65,6 @@ module xbar_port_control
   assign accept_word = write & ~word_sop;
   assign word_to_active = accept_word & ~waiting;
 
-  // acceptance, two gates from the registers for ctl_write
-  assign start_ready = ~waiting | (unread <= 1);
-  assign continue_ready = cell_open & (waiting | read);
 
   // cut and end of the active cell
   assign cut = sop & cell_open;
@@ -123,8 +121,12 @@ module xbar_port_control
   assign read_next = waiting_start | start_now | unread > 1 | word_to_active;
 
   // state registers
+  // start_ready and continue_ready are registered from the next state, so that
+  // ctl_write is one gate from registers when it leaves for the spine.
   always_ff @(posedge clk) begin
     if (rst) begin
+      start_ready <= 1'b1;
+      continue_ready <= 1'b0;
       waiting <= 1'b0;
       cell_open <= 1'b0;
       count <= '0;
@@ -132,6 +134,8 @@ module xbar_port_control
       read <= 1'b0;
       active_error <= 1'b0;
     end else begin
+      start_ready <= enable_next & (~waiting_next | unread_next <= 1);
+      continue_ready <= open_next & (waiting_next | read_next);
       waiting <= waiting_next;
       cell_open <= open_next;
       count <= count_next;

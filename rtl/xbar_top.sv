@@ -33,7 +33,7 @@ module xbar_top
   logic rst;
   logic [PHASE_WIDTH-1:0] phase;
 
-  logic [PORTS-1:0] port_enable;
+  logic [PORTS-1:0] port_enable_next;
   logic [OCCUPANCY_WIDTH-1:0] threshold;
   logic [PORTS-1:0] word_valid;
   logic [PORTS-1:0] word_sop;
@@ -102,7 +102,6 @@ module xbar_top
     .rx_valid(rx_valid),
     .rx_sop(rx_sop),
     .rx_addr(rx_addr),
-    .port_enable(port_enable),
     .start_ready(start_ready),
     .continue_ready(continue_ready),
     .word_valid(word_valid),
@@ -122,6 +121,7 @@ module xbar_top
     .word_sop(word_sop),
     .word_addr(word_addr),
     .ctl_write(ctl_write),
+    .port_enable_next(port_enable_next),
     .start_ready(start_ready),
     .continue_ready(continue_ready),
     .ctl_read(ctl_read),
@@ -167,7 +167,7 @@ module xbar_top
     .dropped_words(dropped_words),
     .refused_cells(refused_cells),
     .error_cells(error_cells),
-    .port_enable(port_enable),
+    .port_enable_next(port_enable_next),
     .threshold(threshold)
   );
 

@@ -1,0 +1,123 @@
+source flow/lib/common.tcl
+
+read_kit
+read_verilog $build_dir/1_synth.v
+link_design $design
+
+# scan flops
+set replaced [replace_scan_flops scan_enable $scan_exclude]
+puts "scan flops $replaced"
+
+# outline
+set block [ord::get_db_block]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# The core stops one row short of the top and bottom edges and four sites
+# short of the sides, so that the rails keep their vias and end inside the die,
+# and the supply pins are only the M6 straps.
+set inset_y $row_height
+set inset_x [expr {4 * 0.054}]
+set side 0.0
+foreach candidate [list [expr {floor(sqrt($cell_area / $utilization) / $side_step) * $side_step}] \
+    [expr {ceil(sqrt($cell_area / $utilization) / $side_step) * $side_step}]] {
+  set fill [expr {$cell_area / (($candidate - 2 * $inset_x) * ($candidate - 2 * $inset_y))}]
+  if {$side == 0.0 || abs($fill - $utilization) < abs($best - $utilization)} {
+    set side $candidate
+    set best $fill
+  }
+}
+puts [format "cell area %.1f um2, side %.2f um, utilization %.1f%%" $cell_area $side [expr {100.0 * $best}]]
+initialize_floorplan -site $site_name -die_area "0 0 $side $side" \
+  -core_area "$inset_x $inset_y [expr {$side - $inset_x}] [expr {$side - $inset_y}]"
+source $platform_dir/openRoad/make_tracks.tcl
+suppress_message PPL 70
+
+# lane pins
+set m5_pitch 0.048
+set m5_offset 0.012
+set pin_step [expr {2 * $m5_pitch}]
+set column [expr {$side / $lane_columns}]
+set pin_size "0.024 0.192"
+
+proc track_x {x} {
+  global m5_pitch m5_offset
+  return [expr {$m5_offset + round(($x - $m5_offset) / $m5_pitch) * $m5_pitch}]
+}
+
+set taken {}
+for {set lane 0} {$lane < $lane_columns} {incr lane} {
+  set center [expr {($lane + 0.5) * $column}]
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set x [track_x [expr {$center + ($bit - 3.5) * $pin_step}]]
+    set index [expr {$lane * 8 + $bit}]
+    place_pin -pin_name "rx_data\[$index\]" -layer $pin_layer -location "$x $side" -pin_size $pin_size -force_to_die_boundary
+    place_pin -pin_name "bank_data\[$index\]" -layer $pin_layer -location "$x 0" -pin_size $pin_size -force_to_die_boundary
+    lappend taken $x
+  }
+}
+
+# control pins
+# They take the free tracks nearest the middle of the south edge, two
+# tracks clear of the bank pins, and keep their bus order from west to east.
+set control {}
+foreach pattern {ctl_write* scan_in* rst scan_enable clk scan_out* ctl_phase* ctl_read*} {
+  set names [lmap port [get_ports $pattern] {get_full_name $port}]
+  lappend control {*}[lsort -dictionary $names]
+}
+set free {}
+for {set x [track_x $pin_step]} {$x < $side - $pin_step} {set x [expr {$x + $pin_step}]} {
+  set clear 1
+  foreach used $taken {
+    if {abs($x - $used) < 1.5 * $pin_step} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    lappend free [list [expr {abs($x - $side / 2)}] $x]
+  }
+}
+set chosen [lsort -real [lmap slot [lrange [lsort -real -index 0 $free] 0 [expr {[llength $control] - 1}]] {lindex $slot 1}]]
+if {[llength $chosen] < [llength $control]} {
+  error "[llength $control] control pins, [llength $chosen] free tracks"
+}
+foreach port $control x $chosen {
+  place_pin -pin_name $port -layer $pin_layer -location "$x 0" -pin_size $pin_size -force_to_die_boundary
+}
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# supply grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name tile -voltage_domains CORE -pins M6
+add_pdn_stripe -grid tile -layer M1 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width $rail_width -pitch [expr {2 * $row_height}] -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid tile -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $m6_strap_pitch -offset $m6_strap_offset
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
+pdngen
+
+# tracks taken by each strap pair
+foreach {layer width spacing pitch track wire} [list \
+    M5 $m5_strap_width $m5_strap_spacing $m5_strap_pitch 0.048 0.024 \
+    M6 $m6_strap_width $m6_strap_spacing $m6_strap_pitch 0.064 0.032] {
+  set taken_tracks [expr {int(ceil((2 * $width + $spacing + 3 * $wire) / $track))}]
+  set tracks [expr {int($pitch / $track)}]
+  puts [format "%s straps take %d of %d tracks per %.2f um pitch (%.1f%%), %d tracks across the tile" \
+    $layer $taken_tracks $tracks $pitch [expr {100.0 * $taken_tracks / $tracks}] \
+    [expr {int(($side / $pitch) * ($tracks - $taken_tracks))}]]
+}
+
+save_stage 2_floorplan

@@ -1,0 +1,75 @@
+set design xbar_top
+set rtl_list rtl/files.f
+set rtl_parameters {}
+set black_boxes {xbar_tile}
+set flatten 1
+
+# synthesis
+set clock_period 941
+set flavors {R L}
+set corner SS
+
+# tile views
+set tile_lef build/xbar_tile/xbar_tile.lef
+set tile_liberty build/xbar_tile/xbar_tile_SS.lib
+set extra_views [list $tile_lef $tile_liberty]
+
+# floorplan
+set tile_count 8
+set channel 10.368
+set band 3.24
+set spine 10.8
+set top_utilization 0.58
+
+# pins
+set asynchronous_inputs {rst_n}
+set lane_pin_layer M5
+set east_pin_layer M4
+
+# routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# supply grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 10.8
+set m5_strap_offset 2.7
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 10.8
+set m6_strap_offset 2.7
+set m7_strap_width 0.544
+set m7_strap_spacing 0.128
+set m7_strap_pitch 10.752
+set m7_strap_offset 2.688
+set m8_strap_width 1.6
+set m8_strap_spacing 0.4
+set m8_strap_pitch 12.5
+set m8_strap_offset 2.0
+set m9_strap_width 1.6
+set m9_strap_spacing 0.4
+set m9_strap_pitch 12.5
+set m9_strap_offset 2.0
+
+# scan
+set scan_chains 4
+# The reset synchronizer stays out of the chains, so that no chain ends on
+# its first stage.
+set scan_exclude {*reset_sync*}
+set scan_chain_limit 1200
+
+# placement
+set buffer_ports 1
+set max_wire_length 180
+set place_density 0.65
+set thread_count 8
+
+# reports
+set path_reports {}
+foreach lane {0 7} {
+  foreach bus {ctl_write ctl_read ctl_phase} {
+    lappend path_reports ${bus}_tile$lane [list u_tile$lane/$bus*]
+  }
+}

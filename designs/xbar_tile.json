@@ -42,8 +42,19 @@
     "seconds": 40,
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=threshold",
+      "+test=errors",
+      "+test=cut_wait",
+      "+test=config",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/xbar_model.sv",

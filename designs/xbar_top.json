@@ -46,12 +46,25 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=threshold",
+      "+test=errors",
+      "+test=cut_wait",
+      "+test=config",
+      "+test=reset +seed=1",
+      "+test=reset +seed=2",
+      "+test=reset +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/xbar_model.sv",
-  "macros": ["xbar_tile"],
+  "macros": [
+    "xbar_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/xbar_top/setup.tcl",

@@ -54,3 +54,10 @@ reason = "the scan chains are stitched by location after placement"
 
 [power]
 workload = "test=workload"
+
+# scan pins are timed in func too, against the control bus's budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]

@@ -127,6 +127,25 @@ ci-flow:
 	$(MAKE) --no-print-directory place-tile check-floorplan-tile || exit 1; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
+# continuous integration: sign-off's function checks, the tile through placement,
+# the early constraint checks of both levels, and the floorplan check
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_JOBS := 8
+
+.PHONY: ci ci-function ci-early test
+
+test: ci
+
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/xbar_tile.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_function
+	signoff run signoff/xbar_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
+
+ci-early: ci-flow synth-top
+	signoff run signoff/xbar_tile.toml --early $(TILE)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_early
+	signoff run signoff/xbar_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
+
 clean-flow:
 	rm -rf $(TILE) $(TOP)
 

@@ -173,9 +173,9 @@ Tile ports
 Sizing
 ------
 
-The staging depth D is the sizing parameter, planned at 8 and accepted from 6 to 12. The tile holds 256 D + 1,551 flops at D = 8 (3,599) and 256 D + 1,615 from D = 9 up, because the pointers widen to 4 bits. Four chains of at most 1,200 flops cap a level at 4,800 flops. D is set after the first synthesis to the value in range that comes nearest the tile estimate of 21,500 cells with at least 5% margin under that cap, which allows D of at most 11.
+The staging depth D is the sizing parameter, planned at 8 and accepted from 6 to 12. The tile holds 256 D + 1,551 flops at D = 8 (3,599) and 256 D + 1,615 from D = 9 up, because the pointers widen to 4 bits. Four chains of at most 1,200 flops cap a level at 4,800 flops. D is set after the first synthesis to the value in range that comes nearest the tile estimate of 21,500 cells with at least 5% margin under that cap, which allows D of at most 11. At D = 8 the tile synthesized to 12,115 cells, so D is 11. The tile then holds 4,429 flops, 352 clock gates and about 15,800 cells, and the top's own logic about 20,600 cells and 4,459 flops. These replace the planned sizes of 21,500 and 12,500 cells, and make the block about 147,000 cells in all. The first synthesis is recorded in the runs.
 
-.. list-table:: Planned flops at D = 8
+.. list-table:: Planned flops at D = 8, before the first synthesis
    :header-rows: 1
 
    * - Level

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row per run that reached a stage, newest last. Slack is at SS in mode func with 5% derates and 30 ps of setup uncertainty; before the clock tree it is with ideal clocks. Area is standard-cell area. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - tile-1
+     - bbafcd4 (RTL at D = 8)
+     - tile
+     - placement
+     - 0.0 (worst +103.2)
+     - 0.0
+     - -
+     - -
+     - -
+     - 2,108.8
+     - :doc:`first_synthesis`
+   * - tile-2
+     - 5fce29b
+     - tile
+     - placement
+     - 0.0 (worst +75.1)
+     - 0.0
+     - -
+     - -
+     - -
+     - 2,704.5
+     - :doc:`first_synthesis`
+   * - top-1
+     - 52d033b (RTL before the registered start flag)
+     - top
+     - placement
+     - -248.2
+     - -8,352.8
+     - -
+     - -
+     - -
+     - 44,861.4 with the tiles
+     - :doc:`top_placement_1`

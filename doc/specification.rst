@@ -339,7 +339,7 @@ Static drop is linear in current, so the limit of 3% at 1.25 times the peak work
 Test
 ----
 
-Every flop is an SDFH scan flop, stitched by location into four chains per level of at most 1,200 flops each. Chains 0 to 3 are the top's own and chains 4L + 4 to 4L + 7 are tile L's, which makes 36 chains in all. The staging clock gates take ``scan_enable`` on their test enable. No chain ends on the reset synchronizer's first stage.
+Every flop except the two flops of the reset synchronizer is an SDFH scan flop, stitched by location into four chains per level of at most 1,200 flops each. The synchronizer stays off the chains, so that no chain ends on its first stage and shift never disturbs the reset. Chains 0 to 3 are the top's own and chains 4L + 4 to 4L + 7 are tile L's, which makes 36 chains in all. The staging clock gates take ``scan_enable`` on their test enable. No chain ends on the reset synchronizer's first stage.
 
 Reset
 -----

@@ -1,0 +1,27 @@
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+design, lef_list, image = sys.argv[1], sys.argv[2], sys.argv[3]
+width = int(sys.argv[4]) if len(sys.argv) > 4 else 900
+
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.read_lef_with_def = False
+config.lef_files = [path for path in open(lef_list).read().split() if path]
+config.macro_resolution_mode = 1
+config.produce_cell_outlines = True
+
+view = lay.LayoutView()
+view.load_layout(design, options, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.zoom_fit()
+box = view.box()
+height = max(200, int(width * box.height() / box.width()))
+view.save_image(image, width, height)
+print(f"{image}: {width} x {height}")

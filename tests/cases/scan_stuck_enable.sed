@@ -1,0 +1,1 @@
+/^ *SDFH[^ ]* \\u_lane_input\.aligned_data\[100\]\$_DFF_P_ /,/;/ s/\.SE([^)]*)/.SE(1'b0)/

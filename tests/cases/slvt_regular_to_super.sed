@@ -1,0 +1,1 @@
+s/_ASAP7_75t_R\b/_ASAP7_75t_SL/g

@@ -52,7 +52,8 @@
       "+test=config",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
-      "+test=reset +seed=3"
+      "+test=reset +seed=3",
+      "+test=random +seed=4 +scan_period_ns=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -20,7 +20,7 @@ Parameters used below:
      - 32
      - ports and banks
    * - D
-     - 8
+     - 11
      - staging words per port (``STAGING_DEPTH`` in ``xbar_pkg``)
    * - A
      - 14

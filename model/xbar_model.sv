@@ -69,6 +69,9 @@ module xbar_model
   logic [13:0] active_address [PORTS];
   logic [4:0]  active_bank [PORTS];
 
+  // largest threshold in force since the port's staging was last empty
+  int          occupancy_bound [PORTS];
+
   // staged words per port in acceptance order
   logic [63:0] ring [PORTS][RING];
   int          ring_head [PORTS];
@@ -146,6 +149,7 @@ module xbar_model
       active_bank[p] = '0;
       ring_head[p] = 0;
       ring_count[p] = 0;
+      occupancy_bound[p] = DEPTH;
       done_pending[p] = 1'b0;
       done_bank_pending[p] = '0;
       done_error_pending[p] = 1'b0;
@@ -231,7 +235,6 @@ module xbar_model
     logic        read;
     logic        ends;
     logic        slot_free;
-    logic        room;
     logic        start_waiting;
     logic        start_new;
     logic        accept_word;
@@ -245,8 +248,11 @@ module xbar_model
     sop = rx_sop[p];
     word = port_word(p);
     occupancy = (active_valid[p] ? active_unread[p] : 0) + (wait_valid[p] ? wait_count[p] : 0);
-    if (occupancy != ring_count[p] || occupancy > DEPTH) begin
-      $error("port %0d occupancy %0d with %0d words staged", p, occupancy, ring_count[p]);
+    if (occupancy == 0 || threshold > occupancy_bound[p]) begin
+      occupancy_bound[p] = threshold;
+    end
+    if (occupancy != ring_count[p] || occupancy > occupancy_bound[p]) begin
+      $error("port %0d occupancy %0d with %0d words staged and a threshold of %0d", p, occupancy, ring_count[p], occupancy_bound[p]);
     end
 
     // read
@@ -278,13 +284,10 @@ module xbar_model
     end
     slot_free = !active_valid[p] || ends;
 
-    // room
-    room = (occupancy - (read ? 1 : 0)) < DEPTH;
-
     // continuation word
     accept_word = 1'b0;
     if (valid && !sop) begin
-      if (open_state[p] != OPEN_NONE && room) begin
+      if (open_state[p] != OPEN_NONE) begin
         accept_word = 1'b1;
         open_count[p] = open_count[p] + 1;
         if (open_state[p] == OPEN_WAITING) begin
@@ -301,16 +304,6 @@ module xbar_model
         if (open_count[p] == 32) begin
           open_state[p] = OPEN_NONE;
         end
-      end else if (open_state[p] != OPEN_NONE) begin
-        if (open_state[p] == OPEN_WAITING) begin
-          wait_closed[p] = 1'b1;
-          wait_error[p] = 1'b1;
-        end else begin
-          active_closed[p] = 1'b1;
-          active_error[p] = 1'b1;
-        end
-        open_state[p] = OPEN_NONE;
-        events_now[COUNT_DROPPED] = events_now[COUNT_DROPPED] + 1;
       end else begin
         events_now[COUNT_DROPPED] = events_now[COUNT_DROPPED] + 1;
       end
@@ -324,7 +317,7 @@ module xbar_model
     accept_sop = 1'b0;
     start_new = 1'b0;
     if (valid && sop) begin
-      if (port_enable[p] && room && (!had_waiting || start_waiting)) begin
+      if (port_enable[p] && (!had_waiting || start_waiting)) begin
         accept_sop = 1'b1;
         start_new = threshold == 1 && !had_waiting && slot_free;
       end else begin
@@ -465,7 +458,7 @@ module xbar_model
 
       // configuration handshakes
       take_response = response_valid && cfg_out_ready;
-      execute = request_full && (!response_valid || cfg_out_ready);
+      execute = request_full && !response_valid;
       take_request = cfg_in_valid && request_ready;
       clear = '0;
       if (execute) begin
@@ -474,6 +467,7 @@ module xbar_model
         response_word = response;
       end else if (take_response) begin
         response_valid = 1'b0;
+        response_word = '0;
       end
       if (take_request) begin
         request_word = cfg_in_data;

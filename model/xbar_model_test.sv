@@ -38,6 +38,7 @@ module xbar_model_test;
   int bank_writes = 0;
   int dones = 0;
   int responses = 0;
+  bit response_taken = 1'b0;
 
   always #0.5 clk = ~clk;
 
@@ -141,6 +142,13 @@ module xbar_model_test;
     if (cycle >= 4 && cycle <= 11 && (cfg_in_ready || cfg_out_valid)) begin
       fail("configuration active in reset");
     end
+    if (!cfg_out_valid && cfg_out_data != 0) begin
+      fail("cfg_out_data not zero with cfg_out_valid low");
+    end
+    if (response_taken && cfg_out_valid) begin
+      fail("response loaded at the edge that took the previous one");
+    end
+    response_taken = cfg_out_valid && cfg_out_ready;
   end
 
   task automatic request(input logic [31:0] word, input logic [31:0] expected);
@@ -159,6 +167,40 @@ module xbar_model_test;
     if (cfg_out_data != expected) begin
       fail($sformatf("response %h, expected %h", cfg_out_data, expected));
     end
+    @(negedge clk);
+  endtask
+
+  // two requests behind a held response: the second executes one edge after the first response is taken
+  task automatic held_requests();
+    int released;
+    cfg_out_ready = 1'b0;
+    cfg_in_valid = 1'b1;
+    cfg_in_data = {2'd1, 6'd0, 8'h03, 16'h0};
+    while (!cfg_in_ready) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    cfg_in_data = {2'd1, 6'd0, 8'h00, 16'h0};
+    while (!cfg_in_ready) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    cfg_in_valid = 1'b0;
+    repeat (4) @(negedge clk);
+    if (cfg_in_ready || !cfg_out_valid || cfg_out_data != {2'd1, 1'b0, 5'd0, 8'h03, 16'(DEPTH)}) begin
+      fail("first response not held");
+    end
+    cfg_out_ready = 1'b1;
+    released = cycle;
+    @(negedge clk);
+    if (cfg_out_valid) begin
+      fail("second request executed at the edge that took the first response");
+    end
+    @(negedge clk);
+    if (!cfg_out_valid || cfg_out_data != {2'd1, 1'b0, 5'd0, 8'h00, 16'h5800 + 16'(DEPTH)} || cycle != released + 2) begin
+      fail("second response not loaded one edge after the first was taken");
+    end
+    responses += 2;
     @(negedge clk);
   endtask
 
@@ -183,7 +225,8 @@ module xbar_model_test;
     repeat (40) @(negedge clk);
     request({2'd1, 6'd0, 8'h06, 16'h0}, {2'd1, 1'b0, 5'd0, 8'h06, 16'd1});
     request({2'd2, 6'd0, 8'h03, 16'd0}, {2'd2, 1'b1, 5'd0, 8'h03, 16'd0});
-    if (bank_writes != 99 || dones != 4 || responses != 3) begin
+    held_requests();
+    if (bank_writes != 99 || dones != 4 || responses != 5) begin
       fail($sformatf("%0d bank writes, %0d dones, %0d responses", bank_writes, dones, responses));
     end
     if (failures == 0) begin

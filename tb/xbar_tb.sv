@@ -66,6 +66,7 @@ module xbar_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   real  period_ns = 0.941;
+  bit   scan_clock = 1'b0;
   real  high_ns;
   real  low_ns;
   int   cycle = -1;
@@ -108,7 +109,7 @@ module xbar_tb;
   logic [2047:0] model_start_word;
 
   xbar_top dut (
-    .clk           (clk),
+    .clk           (clk && !scan_clock),
     .rst_n         (rst_n),
     .rx_valid      (rx_valid),
     .rx_sop        (rx_sop),
@@ -126,8 +127,8 @@ module xbar_tb;
     .cfg_out_valid (dut_cfg_out_valid),
     .cfg_out_ready (cfg_out_ready),
     .cfg_out_data  (dut_cfg_out_data),
-    .scan_clk      (1'b0),
-    .scan_mode     (1'b0),
+    .scan_clk      (clk && scan_clock),
+    .scan_mode     (scan_clock),
     .scan_enable   (1'b0),
     .scan_in       (36'd0),
     .scan_out      (dut_scan_out)
@@ -216,8 +217,12 @@ module xbar_tb;
   int          dones_seen = 0;
   int          errors_seen = 0;
 
+  // with +scan_period_ns the core runs from scan_clk through the clock mux, and clk stays low
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    if ($value$plusargs("scan_period_ns=%f", period_ns)) begin
+      scan_clock = 1'b1;
+    end
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     low_ns = period_ns - high_ns;
     forever begin
@@ -420,7 +425,7 @@ module xbar_tb;
     if (dut_cfg_out_valid !== model_cfg_out_valid) begin
       fail($sformatf("cfg_out_valid %b, model %b", dut_cfg_out_valid, model_cfg_out_valid));
     end
-    if (dut_cfg_out_valid && dut_cfg_out_data !== model_cfg_out_data) begin
+    if (dut_cfg_out_data !== model_cfg_out_data) begin
       fail($sformatf("cfg_out_data %h, model %h", dut_cfg_out_data, model_cfg_out_data));
     end
   endtask
@@ -445,6 +450,12 @@ module xbar_tb;
     end
     if (taken_next && dut_cfg_in_ready) begin
       fail("cfg_in_ready high in the cycle after a request was taken");
+    end
+    if (!dut_cfg_out_valid && dut_cfg_out_data != 0) begin
+      fail($sformatf("cfg_out_data %h with cfg_out_valid low", dut_cfg_out_data));
+    end
+    if (response_taken && dut_cfg_out_valid) begin
+      fail("response loaded at the edge that took the previous one");
     end
     if (response_was_valid && !response_taken && !in_reset(cycle) && (!dut_cfg_out_valid || dut_cfg_out_data != response_last)) begin
       fail("response changed before it was taken");
@@ -1158,11 +1169,17 @@ module xbar_tb;
       random_config = 1'b1;
       wait_cycles($urandom_range(400, 120));
       if (round == 1) begin
+        // a response held, a request behind it and a third offered: only the third survives the reset
         random_config = 1'b0;
-        ready_hold = 30;
+        wait_configuration();
+        count = take_log.size();
+        ready_hold = 40;
         request(request_word(OP_READ, REG_ID, 16'd0));
         request(request_word(OP_WRITE, REG_THRESHOLD, 16'd1));
-        request(request_word(OP_READ, REG_THRESHOLD, 16'd0));
+        request_expect(request_word(OP_READ, REG_THRESHOLD, 16'd0), response_word(OP_READ, 1'b0, REG_THRESHOLD, 16'(DEPTH)));
+        while (take_log.size() < count + 2) begin
+          @(tick);
+        end
         wait_cycles($urandom_range(6, 3));
       end else begin
         random_config = 1'b0;
@@ -1211,10 +1228,10 @@ module xbar_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     // first reset, rst_n low from time zero for edges 0 to 7
     wait_cycles(8);
+    $display("test %s seed %0d period %0.3f ns on %s", test_name, seed, period_ns, scan_clock ? "scan_clk" : "clk");
     rst_n = 1'b1;
     reset_end = cycle + 1;
     phase_zero = reset_end + 3;

@@ -29,6 +29,10 @@ set target_chain_limit 1200
 set target_channel 12.0
 set target_aspect {8.0 10.0}
 set tile_count 8
+set target_band {2.5 4.0}
+set target_spine {9.0 12.0}
+set target_top_utilization {0.55 0.60}
+set target_top_placed 0.70
 
 read_kit
 if {$block eq "xbar_top"} {
@@ -418,6 +422,141 @@ if {$block eq "xbar_tile"} {
   report_pins east_pins [check_pins $east east {M4 M6} 0 $height] [llength $east]
   set first [ord::dbu_to_microns [[[lindex $tiles 0 1] getBBox] xMax]]
   report_pins clock_pin [check_pins clk south {M5} 0 $first] 1
+
+  # band, spine and top region
+  set tile_box [[lindex $tiles 0 1] getBBox]
+  set spine_height [ord::dbu_to_microns [$tile_box yMin]]
+  set band_height [expr {$height - [ord::dbu_to_microns [$tile_box yMax]]}]
+  judge band_and_spine [expr {$band_height >= [lindex $target_band 0] && $band_height <= [lindex $target_band 1]
+      && $spine_height >= [lindex $target_spine 0] && $spine_height <= [lindex $target_spine 1]}] \
+    [format "band %.2f um, spine %.2f um" $band_height $spine_height] \
+    [format "band %.2f um and spine %.2f um, the targets are about 3 and about 10 um" $band_height $spine_height]
+  judge top_region_setting [expr {$top_utilization >= [lindex $target_top_utilization 0]
+      && $top_utilization <= [lindex $target_top_utilization 1]}] "$top_utilization" \
+    "the top region is sized at $top_utilization, the target is [join $target_top_utilization { to }]"
+
+  # regions
+  # The three regions must be exclusive and together cover the top region
+  # from the last channel to the east edge, and every member must lie in its
+  # own boxes.
+  set core [$block_db getCoreArea]
+  set region_x [expr {[$tile_box xMin] + $tile_count * ([$tile_box getDX] + [ord::microns_to_dbu $channel])}]
+  set wrong {}
+  set covered 0
+  foreach name {top_region east_region spine_region} {
+    set region [$block_db findRegion $name]
+    if {$region eq "NULL"} {
+      lappend wrong "$name missing"
+      continue
+    }
+    if {[$region getRegionType] ne "EXCLUSIVE" || ![llength [$region getGroups]]} {
+      lappend wrong "$name is [$region getRegionType] with [llength [$region getGroups]] groups"
+    }
+    set boxes [$region getBoundaries]
+    foreach box $boxes {
+      set covered [expr {$covered + [$box getDX] * [$box getDY]}]
+      if {[$box xMin] < $region_x || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        lappend wrong "$name reaches outside the top region"
+      }
+    }
+    foreach inst [$region getRegionInsts] {
+      set inside 0
+      set cell [$inst getBBox]
+      foreach box $boxes {
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        lappend wrong "[$inst getName] outside $name"
+      }
+    }
+  }
+  set room [expr {([$core xMax] - $region_x) * double([$core dy])}]
+  if {$covered != $room} {
+    lappend wrong [format "the regions cover %.1f of %.1f um2" [expr {$covered / 1e6}] [expr {$room / 1e6}]]
+  }
+  judge regions [expr {![llength $wrong]}] "three exclusive regions cover the top region and hold their cells" \
+    "[llength $wrong] faults, first [lindex $wrong 0]"
+  set used 0
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    set x0 [expr {max([$cell xMin], $region_x)}]
+    if {[$cell xMax] > $x0} {
+      set used [expr {$used + ([$cell xMax] - $x0) * double([$cell getDY])}]
+    }
+  }
+  set fill [expr {$used / $room}]
+  judge top_region_utilization [expr {$fill <= $target_top_placed}] [format "%.1f%%" [expr {100 * $fill}]] \
+    [format "placed utilization of the top region %.1f%%, the limit is %.0f%%" [expr {100 * $fill}] [expr {100 * $target_top_placed}]]
+
+  # spine repeaters
+  # Every tile's control-bus and scan pins must meet a fixed spine repeater
+  # under the same tile, on a net kept from repair.
+  set wrong {}
+  set count 0
+  foreach entry $tiles {
+    lassign $entry lane inst
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^(ctl_(write|read|phase)|scan_(in|out))\[\d+\]$} [[$iterm getMTerm] getName]]} continue
+      incr count
+      set net [$iterm getNet]
+      set found 0
+      foreach other [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+        set repeater [$other getInst]
+        if {$repeater eq $inst || ![string match spine_* [$repeater getName]]} continue
+        lassign [$repeater getLocation] x y
+        if {[$repeater isFixed] && [$repeater isDoNotTouch] && [$net isDoNotTouch]
+            && $x >= [$box xMin] && $x < [$box xMax] && $y < [$box yMin]} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        lappend wrong "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  judge spine_repeaters [expr {![llength $wrong] && $count == $tile_count * (69 + 2 * $scan_chains)}] \
+    "$count tile pins on fixed repeaters under their tiles" \
+    "[llength $wrong] of $count tile pins without a fixed repeater under their tile, first [lindex $wrong 0]"
+
+  # reset distribution
+  # Each tile's rst must come, through buffers and inverters only, from a
+  # register of its own, and the top keeps one more, nine in all.
+  set sources {}
+  set wrong {}
+  foreach entry $tiles {
+    lassign $entry lane inst
+    set net [[$inst findITerm rst] getNet]
+    set source ""
+    for {set hop 0} {$hop < 32 && $net ne "NULL" && $source eq ""} {incr hop} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[regexp {^(DFF|SDF)} [[$cell getMaster] getName]]} {
+        set source [$cell getName]
+      } elseif {[regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+        set net [[$cell findITerm A] getNet]
+      } else {
+        break
+      }
+    }
+    if {$source eq "" || $source in $sources} {
+      lappend wrong "[$inst getName]/rst from [expr {$source eq "" ? "no register" : $source}]"
+    }
+    lappend sources $source
+  }
+  set registers 0
+  foreach inst [$block_db getInsts] {
+    if {[regexp {^(top_reset|g_tile_reset\\?\[\d+\\?\]\.distribution)\$} [$inst getName]]} {
+      incr registers
+    }
+  }
+  judge reset_registers [expr {![llength $wrong] && $registers == $tile_count + 1}] \
+    "$registers distribution registers, one for each tile" \
+    "$registers distribution registers, [llength $wrong] tiles without their own, first [lindex $wrong 0]"
 }
 
 if {$misses} {

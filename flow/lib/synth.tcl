@@ -42,6 +42,14 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $design
 
+# registers that share a D input but drive separate branches
+# opt_merge folds equal registers into one unless they carry keep, and the
+# attribute must be set on the flop cells, which exist only after proc.
+if {[info exists kept_registers] && $kept_registers ne ""} {
+  yosys proc
+  setattr -set keep 1 {*}$kept_registers
+}
+
 # generic synthesis
 if {$flatten} {
   synth -top $design -flatten

@@ -10,6 +10,99 @@ link_design $design
 set replaced [replace_scan_flops scan_enable $scan_exclude]
 puts "scan flops $replaced"
 
+proc instance_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# fan-in logic of the given input pins, back to registers, ports and tiles
+proc fanin_logic {inputs} {
+  set cone [dict create]
+  for {set i 0} {$i < [llength $inputs]} {incr i} {
+    set net [[lindex $inputs $i] getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      if {[dict exists $cone $inst] || [is_register $inst] || [[$inst getMaster] isBlock]} continue
+      dict set cone $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend inputs $input
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# registers that match the patterns, and the logic that feeds them alone
+proc register_logic {patterns} {
+  set cells {}
+  set own_inputs {}
+  set other_inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend other_inputs $iterm
+        }
+      }
+      continue
+    }
+    set data [$inst findITerm D]
+    if {![is_register $inst] || $data eq "NULL"} continue
+    if {[matches_any [$inst getName] $patterns]} {
+      lappend cells $inst
+      lappend own_inputs $data
+    } else {
+      lappend other_inputs $data
+    }
+  }
+  set shared [fanin_logic $other_inputs]
+  foreach inst [dict keys [fanin_logic $own_inputs]] {
+    if {![dict exists $shared $inst]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# registers and gates that drive the given input pins, back to the first registers
+proc driving_cells {inputs} {
+  set cells [dict create]
+  for {set i 0} {$i < [llength $inputs]} {incr i} {
+    set net [[lindex $inputs $i] getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      if {[dict exists $cells $inst] || [[$inst getMaster] isBlock]} continue
+      dict set cells $inst 1
+      if {[is_register $inst]} continue
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend inputs $input
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
 # own cell area
 set block [ord::get_db_block]
 set tiles {}
@@ -20,7 +113,7 @@ foreach inst [$block getInsts] {
     lappend tiles $inst
     continue
   }
-  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + [instance_area $inst]}]
 }
 if {[llength $tiles] != $tile_count} {
   error "[llength $tiles] tiles in the netlist, $tile_count expected"
@@ -32,20 +125,35 @@ proc lane_order {a b} {
 }
 set tiles [lsort -command lane_order $tiles]
 
+# configuration and cell done
+# Their registers, with the logic that feeds only them, are kept in a strip
+# along the east edge, because cfg_in_valid and cfg_out_ready arrive 500 ps
+# into the cycle and go straight into that logic.
+set east_cells [register_logic $east_registers]
+set east_area 0.0
+foreach inst $east_cells {
+  set east_area [expr {$east_area + [instance_area $inst]}]
+}
+
 # outline
 # Positions are multiples of 0.432 um (eight sites, nine M5 tracks), so
-# that every tile's pins stay on the top's tracks.
+# that every tile's pins stay on the top's tracks. The top region and its
+# east strip are sized from the cell area after scan replacement.
 set grid 0.432
 set tile_master [[lindex $tiles 0] getMaster]
 set side [ord::dbu_to_microns [$tile_master getWidth]]
 set height [expr {$spine + $side + $band}]
+set row_span [expr {$height - 2 * $row_height}]
 set west $grid
-set top_width [expr {ceil($cell_area / $top_utilization / $height / $grid) * $grid}]
+set top_width [expr {ceil($cell_area / $top_utilization / $row_span / $grid) * $grid}]
+set east_width [expr {ceil($east_area / $top_utilization / $row_span / $grid) * $grid}]
 set top_x [expr {$west + $tile_count * ($side + $channel)}]
 set width [expr {$top_x + $top_width}]
-puts [format "outline %.3f x %.3f um, tile %.3f, top region %.3f, aspect %.2f" \
-  $width $height $side $top_width [expr {$width / $height}]]
 set inset_x [expr {4 * 0.054}]
+puts [format "own cells %.1f um2, east strip %.1f um2 in %d cells" $cell_area $east_area [llength $east_cells]]
+puts [format "outline %.3f x %.3f um (%.1f um2), tile %.3f, top region %.3f wide with an east strip of %.3f, aspect %.2f" \
+  $width $height [expr {$width * $height}] $side $top_width $east_width [expr {$width / $height}]]
+puts [format "top region utilization %.1f%%" [expr {100.0 * $cell_area / (($top_width - $inset_x) * $row_span)}]]
 initialize_floorplan -site $site_name -die_area "0 0 $width $height" \
   -core_area "$inset_x $row_height [expr {$width - $inset_x}] [expr {$height - $row_height}]"
 source $platform_dir/openRoad/make_tracks.tcl
@@ -58,18 +166,6 @@ foreach tile $tiles {
   place_inst -name [$tile getName] -origin "$x $spine" -orientation R0 -status FIRM
   incr lane
 }
-
-# channels
-# No rows and no cells between the tiles, nor between the last tile and the top region.
-set lane 0
-foreach tile $tiles {
-  set x [expr {$west + $lane * ($side + $channel) + $side}]
-  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $spine] \
-    [ord::microns_to_dbu [expr {$x + $channel}]] [ord::microns_to_dbu [expr {$spine + $side}]]]
-  incr lane
-}
-odb::dbBlockage_create $block 0 [ord::microns_to_dbu $spine] \
-  [ord::microns_to_dbu $west] [ord::microns_to_dbu [expr {$spine + $side}]]
 
 # lane pins
 # Each top lane pin lies straight above or below the tile pin that it feeds.
@@ -134,6 +230,9 @@ spread_pins [lreverse $east] $east_pin_layer 1.0 [expr {$height - 2.0}] vertical
   [lreverse $pin_size]
 
 # taps
+# The halo cuts the rows in the channels, west of tile 0 and between tile 7
+# and the top region, so no cell is placed there. Placement blockages would
+# do the same, but the global placer counts them into every region's area.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $channel -halo_width_y 0
 
@@ -167,5 +266,248 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells [$tile_master getName] -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
+
+# spine repeaters
+# Each bit of ctl_write, ctl_read and ctl_phase leaves the top region through
+# a head repeater at the spine's east end, under the channel between tile 7
+# and the region, and runs west along the spine through one repeater under
+# every tile, from tile 7 to tile 0. A tile repeater drives its own tile's pin
+# and the next repeater about 82 um further west. The tiles' scan chains run
+# between the east edge and their tiles through the same heads and tile
+# repeaters. The tile repeaters and the spine nets are fixed and kept from
+# repair, and the nets are meant for M6. The heads are fixed but may be
+# resized: repair rejects a net whose load is kept from it (RSZ-3006), and a
+# head isolates the spine from the driver's local loads.
+set occupied [dict create]
+proc free_site {row x sites} {
+  global occupied
+  lassign [$row getOrigin] x0 y
+  if {![dict exists $occupied $y]} {
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box yMin] <= $y && [$box yMax] > $y} {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+    dict set occupied $y $spans
+  }
+  set site [[$row getSite] getWidth]
+  set width [expr {$sites * $site}]
+  set x [expr {$x0 + round(double($x - $x0) / $site) * $site}]
+  while {1} {
+    set clash 0
+    foreach span [dict get $occupied $y] {
+      lassign $span low high
+      if {$x < $high && $x + $width > $low} {
+        set clash 1
+        break
+      }
+    }
+    if {!$clash} break
+    incr x $site
+    if {$x + $width > [[$row getBBox] xMax]} {
+      error "no free site in [$row getName] for a repeater"
+    }
+  }
+  dict lappend occupied $y [list $x [expr {$x + $width}]]
+  return [list $x $y]
+}
+
+proc spine_rows {count} {
+  global spine
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] x y
+    if {$y < [ord::microns_to_dbu $spine]} {
+      lappend rows [list $y $row]
+    }
+  }
+  return [lrange [lmap entry [lsort -integer -decreasing -index 0 $rows] {lindex $entry 1}] 0 [expr {$count - 1}]]
+}
+
+# The next slot of a cluster takes a fixed repeater of the given name, which
+# drives a new net of the same name.
+proc place_repeater {cluster name} {
+  global clusters repeater_master
+  dict with clusters $cluster {
+    set row [lindex $rows [expr {$next / $per_row}]]
+    set site [[$row getSite] getWidth]
+    set sites [expr {[$repeater_master getWidth] / $site}]
+    set location [free_site $row [expr {$x + ($next % $per_row) * ($sites + $spacing) * $site}] [expr {$sites + $spacing}]]
+    incr next
+  }
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $repeater_master $name]
+  $inst setOrient [$row getOrient]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus FIRM
+  [$inst findITerm Y] connect [odb::dbNet_create $block $name]
+  return $inst
+}
+
+# A net gets one repeater at each stop, in order from its driver. A stop
+# names its cluster and the load pin, if any, that moves to its repeater.
+proc build_chain {name source stops} {
+  global spine_objects
+  set previous $source
+  foreach stop $stops {
+    lassign $stop cluster load
+    set repeater [place_repeater $cluster ${name}_$cluster]
+    [$repeater findITerm A] connect $previous
+    set previous [[$repeater findITerm Y] getNet]
+    if {$load ne ""} {
+      $load disconnect
+      $load connect $previous
+    }
+    if {$cluster ne "head"} {
+      lappend spine_objects $repeater
+    }
+    lappend spine_objects $previous
+  }
+  return $previous
+}
+
+set repeater_master [[ord::get_db] findMaster $spine_repeater]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set bus_pins {}
+foreach iterm [[lindex $tiles 0] getITerms] {
+  set name [[$iterm getMTerm] getName]
+  if {[regexp {^ctl_(write|read|phase)\[\d+\]$} $name]} {
+    lappend bus_pins [list [ord::dbu_to_microns [[$iterm getBBox] xCenter]] $name]
+  }
+}
+set bus_pins [lsort -real -index 0 $bus_pins]
+set pin_center [ord::microns_to_dbu [expr {([lindex $bus_pins 0 0] + [lindex $bus_pins end 0]) / 2}]]
+set slot [expr {[$repeater_master getWidth] + $site_width}]
+set clusters [dict create]
+set lane 0
+foreach tile $tiles {
+  dict set clusters tile$lane [dict create rows [spine_rows $spine_repeater_rows] per_row $spine_repeater_columns \
+    spacing 1 next 0 x [expr {[lindex [$tile getOrigin] 0] + $pin_center - $spine_repeater_columns * $slot / 2}]]
+  incr lane
+}
+dict set clusters head [dict create rows [spine_rows $spine_head_rows] per_row $spine_head_columns \
+  spacing $spine_head_spacing next 0 x [expr {[[[lindex $tiles end] getBBox] xMax] + $site_width}]]
+
+set spine_objects {}
+foreach entry $bus_pins {
+  set pin [lindex $entry 1]
+  regexp {^(\w+)\[(\d+)\]$} $pin -> bus bit
+  set source [[[lindex $tiles 0] findITerm $pin] getNet]
+  set stops [list [list head ""]]
+  for {set lane [expr {$tile_count - 1}]} {$lane >= 0} {incr lane -1} {
+    set iterm [[lindex $tiles $lane] findITerm $pin]
+    if {[$iterm getNet] ne $source} {
+      error "u_tile$lane/$pin is not on the net of the other tiles"
+    }
+    lappend stops [list tile$lane $iterm]
+  }
+  build_chain spine_${bus}_$bit $source $stops
+}
+
+set lane 0
+foreach tile $tiles {
+  for {set bit 0} {$bit < $scan_chains} {incr bit} {
+    set iterm [$tile findITerm "scan_in\[$bit\]"]
+    set port [lindex [[$iterm getNet] getBTerms] 0]
+    regexp {\[(\d+)\]} [$port getName] -> index
+    set stops [list [list head ""]]
+    for {set stop [expr {$tile_count - 1}]} {$stop > $lane} {incr stop -1} {
+      lappend stops [list tile$stop ""]
+    }
+    lappend stops [list tile$lane $iterm]
+    build_chain spine_scan_in_$index [$iterm getNet] $stops
+
+    # The port keeps its net, which the last repeater drives.
+    set iterm [$tile findITerm "scan_out\[$bit\]"]
+    set port [lindex [[$iterm getNet] getBTerms] 0]
+    regexp {\[(\d+)\]} [$port getName] -> index
+    set port_net [$iterm getNet]
+    $iterm disconnect
+    set source [odb::dbNet_create $block spine_scan_out_${index}_pin]
+    $iterm connect $source
+    lappend spine_objects $source
+    set stops {}
+    for {set stop $lane} {$stop < $tile_count} {incr stop} {
+      lappend stops [list tile$stop ""]
+    }
+    lappend stops [list head ""]
+    set last [build_chain spine_scan_out_$index $source $stops]
+    set head [[$last getFirstOutput] getInst]
+    [$head findITerm Y] disconnect
+    [$head findITerm Y] connect $port_net
+    set spine_objects [lreplace $spine_objects end end]
+    odb::dbNet_destroy $last
+  }
+  incr lane
+}
+global_connect
+foreach object $spine_objects {
+  $object setDoNotTouch 1
+}
+puts "spine repeaters [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spine_*]]"
+
+# regions
+# Every cell of the top's own logic is fenced in the top region. The
+# configuration and cell-done logic has a strip along the east edge, and the
+# registers and gates that drive the spine heads have a box in the south-west
+# corner, at the spine's east end. The tile reset registers stay free, so
+# that each one is placed between the synchronizer and its tile. The placers
+# take a region's cells from its group.
+set spine_cells [driving_cells [lmap inst [$block getInsts] {
+  expr {[string match spine_ctl_*_head [$inst getName]] ? [$inst findITerm A] : [continue]}
+}]]
+set spine_area 0.0
+foreach inst $spine_cells {
+  set spine_area [expr {$spine_area + [instance_area $inst]}]
+}
+set spine_width [expr {ceil($spine_area / $top_utilization / ($spine - $row_height) / $grid) * $grid}]
+set east_x [expr {$width - $east_width}]
+set spine_x [expr {$top_x + $spine_width}]
+set top_y [expr {$height - $row_height}]
+set region_boxes [dict create \
+  top_region [list [list $spine_x $row_height $east_x $top_y] [list $top_x $spine $spine_x $top_y]] \
+  east_region [list [list $east_x $row_height [expr {$width - $inset_x}] $top_y]] \
+  spine_region [list [list $top_x $row_height $spine_x $spine]]]
+set members [dict create top_region {} east_region {} spine_region {}]
+set assigned [dict create]
+foreach inst $east_cells {
+  dict set assigned $inst east_region
+}
+foreach inst $spine_cells {
+  dict set assigned $inst spine_region
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  if {[dict exists $assigned $inst]} {
+    dict lappend members [dict get $assigned $inst] $inst
+  } elseif {![matches_any [$inst getName] $free_registers]} {
+    dict lappend members top_region $inst
+  }
+}
+dict for {name boxes} $region_boxes {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst [dict get $members $name] {
+    $region addInst $inst
+    $group addInst $inst
+    set area [expr {$area + [instance_area $inst]}]
+  }
+  set room 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set room [expr {$room + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  puts [format "%s %d cells, %.1f of %.1f um2 (%.1f%%)" $name [llength [dict get $members $name]] $area $room \
+    [expr {100.0 * $area / $room}]]
+}
 
 save_stage 2_floorplan

@@ -8,6 +8,8 @@ set flatten 1
 set clock_period 941
 set flavors {R L}
 set corner SS
+# the reset distribution registers of the top and of each tile
+set kept_registers {w:top_reset %ci1 w:g_tile_reset*distribution %ci1}
 
 # tile views
 set tile_lef build/xbar_tile/xbar_tile.lef
@@ -20,6 +22,14 @@ set channel 10.368
 set band 3.24
 set spine 10.8
 set top_utilization 0.58
+set east_registers {u_config.* u_cell_done.*}
+set free_registers {g_tile_reset*}
+set spine_repeater BUFx12f_ASAP7_75t_L
+set spine_repeater_rows 8
+set spine_repeater_columns 17
+set spine_head_rows 20
+set spine_head_columns 7
+set spine_head_spacing 6
 
 # pins
 set asynchronous_inputs {rst_n}
@@ -63,8 +73,14 @@ set scan_chain_limit 1200
 # placement
 set buffer_ports 1
 set max_wire_length 180
-set place_density 0.65
-set thread_count 8
+set place_density 0.70
+# The spine nets run straight along the spine on M6, the horizontal layer
+# with the lowest resistance below M7, and are estimated with its RC.
+set net_layers {spine_* M6}
+# Repair leaves 50 ps for the clock tree and routing.
+set place_setup_margin 50
+# the thread count of openroad -threads, which make passes from THREADS
+set thread_count [expr {[llength [info commands thread_count]] ? [thread_count] : 8}]
 
 # reports
 set path_reports {}

@@ -273,7 +273,7 @@ The tile's budgets follow from the top's. A lane word crosses the north band, on
 Floorplan
 ---------
 
-The outline is a rectangle about nine times as wide as tall. From west to east it holds tiles 0 to 7 in one row and then the top region. Tiles are square, with side s set by 52% utilization of the tile's cells, and the channels between them are at most 12 um wide and hold no rows. A north band of about 3 um holds the top's input buffers for ``rx_data``, and a south spine of about 10 um holds the control bus and its repeaters, the clock trunk, the output buffers for ``bank_data``, and the reset and scan distribution. The outline height is H = 3 + s + 10 um.
+The outline is a rectangle about nine times as wide as tall. From west to east it holds tiles 0 to 7 in one row and then the top region. Tiles are square, with side s set by 52% utilization of the tile's cells, and the channels between them are at most 12 um wide and hold no rows. A north band of about 3 um holds the top's input buffers for ``rx_data``, and a south spine of about 10 um holds the control bus and its repeaters, the clock trunk, the output buffers for ``bank_data``, and the reset and scan distribution. The outline height is H = 3 + s + 10 um. With the tile at 71.28 um, the current outline is 716.688 um by 85.320 um, a ratio of 8.4, with a top region 63.072 um wide at 58% of its measured cell area. It is fixed at RTL freeze.
 
 The top region at the east end holds the front end, start control, address diagonal, cell done and configuration. Port control enters at its north edge, bank addresses leave at its south edge, and configuration, cell done and test use the east edge beside it.
 

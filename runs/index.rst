@@ -50,3 +50,14 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - -
      - 44,861.4 with the tiles
      - :doc:`top_placement_1`
+   * - top-2
+     - 2bc2bf4
+     - top
+     - placement
+     - 0.0 (worst +40.7)
+     - 0.0
+     - -
+     - -
+     - -
+     - 44,440.7 with the tiles
+     - :doc:`top_placement_2`

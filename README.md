@@ -13,16 +13,17 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock | 941 ps at SS, 0.63 V, 100 C | tile placed: +75.1 ps worst slack | tile-2, 5fce29b |
-| | | top placed: -248.2 ps worst slack | top-1, 52d033b |
+| | | top placed: +40.7 ps worst slack, control bus to tile 0 +40.7 ps | top-2, 2bc2bf4 |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | constraints/ |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | early check, ci |
 | bank_write_pct at full load | 100 | 100.0 | bench run workload |
 | First word to its bank | within 6 cycles of the start decision | 5 cycles, asserted in every run | bench |
 | Tile size (estimate) | 21,500 cells | 15,832 cells at D = 11 | first synthesis |
 | Top size (estimate) | 12,500 cells | 20,573 cells | first synthesis |
-| Scan | 4 chains a level, at most 1,200 flops | tile 1,107 and 1,108; top up to 1,115 | tile-2, top-1 |
+| Scan | 4 chains a level, at most 1,200 flops | tile 1,107 and 1,108; top 1,114 and 1,115 | tile-2, top-2 |
 | Tile utilization | 52% | 53.5% at floorplan, 54.0% placed | tile-2 |
-| Channels between tiles | at most 12 um | 10 um | top-1 |
+| Channels between tiles | at most 12 um | 10 um | top-2 |
+| Outline | about 9 to 1 | 716.688 x 85.320 um, 8.4 to 1 | top-2 |
 | Insertion and skew | 600 ps, 100 ps | not measured yet | |
 | SLVT share | 28% a level | not measured yet | |
 | Static IR drop | 3% at 1.25x peak power per placement | not measured yet | |

@@ -26,7 +26,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - A spine register on the control bus breaks the staging balance. On ``ctl_read`` alone it delays every read by one cycle and the ring is overwritten as in R1. On both strobes it needs a second 256-flop alignment register per tile, which limits D to 10.
      - serious
      - The control bus crosses the spine in one cycle with no register. The spare latency cycles are kept for rotator or output stages.
-     - placed timing of the control-bus paths from the top region to tile 0 and tile 7, func mode at SS, in the record of the first placed top
+     - placed timing of the control-bus paths from the top region to tile 0 and tile 7, func mode at SS, in the run records of the first and second top placements (+40.7 ps to tile 0 in the second)
    * - R4
      - Short, cut or dropped cells leave the tile pointers out of step until reset. A cell cut after 20 words that still issues 32 reads writes 12 words of the next cell into its own banks.
      - serious

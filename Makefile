@@ -38,6 +38,21 @@ define run_stage
 endef
 
 # tile
+# The stages after placement read back_end.tcl.
+TILE_OPENROAD := nice openroad -no_init -exit -threads 6
+TILE_BACK_END := $(LIBRARY) flow/lib/layout.tcl flow/xbar_tile/setup.tcl flow/xbar_tile/back_end.tcl \
+	constraints/xbar_tile.func.sdc $(TOOLS)
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+TILE_FLAVORS := R L SL
+TILE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavor,$(TILE_FLAVORS),$(ASAP7)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+TILE_GDS := $(foreach flavor,$(TILE_FLAVORS),$(ASAP7)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+.PHONY: route-tile final-tile gds-tile
+
+route-tile: $(TILE)/5_route.odb
+final-tile: $(TILE)/6_final.odb
+gds-tile: $(TILE)/6_final.gds
+
 $(TILE)/1_synth.hash: FORCE | $(TILE)
 	@scripts/stage_hash.sh $@ @$(RTL_LIST) flow/lib/synth.tcl flow/lib/platform.tcl flow/xbar_tile/setup.tcl $(TOOLS)
 
@@ -58,11 +73,43 @@ $(TILE)/3_place.odb: $(TILE)/3_place.hash
 	$(call run_stage,xbar_tile,$(OPENROAD) flow/lib/place.tcl,3_place)
 
 $(TILE)/4_cts.hash: $(TILE)/3_place.odb FORCE
-	@scripts/stage_hash.sh $@ $< $(LIBRARY) flow/xbar_tile/clock.tcl flow/xbar_tile/setup.tcl \
-		constraints/xbar_tile.func.sdc $(TOOLS)
+	@scripts/stage_hash.sh $@ $< flow/xbar_tile/clock.tcl $(TILE_BACK_END)
 
-$(TILE)/4_cts.odb: $(TILE)/4_cts.hash
-	$(call run_stage,xbar_tile,$(OPENROAD) flow/xbar_tile/clock.tcl,4_cts)
+$(TILE)/4_cts.odb $(TILE)/scan.v &: $(TILE)/4_cts.hash
+	$(call run_stage,xbar_tile,$(TILE_OPENROAD) flow/xbar_tile/clock.tcl,4_cts)
+
+$(TILE)/5_1_detail.hash: $(TILE)/4_cts.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/lib/route.tcl $(TILE_BACK_END)
+
+$(TILE)/5_1_detail.odb $(TILE)/5_1_detail.spef &: $(TILE)/5_1_detail.hash
+	$(call run_stage,xbar_tile,$(TILE_OPENROAD) flow/lib/route.tcl,5_1_detail)
+
+$(TILE)/5_route.hash: $(TILE)/5_1_detail.odb $(TILE)/5_1_detail.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/lib/route_hold.tcl $(TILE_BACK_END)
+
+$(TILE)/5_route.odb: $(TILE)/5_route.hash
+	$(call run_stage,xbar_tile,$(TILE_OPENROAD) flow/lib/route_hold.tcl,5_2_hold)
+
+$(TILE)/6_final.hash: $(TILE)/5_route.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/lib/final.tcl $(TILE_BACK_END)
+
+$(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef $(TILE)/6_final.sdc &: $(TILE)/6_final.hash
+	$(call run_stage,xbar_tile,$(TILE_OPENROAD) flow/lib/final.tcl,6_final)
+
+# The technology file names its LEFs relative to the DEF, so it is written
+# beside the DEF for each stream.
+$(TILE)/gds.hash: $(TILE)/6_final.def FORCE
+	@scripts/stage_hash.sh $@ $< $(TILE_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) "=$(shell klayout -v)"
+
+$(TILE)/6_final.gds: $(TILE)/gds.hash
+	@echo "xbar_tile: 6_final.gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(TILE)/6_final.lyt --reference-dir $(TILE) --lef-files $(TILE_LEFS)
+	@klayout -zz -rd design_name=xbar_tile -rd in_def=$(TILE)/6_final.def -rd in_files="$(TILE_GDS)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(TILE)/6_final.lyt -rd out_file=$(TILE)/6_final.tmp.gds \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TILE)/6_gds.log 2>&1 \
+		|| { tail -25 $(TILE)/6_gds.log; echo "xbar_tile: 6_final.gds failed, see $(TILE)/6_gds.log"; exit 1; }
+	@mv $(TILE)/6_final.tmp.gds $@
 
 $(TILE)/views.hash: $(TILE)/3_place.odb FORCE
 	@scripts/stage_hash.sh $@ $< $(LIBRARY) flow/lib/views.tcl flow/xbar_tile/setup.tcl \
@@ -92,6 +139,60 @@ $(TOP)/3_place.hash: $(TOP)/2_floorplan.odb FORCE
 
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
 	$(call run_stage,xbar_top,$(OPENROAD) flow/lib/place.tcl,3_place)
+
+# The stages after placement read back_end.tcl and the tile's views of every corner.
+TOP_OPENROAD := nice taskset -c 9-14 openroad -no_init -exit -threads 6
+TOP_BACK_END := $(LIBRARY) flow/lib/layout.tcl flow/xbar_top/setup.tcl flow/xbar_top/back_end.tcl \
+	flow/xbar_top/clock_report.tcl constraints/xbar_top.func.sdc $(TILE)/xbar_tile_SS.lib $(TILE)/xbar_tile_FF.lib $(TOOLS)
+
+.PHONY: cts-top route-top final-top gds-top
+
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
+
+$(TOP)/4_cts.hash: $(TOP)/3_place.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/clock.tcl $(TOP_BACK_END)
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.hash
+	$(call run_stage,xbar_top,$(TOP_OPENROAD) flow/xbar_top/clock.tcl,4_cts)
+
+$(TOP)/5_global.hash: $(TOP)/4_cts.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/route.tcl $(TOP_BACK_END)
+
+$(TOP)/5_global.odb: $(TOP)/5_global.hash
+	$(call run_stage,xbar_top,$(TOP_OPENROAD) flow/xbar_top/route.tcl,5_global)
+
+$(TOP)/5_route.hash: $(TOP)/5_global.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/detail.tcl $(TOP_BACK_END)
+
+$(TOP)/5_route.odb: $(TOP)/5_route.hash
+	$(call run_stage,xbar_top,$(TOP_OPENROAD) flow/xbar_top/detail.tcl,5_route)
+
+$(TOP)/6_final.hash: $(TOP)/5_route.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/final.tcl $(TOP_BACK_END)
+
+$(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc &: $(TOP)/6_final.hash
+	$(call run_stage,xbar_top,$(TOP_OPENROAD) flow/xbar_top/final.tcl,6_final)
+
+# The tile is streamed in from its own GDS, in place of its abstract.
+TOP_LEFS := $(TILE_LEFS) $(TILE)/xbar_tile.lef
+TOP_GDS := $(TILE_GDS) $(TILE)/6_final.gds
+
+$(TOP)/gds.hash: $(TOP)/6_final.def $(TILE)/6_final.gds FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) \
+		"=$(shell klayout -v)"
+
+$(TOP)/6_final.gds: $(TOP)/gds.hash
+	@echo "xbar_top: 6_final.gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(TOP)/6_final.lyt --reference-dir $(TOP) --lef-files $(TOP_LEFS)
+	@klayout -zz -rd design_name=xbar_top -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_GDS)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/6_final.lyt -rd out_file=$(TOP)/6_final.tmp.gds \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1 \
+		|| { tail -25 $(TOP)/6_gds.log; echo "xbar_top: 6_final.gds failed, see $(TOP)/6_gds.log"; exit 1; }
+	@mv $(TOP)/6_final.tmp.gds $@
 
 # checks of the placed databases against the floorplan and scan targets
 check-floorplan: check-floorplan-tile check-floorplan-top
@@ -145,6 +246,34 @@ ci-function:
 ci-early: ci-flow synth-top
 	signoff run signoff/xbar_tile.toml --early $(TILE)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_early
 	signoff run signoff/xbar_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
+
+# the project's own checks on the final netlists, run after sign-off
+FINAL_TILE_NETLIST := $(TILE)/6_final.v
+FINAL_TOP_NETLIST := $(TOP)/6_final.v
+
+.PHONY: own-checks check-reset check-scan check-slvt check-reset-rtl signoff
+
+check-reset-rtl:
+	checks/reset_sim/run.sh
+
+check-reset:
+	checks/reset_sim/run.sh $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
+
+check-scan:
+	checks/scan_shift/run.py $(FINAL_TILE_NETLIST)
+	checks/scan_shift/run.py $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
+
+check-slvt:
+	checks/slvt_share.py $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
+
+own-checks: check-reset check-scan check-slvt
+
+# the whole sign-off: every level to GDS, sign-off of the tile and then the top, then the own checks
+signoff:
+	$(MAKE) --no-print-directory final-tile views-tile final-top
+	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory own-checks
 
 clean-flow:
 	rm -rf $(TILE) $(TOP)

@@ -1,38 +1,78 @@
 source flow/lib/common.tcl
+source flow/xbar_tile/back_end.tcl
+source flow/lib/layout.tcl
 
-read_kit
+read_libraries $corners
 read_db $build_dir/3_place.odb
+foreach lef [cell_lefs $clock_flavors] {
+  read_lef $lef
+}
 read_constraints func
 set_layer_parasitics
 set_dont_use $dont_use_cells
+
+# port buffers and scan enable tree
+# Placement leaves every port on its cells, scan_out on the last flop of its
+# chain and scan_enable on all 4,781 scan and gate pins. The case analysis on
+# scan_enable is lifted so that buffer_ports and repair_design reach it too.
+unset_case_analysis [get_ports scan_enable]
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports scan_enable]
+detailed_placement
 
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on
 # M5 at 19, so the tree is sized against M5.
 set_wire_rc -clock -layer M5
 
+# clock gates
+# Each staging gate drives its eight flops without buffers of its own, which
+# the netlist's x1 gate is too weak for. The tree builder takes the gates as
+# leaves and balances them against the ungated flops.
+set gates [get_cells -filter "ref_name =~ ICG*"]
+foreach gate $gates {
+  replace_cell $gate $clock_gate_cell
+}
+suppress_message CTS 44
+set_cts_config -skip_nets [get_nets -of_objects [get_pins -of_objects $gates -filter "direction == output"]]
+
 # tree
-# Low-Vt buffers keep the tile's share of the insertion budget (200 ps with
-# the clock gates), and the gated leaves are balanced against the ungated ones.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
 repair_clock_nets
+set_dont_use [lmap flavor $clock_flavors {format "*_ASAP7_75t_%s" $flavor}]
 
 # Port budgets now count from the mean arrival at the registers, so the
 # constraints are read again with the tree built.
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
+report_corners 4_tree
+report_clock_skew > $build_dir/reports/4_tree.skew.txt
+report_clock_latency -include_internal_latency > $build_dir/reports/4_tree.latency.txt
 
 # repair and legalization
 repair_timing -setup -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-report_clock_min_period
+# scan chains
+# Hold buffers may now stand between the flops of a chain, and
+# scan_chain_lengths follows them.
+set lengths [scan_chain_lengths {scan_in[%d]} $scan_chains]
+set flops [llength [scan_flops]]
+puts "scan chains $lengths of $flops scan flops"
+if {[tcl::mathop::+ {*}$lengths] != $flops || [tcl::mathfunc::max {*}$lengths] > $scan_chain_limit} {
+  error "scan chains $lengths do not hold the $flops scan flops in chains of at most $scan_chain_limit"
+}
+write_verilog -remove_cells [physical_only_masters] $build_dir/scan.v
+
 report_clock_skew > $build_dir/reports/4_cts.skew.txt
-report_clock_latency > $build_dir/reports/4_cts.latency.txt
+report_clock_latency -include_internal_latency > $build_dir/reports/4_cts.latency.txt
 report_stage 4_cts
+report_corners 4_cts
 save_stage 4_cts

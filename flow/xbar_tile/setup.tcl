@@ -41,4 +41,4 @@ set scan_chain_limit 1200
 set buffer_ports 0
 set max_wire_length 200
 set place_density 0.62
-set thread_count 8
+set thread_count 6

@@ -1,0 +1,78 @@
+# Settings of the stages after placement. They stay out of setup.tcl, which
+# every stage hashes, so that a change here leaves synthesis and placement.
+
+# corners
+set corners {SS FF}
+
+# tile views
+# TILE_VIEWS and TILE_STAGE name other views of the tile and the stage whose
+# clock report goes with them, for a top run ahead of the routed tile.
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/xbar_tile"}]
+set tile_stage [expr {[info exists ::env(TILE_STAGE)] ? $::env(TILE_STAGE) : "6_final"}]
+set tile_liberties [dict create SS $tile_views/xbar_tile_SS.lib FF $tile_views/xbar_tile_FF.lib]
+
+# The tile's own tree from its clk pin to its registers, at each corner.
+# The top's registers are balanced against the tile's.
+set tile_tree_report build/xbar_tile/reports/$tile_stage.corners.txt
+
+# clock trunk
+set clock_flavors {SL}
+# The trunk buffer is kept out of the tree builder's list, which skips a
+# net that one of its own buffers drives (CTS-0105).
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set trunk_y 5.4
+set tile_driver_y 7.56
+set trunk_width 0.16
+set trunk_spacing 0.072
+
+set trunk_wire_length 250
+set top_branch_stages 4
+
+# repair
+set hold_margin 5
+
+# routing
+# M1 holds the cells' pins and rails, so signal wires start on M2. M8 and
+# M9 carry only power.
+set route_signal_layers M2-M7
+set route_clock_layers M6-M7
+set route_adjustment 0.25
+set spine_on_clock_layers 1
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+proc read_top_libraries {} {
+  global corners tile_liberties
+  read_libraries $corners
+  foreach corner $corners {
+    read_liberty -corner $corner [dict get $tile_liberties $corner]
+  }
+}
+
+# Cells that the flow adds join no region. Each one that lies in a region's
+# box joins that region, so that legalization keeps it there.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set regions [$block getRegions]
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+    foreach region $regions {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $region addInst $inst
+          foreach group [$region getGroups] {
+            $group addInst $inst
+          }
+        }
+      }
+    }
+  }
+}

@@ -61,3 +61,25 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - -
      - 44,440.7 with the tiles
      - :doc:`top_placement_2`
+   * - tile-3
+     - back-end commit of this pass
+     - tile
+     - detailed route
+     - 0.0 (worst +20.4)
+     - 0.0
+     - +5.1 at FF
+     - 0
+     - not read
+     - see the cell report of the run
+     - :doc:`back_end_1`
+   * - top-3
+     - back-end commit of this pass
+     - top
+     - global route
+     - -0.3
+     - -0.3
+     - +5.0 at FF
+     - 0
+     - -
+     - 44,929
+     - :doc:`back_end_1`

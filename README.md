@@ -6,7 +6,7 @@ Waiheke-XBAR is the 32-port shared-buffer write crossbar of one pipe of a 12.8 T
 
 The placed tile of run tile-2, 71.3 um square, drawn by `scripts/layout_picture.py` from its DEF.
 
-The design is **not signed off**. Both levels are synthesized and placed at full size; routing, the power analysis and the sign-off runs of both levels are the next work, and every open item is listed in `signoff/pending` and below.
+The design is **not signed off**. Both levels are synthesized and placed at full size and meet 941 ps at placement. A first back-end pass has taken the tile through routing and the top through global routing; the routed databases, the power analysis and the sign-off runs of both levels are the next work, and the open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 | Tile utilization | 52% | 53.5% at floorplan, 54.0% placed | tile-2 |
 | Channels between tiles | at most 12 um | 10 um | top-2 |
 | Outline | about 9 to 1 | 716.688 x 85.320 um, 8.4 to 1 | top-2 |
-| Insertion and skew | 600 ps, 100 ps | not measured yet | |
+| Insertion and skew | 600 ps, 100 ps | estimate at global route: 470.7 ps and 55.6 ps at SS, func | top-3, tile views after the tree |
 | SLVT share | 28% a level | not measured yet | |
 | Static IR drop | 3% at 1.25x peak power per placement | not measured yet | |
 

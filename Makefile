@@ -22,7 +22,7 @@ synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 place-tile: $(TILE)/3_place.odb
 cts-tile: $(TILE)/4_cts.odb
-views-tile: $(TILE)/xbar_tile.lef $(TILE)/xbar_tile_SS.lib
+views-tile: $(TILE)/xbar_tile.lef $(TILE)/xbar_tile_place_SS.lib $(TILE)/xbar_tile_SS.lib
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
@@ -40,7 +40,7 @@ endef
 # tile
 # The stages after placement read back_end.tcl.
 TILE_OPENROAD := nice openroad -no_init -exit -threads 6
-TILE_BACK_END := $(LIBRARY) flow/lib/layout.tcl flow/xbar_tile/setup.tcl flow/xbar_tile/back_end.tcl \
+TILE_BACK_END := $(LIBRARY) flow/lib/layout.tcl flow/lib/clock_arrival.tcl flow/xbar_tile/setup.tcl flow/xbar_tile/back_end.tcl \
 	constraints/xbar_tile.func.sdc $(TOOLS)
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 TILE_FLAVORS := R L SL
@@ -111,14 +111,22 @@ $(TILE)/6_final.gds: $(TILE)/gds.hash
 		|| { tail -25 $(TILE)/6_gds.log; echo "xbar_tile: 6_final.gds failed, see $(TILE)/6_gds.log"; exit 1; }
 	@mv $(TILE)/6_final.tmp.gds $@
 
-$(TILE)/views.hash: $(TILE)/3_place.odb FORCE
+# The placed tile's views serve the top's floorplan and placement, the routed
+# tile's its later stages. Each corner is written in a session of its own.
+$(TILE)/place_views.hash: $(TILE)/3_place.odb FORCE
 	@scripts/stage_hash.sh $@ $< $(LIBRARY) flow/lib/views.tcl flow/xbar_tile/setup.tcl \
 		constraints/xbar_tile.func.sdc $(TOOLS)
 
-$(TILE)/xbar_tile.lef $(TILE)/xbar_tile_SS.lib $(TILE)/xbar_tile_TT.lib $(TILE)/xbar_tile_FF.lib &: $(TILE)/views.hash
-	$(call run_stage,xbar_tile,VIEW_CORNER=SS $(OPENROAD) flow/lib/views.tcl,views_SS)
-	$(call run_stage,xbar_tile,VIEW_CORNER=TT $(OPENROAD) flow/lib/views.tcl,views_TT)
-	$(call run_stage,xbar_tile,VIEW_CORNER=FF $(OPENROAD) flow/lib/views.tcl,views_FF)
+$(TILE)/xbar_tile.lef $(TILE)/xbar_tile_place_SS.lib &: $(TILE)/place_views.hash
+	$(call run_stage,xbar_tile,VIEW_STAGE=place VIEW_CORNER=SS $(OPENROAD) flow/lib/views.tcl,views_place)
+
+$(TILE)/views.hash: $(TILE)/6_final.odb $(TILE)/6_final.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/lib/views.tcl flow/lib/clock_arrival.tcl $(TILE_BACK_END)
+
+$(TILE)/xbar_tile_final.lef $(TILE)/xbar_tile_SS.lib $(TILE)/xbar_tile_TT.lib $(TILE)/xbar_tile_FF.lib &: $(TILE)/views.hash
+	$(call run_stage,xbar_tile,VIEW_STAGE=final VIEW_CORNER=SS $(TILE_OPENROAD) flow/lib/views.tcl,views_SS)
+	$(call run_stage,xbar_tile,VIEW_STAGE=final VIEW_CORNER=TT $(TILE_OPENROAD) flow/lib/views.tcl,views_TT)
+	$(call run_stage,xbar_tile,VIEW_STAGE=final VIEW_CORNER=FF $(TILE_OPENROAD) flow/lib/views.tcl,views_FF)
 
 # top
 $(TOP)/1_synth.hash: FORCE | $(TOP)
@@ -127,14 +135,14 @@ $(TOP)/1_synth.hash: FORCE | $(TOP)
 $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	$(call run_stage,xbar_top,$(YOSYS) -c flow/lib/synth.tcl,1_synth)
 
-$(TOP)/2_floorplan.hash: $(TOP)/1_synth.v $(TILE)/xbar_tile.lef $(TILE)/xbar_tile_SS.lib FORCE
+$(TOP)/2_floorplan.hash: $(TOP)/1_synth.v $(TILE)/xbar_tile.lef $(TILE)/xbar_tile_place_SS.lib FORCE
 	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(LIBRARY) flow/xbar_top/setup.tcl flow/xbar_top/floorplan.tcl $(TOOLS)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(call run_stage,xbar_top,$(OPENROAD) flow/xbar_top/floorplan.tcl,2_floorplan)
 
 $(TOP)/3_place.hash: $(TOP)/2_floorplan.odb FORCE
-	@scripts/stage_hash.sh $@ $< $(TILE)/xbar_tile.lef $(TILE)/xbar_tile_SS.lib $(LIBRARY) flow/lib/place.tcl \
+	@scripts/stage_hash.sh $@ $< $(TILE)/xbar_tile.lef $(TILE)/xbar_tile_place_SS.lib $(LIBRARY) flow/lib/place.tcl \
 		flow/xbar_top/setup.tcl constraints/xbar_top.func.sdc $(TOOLS)
 
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
@@ -142,7 +150,7 @@ $(TOP)/3_place.odb: $(TOP)/3_place.hash
 
 # The stages after placement read back_end.tcl and the tile's views of every corner.
 TOP_OPENROAD := nice taskset -c 9-14 openroad -no_init -exit -threads 6
-TOP_BACK_END := $(LIBRARY) flow/lib/layout.tcl flow/xbar_top/setup.tcl flow/xbar_top/back_end.tcl \
+TOP_BACK_END := $(LIBRARY) flow/lib/layout.tcl flow/lib/clock_arrival.tcl flow/xbar_top/setup.tcl flow/xbar_top/back_end.tcl \
 	flow/xbar_top/clock_report.tcl constraints/xbar_top.func.sdc $(TILE)/xbar_tile_SS.lib $(TILE)/xbar_tile_FF.lib $(TOOLS)
 
 .PHONY: cts-top route-top final-top gds-top

@@ -16,10 +16,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-# The core stops one row short of the top and bottom edges and four sites
-# short of the sides, so that the rails keep their vias and end inside the die,
-# and the supply pins are only the M6 straps.
-set inset_y $row_height
+# The core stops two rows short of the top and bottom edges and four sites
+# short of the sides, so that the rails end inside the die and the supply pins
+# are only the M6 straps. With one row, pdngen drops the vias from the outer
+# VSS rails to five of the seven M5 straps (PDN-0195).
+set inset_y [expr {2 * $row_height}]
 set inset_x [expr {4 * 0.054}]
 set side 0.0
 foreach candidate [list [expr {floor(sqrt($cell_area / $utilization) / $side_step) * $side_step}] \

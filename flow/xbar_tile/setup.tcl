@@ -25,7 +25,7 @@ set clock_layers M4-M6
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 10.8
+set m5_strap_pitch 5.4
 set m5_strap_offset 2.7
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096

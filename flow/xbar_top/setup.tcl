@@ -13,7 +13,7 @@ set kept_registers {w:top_reset %ci1 w:g_tile_reset*distribution %ci1}
 
 # tile views
 set tile_lef build/xbar_tile/xbar_tile.lef
-set tile_liberty build/xbar_tile/xbar_tile_SS.lib
+set tile_liberty build/xbar_tile/xbar_tile_place_SS.lib
 set extra_views [list $tile_lef $tile_liberty]
 
 # floorplan

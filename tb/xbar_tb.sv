@@ -9,7 +9,7 @@ module xbar_tb;
   localparam int NEVER = 1 << 30;
 
   // per-port loops run to a variable, because Verilator unrolls constant loops and the unrolled test sequence takes too long to compile
-  int ports = PORTS;
+  int ports;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_ENABLE_LO = 8'h01;
@@ -63,23 +63,23 @@ module xbar_tb;
   } done_t;
 
   // clock and reset
-  logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  real  period_ns = 0.941;
-  bit   scan_clock = 1'b0;
+  logic clk;
+  logic rst_n;
+  real  period_ns;
+  bit   scan_clock;
   real  high_ns;
   real  low_ns;
-  int   cycle = -1;
+  int   cycle;
   event tick;
 
   // stimulus
-  logic [31:0]   rx_valid = '0;
-  logic [31:0]   rx_sop = '0;
-  logic [447:0]  rx_addr = '0;
-  logic [2047:0] rx_data = '0;
-  logic          cfg_in_valid = 1'b0;
-  logic [31:0]   cfg_in_data = '0;
-  logic          cfg_out_ready = 1'b1;
+  logic [31:0]   rx_valid;
+  logic [31:0]   rx_sop;
+  logic [447:0]  rx_addr;
+  logic [2047:0] rx_data;
+  logic          cfg_in_valid;
+  logic [31:0]   cfg_in_data;
+  logic          cfg_out_ready;
 
   // design outputs
   logic [31:0]   dut_bank_we;
@@ -160,21 +160,21 @@ module xbar_tb;
   );
 
   // run state
-  string test_name = "workload";
-  int    seed = 1;
-  int    max_cycles = 15000;
-  int    reset_start = 0;
-  int    reset_end = NEVER;
-  int    compare_from = NEVER;
-  int    phase_zero = 0;
-  bit    failed = 1'b0;
-  bit    random_traffic = 1'b0;
-  bit    random_config = 1'b0;
-  bit    garbage = 1'b0;
-  int    ready_percent = 100;
-  int    ready_hold = 0;
-  int    short_percent = 17;
-  int    idle_percent = 40;
+  string test_name;
+  int    seed;
+  int    max_cycles;
+  int    reset_start;
+  int    reset_end;
+  int    compare_from;
+  int    phase_zero;
+  bit    failed;
+  bit    random_traffic;
+  bit    random_config;
+  bit    garbage;
+  int    ready_percent;
+  int    ready_hold;
+  int    short_percent;
+  int    idle_percent;
 
   // port traffic
   beat_t port_queue [PORTS][$];
@@ -183,16 +183,16 @@ module xbar_tb;
   request_t  request_queue [$];
   request_t  expected_queue [$];
   response_t response_log [$];
-  bit        presenting = 1'b0;
-  bit        taken_next = 1'b0;
+  bit        presenting;
+  bit        taken_next;
   int        take_log [$];
-  bit        response_was_valid = 1'b0;
-  bit        response_taken = 1'b0;
-  logic [31:0] response_last = '0;
-  int        response_loaded = 0;
+  bit        response_was_valid;
+  bit        response_taken;
+  logic [31:0] response_last;
+  int        response_loaded;
 
   // directed cells
-  logic [13:0] cell_address = '0;
+  logic [13:0] cell_address;
   logic [63:0] cell_data [$];
   int          start_log [PORTS][$];
 
@@ -203,22 +203,27 @@ module xbar_tb;
   int          done_count [PORTS];
   int          last_start [PORTS];
   int          last_done [PORTS];
-  bit          spacing_check = 1'b0;
-  int          window_start = NEVER;
-  int          window_end = NEVER;
-  longint      window_writes = 0;
-  int          first_latency_max = 0;
+  bit          spacing_check;
+  int          window_start;
+  int          window_end;
+  longint      window_writes;
+  int          first_latency_max;
 
   // totals since the last reset
-  bit          totals_valid = 1'b1;
-  int          words_sent = 0;
-  int          sops_sent = 0;
-  int          writes_seen = 0;
-  int          dones_seen = 0;
-  int          errors_seen = 0;
+  bit          totals_valid;
+  int          words_sent;
+  int          sops_sent;
+  int          writes_seen;
+  int          dones_seen;
+  int          errors_seen;
 
   // with +scan_period_ns the core runs from scan_clk through the clock mux, and clk stays low
+  // clk falls before scan_clock is set, so that neither core clock rises at time zero
   initial begin
+    cycle = -1;
+    clk = 1'b0;
+    scan_clock = 1'b0;
+    period_ns = 0.941;
     void'($value$plusargs("period_ns=%f", period_ns));
     if ($value$plusargs("scan_period_ns=%f", period_ns)) begin
       scan_clock = 1'b1;
@@ -580,6 +585,7 @@ module xbar_tb;
   task automatic drive_configuration();
     request_t entry;
     response_t response;
+    bit outputs_known;
     if (presenting && taken_next) begin
       presenting = 1'b0;
       cfg_in_valid = 1'b0;
@@ -595,12 +601,14 @@ module xbar_tb;
       cfg_in_data = entry.word;
       expected_queue.push_back(entry);
     end
-    taken_next = presenting && dut_cfg_in_ready === 1'b1;
+    // handshakes count only once the first reset has acted, because the outputs are unknown before
+    outputs_known = cycle >= compare_from;
+    taken_next = outputs_known && presenting && dut_cfg_in_ready === 1'b1;
     if (taken_next) begin
       take_log.push_back(cycle + 1);
     end
 
-    if (dut_cfg_out_valid === 1'b1 && (!response_was_valid || response_taken)) begin
+    if (outputs_known && dut_cfg_out_valid === 1'b1 && (!response_was_valid || response_taken)) begin
       response_loaded = cycle;
     end
     if (ready_hold > 0) begin
@@ -609,7 +617,7 @@ module xbar_tb;
     end else begin
       cfg_out_ready = $urandom_range(99, 0) < ready_percent;
     end
-    response_was_valid = dut_cfg_out_valid === 1'b1;
+    response_was_valid = outputs_known && dut_cfg_out_valid === 1'b1;
     response_last = dut_cfg_out_data;
     response_taken = response_was_valid && cfg_out_ready;
     if (response_taken) begin
@@ -650,26 +658,29 @@ module xbar_tb;
     end
   endtask
 
+  // a falling edge at time zero, from a random start of clk, is no cycle
   always @(negedge clk) begin
-    if (cycle == reset_start + 4) begin
-      reset_acted();
-      if (compare_from == NEVER) begin
-        compare_from = cycle;
+    if (cycle >= 0) begin
+      if (cycle == reset_start + 4) begin
+        reset_acted();
+        if (compare_from == NEVER) begin
+          compare_from = cycle;
+        end
       end
+      if (cycle >= compare_from) begin
+        compare_outputs();
+        check_rules();
+        check_first_words();
+        check_expected();
+        count_outputs();
+      end
+      drive_ports();
+      drive_configuration();
+      if (cycle >= max_cycles) begin
+        fail("watchdog");
+      end
+      -> tick;
     end
-    if (cycle >= compare_from) begin
-      compare_outputs();
-      check_rules();
-      check_first_words();
-      check_expected();
-      count_outputs();
-    end
-    drive_ports();
-    drive_configuration();
-    if (cycle >= max_cycles) begin
-      fail("watchdog");
-    end
-    -> tick;
   end
 
   // sequencing, on the tick after each falling edge
@@ -1219,12 +1230,73 @@ module xbar_tb;
     drain_and_check();
   endtask
 
-  initial begin
+  // bench state at time zero
+  task automatic clear_bench();
+    ports = PORTS;
+    rst_n = 1'b0;
+    rx_valid = '0;
+    rx_sop = '0;
+    rx_addr = '0;
+    rx_data = '0;
+    cfg_in_valid = 1'b0;
+    cfg_in_data = '0;
+    cfg_out_ready = 1'b1;
+
+    test_name = "workload";
+    seed = 1;
+    max_cycles = 15000;
+    reset_start = 0;
+    reset_end = NEVER;
+    compare_from = NEVER;
+    phase_zero = 0;
+    failed = 1'b0;
+    random_traffic = 1'b0;
+    random_config = 1'b0;
+    garbage = 1'b0;
+    ready_percent = 100;
+    ready_hold = 0;
+    short_percent = 17;
+    idle_percent = 40;
+
     for (int p = 0; p < ports; p++) begin
+      port_queue[p].delete();
+      start_log[p].delete();
       done_count[p] = 0;
       last_start[p] = -1;
       last_done[p] = -1;
     end
+    request_queue.delete();
+    expected_queue.delete();
+    response_log.delete();
+    take_log.delete();
+    presenting = 1'b0;
+    taken_next = 1'b0;
+    response_was_valid = 1'b0;
+    response_taken = 1'b0;
+    response_last = '0;
+    response_loaded = 0;
+    cell_address = '0;
+    cell_data.delete();
+
+    first_queue.delete();
+    write_queue.delete();
+    done_queue.delete();
+    spacing_check = 1'b0;
+    window_start = NEVER;
+    window_end = NEVER;
+    window_writes = 0;
+    first_latency_max = 0;
+
+    totals_valid = 1'b1;
+    words_sent = 0;
+    sops_sent = 0;
+    writes_seen = 0;
+    dones_seen = 0;
+    errors_seen = 0;
+  endtask
+
+  initial begin
+    clear_bench();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));

@@ -112,7 +112,9 @@ $(TILE)/6_final.gds: $(TILE)/gds.hash
 	@mv $(TILE)/6_final.tmp.gds $@
 
 # The placed tile's views serve the top's floorplan and placement, the routed
-# tile's its later stages. Each corner is written in a session of its own.
+# tile's its later stages. Each corner is written in a session of its own. The
+# routed tile's abstract is kept only for comparison, under a name that the
+# GDS stream's reader, which loads every LEF beside the DEF, passes over.
 $(TILE)/place_views.hash: $(TILE)/3_place.odb FORCE
 	@scripts/stage_hash.sh $@ $< $(LIBRARY) flow/lib/views.tcl flow/xbar_tile/setup.tcl \
 		constraints/xbar_tile.func.sdc $(TOOLS)
@@ -123,7 +125,7 @@ $(TILE)/xbar_tile.lef $(TILE)/xbar_tile_place_SS.lib &: $(TILE)/place_views.hash
 $(TILE)/views.hash: $(TILE)/6_final.odb $(TILE)/6_final.spef FORCE
 	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/lib/views.tcl flow/lib/clock_arrival.tcl $(TILE_BACK_END)
 
-$(TILE)/xbar_tile_final.lef $(TILE)/xbar_tile_SS.lib $(TILE)/xbar_tile_TT.lib $(TILE)/xbar_tile_FF.lib &: $(TILE)/views.hash
+$(TILE)/xbar_tile_final.lef.txt $(TILE)/xbar_tile_SS.lib $(TILE)/xbar_tile_TT.lib $(TILE)/xbar_tile_FF.lib &: $(TILE)/views.hash
 	$(call run_stage,xbar_tile,VIEW_STAGE=final VIEW_CORNER=SS $(TILE_OPENROAD) flow/lib/views.tcl,views_SS)
 	$(call run_stage,xbar_tile,VIEW_STAGE=final VIEW_CORNER=TT $(TILE_OPENROAD) flow/lib/views.tcl,views_TT)
 	$(call run_stage,xbar_tile,VIEW_STAGE=final VIEW_CORNER=FF $(TILE_OPENROAD) flow/lib/views.tcl,views_FF)

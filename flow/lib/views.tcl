@@ -24,7 +24,7 @@ if {$stage eq "place"} {
   set ::clock_tree_built 1
   read_constraints func
   read_spef $build_dir/6_final.spef
-  set lef $build_dir/${design}_final.lef
+  set lef $build_dir/${design}_final.lef.txt
   set liberty $build_dir/${design}_$corner.lib
   puts [format "mean clock arrival at %s %.1f ps" $corner [mean_clock_arrival clk]]
 }

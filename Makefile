@@ -40,7 +40,7 @@ endef
 # tile
 # The stages after placement read back_end.tcl.
 TILE_OPENROAD := nice openroad -no_init -exit -threads 6
-TILE_BACK_END := $(LIBRARY) flow/lib/layout.tcl flow/lib/clock_arrival.tcl flow/xbar_tile/setup.tcl flow/xbar_tile/back_end.tcl \
+TILE_BACK_END := $(LIBRARY) flow/lib/layout.tcl flow/xbar_tile/setup.tcl flow/xbar_tile/back_end.tcl \
 	constraints/xbar_tile.func.sdc $(TOOLS)
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 TILE_FLAVORS := R L SL
@@ -123,7 +123,7 @@ $(TILE)/xbar_tile.lef $(TILE)/xbar_tile_place_SS.lib &: $(TILE)/place_views.hash
 	$(call run_stage,xbar_tile,VIEW_STAGE=place VIEW_CORNER=SS $(OPENROAD) flow/lib/views.tcl,views_place)
 
 $(TILE)/views.hash: $(TILE)/6_final.odb $(TILE)/6_final.spef FORCE
-	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/lib/views.tcl flow/lib/clock_arrival.tcl $(TILE_BACK_END)
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/lib/views.tcl $(TILE_BACK_END)
 
 $(TILE)/xbar_tile_final.lef.txt $(TILE)/xbar_tile_SS.lib $(TILE)/xbar_tile_TT.lib $(TILE)/xbar_tile_FF.lib &: $(TILE)/views.hash
 	$(call run_stage,xbar_tile,VIEW_STAGE=final VIEW_CORNER=SS $(TILE_OPENROAD) flow/lib/views.tcl,views_SS)
@@ -138,7 +138,8 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 	$(call run_stage,xbar_top,$(YOSYS) -c flow/lib/synth.tcl,1_synth)
 
 $(TOP)/2_floorplan.hash: $(TOP)/1_synth.v $(TILE)/xbar_tile.lef $(TILE)/xbar_tile_place_SS.lib FORCE
-	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(LIBRARY) flow/xbar_top/setup.tcl flow/xbar_top/floorplan.tcl $(TOOLS)
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(LIBRARY) flow/xbar_top/setup.tcl flow/xbar_top/floorplan.tcl \
+		flow/xbar_top/bumps.tcl $(TOOLS)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(call run_stage,xbar_top,$(OPENROAD) flow/xbar_top/floorplan.tcl,2_floorplan)
@@ -152,7 +153,7 @@ $(TOP)/3_place.odb: $(TOP)/3_place.hash
 
 # The stages after placement read back_end.tcl and the tile's views of every corner.
 TOP_OPENROAD := nice taskset -c 9-14 openroad -no_init -exit -threads 6
-TOP_BACK_END := $(LIBRARY) flow/lib/layout.tcl flow/lib/clock_arrival.tcl flow/xbar_top/setup.tcl flow/xbar_top/back_end.tcl \
+TOP_BACK_END := $(LIBRARY) flow/lib/layout.tcl flow/xbar_top/setup.tcl flow/xbar_top/back_end.tcl \
 	flow/xbar_top/clock_report.tcl constraints/xbar_top.func.sdc $(TILE)/xbar_tile_SS.lib $(TILE)/xbar_tile_FF.lib $(TOOLS)
 
 .PHONY: cts-top route-top final-top gds-top
@@ -276,11 +277,54 @@ check-scan:
 check-slvt:
 	checks/slvt_share.py $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
 
-own-checks: check-reset check-scan check-slvt
+# flat timing of the top with its eight tiles, every corner and mode
+FINAL_TILE_SPEF := $(TILE)/6_final.spef
+FINAL_TOP_SPEF := $(TOP)/6_final.spef
+FLAT_TIMING := build/checks/flat_timing
+FLAT_TIMING_JOBS := 3
+FLAT_TIMING_INPUTS := --top-netlist $(FINAL_TOP_NETLIST) --tile-netlist $(FINAL_TILE_NETLIST) \
+	--top-spef $(FINAL_TOP_SPEF) --tile-spef $(FINAL_TILE_SPEF)
+
+.PHONY: check-flat-timing check-flat-timing-cases
+
+check-flat-timing:
+	checks/flat_timing/run.py $(FLAT_TIMING) $(FLAT_TIMING_INPUTS) --jobs $(FLAT_TIMING_JOBS)
+
+# bad case: its name, the message it must fail with, and its options
+define flat_timing_case
+	@if checks/flat_timing/run.py $(FLAT_TIMING)/cases/$(1) --corners SS --modes func $(FLAT_TIMING_INPUTS) $(3) \
+		> $(FLAT_TIMING)/cases/$(1).log 2>&1; then \
+		echo "$(1): passed, but it must fail"; exit 1; \
+	fi
+	@grep -qF "$(2)" $(FLAT_TIMING)/cases/$(1).log \
+		|| { tail -3 $(FLAT_TIMING)/cases/$(1).log; echo "$(1): failed for another reason"; exit 1; }
+	@echo "$(1): fails as it must"; grep -h "^error" $(FLAT_TIMING)/cases/$(1).log
+endef
+
+check-flat-timing-cases:
+	@mkdir -p $(FLAT_TIMING)/cases
+	@sed -f tests/cases/flat_timing_missing_tile.sed $(FINAL_TOP_NETLIST) > $(FLAT_TIMING)/cases/missing_tile.v
+	@! cmp -s $(FINAL_TOP_NETLIST) $(FLAT_TIMING)/cases/missing_tile.v
+	$(call flat_timing_case,missing_tile,u_tile3 is not an instance,--top-netlist $(FLAT_TIMING)/cases/missing_tile.v)
+	@sed -f tests/cases/flat_timing_wrong_clock.sed constraints/xbar_top.func.sdc > $(FLAT_TIMING)/cases/wrong_clock.sdc
+	@! cmp -s constraints/xbar_top.func.sdc $(FLAT_TIMING)/cases/wrong_clock.sdc
+	$(call flat_timing_case,wrong_clock,clock 'core_clk' not found,--sdc func=$(FLAT_TIMING)/cases/wrong_clock.sdc)
+
+# IR of each tile placement, from the sign-off runs of both levels
+.PHONY: check-ir-placements
+
+check-ir-placements: $(TOP)/6_final.odb $(TILE)/6_final.odb
+	checks/ir_placements/run.py --top-odb $(TOP)/6_final.odb --tile-odb $(TILE)/6_final.odb
+
+# the IR feed points on the bump landings, from the final outline
+signoff/xbar_top.bumps.toml: $(TOP)/6_final.def scripts/bump_sources.py
+	scripts/bump_sources.py $<
+
+own-checks: check-reset check-scan check-slvt check-flat-timing check-ir-placements
 
 # the whole sign-off: every level to GDS, sign-off of the tile and then the top, then the own checks
 signoff:
-	$(MAKE) --no-print-directory final-tile views-tile final-top
+	$(MAKE) --no-print-directory final-tile views-tile gds-tile final-top gds-top
 	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory own-checks

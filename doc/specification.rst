@@ -334,6 +334,34 @@ The package places bumps on a 50 um grid over the outline, in two rows at y = H/
 
 The tile grid has M1 and M2 rails, M5 and M6 straps and its supply pins on M6, with nothing above M6. The top grid has M7 straps over the whole outline, joined to each tile's M6 pins, and M8 and M9 meshes fed from the bumps. The rotator's shift wires run on M4 and M6 and its vertical hops on M5, so the M5 and M6 strap pitch over the rotator is chosen from its track demand and more current is carried on M7 above it.
 
+The tile grid is uniform, because the rotator and the staging registers spread over the whole tile. Each strap is a VDD and VSS pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pair pitch (um)
+     - Tracks taken
+   * - M1, M2
+     - rails on every row edge
+     - 0.018
+     - 0.54
+     - none beyond the rails
+   * - M5
+     - vertical straps
+     - 0.12, 0.072 apart
+     - 5.4
+     - 8 of 112 (7.1%)
+   * - M6
+     - horizontal straps and supply pins
+     - 0.288, 0.096 apart
+     - 10.8
+     - 12 of 168 (7.1%)
+
+The straps are centred in the core, so that the rails at the east and west edges reach a strap within 1.4 um, and the core stops two rows inside the die, where every outer rail keeps its vias to the M5 straps. M5 carries the current from the M6 pins across each 10.8 um span to the rail vias, and with straps every 10.8 um its share of the drop was the largest, so its pitch is half that of M6. That costs 7% of the M5 tracks, which the vertical hops of the rotator can spare (the tile routes with no overflow).
+
 Static drop is linear in current, so the limit of 3% at 1.25 times the peak workload's power equals 2.4% at the workload's own power. It is shared as 0.8% for the tile, from its M6 pins down, and 1.6% for the top, from the bumps to the tile pins and the top's own cells. The peak workload is the testbench run in which every port sends back-to-back cells of random data. The IR figure of each placement adds the top's drop at that tile's pins to the tile's own drop when fed at that placement's M7 crossings.
 
 Test

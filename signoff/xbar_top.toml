@@ -1,4 +1,4 @@
-include = "signoff/xbar_top.limits.toml"
+include = ["signoff/xbar_top.limits.toml", "signoff/xbar_top.bumps.toml"]
 design = "designs/xbar_top.json"
 patience = 4
 
@@ -21,12 +21,12 @@ lef = "build/xbar_tile/xbar_tile.lef"
 gds = "build/xbar_tile/6_final.gds"
 lib = { slow = "build/xbar_tile/xbar_tile_SS.lib", typical = "build/xbar_tile/xbar_tile_TT.lib", fast = "build/xbar_tile/xbar_tile_FF.lib" }
 
-# scan pins carry nothing in func, and keep most of the period for the route to the east edge
+# scan pins carry nothing in func, and keep the whole period for the route to the east edge
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # functional pins in shift mode, where nothing is captured from them
 [[timing.port]]

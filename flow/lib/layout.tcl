@@ -1,5 +1,3 @@
-source flow/lib/clock_arrival.tcl
-
 proc read_libraries {corner_list} {
   global flavors clock_flavors
   suppress_message STA 1212

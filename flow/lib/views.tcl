@@ -26,7 +26,9 @@ if {$stage eq "place"} {
   read_spef $build_dir/6_final.spef
   set lef $build_dir/${design}_final.lef.txt
   set liberty $build_dir/${design}_$corner.lib
-  puts [format "mean clock arrival at %s %.1f ps" $corner [mean_clock_arrival clk]]
+  dict for {scene seconds} [lindex [::clock_arrival::measure clk] 2] {
+    puts [format "mean clock arrival at %s %.1f ps" $scene [sta::time_sta_ui $seconds]]
+  }
 }
 
 if {$corner eq "SS"} {

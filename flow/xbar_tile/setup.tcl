@@ -26,11 +26,11 @@ set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
-set m5_strap_offset 2.7
+set m5_strap_offset 1.25
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 10.8
-set m6_strap_offset 2.7
+set m6_strap_offset 3.2
 
 # scan
 set scan_chains 4

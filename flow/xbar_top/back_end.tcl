@@ -20,6 +20,7 @@ set clock_flavors {SL}
 # The trunk buffer is kept out of the tree builder's list, which skips a
 # net that one of its own buffers drives (CTS-0105).
 set trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_mux_cell AO22x2_ASAP7_75t_SL
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set trunk_y 5.4
@@ -31,7 +32,9 @@ set trunk_wire_length 250
 set top_branch_stages 4
 
 # repair
-set hold_margin 5
+# Hold at a tile's pins read 4 to 6 ps worse in flat timing than against
+# the tile's views, so the top repairs to 8 ps.
+set hold_margin 8
 
 # routing
 # M1 holds the cells' pins and rails, so signal wires start on M2. M8 and

@@ -58,7 +58,8 @@ proc move_to {inst x y {region_name ""}} {
 }
 
 # A trunk buffer drives the given loads from x, y. The tool appends a number
-# to its name and to its net's name. Its cell and net are
+# to its name and to its net's name, and the net takes _net after the
+# buffer's name, as the spine repeaters' nets do. Its cell and net are
 # kept from repair, and a net that runs along the spine gets the wide rule.
 set trunk_cells {}
 set trunk_nets {}
@@ -66,7 +67,7 @@ set wide_nets {}
 proc trunk_buffer {name loads x y {wide 1}} {
   global trunk_buffer trunk_cells trunk_nets wide_nets block
   set buffer [insert_buffer -buffer_cell $trunk_buffer -load_pins $loads -location [list $x $y] -buffer_name $name \
-    -net_name $name]
+    -net_name ${name}_net]
   set inst [$block findInst [get_full_name $buffer]]
   set net [[$inst findITerm Y] getNet]
   lappend trunk_cells $inst
@@ -83,6 +84,9 @@ proc trunk_buffer {name loads x y {wide 1}} {
 # same distance.
 set mux [$block findInst u_clock_mux.u_mux]
 set select [$block findInst u_clock_mux.u_select]
+
+# The RTL's AO22x2 in RVT took 112 ps at SS with a 90 ps slew into the root.
+replace_cell [get_cells u_clock_mux.u_mux] $clock_mux_cell
 move_to $mux [expr {$die_width / 2}] $trunk_y
 move_to $select [expr {$die_width / 2 + 1.0}] $trunk_y
 lappend trunk_cells $mux $select

@@ -266,6 +266,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells [$tile_master getName] -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
+source flow/xbar_top/bumps.tcl
 
 # spine repeaters
 # Each bit of ctl_write, ctl_read and ctl_phase leaves the top region through
@@ -328,7 +329,9 @@ proc spine_rows {count} {
 }
 
 # The next slot of a cluster takes a fixed repeater of the given name, which
-# drives a new net of the same name.
+# drives a new net of that name with _net appended. OpenSTA reads a SPEF node
+# name:N as a pin of a cell of the same name, so a net that shares its
+# driver's name loses its parasitics.
 proc place_repeater {cluster name} {
   global clusters repeater_master
   dict with clusters $cluster {
@@ -343,7 +346,7 @@ proc place_repeater {cluster name} {
   $inst setOrient [$row getOrient]
   $inst setLocation {*}$location
   $inst setPlacementStatus FIRM
-  [$inst findITerm Y] connect [odb::dbNet_create $block $name]
+  [$inst findITerm Y] connect [odb::dbNet_create $block ${name}_net]
   return $inst
 }
 

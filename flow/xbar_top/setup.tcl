@@ -44,24 +44,31 @@ set clock_layers M4-M7
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 10.8
-set m5_strap_offset 2.7
+set m5_strap_pitch 5.4
+set m5_strap_offset 1.25
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 10.8
-set m6_strap_offset 2.7
+# one pair in the middle of the spine
+set m6_strap_offset 4.7
+# Eight M7 pairs to a tile pitch, with one VDD strap over each tile's
+# centre, so that every placement meets the same crossings and the middle
+# of each tile supply pin lies under a strap.
 set m7_strap_width 0.544
 set m7_strap_spacing 0.128
-set m7_strap_pitch 10.752
-set m7_strap_offset 2.688
-set m8_strap_width 1.6
-set m8_strap_spacing 0.4
-set m8_strap_pitch 12.5
-set m8_strap_offset 2.0
-set m9_strap_width 1.6
-set m9_strap_spacing 0.4
-set m9_strap_pitch 12.5
-set m9_strap_offset 2.0
+set m7_strap_pitch 10.476
+set m7_strap_offset 4.836
+# M8 and M9 are as dense as the rules allow, 2 um straps 1 um apart,
+# because a row has a bump of each net only every 100 um and the two meshes
+# spread its current to the M7 straps.
+set m8_strap_width 2.0
+set m8_strap_spacing 1.0
+set m8_strap_pitch 6.0
+set m8_strap_offset 1.0
+set m9_strap_width 2.0
+set m9_strap_spacing 1.0
+set m9_strap_pitch 6.0
+set m9_strap_offset 1.0
 
 # scan
 set scan_chains 4

@@ -1,0 +1,1 @@
+/^ *xbar_tile u_tile3 (/,/);$/d

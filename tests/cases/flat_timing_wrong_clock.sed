@@ -1,0 +1,1 @@
+s/\[get_clocks clk\]/[get_clocks core_clk]/

@@ -241,7 +241,8 @@ ci-flow:
 
 # continuous integration: sign-off's function checks, the tile through placement,
 # the early constraint checks of both levels, and the floorplan check
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+# coverage joined at RTL freeze
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_JOBS := 8
 
 .PHONY: ci ci-function ci-early test

@@ -32,6 +32,10 @@ set trunk_wire_length 250
 set top_branch_stages 4
 
 # repair
+# Setup is first repaired with 20 ps to spare, because the hold buffers and
+# their legalization took 11 ps from the control bus into tile 0, and then
+# once more for what is left.
+set setup_margin 20
 # Hold at a tile's pins read 4 to 6 ps worse in flat timing than against
 # the tile's views, so the top repairs to 8 ps.
 set hold_margin 8

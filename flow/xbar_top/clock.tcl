@@ -217,8 +217,12 @@ report_clock_insertion 4_tree
 report_corners 4_tree
 
 # repair and legalization
-repair_timing -setup -repair_tns 100 -max_passes 20 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+join_regions
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 20 -skip_buffer_removal
 join_regions
 detailed_placement
 check_placement -verbose

@@ -55,8 +55,12 @@ report_corners 5_global
 # repair on the global routes
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -repair_tns 100 -max_passes 20 -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+join_regions
+detailed_placement
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 20 -skip_buffer_removal
 join_regions
 detailed_placement
 check_placement -verbose

@@ -139,7 +139,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.hash
 
 $(TOP)/2_floorplan.hash: $(TOP)/1_synth.v $(TILE)/xbar_tile.lef $(TILE)/xbar_tile_place_SS.lib FORCE
 	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(LIBRARY) flow/xbar_top/setup.tcl flow/xbar_top/floorplan.tcl \
-		flow/xbar_top/bumps.tcl $(TOOLS)
+		flow/xbar_top/bumps.tcl flow/xbar_top/pin_clearance.tcl $(TOOLS)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
 	$(call run_stage,xbar_top,$(OPENROAD) flow/xbar_top/floorplan.tcl,2_floorplan)
@@ -178,10 +178,16 @@ $(TOP)/5_global.odb: $(TOP)/5_global.hash
 $(TOP)/5_route.hash: $(TOP)/5_global.odb FORCE
 	@scripts/stage_hash.sh $@ $< flow/xbar_top/detail.tcl $(TOP_BACK_END)
 
-$(TOP)/5_route.odb: $(TOP)/5_route.hash
+$(TOP)/5_route.odb $(TOP)/5_route.spef &: $(TOP)/5_route.hash
 	$(call run_stage,xbar_top,$(TOP_OPENROAD) flow/xbar_top/detail.tcl,5_route)
 
-$(TOP)/6_final.hash: $(TOP)/5_route.odb FORCE
+$(TOP)/5_eco.hash: $(TOP)/5_route.odb $(TOP)/5_route.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/eco.tcl $(TOP_BACK_END)
+
+$(TOP)/5_eco.odb: $(TOP)/5_eco.hash
+	$(call run_stage,xbar_top,$(TOP_OPENROAD) flow/xbar_top/eco.tcl,5_eco)
+
+$(TOP)/6_final.hash: $(TOP)/5_eco.odb FORCE
 	@scripts/stage_hash.sh $@ $< flow/xbar_top/final.tcl $(TOP_BACK_END)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/6_final.sdc &: $(TOP)/6_final.hash
@@ -329,6 +335,15 @@ signoff:
 	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory own-checks
+
+# pictures of the final layouts for the documents, drawn from the DEF
+.PHONY: pictures
+
+pictures: $(TILE)/6_final.def $(TOP)/6_final.def
+	@echo $(TILE_LEFS) > $(TILE)/picture_lefs.txt
+	@echo $(TOP_LEFS) > $(TOP)/picture_lefs.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(TILE)/6_final.def $(TILE)/picture_lefs.txt doc/images/xbar_tile.png 900
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/6_final.def $(TOP)/picture_lefs.txt doc/images/xbar_top.png 1800
 
 clean-flow:
 	rm -rf $(TILE) $(TOP)

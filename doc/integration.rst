@@ -56,4 +56,4 @@ Pins
 Power
 -----
 
-The block expects package bumps on a 50 um grid over its outline, in two rows at y = H/2 - 25 um and H/2 + 25 um and in columns at x = 25 + 50 i um from its west edge, with VDD where i + j is even. Its M9 mesh carries seven parallel 2 um straps of the bump's net under each 20 um footprint. A footprint must lie wholly over the outline, so on the 732.24 um outline the fifteenth column (x = 725 um) has no landing and 28 bumps feed the block. M8 and M9 are used for power only.
+The block expects package bumps on a 50 um grid over its outline, in two rows at y = H/2 - 25 um and H/2 + 25 um and in columns at x = 25 + 50 i um from its west edge, with VDD where i + j is even. Its M9 mesh carries seven parallel 2 um straps of the bump's net under each 20 um footprint. A footprint must lie wholly over the outline, so on the 732.672 um outline the fifteenth column (x = 725 um) has no landing and 28 bumps feed the block. M8 and M9 are used for power only.

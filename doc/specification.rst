@@ -275,7 +275,7 @@ The tile's budgets follow from the top's. A lane word crosses the north band, on
 Floorplan
 ---------
 
-The outline is a rectangle about nine times as wide as tall. From west to east it holds tiles 0 to 7 in one row and then the top region. Tiles are square, with side s set by 52% utilization of the tile's cells, and the channels between them are at most 12 um wide and hold no rows. A north band of about 3 um holds the top's input buffers for ``rx_data``, and a south spine of about 10 um holds the control bus and its repeaters, the clock trunk, the output buffers for ``bank_data``, and the reset and scan distribution. The outline height is H = 3 + s + 10 um. The tile side is a multiple of 2.16 um, and the side nearest to 52% utilization of the tile's cells in a core two rows inside the die is 73.44 um (50.8% at the floorplan). The outline is fixed at RTL freeze at 732.240 um by 87.480 um (64,056 um2), a ratio of 8.4, with channels of 10.368 um, a band of 3.24 um, a spine of 10.8 um and a top region at 58% of its measured cell area.
+The outline is a rectangle about nine times as wide as tall. From west to east it holds tiles 0 to 7 in one row and then the top region. Tiles are square, with side s set by 52% utilization of the tile's cells, and the channels between them are at most 12 um wide and hold no rows. A north band of about 3 um holds the top's input buffers for ``rx_data``, and a south spine of about 10 um holds the control bus and its repeaters, the clock trunk, the output buffers for ``bank_data``, and the reset and scan distribution. The outline height is H = 3 + s + 10 um. The tile side is a multiple of 2.16 um, and the side nearest to 52% utilization of the tile's cells in a core two rows inside the die is 73.44 um (50.8% at the floorplan). The outline is fixed at RTL freeze at 732.672 um by 87.480 um (64,094 um2), a ratio of 8.4, with channels of 10.368 um, a band of 3.24 um, a spine of 10.8 um and a top region at 58% of its measured cell area.
 
 The top region at the east end holds the front end, start control, address diagonal, cell done and configuration. Port control enters at its north edge, bank addresses leave at its south edge, and configuration, cell done and test use the east edge beside it.
 
@@ -362,7 +362,7 @@ The tile grid is uniform, because the rotator and the staging registers spread o
      - 10.8
      - 12 of 168 (7.1%)
 
-The straps are centred in the core, so that the rails at the east and west edges reach a strap within 1.4 um, and the core stops two rows inside the die, where every outer rail keeps its vias to the M5 straps. M5 carries the current from the M6 pins across each 10.8 um span to the rail vias, and with straps every 10.8 um its share of the drop was the largest, so its pitch is half that of M6. That costs 7% of the M5 tracks, which the vertical hops of the rotator can spare (the tile routes with no overflow).
+The straps are centred in the core, so that the rails at the east and west edges reach a strap within 1.4 um, and the core stops two rows inside the die, where every outer rail keeps its vias to the M5 straps. M5 carries the current from the M6 pins across each 10.8 um span to the rail vias, and its pitch is half that of M6 so that no rail runs more than 2.7 um to a via. That costs 7% of the M5 tracks, which the vertical hops of the rotator can spare (the tile routes with no overflow). The worst static drop at the workload's power is 0.673% on VDD and 0.637% on VSS, at a clock buffer in mid-tile (run tile-5).
 
 The top grid adds three layers over the tiles' pins.
 
@@ -391,6 +391,8 @@ The top grid adds three layers over the tiles' pins.
      - 6.0
 
 The M7 pitch is an eighth of the tile pitch of 83.808 um, and a VDD strap runs over the centre of every tile, so that all eight placements meet the same M7 crossings and the middle of each tile supply pin lies under a strap. M8 and M9 are as dense as the 2 um width and the 1 um spacing allow, because a row has a bump of each net only every 100 um. In each bump footprint the mesh straps of both nets stop 1 um short and seven landing straps of the bump's net take their place, each joined to every M8 strap of its net below. A bump whose footprint does not lie wholly over the outline gets no landing. The IR feed points are one point on every landing strap, generated from the outline by scripts/bump_sources.py.
+
+The top's M5 straps in the band and the spine end 0.5 um from a tile's edge, where the tile's M5 pins are. A strap end right over a pin leaves the router no way out of the pin, so each such end is cut back a further 1.2 um with the vias under it (236 ends), and the rails there are fed by the neighbouring straps. The top's core, like the tile's, stops two rows inside the die.
 
 Static drop is linear in current, so the limit of 3% at 1.25 times the peak workload's power equals 2.4% at the workload's own power. It is shared as 0.8% for the tile, from its M6 pins down, and 1.6% for the top, from the bumps to the tile pins and the top's own cells. The peak workload is the testbench run in which every port sends back-to-back cells of random data. The IR figure of each placement adds the top's drop at that tile's pins to the tile's own drop when fed at that placement's M7 crossings.
 

@@ -17,6 +17,19 @@ config.produce_cell_outlines = True
 view = lay.LayoutView()
 view.load_layout(design, options, True)
 view.max_hier()
+
+# implant, label, cell and rail layers
+# The implants, the cell outlines, their M1 shapes and the M1 and M2 rails cover the whole
+# core and hide the wires above.
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current()
+    if properties.source.split()[0].split(".")[0] in ("LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "M1", "V1", "M2", "OUTLINE") \
+            or ".LABEL" in properties.source or ".OBS" in properties.source:
+        hidden = properties.dup()
+        hidden.visible = False
+        view.set_layer_properties(layers, hidden)
+    layers.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -36,6 +36,10 @@ set top_branch_stages 4
 # their legalization took 11 ps from the control bus into tile 0, and then
 # once more for what is left.
 set setup_margin 20
+# The ECO on the routed database runs only where extraction shows a setup
+# miss or hold under this floor, which keeps the 4 to 6 ps that flat timing
+# loses at the tiles' pins.
+set eco_hold_floor 6
 # Hold at a tile's pins read 4 to 6 ps worse in flat timing than against
 # the tile's views, so the top repairs to 8 ps.
 set hold_margin 8
@@ -46,6 +50,11 @@ set hold_margin 8
 set route_signal_layers M2-M7
 set route_clock_layers M6-M7
 set route_adjustment 0.25
+# M6 and M7 carry the spine's long straight wires and the clock trunk, and
+# pins and vias take little of them. With the stock reserve the spine nets,
+# which are held to M6 and M7, overflowed M6 (36,229 at global route).
+set route_upper_layers M6-M7
+set route_upper_adjustment 0.05
 set spine_on_clock_layers 1
 
 # fill

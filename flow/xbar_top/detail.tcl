@@ -41,3 +41,9 @@ estimate_parasitics -global_routing
 report_stage 5_route
 report_corners 5_route
 save_stage 5_route
+
+# parasitics for the ECO
+# Extraction drops the router's patches, so it follows the saved database.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef.tmp
+file rename -force $build_dir/5_route.spef.tmp $build_dir/5_route.spef

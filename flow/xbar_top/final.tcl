@@ -3,7 +3,7 @@ source flow/xbar_top/back_end.tcl
 source flow/lib/layout.tcl
 
 read_top_libraries
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
 read_constraints func
 set_layer_parasitics

@@ -143,7 +143,10 @@ set grid 0.432
 set tile_master [[lindex $tiles 0] getMaster]
 set side [ord::dbu_to_microns [$tile_master getWidth]]
 set height [expr {$spine + $side + $band}]
-set row_span [expr {$height - 2 * $row_height}]
+# The core stops two rows inside the die, as in the tile, where pdngen keeps
+# the vias from the outer rails to every M5 strap.
+set inset_y [expr {2 * $row_height}]
+set row_span [expr {$height - 2 * $inset_y}]
 set west $grid
 set top_width [expr {ceil($cell_area / $top_utilization / $row_span / $grid) * $grid}]
 set east_width [expr {ceil($east_area / $top_utilization / $row_span / $grid) * $grid}]
@@ -155,7 +158,7 @@ puts [format "outline %.3f x %.3f um (%.1f um2), tile %.3f, top region %.3f wide
   $width $height [expr {$width * $height}] $side $top_width $east_width [expr {$width / $height}]]
 puts [format "top region utilization %.1f%%" [expr {100.0 * $cell_area / (($top_width - $inset_x) * $row_span)}]]
 initialize_floorplan -site $site_name -die_area "0 0 $width $height" \
-  -core_area "$inset_x $row_height [expr {$width - $inset_x}] [expr {$height - $row_height}]"
+  -core_area "$inset_x $inset_y [expr {$width - $inset_x}] [expr {$height - $inset_y}]"
 source $platform_dir/openRoad/make_tracks.tcl
 suppress_message PPL 70
 
@@ -267,6 +270,7 @@ define_pdn_grid -name tiles -macro -cells [$tile_master getName] -voltage_domain
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 source flow/xbar_top/bumps.tcl
+source flow/xbar_top/pin_clearance.tcl
 
 # spine repeaters
 # Each bit of ctl_write, ctl_read and ctl_phase leaves the top region through
@@ -466,14 +470,14 @@ set spine_area 0.0
 foreach inst $spine_cells {
   set spine_area [expr {$spine_area + [instance_area $inst]}]
 }
-set spine_width [expr {ceil($spine_area / $top_utilization / ($spine - $row_height) / $grid) * $grid}]
+set spine_width [expr {ceil($spine_area / $top_utilization / ($spine - $inset_y) / $grid) * $grid}]
 set east_x [expr {$width - $east_width}]
 set spine_x [expr {$top_x + $spine_width}]
-set top_y [expr {$height - $row_height}]
+set top_y [expr {$height - $inset_y}]
 set region_boxes [dict create \
-  top_region [list [list $spine_x $row_height $east_x $top_y] [list $top_x $spine $spine_x $top_y]] \
-  east_region [list [list $east_x $row_height [expr {$width - $inset_x}] $top_y]] \
-  spine_region [list [list $top_x $row_height $spine_x $spine]]]
+  top_region [list [list $spine_x $inset_y $east_x $top_y] [list $top_x $spine $spine_x $top_y]] \
+  east_region [list [list $east_x $inset_y [expr {$width - $inset_x}] $top_y]] \
+  spine_region [list [list $top_x $inset_y $spine_x $spine]]]
 set members [dict create top_region {} east_region {} spine_region {}]
 set assigned [dict create]
 foreach inst $east_cells {

@@ -45,6 +45,7 @@ foreach net $spine_nets {
 
 # global route
 set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+set_global_routing_layer_adjustment $route_upper_layers $route_upper_adjustment
 global_route -congestion_report_file $build_dir/reports/5_global.congestion.rpt -verbose -allow_congestion
 foreach net $spine_nets {
   $net setSigType SIGNAL

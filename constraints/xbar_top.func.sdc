@@ -46,12 +46,12 @@ set_output_delay {*}$outside -max 500 $cfg_outputs
 
 # scan chains
 # The scan ports carry no data in this mode and are used only in shift, at
-# 10 ns. They are timed here with no external delay, because the route from
-# tile 0 to the east edge alone takes about half the period.
+# 10 ns. They are timed here with 10 ps of external delay, because the route
+# from tile 0 to the east edge alone takes about half the period.
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+set_input_delay {*}$outside -max 10 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 10 [get_ports scan_out*]
 
 # reset
 # rst_n is asynchronous to clk and enters only the two-flop reset synchronizer,

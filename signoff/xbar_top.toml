@@ -25,8 +25,8 @@ lib = { slow = "build/xbar_tile/xbar_tile_SS.lib", typical = "build/xbar_tile/xb
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.010]
+output_ns = [0.0, 0.010]
 
 # functional pins in shift mode, where nothing is captured from them
 [[timing.port]]

@@ -340,8 +340,8 @@ signoff:
 .PHONY: pictures
 
 pictures: $(TILE)/6_final.def $(TOP)/6_final.def
-	@echo $(TILE_LEFS) > $(TILE)/picture_lefs.txt
-	@echo $(TOP_LEFS) > $(TOP)/picture_lefs.txt
+	@echo $(abspath $(TILE_LEFS)) > $(TILE)/picture_lefs.txt
+	@echo $(abspath $(TOP_LEFS)) > $(TOP)/picture_lefs.txt
 	$(PYTHON_EXE) scripts/layout_picture.py $(TILE)/6_final.def $(TILE)/picture_lefs.txt doc/images/xbar_tile.png 900
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/6_final.def $(TOP)/picture_lefs.txt doc/images/xbar_top.png 1800
 

@@ -83,3 +83,47 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - -
      - 44,929
      - :doc:`back_end_1`
+   * - tile-4
+     - cdff69f
+     - tile
+     - sign-off
+     - 0.0 (worst +19.4)
+     - 0.0
+     - +3.6 at FF
+     - 0
+     - 0
+     - 2,892.9
+     - :doc:`back_end_2`
+   * - tile-5
+     - e391701
+     - tile
+     - sign-off, SIGNOFF PASS
+     - 0.0 (worst +14.2)
+     - 0.0
+     - +5.4 at FF
+     - 0
+     - 0
+     - 2,892.4
+     - :doc:`back_end_2`
+   * - top-4
+     - a30b23a
+     - top
+     - detailed route, stopped
+     - 0.0 (worst +13.0 at global route)
+     - 0.0
+     - -2.2 at FF
+     - 0
+     - 477 after five iterations
+     - -
+     - :doc:`back_end_2`
+   * - top-5
+     - f5da6a5, scan port delays of 0 ps
+     - top
+     - sign-off, SIGNOFF FAIL
+     - -84.4
+     - -1,717.3
+     - -13.0 at FF
+     - 0
+     - 0 (router), 8 shorts in sign-off
+     - 47,337.0 without the tiles
+     - :doc:`back_end_2`

@@ -55,3 +55,14 @@ reason = "reset is not used during scan shift, which loads every flop through it
 
 [power]
 workload = "test=workload"
+
+# reserved fields of the configuration words, in the interface's request and response tables
+[[allow]]
+what = "unread_input"
+names = ["cfg_in_data[24]", "cfg_in_data[25]", "cfg_in_data[26]", "cfg_in_data[27]", "cfg_in_data[28]", "cfg_in_data[29]"]
+reason = "bits 29 to 24 of a request are reserved and ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_out_data[24]", "cfg_out_data[25]", "cfg_out_data[26]", "cfg_out_data[27]", "cfg_out_data[28]"]
+reason = "bits 28 to 24 of a response are reserved and always zero"

@@ -40,6 +40,10 @@ set setup_margin 20
 # miss or hold under this floor, which keeps the 4 to 6 ps that flat timing
 # loses at the tiles' pins.
 set eco_hold_floor 6
+# The ECO's repair stopped on the routed top with RSZ-0074 (a global route
+# that reaches one of the two pins of a net), so it is switched off and the
+# extracted misses are reported and left open.
+set eco_repair 0
 # Hold at a tile's pins read 4 to 6 ps worse in flat timing than against
 # the tile's views, so the top repairs to 8 ps.
 set hold_margin 8

@@ -18,8 +18,8 @@ foreach corner $corners {
 report_corners 5_extracted
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup >= 0 && $hold >= $eco_hold_floor} {
-  puts [format "no change: setup %.1f ps, hold %.1f ps" $setup $hold]
+if {!$eco_repair || ($setup >= 0 && $hold >= $eco_hold_floor)} {
+  puts [format "no change: setup %.1f ps, hold %.1f ps, repair %s" $setup $hold [expr {$eco_repair ? "on" : "off"}]]
   save_stage 5_eco
   exit
 }

@@ -2,31 +2,39 @@
 
 Waiheke-XBAR is the 32-port shared-buffer write crossbar of one pipe of a 12.8 Tb/s switch ASIC. Every cycle each port may deliver one 64-bit word of a 256-byte cell, and the block writes each cell as 32 words, one to each of 32 buffer banks, at the address that the queue manager gave with it. In slot phase t, port p writes bank (p + t) mod 32, so at full load every bank is written in every cycle. It is built in ASAP7 at 1.0625 GHz as eight byte-lane tiles (`xbar_tile`) in one row and a top level (`xbar_top`) that holds the per-port control, the bank addresses, cell-done reporting and configuration.
 
-![Placed tile](doc/images/xbar_tile.png)
+![Routed top](doc/images/xbar_top.png)
 
-The placed tile of run tile-2, 71.3 um square, drawn by `scripts/layout_picture.py` from its DEF.
+The routed top of run top-5, 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
 
-The design is **not signed off**. Both levels are synthesized and placed at full size and meet 941 ps at placement. A first back-end pass has taken the tile through routing and the top through global routing; the routed databases, the power analysis and the sign-off runs of both levels are the next work, and the open items are listed in `signoff/pending` and below.
+![Routed tile](doc/images/xbar_tile.png)
+
+The routed tile of run tile-5, 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
+
+The design is **not signed off**. The tile is signed off (`signoff run signoff/xbar_tile.toml` gives SIGNOFF PASS, run tile-5). The top is routed with no router markers and runs through sign-off (run top-5), which fails on timing on the control bus into tile 0, on the scan enable's slew, on IR drop in the band, and on eight supply shorts at the tiles' south edges. These open items are listed in `signoff/pending` and in the run records. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | tile placed: +75.1 ps worst slack | tile-2, 5fce29b |
-| | | top placed: +40.7 ps worst slack, control bus to tile 0 +40.7 ps | top-2, 2bc2bf4 |
+| Clock | 941 ps at SS, 0.63 V, 100 C | tile signed off: setup +14.2 ps, hold +5.4 ps | tile-5 |
+| | | top routed and extracted: setup -84.4 ps at SS, hold -13.0 ps at FF (open) | top-5 |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | constraints/ |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | early check, ci |
 | bank_write_pct at full load | 100 | 100.0 | bench run workload |
 | First word to its bank | within 6 cycles of the start decision | 5 cycles, asserted in every run | bench |
 | Tile size (estimate) | 21,500 cells | 15,832 cells at D = 11 | first synthesis |
 | Top size (estimate) | 12,500 cells | 20,573 cells | first synthesis |
-| Scan | 4 chains a level, at most 1,200 flops | tile 1,107 and 1,108; top 1,114 and 1,115 | tile-2, top-2 |
-| Tile utilization | 52% | 53.5% at floorplan, 54.0% placed | tile-2 |
-| Channels between tiles | at most 12 um | 10 um | top-2 |
-| Outline | about 9 to 1 | 716.688 x 85.320 um, 8.4 to 1 | top-2 |
-| Insertion and skew | 600 ps, 100 ps | estimate at global route: 470.7 ps and 55.6 ps at SS, func | top-3, tile views after the tree |
-| SLVT share | 28% a level | not measured yet | |
-| Static IR drop | 3% at 1.25x peak power per placement | not measured yet | |
+| Scan | 4 chains a level, at most 1,200 flops | tile 1,107 and 1,108, shifted through on the final netlist | tile-5 |
+| Tile utilization | 52% | 50.8% at floorplan, 51.2% placed, 73.44 um square | tile-5 |
+| Channels between tiles | at most 12 um | 10.368 um | top-5 |
+| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-5 |
+| Tile static IR drop | 0.8% | 0.673% VDD, 0.637% VSS | tile-5 |
+| Tile power at the workload | | 13.74 mW | tile-5 |
+| Top static IR drop | 1.6% | 7.44% VDD, 9.12% VSS, in the band (open) | top-5 |
+| Insertion and skew, flat | 600 ps, 100 ps | 549.6 ps and 57.7 ps at SS func, 530.2 ps and 57.7 ps at SS shift | top-5, flat timing |
+| Clock reference at SS | target 450 ps | 486.9 ps (mean, midway between early and late arrival) | top-5, flat timing |
+| SLVT share | 28% a level | top 1.4%, tile 1.3% | top-5, tile-5 |
+| Scan shift and reset on the final netlists | every chain, no unknown control output | 36 chains pass, RESET SIM PASS | top-5 |
 
 Run names refer to `runs/index.rst`.
 
@@ -38,8 +46,8 @@ Run names refer to `runs/index.rst`.
 | `rtl/` | SystemVerilog of both levels, one module per file, listed in `rtl/files.f` |
 | `model/`, `tb/` | cycle-level reference model and the self-checking testbench |
 | `constraints/` | SDC by level and mode (func, shift) |
-| `flow/` | Tcl flow on Yosys and OpenROAD: shared steps in `flow/lib`, setup, floorplan, clock and ECO files per block |
-| `checks/` | the project's own checks: four-state reset simulation, scan shift, SLVT share |
+| `flow/` | Tcl flow on Yosys and OpenROAD: shared steps in `flow/lib`, setup, floorplan, clock, routing and ECO files per block |
+| `checks/` | the project's own checks: four-state reset simulation, scan shift, SLVT share, flat timing, IR of each placement |
 | `signoff/` | sign-off configuration of each level and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -53,4 +61,6 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks at both levels, takes the tile through placement and holds it to the floorplan and scan targets, and runs sign-off's early constraint check on the placed tile and the synthesized top. `make` builds both levels through placement, and each stage reruns when the content of its inputs changes.
+It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, takes the tile through placement and holds it to the floorplan and scan targets, and runs sign-off's early constraint check on the placed tile and the synthesized top. `make` builds both levels through placement, and each stage reruns when the content of its inputs changes.
+
+`make signoff` rebuilds both levels to GDS from the committed files, runs `signoff run` on the tile and then the top, and then the project's own checks (`make own-checks`: reset simulation, scan shift, SLVT share, flat timing and the IR figure of each placement). `make pictures` redraws the layout pictures.

@@ -46,7 +46,7 @@ The plan was reviewed before design work by working concrete cases through it, a
      - 20 um bump landings on M9 break the 2 um maximum width, and with rows at y = 25 and 75 um the upper row falls off an outline under 85 um high.
      - serious
      - Each footprint is filled with parallel M9 straps of at most 2 um, feed points lie on those straps, and the rows lie at y = H/2 - 25 and H/2 + 25.
-     - the feed points generated from the outline into signoff/xbar_top.bumps.toml (28 landed bumps, 196 points); DRC of the top in sign-off of run top-5
+     - the feed points generated from the outline into signoff/xbar_top.bumps.toml (28 landed bumps, 196 points); DRC of the top in sign-off passes (run top-5)
    * - R8
      - The locked cell ceilings are twice the estimates, so the size check allows three times them.
      - serious

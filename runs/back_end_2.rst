@@ -105,7 +105,7 @@ Hold repair after the tree added 3,969 buffers. They sit mostly on the 348 ``rx_
 Top sign-off and own checks
 ---------------------------
 
-``signoff run signoff/xbar_top.toml`` on run top-5 passes lock, size, design, equiv, parasitics, placement, corners, crossings, grid, rtl, bench, coverage, macros, power, gatesim and lvs. It fails:
+``signoff run signoff/xbar_top.toml`` on run top-5 ends in SIGNOFF FAIL with 24 checks passing, among them drc (1,488 s), lvs, equiv, gatesim, crossings, grid and power. It fails:
 
 .. code-block:: text
 
@@ -118,7 +118,7 @@ Top sign-off and own checks
                       drop/VSS: 9.1239 % (at most 1.6), 63.9 mV at input1589 (0.999, 84.24)
    FAIL  structure    5 constant outputs and 6 unread inputs, the reserved fields of the configuration words
 
-The structure items are the reserved bits of the configuration words, which are now listed under ``[[allow]]`` with that reason; that listing has not been through a sign-off run yet. ``scan_enable`` reaches 4,466 scan enable pins with no buffer tree, because the flow leaves the net under case analysis in both modes and repair never buffers it. The band has no M6 strap, so its rails reach the M7 straps only through the channels, and the worst drop lies there. The eight shorts lie on each tile's south edge under its centre, where a VSS shape of the top touches the tile's M2 obstruction; they were not traced further in this pass.
+The structure items are the reserved bits of the configuration words, which are now listed under ``[[allow]]`` with that reason; ``signoff run --only structure`` then passes 7 of 7 items on the same database. ``scan_enable`` reaches 4,466 scan enable pins with no buffer tree, because the flow leaves the net under case analysis in both modes and repair never buffers it. The band has no M6 strap, so its rails reach the M7 straps only through the channels, and the worst drop lies there. The eight shorts lie on each tile's south edge under its centre, where a VSS shape of the top touches the tile's M2 obstruction; they were not traced further in this pass.
 
 The project's own checks on the final netlists of run top-5 and tile-5:
 
@@ -137,6 +137,8 @@ The project's own checks on the final netlists of run top-5 and tile-5:
      - FLAT TIMING FAIL: setup -97.5 ps at SS func, hold -23.9 ps at FF func and -19.0 ps at FF shift
    * - flat timing bad cases (a missing tile, a wrong clock name)
      - both fail as they must
+   * - IR of each placement (the top's drop at the tile's pins plus the tile's own drop fed at that placement's 49 M7 crossings)
+     - IR PLACEMENTS PASS, worst 2.250% at u_tile5 VSS against 2.4%
 
 .. code-block:: text
 
@@ -144,6 +146,15 @@ The project's own checks on the final netlists of run top-5 and tile-5:
    flat SS shift  insertion_min_ps 472.5 insertion_mean_ps 504.1 insertion_max_ps 530.2 skew_ps 57.7 reference_mean_ps 468.7
    flat TT func   insertion_max_ps 452.1 skew_ps 49.0 reference_mean_ps 399.8
    flat FF func   insertion_max_ps 404.9 skew_ps 49.3 reference_mean_ps 354.5
+
+.. code-block:: text
+
+   placement  net  feeds  top % all pins % crossings %  ratio  tile %  total %
+   u_tile0    VDD     49  1.314      0.674       0.806  1.197   0.806    2.120 ok
+   u_tile5    VSS     49  1.438      0.637       0.812  1.275   0.812    2.250 ok
+   worst 2.250% at u_tile5 VSS
+
+Fed only at its 49 M7 crossings, the tile's own drop rises from 0.674% to 0.806% (VDD) and from 0.637% to 0.812% (VSS), just over its 0.8% share, but every placement stays within 2.4% in all. The top's own figure in sign-off (7.44% and 9.12%) lies in the band, not at the tiles' pins.
 
 Insertion and skew stay within 600 ps and 100 ps in both modes at every corner. The block's clock reference, the mean of the midpoints between early and late arrival, is 486.9 ps at SS against the target of 450 ps.
 

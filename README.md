@@ -31,6 +31,7 @@ The design is **not signed off**. The tile is signed off (`signoff run signoff/x
 | Tile static IR drop | 0.8% | 0.673% VDD, 0.637% VSS | tile-5 |
 | Tile power at the workload | | 13.74 mW | tile-5 |
 | Top static IR drop | 1.6% | 7.44% VDD, 9.12% VSS, in the band (open) | top-5 |
+| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.250%, tile 5 on VSS | top-5, own check |
 | Insertion and skew, flat | 600 ps, 100 ps | 549.6 ps and 57.7 ps at SS func, 530.2 ps and 57.7 ps at SS shift | top-5, flat timing |
 | Clock reference at SS | target 450 ps | 486.9 ps (mean, midway between early and late arrival) | top-5, flat timing |
 | SLVT share | 28% a level | top 1.4%, tile 1.3% | top-5, tile-5 |

@@ -334,7 +334,7 @@ signoff:
 	$(MAKE) --no-print-directory final-tile views-tile gds-tile final-top gds-top
 	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory -k own-checks
 
 # pictures of the final layouts for the documents, drawn from the DEF
 .PHONY: pictures

@@ -39,7 +39,7 @@ Clock
 
 The port budgets count from the mean clock arrival at the block's own registers. That arrival is the block's clock reference. The ingress neighbour must launch ``rx_*`` from a clock aligned to it, and the buffer macros must capture ``bank_*`` with a clock aligned to it, or the difference comes out of the budgets. The target is 450 ps from the ``clk`` pin at SS, and the measured values at SS and FF are listed with each release.
 
-``clk`` enters at the west end of the south edge, where the chip's clock spine meets the block. ``scan_clk`` enters on the east edge and is used only with ``scan_mode`` high.
+``clk`` enters at the west end of the south edge, where the chip's clock spine meets the block. ``scan_clk`` enters at the south end of the east edge and is used only with ``scan_mode`` high.
 
 Reset and configuration
 -----------------------

@@ -111,7 +111,7 @@ The write path (W0 to W2) and the read path (S0 to S2) have the same length. At 
 Control bus
 -----------
 
-The control bus is the only logic signal from the top into the tiles. ``ctl_write`` comes from the front end's decision on its input registers, ``ctl_read`` from the start control's active-cell registers through a few gates, and ``ctl_phase`` straight from the phase counter. The bus crosses the spine in one cycle with repeaters and no register, and every tile registers it at its boundary.
+The control bus is the only logic signal from the top into the tiles. ``ctl_write`` comes from the front end's decision on its input registers, ``ctl_read`` from the start control's active-cell registers through a few gates, and ``ctl_phase`` straight from the phase counter. The bus crosses the spine in one cycle with repeaters and no register, and every tile registers it at its boundary. Each bit's head repeater has its own SLVT copy of the gates between it and the launching registers, so that the bus never waits on the fanout of the start control's or the front end's own logic.
 
 Each tile keeps a write and a read pointer for every port and advances them only on these strobes, exactly as the top's occupancy does. No signal can realign them, so the top keeps one invariant in every case, errors included: over each cell, port p gets exactly as many ``ctl_read`` strobes as ``ctl_write`` strobes. The rules in :doc:`interface` keep it.
 
@@ -309,7 +309,7 @@ Inside a tile, port p's lane pins and staging column lie in the p-th of 32 colum
 Clock
 -----
 
-``clk`` enters at the west end of the south edge and ``scan_clk`` on the east edge. Each runs along the spine to the clock mux, which stands beside the trunk's root midway between the outer tiles' clock pins, about 330 um from ``clk`` and 400 um from ``scan_clk``. The mux drives the root buffer directly and no spine wire. From the root a balanced trunk runs along the spine by equal branches to each tile's clock pin and to the top region, so that every tile sees the same trunk latency in both modes. The trunk is on M6 with a wide non-default rule (0.16 um wide, 0.072 um apart) and a BUFx16f repeater every 80 to 100 um, because an M6 wire's delay grows with the square of its length and the extraction rules give the wide wire the resistance per micron of a narrow one. The global router is given the trunk without its rule, because it counts the rule at many times the tracks it takes and then drops it, and half of M6 over the spine is kept back from it. The detailed router then routes the trunk with its rule in the tracks left free. Each tile builds its own tree from its clock pin, with the staging clock gates as leaves next to their eight flops, and balances the gated leaves against the ungated ones.
+``clk`` enters at the west end of the south edge and ``scan_clk`` at the south end of the east edge, next to the spine. Each runs along the spine to the clock mux, which stands beside the trunk's root midway between the outer tiles' clock pins, about 330 um from ``clk`` and 400 um from ``scan_clk``. The mux drives the root buffer directly and no spine wire. From the root a balanced trunk runs along the spine by equal branches to each tile's clock pin and to the top region, so that every tile sees the same trunk latency in both modes. The trunk is on M6 with a wide non-default rule (0.16 um wide, 0.072 um apart) and BUFx16f repeaters at most 90 um apart (four stages from ``clk``, five from ``scan_clk``), because an M6 wire's delay grows with the square of its length and the extraction rules give the wide wire the resistance per micron of a narrow one. The global router is given the trunk without its rule, because it counts the rule at many times the tracks it takes and then drops it, and half of M6 over the spine is kept back from it. The detailed router then routes the trunk with its rule in the tracks left free. Each tile builds its own tree from its clock pin, with the staging clock gates as leaves next to their eight flops, and balances the gated leaves against the ungated ones.
 
 Insertion is at most 600 ps and skew at most 100 ps over every register of all tiles and the top together, in each mode from that mode's clock pin, at both corners.
 
@@ -411,7 +411,7 @@ Static drop is linear in current, so the limit of 3% at 1.25 times the peak work
 Test
 ----
 
-Every flop except the two flops of the reset synchronizer is an SDFH scan flop, stitched by location into four chains per level of at most 1,200 flops each. The synchronizer stays off the chains, so that no chain ends on its first stage and shift never disturbs the reset. Chains 0 to 3 are the top's own and chains 4L + 4 to 4L + 7 are tile L's, which makes 36 chains in all. The staging clock gates take ``scan_enable`` on their test enable. No chain ends on the reset synchronizer's first stage. Every scan port has a buffer at its pin, and ``scan_enable`` reaches its 4,466 pins at the top through a buffer tree that the flow builds before the clock tree, with the case analysis of both modes lifted.
+Every flop except the two flops of the reset synchronizer is an SDFH scan flop, stitched by location into four chains per level of at most 1,200 flops each. The synchronizer stays off the chains, so that no chain ends on its first stage and shift never disturbs the reset. Chains 0 to 3 are the top's own and chains 4L + 4 to 4L + 7 are tile L's, which makes 36 chains in all. The staging clock gates take ``scan_enable`` on their test enable. No chain ends on the reset synchronizer's first stage. Every scan port has a buffer at its pin, and ``scan_enable`` reaches its 4,466 pins at the top through a buffer tree that the flow builds before the clock tree, with the case analysis of both modes lifted. The tree splits at its port buffer into a line along the spine to the eight tiles and a tree over the top's 4,457 pins, which are split by location into groups of at most 24 pins, each driven by a BUFx4 at its centre, and then into groups of at most eight buffers per level (BUFx8, then BUFx12f) up to a BUFx12f at the centre of the top region.
 
 Reset
 -----

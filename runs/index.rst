@@ -149,3 +149,14 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (router), 0 shorts in sign-off
      - 4,127.4 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`back_end_3`
+   * - top-7
+     - commit of the fourth pass
+     - top
+     - ECO, first round (sign-off not yet run)
+     - -6.8
+     - -6.8
+     - +8.2 at FF
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`back_end_4`

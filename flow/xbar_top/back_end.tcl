@@ -21,6 +21,8 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 # scan enable distribution
 set enable_buffer BUFx12f_ASAP7_75t_R
 set spine_enable_y 2.16
+# cell and largest group of each level of the top's tree, from the pins up
+set enable_tree_levels {BUFx4_ASAP7_75t_R 24 BUFx8_ASAP7_75t_R 8 BUFx12f_ASAP7_75t_R 8}
 
 # clock trunk
 set clock_flavors {SL}
@@ -36,8 +38,9 @@ set trunk_width 0.16
 set trunk_spacing 0.072
 
 set trunk_wire_length 250
-# buffers from each clock pin to the mux, one every 80 to 100 um
-set feed_stages 4
+# buffers from each clock pin to the mux, at most 90 um apart. Segments of
+# 100 um and more took 46 to 62 ps each at SS, against 37 to 44 ps for 82 um.
+set feed_spacing 90
 set top_branch_stages 4
 
 # repair

@@ -82,8 +82,8 @@ proc trunk_buffer {name loads x y {wide 1}} {
 # clock mux
 # The root stands midway between the outer tiles' clk pins, and the mux sits
 # right beside it, so that its weak output drives no spine wire. clk from the
-# south-west corner and scan_clk from the east edge reach it over about 330
-# and 400 um.
+# south-west corner and scan_clk from the south end of the east edge reach
+# it over about 330 and 400 um.
 set first_x [pin_x [[lindex $tiles 0] findITerm clk]]
 set last_x [pin_x [[lindex $tiles end] findITerm clk]]
 set root_x [expr {($first_x + $last_x) / 2}]
@@ -101,6 +101,7 @@ set clk_port [$block findBTerm clk]
 set clk_x [ord::dbu_to_microns [[$clk_port getBBox] xCenter]]
 set mux_clk [get_pins u_clock_mux.u_mux/A1]
 trunk_buffer clock_clk_pin $mux_clk [expr {$clk_x + 1.0}] $trunk_y
+set feed_stages [expr {int(ceil(($root_x - $clk_x) / $feed_spacing))}]
 for {set stage 1} {$stage < $feed_stages} {incr stage} {
   trunk_buffer clock_clk_spine$stage $mux_clk [expr {$clk_x + ($root_x - $clk_x) * $stage / $feed_stages}] $trunk_y
 }
@@ -119,6 +120,8 @@ lappend trunk_cells $port_buffer
 lappend trunk_nets [[$port_buffer findITerm Y] getNet]
 lappend wide_nets [[$port_buffer findITerm Y] getNet]
 set scan_x [ord::dbu_to_microns [lindex [$port_buffer getLocation] 0]]
+set feed_stages [expr {int(ceil(($scan_x - $root_x + abs($scan_y - $trunk_y)) / $feed_spacing))}]
+puts "scan_clk feed [expr {$feed_stages - 1}] repeaters from y $scan_y"
 for {set stage 1} {$stage < $feed_stages} {incr stage} {
   trunk_buffer clock_scan_spine$stage [get_pins u_clock_mux.u_mux/B1] \
     [expr {$scan_x + ($root_x - $scan_x) * $stage / $feed_stages}] $trunk_y
@@ -274,6 +277,65 @@ set enable_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2}]
 insert_buffer -buffer_cell $enable_buffer -load_pins $top_enables -location [list $enable_x $enable_y] \
   -buffer_name scan_enable_top -net_name scan_enable_top_net
 puts "scan enable pins: [llength $tile_enables] at tiles, [llength $top_enables] in the top"
+
+# The top's pins are split by location into groups, each with a buffer at its
+# centre, level by level up to the buffer at the top region's centre.
+# Repair left on its own builds chains of BUFx8 that drive about 100 pins
+# each, which came out at 478 ps of slew once extracted.
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+
+proc split_by_location {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set located [lmap pin $pins {list $pin {*}[pin_location $pin]}]
+  set xs [lmap entry $located {lindex $entry 1}]
+  set ys [lmap entry $located {lindex $entry 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap entry [lsort -real -index $axis $located] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+# A buffer whose group centre falls on a tile goes to the nearer of the
+# tile's north and south edges.
+proc free_location {x y} {
+  global tiles row_height
+  foreach tile $tiles {
+    set box [$tile getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] \
+      west south east north
+    if {$x > $west && $x < $east && $y > $south && $y < $north} {
+      set y [expr {$y - $south < $north - $y ? $south - $row_height : $north + $row_height}]
+    }
+  }
+  return [list $x $y]
+}
+
+set enable_loads $top_enables
+set level 0
+foreach {cell limit} $enable_tree_levels {
+  if {[llength $enable_loads] <= $limit} break
+  set next {}
+  set group_index 0
+  foreach group [split_by_location $enable_loads $limit] {
+    set locations [lmap pin $group {pin_location $pin}]
+    set x [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap location $locations {lindex $location 1}]] / [llength $group]}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $group -location [free_location $x $y] \
+      -buffer_name scan_enable_top_${level}_$group_index -net_name scan_enable_top_${level}_${group_index}_net]
+    lappend next [get_pins [get_full_name $buffer]/A]
+    incr group_index
+  }
+  puts "scan enable tree level $level: $group_index buffers of $cell for [llength $enable_loads] pins"
+  set enable_loads $next
+  incr level
+}
 foreach name {scan_enable scan_mode scan_out*} {
   foreach port [get_ports $name] {
     set net [[$block findBTerm [get_full_name $port]] getNet]
@@ -326,6 +388,96 @@ foreach inst [$block getInsts] {
     lappend head_pins [$inst findITerm A]
   }
 }
+# dedicated launch cones
+# A head shared its driver with the start control's own logic: ctl_read[21]
+# left its register through a BUFx2 and an INVx1 of fanout 7 and 3, 202 ps
+# before the head. Each head now gets its own SLVT copy of the gates between
+# it and the registers, and a gate that is left without loads is removed.
+proc launch_register {master} {
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TIE)} [$master getName]]}]
+}
+
+proc clone_cone {iterm prefix} {
+  global block launch_cells
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return $net
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[launch_register $master]} {
+    return $net
+  }
+  if {[string match BUF* [$master getName]]} {
+    return [clone_cone [$inst findITerm A] $prefix]
+  }
+  if {![regexp {^(\w+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base]} {
+    error "[$inst getName] of [$master getName] has no SLVT twin"
+  }
+  set name ${prefix}_[llength $launch_cells]
+  set clone [odb::dbInst_create $block [[ord::get_db] findMaster ${base}_ASAP7_75t_SL] $name]
+  lappend launch_cells $clone
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      [$clone findITerm [[$input getMTerm] getName]] connect [clone_cone $input $prefix]
+    }
+  }
+  set output [odb::dbNet_create $block ${name}_net]
+  [$clone findITerm [[$driver getMTerm] getName]] connect $output
+  return $output
+}
+
+proc remove_unloaded {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 0
+    }
+  }
+  set inst [$driver getInst]
+  if {[launch_register [$inst getMaster]] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  set removed 1
+  foreach input $inputs {
+    incr removed [remove_unloaded $input]
+  }
+  return $removed
+}
+
+set launch_cells {}
+set removed 0
+foreach head [$block getInsts] {
+  if {![regexp {^spine_(ctl_\w+)_head$} [$head getName] -> bus]} continue
+  set first [llength $launch_cells]
+  set input [$head findITerm A]
+  set old [$input getNet]
+  set new [clone_cone $input launch_$bus]
+  if {$new eq $old} continue
+  $input disconnect
+  $input connect $new
+  lassign [$head getLocation] x y
+  foreach inst [lrange $launch_cells $first end] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr removed [remove_unloaded $old]
+}
+global_connect
+puts "launch cone cells [llength $launch_cells], shared cells left without loads and removed $removed"
+
 set launch 0
 set visited [dict create]
 while {[llength $head_pins]} {

@@ -57,6 +57,23 @@ global_route -start_incremental
 if {![grt::have_routes]} {
   error "the routed database holds no global route guides"
 }
+# scan output port buffers
+# Placement gave the scan outputs BUFx2 port buffers, which repair does not
+# resize, and scan_out[5] from tile 0 missed its 10 ps output budget in func
+# by 6.8 ps, 62 ps of it in its BUFx2. They take the SLVT cell of the spine's
+# scan repeaters.
+set scan_port_buffer BUFx6f_ASAP7_75t_SL
+set port_buffers 0
+foreach port [get_ports scan_out*] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  set inst [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  if {[regexp {^BUFx(2|3|4)_} [[$inst getMaster] getName]]} {
+    replace_cell [get_cells [$inst getName]] $scan_port_buffer
+    incr port_buffers
+  }
+}
+puts "scan output port buffers resized $port_buffers"
+
 # Repair on the extracted routes predicted +2.2 ps on the control bus into
 # tile 0, and the same paths read -14.4 ps once the resized cells' nets were
 # routed again, so setup is repaired with 20 ps to spare.

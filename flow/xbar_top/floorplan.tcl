@@ -224,9 +224,10 @@ spread_pins $south $lane_pin_layer $top_x $top_width horizontal 0 $m5_pitch 0.01
 place_pin -pin_name clk -layer $lane_pin_layer -location "0.204 0" -pin_size $pin_size -force_to_die_boundary
 
 # configuration, cell-done and test
+# scan_clk takes the south end, nearest the clock trunk along the spine.
 set east {}
 foreach pattern {cfg_in_valid cfg_in_ready cfg_in_data* cfg_out_valid cfg_out_ready cfg_out_data*
-    done_valid* done_bank* done_error* scan_clk scan_mode scan_enable scan_in* scan_out* rst_n} {
+    done_valid* done_bank* done_error* scan_mode scan_enable scan_in* scan_out* rst_n scan_clk} {
   lappend east {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
 }
 spread_pins [lreverse $east] $east_pin_layer 1.0 [expr {$height - 2.0}] vertical $width 0.048 0.012 \

@@ -10,7 +10,7 @@ The routed top of run top-6, 732.672 x 87.480 um: eight tiles as abstracts (thei
 
 The routed tile of run tile-5, 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
 
-The design is **not signed off**. The tile is signed off (`signoff run signoff/xbar_tile.toml` gives SIGNOFF PASS, run tile-6, fed at the top's M7 cuts). The top of run top-6 passes sign-off's routing, DRC, LVS, grid, IR and clock checks, and fails on two items: setup misses by 3.0 ps on one control-bus path into tile 0, and 1,069 scan enable pins of the top's own logic exceed the slew limit (478 ps against 320 ps). These, the clock reference of 478.4 ps against its target of 450 ps, and the top's missing record row are listed in `signoff/pending` and in `runs/back_end_3.rst`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2).
+The design is **not signed off**. The tile is signed off (`signoff run signoff/xbar_tile.toml` gives SIGNOFF PASS, runs tile-6 and again with signoff 1.6d, fed at the top's M7 cuts). The top's last sign-off run, top-6, passes sign-off's routing, DRC, LVS, grid, IR and clock checks, and fails on setup (-3.0 ps on one control-bus path into tile 0) and on the slew of 1,069 scan enable pins (478 ps against 320 ps). Run top-7 gives each control-bus head its own launch gates, builds the scan enable as a tree and moves `scan_clk` next to the spine, and is not yet signed off (`runs/back_end_4.rst`). The open items, with the clock reference of about 480 ps against its target of 450 ps and the top's missing record row, are listed in `signoff/pending`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2).
 
 ## Targets and results
 

@@ -152,11 +152,11 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
    * - top-7
      - commit of the fourth pass
      - top
-     - ECO, first round (sign-off not yet run)
-     - -6.8
-     - -6.8
-     - +8.2 at FF
+     - ECO and sign-off, SIGNOFF FAIL on two stale pending rows, electrical open
+     - +0.4
+     - 0.0
+     - +4.8 at FF
      - 0
-     - 0 (router)
-     - -
+     - 0 (router), DRC passes in sign-off
+     - 4,164.1 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`back_end_4`

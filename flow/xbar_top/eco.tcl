@@ -58,21 +58,26 @@ if {![grt::have_routes]} {
   error "the routed database holds no global route guides"
 }
 # scan output port buffers
-# Placement gave the scan outputs BUFx2 port buffers, which repair does not
-# resize, and scan_out[5] from tile 0 missed its 10 ps output budget in func
-# by 6.8 ps, 62 ps of it in its BUFx2. They take the SLVT cell of the spine's
-# scan repeaters.
+# scan_out[5] from tile 0 missed its 10 ps output budget in func by 6.8 ps.
+# Its head drove 70 um to a BUFx2 port buffer at the pin, about 40 ps of
+# wire. Each scan output's port buffer takes the SLVT BUFx6f of the spine's
+# scan repeaters and moves halfway between its driver and its pin.
 set scan_port_buffer BUFx6f_ASAP7_75t_SL
-set port_buffers 0
+set moved_buffers {}
 foreach port [get_ports scan_out*] {
   set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
   set inst [[lindex [[$bterm getNet] getITerms] 0] getInst]
-  if {[regexp {^BUFx(2|3|4)_} [[$inst getMaster] getName]]} {
-    replace_cell [get_cells [$inst getName]] $scan_port_buffer
-    incr port_buffers
-  }
+  if {![regexp {^BUFx(2|3|4)_} [[$inst getMaster] getName]]} continue
+  replace_cell [get_cells [$inst getName]] $scan_port_buffer
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  set pin [$bterm getBBox]
+  set source [[$driver getInst] getLocation]
+  set x [expr {([lindex $source 0] + [$pin xCenter]) / 2}]
+  set y [expr {([lindex $source 1] + [$pin yCenter]) / 2}]
+  $inst setLocation $x $y
+  lappend moved_buffers $inst
 }
-puts "scan output port buffers resized $port_buffers"
+puts "scan output port buffers resized and moved [llength $moved_buffers]"
 
 # Repair on the extracted routes predicted +2.2 ps on the control bus into
 # tile 0, and the same paths read -14.4 ps once the resized cells' nets were

@@ -4,20 +4,20 @@ Waiheke-XBAR is the 32-port shared-buffer write crossbar of one pipe of a 12.8 T
 
 ![Routed top](doc/images/xbar_top.png)
 
-The routed top of run top-6, 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
+The routed top of run top-7, 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
 
 ![Routed tile](doc/images/xbar_tile.png)
 
 The routed tile of run tile-5, 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
 
-The design is **not signed off**. The tile is signed off (`signoff run signoff/xbar_tile.toml` gives SIGNOFF PASS, runs tile-6 and again with signoff 1.6d, fed at the top's M7 cuts). The top's last sign-off run, top-6, passes sign-off's routing, DRC, LVS, grid, IR and clock checks, and fails on setup (-3.0 ps on one control-bus path into tile 0) and on the slew of 1,069 scan enable pins (478 ps against 320 ps). Run top-7 gives each control-bus head its own launch gates, builds the scan enable as a tree and moves `scan_clk` next to the spine, and is not yet signed off (`runs/back_end_4.rst`). The open items, with the clock reference of about 480 ps against its target of 450 ps and the top's missing record row, are listed in `signoff/pending`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2).
+The design is **not signed off**. The tile is signed off (`signoff run signoff/xbar_tile.toml` gives SIGNOFF PASS, run tile-6 and again with signoff 1.6d, fed at the top's M7 cuts). The top of run top-7 passes every sign-off check but one, with setup +0.4 ps and hold +4.8 ps, routing, DRC, LVS, IR and clocks: 31 pins exceed the 320 ps slew limit (worst 395 ps), at hold cells by the scan inputs' pins. The project's flat timing fails on shift insertion (628.3 ps against 600 ps) and on one input port path (-17.9 ps), and the clock reference is 480.6 ps against its target of 450 ps. These are listed in `signoff/pending` and in `runs/back_end_4.rst`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock | 941 ps at SS, 0.63 V, 100 C | tile signed off: setup +14.2 ps, hold +5.4 ps | tile-5 |
-| | | top after ECO, sign-off: setup -3.0 ps at SS on one endpoint (open), hold +5.9 ps at FF | top-6 |
+| | | top after ECO, sign-off: setup +0.4 ps at SS, hold +4.8 ps at FF | top-7 |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | constraints/ |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | early check, ci |
 | bank_write_pct at full load | 100 | 100.0 | bench run workload |
@@ -30,12 +30,12 @@ The design is **not signed off**. The tile is signed off (`signoff run signoff/x
 | Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-6 |
 | Tile static IR drop | 0.8% | 0.726% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-6 |
 | Tile power at the workload | | 13.74 mW | tile-5 |
-| Top static IR drop | 1.6% | 1.361% VDD, 1.335% VSS | top-6 |
-| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017%, tile 5 on VSS | top-6, tile-6, own check |
-| Insertion and skew, flat | 600 ps, 100 ps | 557.7 ps and 55.0 ps at SS func, 604.0 ps (open) and 55.0 ps at SS shift | top-6, flat timing |
-| Clock reference at SS | target 450 ps | 478.4 ps, mean at the top's registers (open) | top-6, sign-off and flow |
-| SLVT share | 28% a level | top 4.1%, tile 1.3% | top-6, tile-5 |
-| Scan shift and reset on the final netlists | every chain, no unknown control output | 36 chains pass, RESET SIM PASS | top-6 |
+| Top static IR drop | 1.6% | 1.347%, worst of both nets | top-7 |
+| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017%, tile 5 on VSS | top-7, tile-6, own check |
+| Insertion and skew, flat | 600 ps, 100 ps | 557.6 ps and 53.7 ps at SS func, 628.3 ps (open) and 53.7 ps at SS shift | top-7, flat timing |
+| Clock reference at SS | target 450 ps | 480.6 ps, mean at the top's registers (open) | top-7, sign-off |
+| SLVT share | 28% a level | top 4.8%, tile 1.3% | top-7, tile-5 |
+| Scan shift and reset on the final netlists | every chain, no unknown control output | 36 chains pass, RESET SIM PASS | top-7 |
 
 Run names refer to `runs/index.rst`.
 

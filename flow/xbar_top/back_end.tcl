@@ -17,6 +17,8 @@ set tile_tree_report build/xbar_tile/reports/$tile_stage.corners.txt
 
 # port buffers added after placement
 set port_buffer_cell BUFx4_ASAP7_75t_R
+# An input's port buffer farther than this from its pin goes back to it.
+set port_buffer_reach 10.0
 
 # scan enable distribution
 set enable_buffer BUFx12f_ASAP7_75t_R
@@ -56,9 +58,32 @@ set eco_repair 1
 # Hold at a tile's pins read 4 to 6 ps worse in flat timing than against
 # the tile's views, so the top repairs to 8 ps.
 set hold_margin 8
+# Hold repair leaves this much setup slack on the paths that it delays. Run
+# top-7 let it delay the configuration inputs to +0.4 ps at SS in sign-off,
+# whose port budgets count from the top's own registers, and flat timing,
+# which counts them from all registers of the block (18 ps later on
+# average), read -17.9 ps there, while the same path had 53 ps of hold to
+# spare at FF.
+set hold_setup_margin 20
+# Repair of slew and capacitance aims this many percent under the limits.
+# In run top-7, nets that the global-route estimate put under the 320 ps
+# limit came out at up to 353 ps once extracted.
+set repair_slew_margin 20
+set repair_cap_margin 20
 # The kit's delay cells are barred with the other xp cells. Hold repair at
 # the top's port inputs took about ten buffers an input without them.
 set hold_cells [lmap flavor {R L} {format "HB*xp67_ASAP7_75t_%s" $flavor}]
+# Hold repair picks one delay cell, HB4xp67, which takes up to 115 ps at SS
+# for about 40 ps at FF, so a path with less setup slack than that is left
+# short. In run top-8 that left cfg_in_valid into u_config.request at -5.7 ps
+# of hold at FF with 114 ps of setup to spare at SS. A second pass, with the
+# larger cells barred, gives what is left the smallest delay cell.
+set large_hold_cells {}
+foreach size {2 3 4} {
+  foreach flavor {R L} {
+    lappend large_hold_cells HB${size}xp67_ASAP7_75t_$flavor
+  }
+}
 
 # routing
 # M1 holds the cells' pins and rails, so signal wires start on M2. M8 and

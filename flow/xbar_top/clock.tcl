@@ -107,7 +107,11 @@ for {set stage 1} {$stage < $feed_stages} {incr stage} {
 }
 
 # scan_clk from its pin
-# The port buffer from placement becomes the first trunk buffer, at the pin.
+# The port buffer from placement becomes the first trunk buffer. It stands
+# beside the pin on the trunk's own line, so that its wide wire runs straight
+# west along the spine: placed level with the pin, 3 um north of that line,
+# in run top-7 the first segment was routed round through the top region and
+# took 86 ps at SS, twice a segment of the clk feed.
 set scan_port [$block findBTerm scan_clk]
 set scan_y [ord::dbu_to_microns [[$scan_port getBBox] yCenter]]
 set port_buffer [[lindex [[$scan_port getNet] getITerms] 0] getInst]
@@ -115,13 +119,13 @@ if {![string match BUF* [[$port_buffer getMaster] getName]]} {
   error "scan_clk drives [[$port_buffer getMaster] getName], not its port buffer"
 }
 replace_cell [get_cells [$port_buffer getName]] $trunk_buffer
-move_to $port_buffer [expr {$die_width - 2.0}] $scan_y east_region
+move_to $port_buffer [expr {$die_width - 2.0}] $trunk_y east_region
 lappend trunk_cells $port_buffer
 lappend trunk_nets [[$port_buffer findITerm Y] getNet]
 lappend wide_nets [[$port_buffer findITerm Y] getNet]
 set scan_x [ord::dbu_to_microns [lindex [$port_buffer getLocation] 0]]
-set feed_stages [expr {int(ceil(($scan_x - $root_x + abs($scan_y - $trunk_y)) / $feed_spacing))}]
-puts "scan_clk feed [expr {$feed_stages - 1}] repeaters from y $scan_y"
+set feed_stages [expr {int(ceil(($scan_x - $root_x) / $feed_spacing))}]
+puts "scan_clk feed [expr {$feed_stages - 1}] repeaters from its pin at y $scan_y"
 for {set stage 1} {$stage < $feed_stages} {incr stage} {
   trunk_buffer clock_scan_spine$stage [get_pins u_clock_mux.u_mux/B1] \
     [expr {$scan_x + ($root_x - $scan_x) * $stage / $feed_stages}] $trunk_y
@@ -351,7 +355,7 @@ $mux setDoNotTouch 0
 $select setDoNotTouch 0
 join_regions
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 $mux setDoNotTouch 1
 $select setDoNotTouch 1
 join_regions
@@ -541,9 +545,44 @@ source flow/xbar_top/clock_report.tcl
 report_clock_insertion 4_tree
 report_corners 4_tree
 
+# input port buffers at their pins
+# The placer drew some input port buffers up to 120 um from their pins
+# towards their loads in the top region's south end. Hold repair puts its
+# delay cell midway between a port and the cell that the port drives, so in
+# run top-7 ten HB4xp67 drove the last 40 to 45 um to such port buffers, at
+# up to 395 ps of slew against 320. Each input's port buffer goes back beside
+# its pin, so that a delay cell at the port stands next to it and the buffer
+# drives the long wire.
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $value}]
+lassign $core_box core_west core_south core_east core_north
+set port_moves 0
+set port_distance 0.0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} continue
+  set inst [[lindex $iterms 0] getInst]
+  if {[$inst isDoNotTouch] || [$inst isFixed] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set box [$bterm getBBox]
+  set cell_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set x [expr {min(max([ord::dbu_to_microns [$box xCenter]], $core_west), $core_east - $cell_width)}]
+  set y [expr {min(max([ord::dbu_to_microns [$box yCenter]], $core_south), $core_north - $row_height)}]
+  lassign [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] inst_x inst_y
+  set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+  if {$distance <= $port_buffer_reach} continue
+  move_to $inst $x $y
+  incr port_moves
+  set port_distance [expr {max($port_distance, $distance)}]
+}
+puts [format "input port buffers moved to their pins %d, farthest %.1f um" $port_moves $port_distance]
+join_regions
+detailed_placement
+estimate_parasitics -placement
+
 # repair and legalization
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 join_regions
 detailed_placement
 estimate_parasitics -placement

@@ -83,7 +83,10 @@ puts "scan output port buffers resized and moved [llength $moved_buffers]"
 # tile 0, and the same paths read -14.4 ps once the resized cells' nets were
 # routed again, so setup is repaired with 20 ps to spare.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+set_dont_use $large_hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+unset_dont_use $large_hold_cells
 
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -112,7 +115,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "nets touched by repair [dict size $touched]"
-global_route -end_incremental -congestion_report_file $build_dir/reports/$eco_to.congestion.rpt -verbose
+
+# The incremental router can end with an overflow or two beside a moved port
+# buffer (one on M2 in run top-8), which the detailed router clears, so it
+# does not stop the stage.
+global_route -end_incremental -congestion_report_file $build_dir/reports/$eco_to.congestion.rpt -verbose \
+  -allow_congestion
 
 # guides of the untouched nets
 # The incremental router writes every net's guides back from the routes that

@@ -46,12 +46,10 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
-set spine_east 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set spine_east [expr {max($spine_east, [ord::dbu_to_microns [[$inst getBBox] xMax]])}]
-  }
-}
+# The spine's band is kept back to the east edge, because the scan_clk feed
+# runs along it from the pin there: kept back only as far as tile 7's east
+# edge, in run top-7, its first segment left the band through the top region.
+set spine_east [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
 set_global_routing_region_adjustment [list 0 0 $spine_east $spine] -layer M6 -adjustment $trunk_reserve
 puts "trunk nets without their rule [expr {[llength $ruled_nets] / 2}], M6 kept back over the spine to x $spine_east"
 
@@ -76,9 +74,12 @@ report_corners 5_global
 
 # repair on the global routes
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length
+repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+set_dont_use $large_hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+unset_dont_use $large_hold_cells
 join_regions
 detailed_placement
 estimate_parasitics -global_routing
@@ -93,6 +94,45 @@ estimate_parasitics -global_routing
 foreach {net rule} $ruled_nets {
   $net setNonDefaultRule $rule
 }
+
+# trunk guides on M6
+# The global router lays a trunk net whose pins share one row of gcells on
+# M4, below the clock layers that it is given. In run top-8 every such
+# segment of the spine was routed on M4, at 1.7 times the resistance of M6,
+# and only segments with a bend reached M6. Such a net's guides become a via
+# stack at each pin and one M6 span between them.
+set tech [ord::get_db_tech]
+set stack [lmap name {M1 M2 M3 M4 M5 M6} {$tech findLayer $name}]
+set span_layer [$tech findLayer M6]
+set lifted 0
+foreach {net rule} $ruled_nets {
+  set pin_boxes [dict create]
+  foreach guide [$net getGuides] {
+    if {[$guide isConnectedToTerm]} {
+      set box [$guide getBox]
+      dict set pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
+  }
+  set rows [lsort -unique [lmap box [dict keys $pin_boxes] {lindex $box 1}]]
+  if {[llength $rows] != 1 || [dict size $pin_boxes] < 2} continue
+  $net clearGuides
+  foreach box [dict keys $pin_boxes] {
+    for {set level 0} {$level < 5} {incr level} {
+      set rect [odb::Rect]
+      $rect init {*}$box
+      set guide [odb::dbGuide_create $net [lindex $stack $level] [lindex $stack [expr {$level + 1}]] $rect 0]
+      $guide setIsConnectedToTerm [expr {$level == 0}]
+    }
+  }
+  set xs [lmap box [dict keys $pin_boxes] {lindex $box 0}]
+  set ends [lmap box [dict keys $pin_boxes] {lindex $box 2}]
+  set box [lindex [dict keys $pin_boxes] 0]
+  set rect [odb::Rect]
+  $rect init [tcl::mathfunc::min {*}$xs] [lindex $box 1] [tcl::mathfunc::max {*}$ends] [lindex $box 3]
+  odb::dbGuide_create $net $span_layer $span_layer $rect 0
+  incr lifted
+}
+puts "trunk nets given M6 guides $lifted"
 
 source flow/xbar_top/clock_report.tcl
 report_clock_insertion 5_global

@@ -351,6 +351,47 @@ pictures: $(TILE)/6_final.def $(TOP)/6_final.def
 	$(PYTHON_EXE) scripts/layout_picture.py $(TILE)/6_final.def $(TILE)/picture_lefs.txt doc/images/xbar_tile.png 900
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/6_final.def $(TOP)/picture_lefs.txt doc/images/xbar_top.png 1800
 
+# hand-off views of both levels, from the folders that hold their final databases
+# The target starts no flow stage. A missing input stops it instead, so the
+# final stages and GDS of both levels must have been built first.
+HANDOFF := build/handoff
+HANDOFF_TILE := $(TILE)
+HANDOFF_TOP := $(TOP)
+HANDOFF_STEPS := SS TT FF func shift
+
+.PHONY: handoff check-handoff-cases
+
+# views of one level: BLOCK and the folder of its final database
+define handoff_level
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/work
+	@for step in $(HANDOFF_STEPS); do \
+		echo "$(1): handoff $$step"; \
+		BLOCK=$(1) BUILD_DIR=$(2) HANDOFF_STEP=$$step HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF)/work \
+			TILE_VIEWS=$(HANDOFF)/xbar_tile $(OPENROAD) scripts/handoff.tcl > $(HANDOFF)/work/$(1).$$step.log 2>&1 \
+			|| { tail -25 $(HANDOFF)/work/$(1).$$step.log; echo "$(1): handoff $$step failed, see $(HANDOFF)/work/$(1).$$step.log"; exit 1; }; \
+	done
+	scripts/handoff_check.py $(HANDOFF)/$(1) $(1)
+endef
+
+# The top reads the tile's new timing models, so the tile goes first.
+handoff:
+	$(call handoff_level,xbar_tile,$(HANDOFF_TILE))
+	$(call handoff_level,xbar_top,$(HANDOFF_TOP))
+
+# bad case: a pin-order table with one pin left out must fail the check
+check-handoff-cases:
+	@mkdir -p $(HANDOFF)/cases
+	@sed -f tests/cases/handoff_missing_pin.sed $(HANDOFF)/xbar_tile/xbar_tile.pins.csv > $(HANDOFF)/cases/missing_pin.csv
+	@! cmp -s $(HANDOFF)/xbar_tile/xbar_tile.pins.csv $(HANDOFF)/cases/missing_pin.csv
+	@if scripts/handoff_check.py $(HANDOFF)/xbar_tile xbar_tile --view xbar_tile.pins.csv=$(HANDOFF)/cases/missing_pin.csv \
+		> $(HANDOFF)/cases/missing_pin.log 2>&1; then \
+		echo "missing_pin: passed, but it must fail"; exit 1; \
+	fi
+	@grep -qF "xbar_tile.pins.csv lacks 1 pin of xbar_tile.lef: bank_data[17]" $(HANDOFF)/cases/missing_pin.log \
+		|| { tail -3 $(HANDOFF)/cases/missing_pin.log; echo "missing_pin: failed for another reason"; exit 1; }
+	@echo "missing_pin: fails as it must"; grep -h "^error" $(HANDOFF)/cases/missing_pin.log
+
 clean-flow:
 	rm -rf $(TILE) $(TOP)
 

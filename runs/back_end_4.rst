@@ -60,7 +60,7 @@ Scan enable tree
 
 Repair built the top's branch of ``scan_enable`` as chains of BUFx8 drivers of about 100 pins each, which extracted at up to 478 ps of slew against 320 ps (1,069 pins in run top-6). The flow now builds the branch as a tree. The top's 4,457 pins are split by location, halving the longer side each time, into 256 groups of at most 24 pins, each driven by a BUFx4 at its centre. The BUFx4 are grouped by eight under 32 BUFx8, and those by eight under 4 BUFx12f, which the BUFx12f at the centre of the top region drives. Repair then added 6 buffers on long wires. The tiles' line along the spine is unchanged and reached the last tile pin at 258.7 ps of slew in the placement estimate at SS.
 
-Sign-off's electrical check on the first ECO round of run top-7 (below) finds no scan enable pin over the limit. It finds 31 other pins over 320 ps, worst 395 ps: hold cells (HB4xp67) that hold repair put at the scan inputs' pins, 40 um from their port buffers beside the spine heads, with the port buffers' inputs and a few gates in the top region. A trial that ran ``repair_design`` in the ECO stopped with RSZ-0074 when it built its trees from the loaded global routes. From the placement's Steiner trees it ran, fixed 97 slews of the estimate with 134 buffers, and left hold at FF at -7.8 ps, because its buffers came after hold repair. It is not part of the flow. The cause lies at the clock stage, where the scan inputs' port buffers, unlike the outputs', are left beside the heads instead of at their pins.
+Sign-off's electrical check on the first ECO round of run top-7 (below) finds no scan enable pin over the limit. It finds 31 other pins over 320 ps, worst 395 ps: hold cells (HB4xp67) that hold repair put midway between ten inputs on the north edge (``rx_addr``, ``rx_sop``, ``rx_valid``) and their port buffers, which the placer had drawn 80 to 120 um south towards their loads, with the port buffers' inputs and a few gates in the top region. (This record first named the scan inputs here, which was wrong.) A trial that ran ``repair_design`` in the ECO stopped with RSZ-0074 when it built its trees from the loaded global routes. From the placement's Steiner trees it ran, fixed 97 slews of the estimate with 134 buffers, and left hold at FF at -7.8 ps, because its buffers came after hold repair. It is not part of the flow. The cause lies at the clock stage, where those inputs' port buffers are left beside their loads instead of at their pins.
 
 Shift-mode insertion
 --------------------
@@ -137,4 +137,4 @@ On the final netlists of runs top-7 and tile-6: RESET SIM PASS, SCAN SHIFT PASS 
 Open items
 ----------
 
-Listed in ``signoff/pending``: the 31 slews (the scan inputs' port buffers belong at their pins, as the outputs' now are, which is a change at the clock stage), flat timing (the ``scan_clk`` feed back to four stages with its first segment in the spine, and the flat port path), and the clock reference, which stays at about 480 ps at SS against the specification's target of 450 ps after three passes (486.9, 478.4 and 480.6 ps in runs top-5 to top-7), because about 620 um of M6 trunk from the pin to a tile's clock pin takes 356 to 368 ps.
+Listed in ``signoff/pending``: the 31 slews (the port buffers of those inputs belong at their pins, which is a change at the clock stage), flat timing (the ``scan_clk`` feed back to four stages with its first segment in the spine, and the flat port path), and the clock reference, which stays at about 480 ps at SS against the specification's target of 450 ps after three passes (486.9, 478.4 and 480.6 ps in runs top-5 to top-7), because about 620 um of M6 trunk from the pin to a tile's clock pin takes 356 to 368 ps.

@@ -160,3 +160,36 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (router), DRC passes in sign-off
      - 4,164.1 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`back_end_4`
+   * - top-8
+     - not committed (flow of the fifth pass before the second hold pass)
+     - top
+     - ECO and sign-off, SIGNOFF FAIL (slack, routing)
+     - +12.3
+     - 0.0
+     - -5.7 at FF in shift
+     - 0
+     - 3 M6 spacing faults in sign-off
+     - 4,172.0 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`back_end_5`
+   * - top-9
+     - commit of the fifth pass
+     - top
+     - ECO and sign-off, SIGNOFF OPEN (routing, in pending)
+     - +4.8
+     - 0.0
+     - +5.1 at FF in shift
+     - 0
+     - 4 M6 spacing faults in sign-off
+     - 4,173.2 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`back_end_5`
+   * - top-10
+     - not committed (trial of the trunk's M6 row north of the rails)
+     - top
+     - ECO, stopped on 52 shorts
+     - -
+     - -
+     - -
+     - 0
+     - 52 shorts after the ECO's detailed route
+     - -
+     - :doc:`back_end_5`

@@ -4,20 +4,20 @@ Waiheke-XBAR is the 32-port shared-buffer write crossbar of one pipe of a 12.8 T
 
 ![Routed top](doc/images/xbar_top.png)
 
-The routed top of run top-7, 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
+The routed top of run top-9, 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
 
 ![Routed tile](doc/images/xbar_tile.png)
 
 The routed tile of run tile-5, 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
 
-The design is **not signed off**. The tile is signed off (`signoff run signoff/xbar_tile.toml` gives SIGNOFF PASS, run tile-6 and again with signoff 1.6d, fed at the top's M7 cuts). The top of run top-7 passes every sign-off check but one, with setup +0.4 ps and hold +4.8 ps, routing, DRC, LVS, IR and clocks: 31 pins exceed the 320 ps slew limit (worst 395 ps), at hold cells by the scan inputs' pins. The project's flat timing fails on shift insertion (628.3 ps against 600 ps) and on one input port path (-17.9 ps), and the clock reference is 480.6 ps against its target of 450 ps. These are listed in `signoff/pending` and in `runs/back_end_4.rst`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2).
+The design is **not signed off**. The tile is signed off (`signoff run signoff/xbar_tile.toml` gives SIGNOFF PASS, run tile-6 and again with signoff 1.6d, fed at the top's M7 cuts). The top of run top-9 passes every sign-off check but routing, with setup +4.8 ps at SS, hold +5.1 ps at FF, no slew or capacitance miss, DRC, LVS, IR and clocks: four M6 spacing faults remain on one net, the wide segment of the `scan_clk` feed from its pin buffer. The project's flat timing fails on shift insertion alone (610.4 ps against 600 ps), and the clock reference is 478.3 ps against its target of 450 ps. All three come back to the clock trunk, most of which the router lays on M4 because the grid's M6 rails run over the trunk's row. They are listed in `signoff/pending` and in `runs/back_end_5.rst`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). The figures below come from the commit that adds `runs/back_end_5.rst`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock | 941 ps at SS, 0.63 V, 100 C | tile signed off: setup +14.2 ps, hold +5.4 ps | tile-5 |
-| | | top after ECO, sign-off: setup +0.4 ps at SS, hold +4.8 ps at FF | top-7 |
+| | | top after ECO, sign-off: setup +4.8 ps at SS, hold +5.1 ps at FF | top-9 |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | constraints/ |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | early check, ci |
 | bank_write_pct at full load | 100 | 100.0 | bench run workload |
@@ -30,12 +30,12 @@ The design is **not signed off**. The tile is signed off (`signoff run signoff/x
 | Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-6 |
 | Tile static IR drop | 0.8% | 0.726% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-6 |
 | Tile power at the workload | | 13.74 mW | tile-5 |
-| Top static IR drop | 1.6% | 1.347%, worst of both nets | top-7 |
-| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017%, tile 5 on VSS | top-7, tile-6, own check |
-| Insertion and skew, flat | 600 ps, 100 ps | 557.6 ps and 53.7 ps at SS func, 628.3 ps (open) and 53.7 ps at SS shift | top-7, flat timing |
-| Clock reference at SS | target 450 ps | 480.6 ps, mean at the top's registers (open) | top-7, sign-off |
-| SLVT share | 28% a level | top 4.8%, tile 1.3% | top-7, tile-5 |
-| Scan shift and reset on the final netlists | every chain, no unknown control output | 36 chains pass, RESET SIM PASS | top-7 |
+| Top static IR drop | 1.6% | 1.336%, worst of both nets | top-9 |
+| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017%, tile 5 on VSS | top-9, tile-6, own check |
+| Insertion and skew, flat | 600 ps, 100 ps | 547.7 ps and 53.3 ps at SS func, 610.4 ps (open) and 53.3 ps at SS shift | top-9, flat timing |
+| Clock reference at SS | target 450 ps | 478.3 ps, mean at the top's registers (open) | top-9, sign-off |
+| SLVT share | 28% a level | top 4.8%, tile 1.3% | top-9, tile-5 |
+| Scan shift and reset on the final netlists | every chain, no unknown control output | 36 chains pass, RESET SIM PASS | top-9 |
 
 Run names refer to `runs/index.rst`.
 
@@ -64,4 +64,4 @@ The test command, which CI runs, is
 
 It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, takes the tile through placement and holds it to the floorplan and scan targets, and runs sign-off's early constraint check on the placed tile and the synthesized top. `make` builds both levels through placement, and each stage reruns when the content of its inputs changes.
 
-`make signoff` rebuilds both levels to GDS from the committed files, runs `signoff run` on the tile and then the top, and then the project's own checks (`make own-checks`: reset simulation, scan shift, SLVT share, flat timing and the IR figure of each placement). `make pictures` redraws the layout pictures.
+`make signoff` rebuilds both levels to GDS from the committed files, runs `signoff run` on the tile and then the top, and then the project's own checks (`make own-checks`: reset simulation, scan shift, SLVT share, flat timing and the IR figure of each placement). `make pictures` redraws the layout pictures. `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) from their final databases into `build/handoff/` and checks that their pins agree. It starts no flow stage, so the final stages must have been built first.

@@ -1,7 +1,159 @@
 Integration notes
 =================
 
-These notes are for the chip team that places the eight copies of ``xbar_top`` in the pipes of the switch ASIC.
+These notes are for the chip team that places the eight copies of ``xbar_top`` in the pipes of the switch ASIC. The block is a hard macro of 732.672 x 87.480 um with its own supply grid up to M9.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - north
+     - ``rx_data`` above the tiles, lane-major, each pin straight above the tile pin that it feeds; ``rx_valid``, ``rx_sop`` and ``rx_addr`` above the top region
+     - M5
+   * - south
+     - ``bank_data`` below the tiles, each pin straight below its tile pin; ``bank_we`` and ``bank_addr`` below the top region; ``clk`` at the west end (x = 0.204 um)
+     - M5
+   * - east
+     - configuration, cell done, ``rst_n``, ``scan_mode``, ``scan_enable``, ``scan_in``, ``scan_out``, and ``scan_clk`` at the south end
+     - M4
+
+Byte lane L of every port enters above tile L and leaves below it, in port order from west to east. The buffer macros for lane L sit below tile L. The pin-order table of the hand-off gives every pin's side, layer, position and order along its edge.
+
+Clock
+-----
+
+Port budgets count from the mean clock arrival at the block's own registers. That arrival is the block's clock reference. The specification aims at 450 ps from the ``clk`` pin at SS. The measured values of run top-9 are below (sign-off, mean over the top's registers, extracted).
+
+.. list-table:: Clock reference
+   :header-rows: 1
+
+   * - Mode, clock pin
+     - SS
+     - TT
+     - FF
+   * - func, ``clk``
+     - 478.3 ps
+     - 390.5 ps
+     - 345.8 ps
+   * - shift, ``scan_clk``
+     - 537.7 ps
+     - 441.7 ps
+     - 392.4 ps
+
+Insertion to the latest register of the tiles and the top together is 547.7 ps at SS in func and 610.4 ps at SS in shift, with 53.3 ps of skew (flat timing of run top-9).
+
+``clk`` enters at the west end of the south edge, where the chip's clock spine meets the block. ``scan_clk`` enters at the south end of the east edge and is used only with ``scan_mode`` high. Both pins present one BUFx16f input, and both are timed with a BUFx4 as their driver.
+
+Port budgets
+------------
+
+Each budget is the external share of the 941 ps cycle, measured from the clock reference. The block meets the rest with 30 ps of setup and 10 ps of hold uncertainty, with its inputs driven by a BUFx4 and its outputs loaded with 4 fF.
+
+.. list-table:: Port budgets, mode func
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Left to the neighbour
+   * - ``rx_data``, ``rx_valid``, ``rx_sop``, ``rx_addr``
+     - input, 0 to 376 ps
+     - launch and route within 376 ps of the reference at SS
+   * - ``bank_data``, ``bank_we``, ``bank_addr``
+     - output, 0 to 425 ps
+     - route and setup of the buffer macro within 425 ps
+   * - ``done_valid``, ``done_bank``, ``done_error``
+     - output, 0 to 470 ps
+     - route and setup at the queue manager within 470 ps
+   * - ``cfg_*``
+     - input and output, 0 to 500 ps
+     - launch or capture within 500 ps
+   * - ``scan_in``, ``scan_out``
+     - 0 to 2.0 ns in mode shift
+     - at 100 MHz
+
+The minimum external delay of every port is 0 ps. The block is hold-safe against an input that changes at the clock reference, and its outputs change no earlier than the reference plus its own hold margin. A neighbour whose launch clock leads the reference must keep its clock-to-output and route longer than that lead. A neighbour whose capture clock lags the reference, or whose flop has a positive hold time, must add that much minimum delay on its own side. A neighbour's clock that lags the reference on an input, or leads it on an output, takes the difference out of the budget in the table. ``rst_n`` is asynchronous and has one cycle to reach the reset synchronizer.
+
+Reset and configuration
+-----------------------
+
+``rst_n`` may be asserted and released at any time with ``clk`` running, and must stay low for at least 8 cycles. The block drops every cell in flight and discards a configuration response that is still waiting when reset acts. Configuration requests are single words, so the configuration master needs no realignment after a reset of the block alone. The outputs are unknown after power-up and after scan shift until a reset has acted.
+
+``done_valid`` leads the last bank write of its cell by 3 cycles. The queue manager must not read the cell from the buffer earlier than that.
+
+Scan
+----
+
+Every flop but the two of the reset synchronizer is a scan flop (SDFH), in 36 chains. Scan port i carries chain i.
+
+.. list-table:: Chain map
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Path
+     - Polarity, ``scan_in`` to ``scan_out``
+   * - 0 to 2
+     - 1,114 each
+     - the top's own flops
+     - non-inverting
+   * - 3
+     - 1,115
+     - the top's own flops
+     - inverting
+   * - 4L + 4 to 4L + 6 (tile L = 0 to 7)
+     - 1,107 each
+     - spine repeaters from the east edge to tile L, tile L's chains 0 to 2, spine repeaters back
+     - inverting
+   * - 4L + 7
+     - 1,108
+     - as above, through tile L's chain 3
+     - non-inverting
+
+Lengths and polarities come from the scan shift check on the final netlists of run top-9, which shifts a pattern through every chain with the clock gates and multiplexers as built. The longest chain has 1,115 flops, against a limit of 1,200.
+
+To shift, set ``scan_mode`` and ``scan_enable`` high, hold ``rst_n`` high, and clock ``scan_clk`` at up to 100 MHz with ``clk`` stopped. ``scan_mode`` selects ``scan_clk`` at the clock mux beside the trunk's root, and ``scan_enable`` puts every scan flop on its scan input and holds every staging clock gate open. Shift 1,115 cycles to load or unload every chain. A capture cycle is a single ``scan_clk`` pulse with ``scan_enable`` low and ``scan_mode`` still high. Sign-off times mode shift at 10 ns with the budgets above, and mode func at 941 ps. Capture at speed is not timed as a mode of its own. After shift, a reset must act before functional traffic.
+
+Power
+-----
+
+The block expects package bumps on a 50 um grid over its outline, in two rows at y = H/2 - 25 um and H/2 + 25 um and in columns at x = 25 + 50 i um from its west edge, with VDD where i + j is even. Its M9 mesh carries seven parallel 2 um straps of the bump's net under each 20 um footprint. The fifteenth column (x = 725 um) overhangs the 732.672 um outline by 2.3 um, and only the part of its footprint over the outline is landed: six straps under the VDD bump and five under the VSS bump, where the sixth lies beyond the last M8 strap of its net. All 30 bumps feed the block, and the chip's bump must join these straps inside the outline. M8 and M9 are used for power only.
+
+Sign-off solves the static drop of the top with the bump landings as its feed points, and of the tile with its feed at the 77 points of each net where the top's M7 straps cut down onto its M6 pins, the same in every placement. The power is that of the bench's workload, all 32 ports sending back-to-back cells of random data, at TT.
+
+.. list-table:: Power at the workload, run top-9
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - eight tiles, 13.74 mW each (run tile-5)
+     - 109.9 mW
+   * - the top's own cells
+     - 18.3 mW, of which the clock takes 4.9 mW
+   * - block
+     - 128.3 mW
+
+The IR check of each placement adds, for each tile and each net, the top's drop at that tile's pins to the tile's own drop as fed at that placement's cuts. Its limit is 3% at 1.25 times the workload's power, and since static drop scales with current that is 2.4% at the workload's power.
+
+.. list-table:: Static drop of each placement, runs top-9 and tile-6
+   :header-rows: 1
+
+   * - Placement
+     - Net
+     - Top
+     - Tile
+     - Total
+     - At 1.25 times
+   * - worst, tile 5
+     - VSS
+     - 1.336%
+     - 0.681%
+     - 2.017%
+     - 2.52%
 
 Hand-off views
 --------------
@@ -29,48 +181,6 @@ Hand-off views
      - ``LEVEL.pins.csv``
 
 Each Liberty corner is written by ``write_timing_model`` in an OpenROAD session of its own, because with several corners loaded the fast model takes the slow corner's clock-to-output. The models are read from a copy of the functional SDC without ``set_driving_cell``, since a port driver's delay would otherwise be added to every arc. The parasitics are extracted once from the final database, because the kit's extraction rules hold one process corner, and the same SPEF serves all three corners. The SDC of each mode is written as read with the clock tree built and the SPEF loaded. The target fails when a view is missing or empty, or when the LEF, the netlist, the three Liberty models and the pin-order table do not list the same pins with the same directions (``make check-handoff-cases`` shows it failing on a table with one pin left out).
-
-Clock
------
-
-The port budgets count from the mean clock arrival at the block's own registers. That arrival is the block's clock reference. The ingress neighbour must launch ``rx_*`` from a clock aligned to it, and the buffer macros must capture ``bank_*`` with a clock aligned to it, or the difference comes out of the budgets. The target is 450 ps from the ``clk`` pin at SS. The measured values of run top-9 are below (sign-off, mean over the top's registers, extracted).
-
-.. list-table:: Clock reference
-   :header-rows: 1
-
-   * - Mode, clock pin
-     - SS
-     - TT
-     - FF
-   * - func, ``clk``
-     - 478.3 ps
-     - 390.5 ps
-     - 345.8 ps
-   * - shift, ``scan_clk``
-     - 537.7 ps
-     - 441.7 ps
-     - 392.4 ps
-
-Insertion to the latest register of the tiles and the top together is 547.7 ps at SS in func and 610.4 ps at SS in shift, with 53.3 ps of skew (flat timing of run top-9).
-
-``clk`` enters at the west end of the south edge, where the chip's clock spine meets the block. ``scan_clk`` enters at the south end of the east edge and is used only with ``scan_mode`` high.
-
-Reset and configuration
------------------------
-
-``rst_n`` may be asserted and released at any time with ``clk`` running, and must stay low for at least 8 cycles. The block drops every cell in flight and discards a configuration response that is still waiting when reset acts. Configuration requests are single words, so the configuration master needs no realignment after a reset of the block alone.
-
-``done_valid`` leads the last bank write of its cell by 3 cycles. The queue manager must not read the cell from the buffer earlier than that.
-
-Pins
-----
-
-``rx_data`` and ``bank_data`` are lane-major, so byte lane L of every port enters above tile L and leaves below it, in port order from west to east. The buffer macros for lane L sit below tile L. Port control enters and bank addresses leave at the east end, above and below the top region, and configuration, cell done and test pins are on the east edge.
-
-Power
------
-
-The block expects package bumps on a 50 um grid over its outline, in two rows at y = H/2 - 25 um and H/2 + 25 um and in columns at x = 25 + 50 i um from its west edge, with VDD where i + j is even. Its M9 mesh carries seven parallel 2 um straps of the bump's net under each 20 um footprint. The fifteenth column (x = 725 um) overhangs the 732.672 um outline by 2.3 um, and only the part of its footprint over the outline is landed: six straps under the VDD bump and five under the VSS bump, where the sixth lies beyond the last M8 strap of its net. All 30 bumps feed the block, and the chip's bump must join these straps inside the outline. M8 and M9 are used for power only.
 
 Open items
 ----------

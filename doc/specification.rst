@@ -309,7 +309,7 @@ Inside a tile, port p's lane pins and staging column lie in the p-th of 32 colum
 Clock
 -----
 
-``clk`` enters at the west end of the south edge and ``scan_clk`` at the south end of the east edge, next to the spine. Each runs along the spine to the clock mux, which stands beside the trunk's root midway between the outer tiles' clock pins, about 330 um from ``clk`` and 400 um from ``scan_clk``. The mux drives the root buffer directly and no spine wire. From the root a balanced trunk runs along the spine by equal branches to each tile's clock pin and to the top region, so that every tile sees the same trunk latency in both modes. The trunk is on M6 with a wide non-default rule (0.16 um wide, 0.072 um apart) and BUFx16f repeaters at most 90 um apart (four stages from ``clk``, five from ``scan_clk``), because an M6 wire's delay grows with the square of its length and the extraction rules give the wide wire the resistance per micron of a narrow one. The pin buffer of ``scan_clk`` stands on the trunk's line beside the pin, so that its first segment runs straight along the spine. The global router is given the trunk without its rule, because it counts the rule at many times the tracks it takes and then drops it, and half of M6 over the spine, from the west edge to the east edge, is kept back from it. The detailed router then routes the trunk with its rule in the tracks left free. The grid's two M6 rails of the spine run along the trunk's row, so the router lays most of the trunk on M4 at about 1.7 times the resistance per micron, which is an open item. Each tile builds its own tree from its clock pin, with the staging clock gates as leaves next to their eight flops, and balances the gated leaves against the ungated ones.
+``clk`` enters at the west end of the south edge and ``scan_clk`` at the south end of the east edge, next to the spine. Each runs along the spine to the clock mux, which stands beside the trunk's root midway between the outer tiles' clock pins, about 330 um from ``clk`` and 400 um from ``scan_clk``. The mux drives the root buffer directly and no spine wire. From the root a balanced trunk runs along the spine by equal branches to each tile's clock pin and to the top region, so that every tile sees the same trunk latency in both modes. The trunk is on M6 with a wide non-default rule (0.16 um wide, 0.072 um apart) and BUFx16f repeaters at most 90 um apart (four stages from ``clk``, five from ``scan_clk``), because an M6 wire's delay grows with the square of its length and the extraction rules give the wide wire the resistance per micron of a narrow one. The pin buffer of ``scan_clk`` stands on the trunk's line beside the pin, so that its first segment runs straight along the spine. The global router is given the trunk without its rule, because it counts the rule at many times the tracks it takes and then drops it, and half of M6 over the spine, from the west edge to the east edge, is kept back from it. The detailed router then routes the trunk with its rule in the tracks left free. Every trunk buffer, the tiles' drivers among them, stands in one row at y = 4.59 um, wholly inside the first row of global-route cells south of the grid's two M6 rails of the spine, and each trunk segment is given an M6 span in that row of cells. Where several segments run side by side, the router still lays part of them on M4, at about 1.7 times the resistance per micron. Each tile builds its own tree from its clock pin, with the staging clock gates as leaves next to their eight flops, and balances the gated leaves against the ungated ones.
 
 Insertion is at most 600 ps and skew at most 100 ps over every register of all tiles and the top together, in each mode from that mode's clock pin, at both corners.
 

@@ -13,7 +13,9 @@ import tomllib
 from pathlib import Path
 
 # 3% at 1.25 times the workload's power, and static drop is linear in current
-LIMIT_PCT = 2.4
+PEAK_SCALE = 1.25
+PEAK_LIMIT_PCT = 3.0
+LIMIT_PCT = PEAK_LIMIT_PCT / PEAK_SCALE
 NETS = ("VDD", "VSS")
 HERE = Path(__file__).resolve().parent
 
@@ -184,12 +186,13 @@ def main():
 
     # The tile's own figure is scaled by how much worse the crossings feed it
     # than its sign-off's feed points do.
-    print(f"supply {supply:g} V, limit {LIMIT_PCT}% per rail and placement")
+    print(f"supply {supply:g} V, limit {LIMIT_PCT:g}% per rail and placement at the workload's power, "
+          f"{PEAK_LIMIT_PCT:g}% at {PEAK_SCALE:g} times")
     print(f"tile sign-off: VDD {tile_drops['VDD'][0]:.3f}%, VSS {tile_drops['VSS'][0]:.3f}%; "
           f"fed as in sign-off here: VDD {100 * tile_volts['signoff', 'VDD'] / supply:.3f}%, "
           f"VSS {100 * tile_volts['signoff', 'VSS'] / supply:.3f}%")
     print(f"{'placement':<10} {'net':<4} {'feeds':>5} {'top %':>6} {'sign-off %':>10} {'crossings %':>11} "
-          f"{'ratio':>6} {'tile %':>7} {'total %':>8}")
+          f"{'ratio':>6} {'tile %':>7} {'total %':>8} {'x1.25 %':>8}")
     worst = (0.0, "")
     failed = []
     for placement in placements:
@@ -203,8 +206,8 @@ def main():
             worst = max(worst, (total, f"{placement} {net}"))
             print(f"{placement:<10} {net:<4} {counts[placement, net]:>5} {top_pct[placement, net]:>6.3f} "
                   f"{100 * tile_volts['signoff', net] / supply:>10.3f} {100 * tile_volts[placement, net] / supply:>11.3f} "
-                  f"{ratio:>6.3f} {tile_pct:>7.3f} {total:>8.3f} {verdict}")
-    print(f"worst {worst[0]:.3f}% at {worst[1]}")
+                  f"{ratio:>6.3f} {tile_pct:>7.3f} {total:>8.3f} {PEAK_SCALE * total:>8.3f} {verdict}")
+    print(f"worst {worst[0]:.3f}% at {worst[1]}, {PEAK_SCALE * worst[0]:.3f}% at {PEAK_SCALE:g} times")
     if failed:
         raise Failure(f"{len(failed)} rails over {LIMIT_PCT}%: {', '.join(failed)}")
 

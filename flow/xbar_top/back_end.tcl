@@ -34,8 +34,12 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_mux_cell AO22x2_ASAP7_75t_SL
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set trunk_y 5.4
-set tile_driver_y 7.56
+# The trunk's buffers, the tiles' drivers among them, stand in one row,
+# which lies wholly in the first row of 0.57 um gcells south of the grid's
+# two M6 rails in the spine (y = 5.10 to 5.77 um), so that the global-route
+# stage can give each segment an M6 span in that row of gcells. On the
+# rails' row, in run top-9, most of the trunk was routed on M4.
+set trunk_y 4.59
 set trunk_width 0.16
 set trunk_spacing 0.072
 

@@ -148,7 +148,7 @@ set root [trunk_buffer clock_root [get_pins -of_objects [get_nets [$core_net get
 set drivers {}
 set lane 0
 foreach tile $tiles {
-  lappend drivers [trunk_buffer clock_tile$lane [get_pins [$tile getName]/clk] [pin_x [$tile findITerm clk]] $tile_driver_y 0]
+  lappend drivers [trunk_buffer clock_tile$lane [get_pins [$tile getName]/clk] [pin_x [$tile findITerm clk]] $trunk_y 0]
   incr lane
 }
 set level 0
@@ -181,9 +181,8 @@ foreach region [$block getRegions] {
 set tap_x [expr {($tile_east + $top_region_x) / 2}]
 for {set stage 0} {$stage < $top_branch_stages} {incr stage} {
   set x [expr {$east_x + ($tap_x - $east_x) * $stage / ($top_branch_stages - 1)}]
-  set y [expr {$stage == 0 ? $trunk_y - 1.08 : $trunk_y}]
   set wide [expr {$stage < $top_branch_stages - 1}]
-  set tap [trunk_buffer clock_top_branch$stage $top_sinks $x $y $wide]
+  set tap [trunk_buffer clock_top_branch$stage $top_sinks $x $trunk_y $wide]
   if {$stage == 0} {
     set top_first $tap
   }
@@ -198,6 +197,70 @@ foreach {name load} [list west [lindex $drivers 0] east [lindex $drivers 1] top 
   set load_x [ord::dbu_to_microns [lindex [$load getLocation] 0]]
   trunk_buffer clock_root_$name [get_pins [$load getName]/A] [expr {($root_x + $load_x) / 2}] $trunk_y
 }
+
+# trunk row
+# Each trunk cell takes the free sites nearest its place in the trunk's row
+# and is fixed there before the other cells are legalized. Left to the
+# legalizer in run top-9, the root's repeaters, which share an x with the
+# branches, went to the rows beside the trunk's, and their nets lost the M6
+# span that the global-route stage gives a net whose pins share one row of
+# gcells.
+set row_spans [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc settle_in_row {inst} {
+  global block row_spans
+  lassign [$inst getLocation] x y
+  set row ""
+  foreach each_row [$block getRows] {
+    set box [$each_row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set row $each_row
+      set row_box $box
+    }
+  }
+  if {$row eq ""} {
+    error "[$inst getName] lies in no row"
+  }
+  set row_y [$row_box yMin]
+  set site [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set west [$row_box xMin]
+  set east [$row_box xMax]
+  set spans [expr {[dict exists $row_spans $row_y] ? [dict get $row_spans $row_y] : {}}]
+  set base [expr {$west + round(double($x - $west) / $site) * $site}]
+  for {set step 0} {$step * $site < $east - $west} {incr step} {
+    foreach candidate [list [expr {$base + $step * $site}] [expr {$base - $step * $site}]] {
+      if {$candidate < $west || $candidate + $width > $east} continue
+      set clash 0
+      foreach span $spans {
+        lassign $span low high
+        if {$candidate < $high && $candidate + $width > $low} {
+          set clash 1
+          break
+        }
+      }
+      if {$clash} continue
+      $inst setOrient [$row getOrient]
+      $inst setLocation $candidate $row_y
+      $inst setPlacementStatus FIRM
+      dict lappend row_spans $row_y [list $candidate [expr {$candidate + $width}]]
+      return [expr {abs($candidate - $x)}]
+    }
+  }
+  error "no free sites in [$row getName] for [$inst getName]"
+}
+
+set settled_shift 0
+foreach inst $trunk_cells {
+  set settled_shift [expr {max($settled_shift, [settle_in_row $inst])}]
+}
+puts [format "trunk cells set in their rows %d, largest shift %.3f um" [llength $trunk_cells] \
+  [ord::dbu_to_microns $settled_shift]]
 
 # legalization of the trunk
 # global_connect skips cells kept from repair, so it runs first.

@@ -163,7 +163,9 @@ route-top: $(TOP)/5_route.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
-$(TOP)/4_cts.hash: $(TOP)/3_place.odb FORCE
+# The tile's final views are named as prerequisites too, so that a parallel
+# make builds them before it hashes them.
+$(TOP)/4_cts.hash: $(TOP)/3_place.odb $(TILE)/xbar_tile_SS.lib $(TILE)/xbar_tile_FF.lib FORCE
 	@scripts/stage_hash.sh $@ $< flow/xbar_top/clock.tcl $(TOP_BACK_END)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.hash

@@ -337,11 +337,12 @@ signoff/xbar_tile.sources.toml: $(TOP)/6_final.odb scripts/tile_sources.tcl
 own-checks: check-reset check-scan check-slvt check-flat-timing check-ir-placements
 
 # the whole sign-off: every level to GDS, sign-off of the tile and then the top, then the own checks
+# Each level's figures go into runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile gds-tile final-top gds-top signoff/xbar_top.bumps.toml \
 		signoff/xbar_tile.sources.toml
-	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) --no-print-directory -k own-checks
 
 # pictures of the final layouts for the documents, drawn from the DEF

@@ -49,6 +49,15 @@ foreach net [[ord::get_db_block] getNets] {
   }
   dict set guides [$net getName] $boxes
 }
+# The incremental router gets the global-route stage's reserves, and none
+# of M6 in the trunk's row of cells, so that the nets it routes again leave
+# the trunk's tracks free.
+set die_east [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
+set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+set_global_routing_layer_adjustment $route_upper_layers $route_upper_adjustment
+set_global_routing_region_adjustment [list 0 0 $die_east $spine] -layer M6 -adjustment $trunk_reserve
+set_global_routing_region_adjustment [list 0 $trunk_y $die_east [expr {$trunk_y + $row_height}]] -layer M6 \
+  -adjustment 1.0
 global_route -start_incremental
 # A session that opens a saved database starts the incremental router with
 # no routes, and repair on a routed design builds its buffer trees from them,
@@ -83,10 +92,38 @@ puts "scan output port buffers resized and moved [llength $moved_buffers]"
 # tile 0, and the same paths read -14.4 ps once the resized cells' nets were
 # routed again, so setup is repaired with 20 ps to spare.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 -skip_buffer_removal
+
+# input hold against the whole block's clock reference
+# The SDC's reference here is the mean arrival at the top's own registers,
+# because the tiles are read as views, while the block's reference is the
+# mean over every register, most of them in the tiles. In run top-12 the
+# top's registers were 13 ps later than the tiles' at FF, and flat timing
+# read hold from rx_addr into the front end's address registers at -4.2 ps
+# where this stage had left 8 ps. The inputs of the top's own registers are
+# repaired as if they changed that much earlier, the difference between the
+# top's mean and the tiles' mean being an upper bound.
+source flow/xbar_top/clock_report.tcl
+lassign [dict get [tile_tree] FF] tree_low tree_mean tree_high
+set top_times {}
+dict for {pin by_corner} [dict get [::clock_arrival::latencies [list xbar_tile]] clk] {
+  lappend top_times [sta::time_sta_ui [dict get $by_corner FF]]
+}
+set tile_times [lmap pin [get_pins u_tile*/clk] {
+  expr {[sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk FF]] + $tree_mean}
+}]
+set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+set tile_mean [expr {[tcl::mathop::+ {*}$tile_times] / [llength $tile_times]}]
+set input_lead [expr {max(0.0, $top_mean - $tile_mean)}]
+set top_inputs [get_ports {rx_valid* rx_sop* rx_addr* cfg_in_valid cfg_in_data* cfg_out_ready}]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_lead}] $top_inputs
+puts [format "mean clock arrival at FF: top registers %.1f ps, tile registers %.1f ps, inputs repaired %.1f ps early" \
+  $top_mean $tile_mean $input_lead]
+
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $large_hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 unset_dont_use $large_hold_cells
+set_input_delay {*}[at_mean_arrival clk] -min 0 $top_inputs
 
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -141,6 +178,47 @@ foreach net [[ord::get_db_block] getNets] {
   incr restored
 }
 puts "nets with their own guides $restored"
+
+# wide nets beside the changed ones
+# The detailed router takes the wires of a net that it does not route again
+# at the default width. In run top-12 it laid two rerouted scan output nets
+# 0.032 um from the 0.16 um wire of the scan_clk feed, where the LEF asks
+# for 0.072 um, and reported no violation. A wide net whose guides come
+# within a micron of a changed net's guides is routed again from its own
+# guides with the changed nets.
+proc guide_boxes {net} {
+  return [lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+}
+set reach [ord::microns_to_dbu 1.0]
+set changed_boxes {}
+foreach name [dict keys $touched] {
+  lappend changed_boxes {*}[guide_boxes [[ord::get_db_block] findNet $name]]
+}
+set rerouted_wide {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  set near 0
+  foreach wide_box [guide_boxes $net] {
+    lassign $wide_box x0 y0 x1 y1
+    foreach box $changed_boxes {
+      lassign $box a0 b0 a1 b1
+      if {$a0 <= $x1 + $reach && $a1 >= $x0 - $reach && $b0 <= $y1 + $reach && $b1 >= $y0 - $reach} {
+        set near 1
+        break
+      }
+    }
+    if {$near} break
+  }
+  if {!$near} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted_wide [$net getName]
+}
+puts "wide nets routed again beside changed nets [llength $rerouted_wide]: $rerouted_wide"
 
 # detailed route
 # A pin can lose its access points beside a changed cell, and detailed

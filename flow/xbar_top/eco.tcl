@@ -96,28 +96,14 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 -skip_buffe
 # input hold against the whole block's clock reference
 # The SDC's reference here is the mean arrival at the top's own registers,
 # because the tiles are read as views, while the block's reference is the
-# mean over every register, most of them in the tiles. In run top-12 the
-# top's registers were 13 ps later than the tiles' at FF, and flat timing
-# read hold from rx_addr into the front end's address registers at -4.2 ps
-# where this stage had left 8 ps. The inputs of the top's own registers are
-# repaired as if they changed that much earlier, the difference between the
-# top's mean and the tiles' mean being an upper bound.
-source flow/xbar_top/clock_report.tcl
-lassign [dict get [tile_tree] FF] tree_low tree_mean tree_high
-set top_times {}
-dict for {pin by_corner} [dict get [::clock_arrival::latencies [list xbar_tile]] clk] {
-  lappend top_times [sta::time_sta_ui [dict get $by_corner FF]]
-}
-set tile_times [lmap pin [get_pins u_tile*/clk] {
-  expr {[sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk FF]] + $tree_mean}
-}]
-set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
-set tile_mean [expr {[tcl::mathop::+ {*}$tile_times] / [llength $tile_times]}]
-set input_lead [expr {max(0.0, $top_mean - $tile_mean)}]
+# mean over every register, most of them in the tiles, which arrive earlier.
+# In run top-12 flat timing put the block's reference about 12 ps before the
+# top's at FF, and read hold from rx_addr into the front end's address
+# registers at -4.2 ps where this stage had left 8 ps. The inputs of the
+# top's own registers are repaired as if they changed this much earlier.
+set input_hold_lead 15
 set top_inputs [get_ports {rx_valid* rx_sop* rx_addr* cfg_in_valid cfg_in_data* cfg_out_ready}]
-set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_lead}] $top_inputs
-puts [format "mean clock arrival at FF: top registers %.1f ps, tile registers %.1f ps, inputs repaired %.1f ps early" \
-  $top_mean $tile_mean $input_lead]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_lead}] $top_inputs
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use $large_hold_cells

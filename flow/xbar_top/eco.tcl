@@ -99,10 +99,11 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 -skip_buffe
 # mean over every register, most of them in the tiles, which arrive earlier.
 # In run top-12 flat timing put the block's reference about 12 ps before the
 # top's at FF, and read hold from rx_addr into the front end's address
-# registers at -4.2 ps where this stage had left 8 ps. The inputs of the
-# top's own registers are repaired as if they changed this much earlier.
+# registers at -4.2 ps, and from rx_data into tile 6's lane registers at
+# -1.8 ps, where this stage had left 8 ps. The data inputs are repaired as
+# if they changed this much earlier.
 set input_hold_lead 15
-set top_inputs [get_ports {rx_valid* rx_sop* rx_addr* cfg_in_valid cfg_in_data* cfg_out_ready}]
+set top_inputs [get_ports {rx_* cfg_in_valid cfg_in_data* cfg_out_ready}]
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_lead}] $top_inputs
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
@@ -165,46 +166,23 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "nets with their own guides $restored"
 
-# wide nets beside the changed ones
+# wide nets
 # The detailed router takes the wires of a net that it does not route again
 # at the default width. In run top-12 it laid two rerouted scan output nets
 # 0.032 um from the 0.16 um wire of the scan_clk feed, where the LEF asks
-# for 0.072 um, and reported no violation. A wide net whose guides come
-# within a micron of a changed net's guides is routed again from its own
-# guides with the changed nets.
-proc guide_boxes {net} {
-  return [lmap guide [$net getGuides] {
-    set box [$guide getBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }]
-}
-set reach [ord::microns_to_dbu 1.0]
-set changed_boxes {}
-foreach name [dict keys $touched] {
-  lappend changed_boxes {*}[guide_boxes [[ord::get_db_block] findNet $name]]
-}
-set rerouted_wide {}
+# for 0.072 um, and reported no violation. With only the wide nets beside
+# changed nets routed again, one of them was then laid as close to a trunk
+# net that was not. Every wide net is therefore routed again from its own
+# guides, with the changed nets.
+set rerouted_wide 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched [$net getName]]} continue
-  set near 0
-  foreach wide_box [guide_boxes $net] {
-    lassign $wide_box x0 y0 x1 y1
-    foreach box $changed_boxes {
-      lassign $box a0 b0 a1 b1
-      if {$a0 <= $x1 + $reach && $a1 >= $x0 - $reach && $b0 <= $y1 + $reach && $b1 >= $y0 - $reach} {
-        set near 1
-        break
-      }
-    }
-    if {$near} break
-  }
-  if {!$near} continue
+  if {[$net getNonDefaultRule] eq "NULL"} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  lappend rerouted_wide [$net getName]
+  incr rerouted_wide
 }
-puts "wide nets routed again beside changed nets [llength $rerouted_wide]: $rerouted_wide"
+puts "wide nets routed again $rerouted_wide"
 
 # detailed route
 # A pin can lose its access points beside a changed cell, and detailed

@@ -53,4 +53,24 @@ The ``scan_clk`` pin segment now runs straight along the row on M6.
 ECO
 ---
 
-Extracted after detailed routing, run top-12 missed setup by 39.7 ps at SS on seven endpoints (among them the reset distribution register of tile 0 into ``u_tile0/rst``, which crosses the spine) and hold by 1.5 ps at FF on one. The ECO stage's setup repair, which aims 20 ps above zero, took 37 endpoints, inserted 2 buffers and resized 6 cells, and hold repair added 15 delay cells. Of the 120 nets that it touched, the detailed router's first attempt stopped on a scan enable pin without an access point (DRT-1231), and the stage destroyed that net's wires and routed again, with no violation left after 4 iterations. Extracted again: setup +13.0 ps at SS, hold +8.2 ps at FF.
+Extracted after detailed routing, run top-12 missed setup by 39.7 ps at SS on seven endpoints (among them the reset distribution register of tile 0 into ``u_tile0/rst``, which crosses the spine) and hold by 1.5 ps at FF on one. The ECO stage's setup repair, which aims 20 ps above zero, took 37 endpoints, inserted 2 buffers and resized 6 cells, and hold repair added 15 delay cells. The detailed router's first attempt stopped on a scan enable pin without an access point (DRT-1231), and the stage destroyed that net's wires and routed again, with no violation left after 4 iterations. Extracted again: setup +13.0 ps at SS, hold +8.2 ps at FF.
+
+Sign-off of this first ECO passed every check but routing and the two that need the tile's own sign-off in the same build (levels, and the tile's power in the record), with the mean clock arrival at the top's registers at 448.4 ps at SS, inside the target of 450 ps. Routing found four M6 spacing faults on ``net2590`` again, now in the trunk's row:
+
+.. code-block:: text
+
+   Metal Spacing/M6: net2590 and net5384 at 683.460 4.528 um
+   Metal Spacing/M6: net2590 and net5395 at 680.576 4.720 um
+
+``net5384`` and ``net5395`` run from two spine heads to their scan output port buffers, which the ECO moves. Before the ECO they ran on M6 at y = 13.7 and 17.8 um. The ECO's detailed router laid them 0.032 um from the 0.16 um wire of the ``scan_clk`` feed, where the LEF's spacing table asks for 0.072 um beside a wire wider than 0.033 um, and reported no violation: it takes the wires of a net that it does not route again at the default width. Two changes went into the ECO stage. The incremental global router gets the global-route stage's reserves and none of M6 in the trunk's row of cells, and the wide nets are routed again from their saved guides with the changed nets. With only the two wide nets beside changed nets routed again, sign-off's routing check found one fault between one of them and a trunk net that was not:
+
+.. code-block:: text
+
+   Metal Spacing/M6: clock_scan_spine1_net5504 and clock_top_branch2_net5525 at 613.692 4.656 um
+
+So every wide net (the 23 trunk nets and the ``scan_clk`` pin segment) is now routed again in the ECO.
+
+Input hold against the block's reference
+----------------------------------------
+
+Flat timing of the first ECO read hold at FF of -2.0 ps in func and -4.2 ps in shift from ``rx_addr[297]`` into ``u_front_end.word_addr[297]``, where the ECO had left 8 ps against the SDC. The SDC's clock reference is the register nearest the mean arrival at the registers that it sees, which at the top are the top's own, since the tiles are read as views. The block's reference, as flat timing measures it over all 39,891 registers, lies about 12 ps earlier at FF (304.9 against 317.1 ps), because the tiles' registers, which are most of them, are clocked earlier than the top's. An input that changes at the block's reference therefore reaches the top's registers 12 ps sooner than sign-off assumes. The ECO now repairs hold on every data input (``rx_*``, ``cfg_in_valid``, ``cfg_in_data``, ``cfg_out_ready``) as if it changed 15 ps before the SDC's reference, and restores the SDC's figure afterwards. With the lead on the inputs of the top's own registers only, the second ECO left flat hold at -1.8 ps in func and -3.9 ps in shift at FF, now on ``rx_data[1783]`` into tile 6's lane register, so the lead was extended to ``rx_data``. At the tiles' pins, 92 of the 2,048 ``rx_data`` paths had less than the 23 ps of hold that this asks for in the top's own figures.

@@ -100,10 +100,11 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 -skip_buffe
 # In run top-12 flat timing put the block's reference about 12 ps before the
 # top's at FF, and read hold from rx_addr into the front end's address
 # registers at -4.2 ps, and from rx_data into tile 6's lane registers at
-# -1.8 ps, where this stage had left 8 ps. The data inputs are repaired as
-# if they changed this much earlier.
+# -1.8 ps, where this stage had left 8 ps, and from scan_in into the top's
+# chains at -4.0 ps. Every input with a port budget is repaired as if it
+# changed this much earlier.
 set input_hold_lead 15
-set top_inputs [get_ports {rx_* cfg_in_valid cfg_in_data* cfg_out_ready}]
+set top_inputs [get_ports {rx_* cfg_in_valid cfg_in_data* cfg_out_ready scan_in*}]
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_lead}] $top_inputs
 
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin

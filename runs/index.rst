@@ -193,3 +193,47 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 52 shorts after the ECO's detailed route
      - -
      - :doc:`back_end_5`
+   * - top-11
+     - not committed (trial of the trunk's row north of the rails)
+     - top
+     - detailed route, extracted (trunk compared)
+     - -45.7
+     - -69.4
+     - +5.2 at FF
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`back_end_6`
+   * - top-12
+     - 242894b, ECO of e24e050 to 1d8ced5
+     - top
+     - ECO and sign-off (first ECO), SIGNOFF OPEN on routing; later ECOs judged on routing and flat timing
+     - +13.0 (first ECO, sign-off)
+     - 0.0
+     - +4.8 at FF in shift
+     - 0
+     - 4 M6 spacing faults (first ECO), none (third ECO)
+     - 4,143.7 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`back_end_6`
+   * - tile-7
+     - 1d8ced5 (release 1.0, clean checkout)
+     - tile
+     - GDS and sign-off, SIGNOFF PASS
+     - +14.2
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (sign-off DRC)
+     - 2,892.4
+     - :doc:`back_end_6`
+   * - top-13
+     - 1d8ced5 (release 1.0, clean checkout)
+     - top
+     - ECO and sign-off, SIGNOFF PASS; flat timing fails on one hold path (-0.3 ps)
+     - +14.8
+     - 0.0
+     - +8.1 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,166.9 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`back_end_6`

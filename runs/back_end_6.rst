@@ -108,7 +108,12 @@ Release 1.0 is commit 1d8ced5. From a clean checkout of it, with an empty build 
    IR PLACEMENTS PASS         worst 2.017% at u_tile5 VSS, 2.521% at 1.25 times
    HANDOFF CHECK PASS         592 signal pins for the tile, 5,457 for the top
 
-``make signoff`` therefore ended with an error, on flat timing alone. ``signoff run --release`` was then run on each level in the same build, with its own output folder.
+``make signoff`` therefore ended with an error, on flat timing alone. ``signoff run --release`` was then run on each level in the same build, with its own output folder, and both passed the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (620 s, -j 5)
+   SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                   (1,975 s, -j 6)
 
 .. list-table:: Release 1.0, sign-off
    :header-rows: 1

@@ -12,7 +12,7 @@ The routed tile of release 1.0 (run tile-7), 73.44 um square, drawn by `scripts/
 
 ## Release 1.0
 
-Release 1.0 is commit 1d8ced5. From a clean checkout of it, `make signoff` rebuilt both levels from synthesis to GDS and gave **SIGNOFF PASS** for `xbar_tile` (run tile-7) and for `xbar_top` (run top-13), and `signoff run --release` passed the tile as well. The project's own checks pass except flat timing, which misses hold by 0.3 ps at FF on one path from `rx_data` into tile 3, so `make signoff` ends with an error and the block is not fully closed. The clock reference is 471.5 ps at SS against the specification's target of 450 ps. Both are listed in `signoff/pending`, and the release record is `runs/back_end_6.rst`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every figure below comes from the release run.
+Release 1.0 is commit 1d8ced5. From a clean checkout of it, `make signoff` rebuilt both levels from synthesis to GDS and gave **SIGNOFF PASS** for `xbar_tile` (run tile-7) and for `xbar_top` (run top-13), and `signoff run --release` passed both levels as well. The project's own checks pass except flat timing, which misses hold by 0.3 ps at FF on one path from `rx_data` into tile 3, so `make signoff` ends with an error and the block is not fully closed. The clock reference is 471.5 ps at SS against the specification's target of 450 ps. Both are listed in `signoff/pending`, and the release record is `runs/back_end_6.rst`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every figure below comes from the release run.
 
 ## Targets and results
 

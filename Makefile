@@ -116,14 +116,14 @@ $(TILE)/6_final.gds: $(TILE)/gds.hash
 # routed tile's abstract is kept only for comparison, under a name that the
 # GDS stream's reader, which loads every LEF beside the DEF, passes over.
 $(TILE)/place_views.hash: $(TILE)/3_place.odb FORCE
-	@scripts/stage_hash.sh $@ $< $(LIBRARY) flow/lib/views.tcl flow/xbar_tile/setup.tcl \
+	@scripts/stage_hash.sh $@ $< $(LIBRARY) flow/lib/views.tcl flow/lib/timing_model.tcl flow/xbar_tile/setup.tcl \
 		constraints/xbar_tile.func.sdc $(TOOLS)
 
 $(TILE)/xbar_tile.lef $(TILE)/xbar_tile_place_SS.lib &: $(TILE)/place_views.hash
 	$(call run_stage,xbar_tile,VIEW_STAGE=place VIEW_CORNER=SS $(OPENROAD) flow/lib/views.tcl,views_place)
 
 $(TILE)/views.hash: $(TILE)/6_final.odb $(TILE)/6_final.spef FORCE
-	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/lib/views.tcl $(TILE_BACK_END)
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/lib/views.tcl flow/lib/timing_model.tcl $(TILE_BACK_END)
 
 $(TILE)/xbar_tile_final.lef.txt $(TILE)/xbar_tile_SS.lib $(TILE)/xbar_tile_TT.lib $(TILE)/xbar_tile_FF.lib &: $(TILE)/views.hash
 	$(call run_stage,xbar_tile,VIEW_STAGE=final VIEW_CORNER=SS $(TILE_OPENROAD) flow/lib/views.tcl,views_SS)

@@ -4,6 +4,7 @@ set threads [thread_count]
 source flow/lib/common.tcl
 source flow/$block/back_end.tcl
 source flow/lib/layout.tcl
+source flow/lib/timing_model.tcl
 set_thread_count $threads
 
 set step $::env(HANDOFF_STEP)
@@ -147,5 +148,6 @@ if {$step in {func shift}} {
   }
 
   write_timing_model -library_name ${design}_$step -cell_name $design $handoff_dir/${design}_$step.lib.tmp
+  add_derates_to_checks $handoff_dir/${design}_$step.lib.tmp $step
   file rename -force $handoff_dir/${design}_$step.lib.tmp $handoff_dir/${design}_$step.lib
 }

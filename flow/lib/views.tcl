@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/timing_model.tcl
 set corner $::env(VIEW_CORNER)
 set stage $::env(VIEW_STAGE)
 
@@ -36,4 +37,9 @@ if {$corner eq "SS"} {
   file rename -force $lef.tmp $lef
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $liberty.tmp
+# The placed tile's views feed only the top's placement, which works on
+# estimated wires, and keep the figures as written.
+if {$stage eq "final"} {
+  add_derates_to_checks $liberty.tmp $corner
+}
 file rename -force $liberty.tmp $liberty

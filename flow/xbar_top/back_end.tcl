@@ -55,12 +55,12 @@ set top_branch_stages 4
 # once more for what is left.
 set setup_margin 20
 # The ECO on the routed database runs only where extraction shows a setup
-# miss or hold under this floor, which keeps the 4 to 6 ps that flat timing
-# loses at the tiles' pins.
+# miss or hold under this floor.
 set eco_hold_floor 6
 set eco_repair 1
-# Hold at a tile's pins read 4 to 6 ps worse in flat timing than against
-# the tile's views, so the top repairs to 8 ps.
+# Hold is repaired to 8 ps. The margin dates from views that left out the
+# tile's derates, when hold at a tile's pins read 4 to 6 ps worse in flat
+# timing than at the top, and is kept for the routes that the ECO changes.
 set hold_margin 8
 # Hold repair leaves this much setup slack on the paths that it delays. Run
 # top-7 let it delay the configuration inputs to +0.4 ps at SS in sign-off,

@@ -97,12 +97,11 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 20 -skip_buffe
 # The SDC's reference here is the mean arrival at the top's own registers,
 # because the tiles are read as views, while the block's reference is the
 # mean over every register, most of them in the tiles, which arrive earlier.
-# In run top-12 flat timing put the block's reference about 12 ps before the
-# top's at FF, and read hold from rx_addr into the front end's address
-# registers at -4.2 ps, and from rx_data into tile 6's lane registers at
-# -1.8 ps, where this stage had left 8 ps, and from scan_in into the top's
-# chains at -4.0 ps. Every input with a port budget is repaired as if it
-# changed this much earlier.
+# Flat timing put the block's reference 12.4 ps before the top's at FF in
+# run top-13 (about 12 ps in top-12), and in top-12 read hold from rx_addr
+# into the front end's address registers at -4.2 ps and from scan_in into
+# the top's chains at -4.0 ps. Every input with a port budget is repaired
+# as if it changed this much earlier.
 set input_hold_lead 15
 set top_inputs [get_ports {rx_* cfg_in_valid cfg_in_data* cfg_out_ready scan_in*}]
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$input_hold_lead}] $top_inputs
@@ -152,17 +151,21 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/$eco_to
 # it loaded, and on the routed top that round trip turned the M2 half of a
 # pin's via guide into a second M1 guide on some 4,800 nets that the repair
 # never touched. Those nets get their saved guides back.
-set restored 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [dict exists $touched $name] || ![dict exists $guides $name]} continue
+proc restore_guides {net boxes} {
   $net clearGuides
-  foreach box [lreverse [dict get $guides $name]] {
+  foreach box [lreverse $boxes] {
     lassign $box layer via_layer rect terminal congested jumper
     set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
     $guide setIsConnectedToTerm $terminal
     $guide setIsJumper $jumper
   }
+}
+
+set restored 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name] || ![dict exists $guides $name]} continue
+  restore_guides $net [dict get $guides $name]
   incr restored
 }
 puts "nets with their own guides $restored"
@@ -171,19 +174,49 @@ puts "nets with their own guides $restored"
 # The detailed router takes the wires of a net that it does not route again
 # at the default width. In run top-12 it laid two rerouted scan output nets
 # 0.032 um from the 0.16 um wire of the scan_clk feed, where the LEF asks
-# for 0.072 um, and reported no violation. With only the wide nets beside
-# changed nets routed again, one of them was then laid as close to a trunk
-# net that was not. Every wide net is therefore routed again from its own
-# guides, with the changed nets.
-set rerouted_wide 0
+# for 0.072 um, and reported no violation. Routing every wide net again
+# (run top-13) cleared that but put 917 um of the trunk on M4 against the
+# 766 um of the detailed-routing stage, and the clock came 23 ps later.
+# Each wide net that the repair left alone is therefore held as special
+# wiring, shape for shape, while the changed nets are routed, so that the
+# router keeps its wires and sees their real widths. Their guides and wires
+# are taken away meanwhile: the router stops on a guide of a net that it
+# does not route (DRT-0218), and it dropped the wires of the special nets.
+set held_wide {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+  if {[dict exists $touched [$net getName]]} continue
+  set special [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes 0
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        if {[$shape getTechVia] eq "NULL"} {
+          error "[$net getName] has a via that is not a technology via"
+        }
+        odb::dbSBox_create $special [$shape getTechVia] [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr shapes
+    }
   }
-  incr rerouted_wide
+  if {!$shapes} {
+    error "[$net getName] has a wire without shapes"
+  }
+  $net setSpecial
+  $net clearGuides
+  set wire [$net getWire]
+  $wire detach
+  lappend held_wide $net $wire
 }
-puts "wide nets routed again $rerouted_wide"
+puts "wide nets held as special wiring [expr {[llength $held_wide] / 2}]"
 
 # detailed route
 # A pin can lose its access points beside a changed cell, and detailed
@@ -213,6 +246,18 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "attempt $attempt: wires of [$net getName] destroyed for $pin"
   }
+}
+
+foreach {net wire} $held_wide {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    error "the router gave the held net [$net getName] a wire"
+  }
+  $wire attach $net
+  restore_guides $net [dict get $guides [$net getName]]
 }
 
 # fill

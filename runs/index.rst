@@ -237,3 +237,25 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (sign-off DRC and routing)
      - 4,166.9 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`back_end_6`
+   * - top-14
+     - 1ae6335 (views), ECO of 1d8ced5
+     - top
+     - ECO and flat timing (FLAT TIMING PASS), no sign-off
+     - +9.5 (ECO, extracted)
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`back_end_7`
+   * - top-15
+     - 3c9f9d0
+     - top
+     - ECO, flat timing (FLAT TIMING PASS) and sign-off in a build without the tile's own run (levels and record fail there)
+     - +9.2 (sign-off)
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,182.6 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`back_end_7`

@@ -27,7 +27,7 @@ Byte lane L of every port enters above tile L and leaves below it, in port order
 Clock
 -----
 
-Port budgets count from the mean clock arrival at the block's own registers. That arrival is the block's clock reference. The specification aims at 450 ps from the ``clk`` pin at SS. The measured values of release 1.0 (run top-13) are below (sign-off, mean over the top's registers, extracted).
+Port budgets count from the mean clock arrival at the block's own registers. That arrival is the block's clock reference. The specification aims at 450 ps from the ``clk`` pin at SS. The measured values of release 1.1 (run top-16) are below (sign-off, mean over the top's registers, extracted).
 
 .. list-table:: Clock reference
    :header-rows: 1
@@ -37,15 +37,15 @@ Port budgets count from the mean clock arrival at the block's own registers. Tha
      - TT
      - FF
    * - func, ``clk``
-     - 471.5 ps
-     - 383.8 ps
-     - 339.1 ps
+     - 446.4 ps
+     - 360.1 ps
+     - 315.9 ps
    * - shift, ``scan_clk``
-     - 513.8 ps
-     - 419.5 ps
-     - 371.2 ps
+     - 495.7 ps
+     - 403.0 ps
+     - 355.4 ps
 
-Insertion to the latest register of the tiles and the top together is 526.4 ps at SS in func and 570.8 ps at SS in shift, with 50.1 ps of skew (flat timing of run top-13). Over all registers of the block, the mean arrival at FF is 326.7 ps, 12.4 ps before the top's own, because the tiles' registers are clocked earlier than the top's. A neighbour aligned to the figures in the table sees the tiles' registers that much earlier.
+Insertion to the latest register of the tiles and the top together is 498.9 ps at SS in func and 551.2 ps at SS in shift, with 48.7 ps of skew (flat timing of run top-16). Over all registers of the block, the mean arrival at FF is 304.7 ps, 11.2 ps before the top's own, because the tiles' registers are clocked earlier than the top's. A neighbour aligned to the figures in the table sees the tiles' registers that much earlier.
 
 ``clk`` enters at the west end of the south edge, where the chip's clock spine meets the block. ``scan_clk`` enters at the south end of the east edge and is used only with ``scan_mode`` high. Both pins present one BUFx16f input, and both are timed with a BUFx4 as their driver.
 
@@ -114,7 +114,7 @@ Every flop but the two of the reset synchronizer is a scan flop (SDFH), in 36 ch
      - as above, through tile L's chain 3
      - non-inverting
 
-Lengths and polarities come from the scan shift check on the final netlists of release 1.0 (runs top-13 and tile-7), which shifts a pattern through every chain with the clock gates and multiplexers as built. The longest chain has 1,115 flops, against a limit of 1,200.
+Lengths and polarities come from the scan shift check on the final netlists of release 1.1 (runs top-16 and tile-8), which shifts a pattern through every chain with the clock gates and multiplexers as built. The longest chain has 1,115 flops, against a limit of 1,200.
 
 To shift, set ``scan_mode`` and ``scan_enable`` high, hold ``rst_n`` high, and clock ``scan_clk`` at up to 100 MHz with ``clk`` stopped. ``scan_mode`` selects ``scan_clk`` at the clock mux beside the trunk's root, and ``scan_enable`` puts every scan flop on its scan input and holds every staging clock gate open. Shift 1,115 cycles to load or unload every chain. A capture cycle is a single ``scan_clk`` pulse with ``scan_enable`` low and ``scan_mode`` still high. Sign-off times mode shift at 10 ns with the budgets above, and mode func at 941 ps. Capture at speed is not timed as a mode of its own. After shift, a reset must act before functional traffic.
 
@@ -125,21 +125,21 @@ The block expects package bumps on a 50 um grid over its outline, in two rows at
 
 Sign-off solves the static drop of the top with the bump landings as its feed points, and of the tile with its feed at the 77 points of each net where the top's M7 straps cut down onto its M6 pins, the same in every placement. The power is that of the bench's workload, all 32 ports sending back-to-back cells of random data, at TT.
 
-.. list-table:: Power at the workload, run top-13
+.. list-table:: Power at the workload, run top-16
    :header-rows: 1
 
    * - Part
      - Power
-   * - eight tiles, 13.74 mW each (run tile-7)
+   * - eight tiles, 13.74 mW each (run tile-8)
      - 109.9 mW
    * - the top's own cells
-     - 18.3 mW, of which the clock takes 4.9 mW
+     - 18.3 mW, of which the clock takes 4.8 mW
    * - block
      - 128.2 mW
 
 The IR check of each placement adds, for each tile and each net, the top's drop at that tile's pins to the tile's own drop as fed at that placement's cuts. Its limit is 3% at 1.25 times the workload's power, and since static drop scales with current that is 2.4% at the workload's power.
 
-.. list-table:: Static drop of each placement, runs top-13 and tile-7
+.. list-table:: Static drop of each placement, runs top-16 and tile-8
    :header-rows: 1
 
    * - Tile
@@ -171,10 +171,10 @@ The IR check of each placement adds, for each tile and each net, the top's drop 
      - 1.215%
      - 0.681%
      - 1.896%
-     - 2.370%
+     - 2.371%
    * - 2
      - VDD
-     - 1.193%
+     - 1.194%
      - 0.726%
      - 1.920%
      - 2.400%
@@ -183,13 +183,13 @@ The IR check of each placement adds, for each tile and each net, the top's drop 
      - 1.305%
      - 0.681%
      - 1.986%
-     - 2.482%
+     - 2.483%
    * - 3
      - VDD
      - 1.115%
      - 0.726%
      - 1.842%
-     - 2.303%
+     - 2.302%
    * - 3
      - VSS
      - 1.290%
@@ -231,7 +231,7 @@ The IR check of each placement adds, for each tile and each net, the top's drop 
      - 1.295%
      - 0.681%
      - 1.976%
-     - 2.470%
+     - 2.471%
    * - 7
      - VDD
      - 1.102%
@@ -245,7 +245,7 @@ The IR check of each placement adds, for each tile and each net, the top's drop 
      - 1.908%
      - 2.385%
 
-The top's figures come from the sign-off of run top-13, fed at the 30 bump landings. The tile's come from the sign-off of run tile-7, fed at the 77 cuts of each net, which every placement meets alike. Every placement stays within 2.4% (3% at 1.25 times), and the worst is tile 5 on VSS.
+The top's figures come from the sign-off of run top-16, fed at the 30 bump landings. The tile's come from the sign-off of run tile-8, fed at the 77 cuts of each net, which every placement meets alike. Every placement stays within 2.4% (3% at 1.25 times), and the worst is tile 5 on VSS.
 
 Hand-off views
 --------------
@@ -277,4 +277,4 @@ Each Liberty corner is written by ``write_timing_model`` in an OpenROAD session 
 Open items
 ----------
 
-Release 1.0 passes sign-off at both levels. Two items stand in ``signoff/pending``. Flat timing of the tiles and the top together misses hold by 0.3 ps at FF on one path, from ``rx_data[781]`` into tile 3's lane register, which the chip team can cover with a few picoseconds of minimum delay on that lane's ingress path. The clock reference is 471.5 ps at SS against the target of 450 ps.
+Release 1.1 passes sign-off at both levels, and flat timing of the tiles and the top together passes (setup +3.1 ps at SS, hold +6.3 ps at FF). Nothing stands in ``signoff/pending``. The clock reference figures in the table count the top's own registers, as sign-off does. A neighbour that is aligned to them sees the tiles' registers 11.2 ps earlier at FF, as above, and the block's inputs are repaired for hold with 15 ps of lead on that reference to cover it.

@@ -30,7 +30,7 @@ The failing path of release 1.0, from ``rx_data[781]`` into ``u_tile3/u_lane_inp
      - +16.7 ps
      - -0.3 ps
 
-The first 10.5 ps come from the two references (the top's own registers against all registers of the block), which the ECO's input-hold lead of 15 ps is there to cover. The other 6.4 ps are at the tile's pin. Alone, with its derates, the tile asks for 52.1 ps of hold at that pin at FF (capture at 95.4 ps late, less the 39.3 ps early path from the pin, less the uncertainty), and its view says 45.46 ps. Two views of the same tile, written by ``write_timing_model`` with and without ``set_timing_derate``, are identical: the model leaves the derates out, so each input check holds the tile's own clock tree and input path at nominal delay. At the top the derates apply only to the top's cells and nets, and nothing derates a check arc.
+The first 10.5 ps come from the two references (the top's own registers against all registers of the block), which the ECO's input-hold lead of 15 ps is there to cover. The other 6.4 ps are at the tile's pin, which the record of the sixth pass did not break down when it put the whole miss down to the references. Alone, with its derates, the tile asks for 52.1 ps of hold at that pin at FF (capture at 95.4 ps late, less the 39.3 ps early path from the pin, less the uncertainty), and its view says 45.46 ps. Two views of the same tile, written by ``write_timing_model`` with and without ``set_timing_derate``, are identical: the model leaves the derates out, so each input check holds the tile's own clock tree and input path at nominal delay. At the top the derates apply only to the top's cells and nets, and nothing derates a check arc.
 
 The views are now raised by what the derates take from each input's slack. After the model is written, the session reads each input's setup and hold slack, rise and fall, with the derates and again without them, corrects for what the derates move the input delay's reference pin, and adds the difference to the matching constraint in the Liberty file (``flow/lib/timing_model.tcl``). The hand-off models of both levels get the same correction.
 
@@ -89,3 +89,59 @@ The ECO of run top-15 inserted 28 hold cells and 2 buffers, resized 7 cells and 
    PASS  routing      5 of 5 items passed
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
    PASS  slack        30 of 30 items passed
+
+Estimate and extraction
+-----------------------
+
+The clock stage's own estimate of the mean arrival at the top's registers at SS was 450.0 ps, the global-route stage's 473.8 ps, and the final extraction gives 446.2 ps (run top-15 and the release). The clock stage's estimate thus lies within 4 ps of the routed trunk, and the global-route estimate 27.6 ps above it.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 3c9f9d0. From a clean checkout of it, with an empty build folder, ``make -j2 signoff SIGNOFF_JOBS=14`` rebuilt both levels from synthesis to GDS (runs tile-8 and top-16), signed off the tile and then the top with ``--record``, and ran the own checks, in 5,742 s, with exit status 0. The tile's netlist equals that of run tile-7 and its views those of run top-15's build, and the top's routed database and final netlist equal those of run top-15.
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS xbar_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   RESET SIM PASS
+   SCAN SHIFT PASS            36 chains, at most 1,115 flops
+   SLVT SHARE PASS            top 4.8%, tile 1.3%
+   FLAT TIMING PASS           setup +3.1 ps at SS, hold +6.3 ps at FF
+   IR PLACEMENTS PASS         worst 2.017% at u_tile5 VSS, 2.521% at 1.25 times
+
+.. list-table:: Release 1.1 against release 1.0, sign-off and flat timing
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (top-13)
+     - Release 1.1 (top-16)
+   * - setup, worst, SS
+     - +14.8 ps
+     - +9.2 ps
+   * - hold, worst, FF
+     - +8.1 ps
+     - +7.9 ps
+   * - mean clock arrival at the top's registers, SS, func and shift
+     - 471.5 ps, 513.8 ps
+     - 446.4 ps, 495.7 ps
+   * - flat setup, SS
+     - +4.7 ps
+     - +3.1 ps
+   * - flat hold, FF
+     - -0.3 ps
+     - +6.3 ps
+   * - flat insertion at SS, func and shift
+     - 526.4 ps, 570.8 ps
+     - 498.9 ps, 551.2 ps
+   * - static IR drop of the top
+     - 1.337% VDD, 1.335% VSS
+     - 1.337% VDD, 1.335% VSS
+   * - power at the workload (TT)
+     - 128.2 mW
+     - 128.2 mW
+   * - the top's own cell area in sign-off
+     - 4,166.9 um2
+     - 4,182.6 um2
+
+The worst setup of the top at SS is lower because the views now ask the derated setup of the tiles' inputs, which flat timing had always counted. Every target of the specification is met, and ``signoff/pending`` is empty.

@@ -259,3 +259,25 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (sign-off DRC and routing)
      - 4,182.6 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`back_end_7`
+   * - tile-8
+     - 3c9f9d0 (release 1.1, clean checkout)
+     - tile
+     - GDS and sign-off, SIGNOFF PASS
+     - +14.2
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (sign-off DRC)
+     - 2,892.4
+     - :doc:`back_end_7`
+   * - top-16
+     - 3c9f9d0 (release 1.1, clean checkout)
+     - top
+     - ECO and sign-off, SIGNOFF PASS; every own check passes
+     - +9.2
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,182.6 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`back_end_7`

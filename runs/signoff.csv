@@ -19,16 +19,16 @@ xbar_top,bench_bank_write_pct,100
 xbar_top,bench_cycles,4076
 xbar_top,bench_steady_end_ns,3626.1
 xbar_top,bench_steady_start_ns,30.6
-xbar_top,cell_area_um2,4166.88
+xbar_top,cell_area_um2,4182.61
 xbar_top,core_area_um2,63265.5
 xbar_top,die_area_um2,64094.1
 xbar_top,excepted_endpoints,4
 xbar_top,exceptions,8
-xbar_top,hold_slack_ns,0.008144
+xbar_top,hold_slack_ns,0.007917
 xbar_top,max_delays_ns,2.941
 xbar_top,period_ns,0.941
-xbar_top,power_mw,128.204
-xbar_top,setup_slack_ns,0.014821
+xbar_top,power_mw,128.228
+xbar_top,setup_slack_ns,0.00925
 xbar_top,synth_cells,20565
 xbar_top,timed_endpoints,28746
-xbar_top,wire_length_um,352140
+xbar_top,wire_length_um,352143

@@ -4,52 +4,55 @@ Waiheke-XBAR is the 32-port shared-buffer write crossbar of one pipe of a 12.8 T
 
 ![Routed top](doc/images/xbar_top.png)
 
-The routed top of release 1.0 (run top-13), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
+The routed top of release 1.1 (run top-16), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
 
 ![Routed tile](doc/images/xbar_tile.png)
 
-The routed tile of release 1.0 (run tile-7), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
+The routed tile of release 1.1 (run tile-8), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 1d8ced5. From a clean checkout of it, `make signoff` rebuilt both levels from synthesis to GDS and gave **SIGNOFF PASS** for `xbar_tile` (run tile-7) and for `xbar_top` (run top-13), and `signoff run --release` passed both levels as well. The project's own checks pass except flat timing, which misses hold by 0.3 ps at FF on one path from `rx_data` into tile 3, so `make signoff` ends with an error and the block is not fully closed. The clock reference is 471.5 ps at SS against the specification's target of 450 ps. Both are listed in `signoff/pending`, and the release record is `runs/back_end_6.rst`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every figure below comes from the release run.
+Release 1.1 is commit 3c9f9d0. From a clean checkout of it, `make signoff` rebuilt both levels from synthesis to GDS and gave **SIGNOFF PASS** for `xbar_tile` (run tile-8) and for `xbar_top` (run top-16), and every one of the project's own checks passed, flat timing among them. `signoff/pending` is empty. The release record is `runs/back_end_7.rst`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every figure below comes from the release run.
+
+Release 1.1 differs from release 1.0 (commit 1d8ced5) in two places. The tile's timing views now carry the 5% derates in their input checks, which `write_timing_model` leaves out, and the ECO keeps the clock trunk of the detailed-routing stage instead of routing it again.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-7 |
-| | | top: setup +14.8 ps at SS, hold +8.1 ps at FF | top-13 |
+| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-8 |
+| | | top: setup +9.2 ps at SS, hold +7.9 ps at FF | top-16 |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | constraints/ |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | early check, ci |
 | bank_write_pct at full load | 100 | 100.0 | bench run workload |
 | First word to its bank | within 6 cycles of the start decision | 5 cycles, asserted in every run | bench |
 | Tile size (estimate) | 21,500 cells | 15,832 cells at D = 11 | first synthesis |
-| Top size (estimate) | 12,500 cells | 20,565 cells | top-13 |
-| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists | top-13, tile-7 |
+| Top size (estimate) | 12,500 cells | 20,565 cells | top-16 |
+| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists | top-16, tile-8 |
 | Tile utilization | 52% | 50.8% at floorplan, 51.2% placed, 73.44 um square | tile-5 |
-| Channels between tiles | at most 12 um | 10.368 um | top-13 |
-| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-13 |
-| Tile static IR drop | 0.8% | 0.726% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-7 |
-| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | top-13 |
-| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.521% at 1.25 times), tile 5 on VSS | top-13, tile-7, own check |
-| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | top-13 |
-| Insertion and skew, flat | 600 ps, 100 ps | 526.4 ps and 50.1 ps at SS func, 570.8 ps at SS shift | top-13, flat timing |
-| Hold, flat | 0 ps | -0.3 ps at FF on one path (open) | top-13, flat timing |
-| Clock reference at SS | target 450 ps | 471.5 ps, mean at the top's registers (open; 448.4 ps in run top-12) | top-13, sign-off |
-| SLVT share | 28% a level | top 4.8%, tile 1.3% | top-13, tile-7 |
-| Reset on the final netlists | no unknown control output | RESET SIM PASS | top-13 |
-| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins | top-13, tile-7 |
+| Channels between tiles | at most 12 um | 10.368 um | top-16 |
+| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-16 |
+| Tile static IR drop | 0.8% | 0.726% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-8 |
+| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | top-16 |
+| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.521% at 1.25 times), tile 5 on VSS | top-16, tile-8, own check |
+| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | top-16 |
+| Insertion and skew, flat | 600 ps, 100 ps | 498.9 ps and 48.7 ps at SS func, 551.2 ps at SS shift | top-16, flat timing |
+| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | top-16, flat timing |
+| Clock reference at SS | target 450 ps | 446.4 ps, mean at the top's registers | top-16, sign-off |
+| SLVT share | 28% a level | top 4.8%, tile 1.3% | top-16, tile-8 |
+| Reset on the final netlists | no unknown control output | RESET SIM PASS | top-16 |
+| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins | top-16, tile-8 |
 
 ### Closed
 
-- Routing of the top: the clock trunk stands in one row south of the spine's M6 rails, and the ECO routes the wide nets again with the nets that it changes, so the M6 spacing faults of runs top-7 to top-12 are gone.
-- Shift-mode insertion (570.8 ps against 600 ps, 610.4 ps in run top-9), slew and capacitance, DRC, LVS, IR of the top, the tile and every placement, scan, reset and the hand-off views.
+- Flat timing: the tile's views held its input checks at nominal delay, so the top saw 6.4 ps more hold at a tile's pin than flat timing did. With the derates in the views, flat hold went from -0.3 ps (release 1.0) to +6.3 ps.
+- Clock reference: the ECO holds the trunk of the detailed-routing stage while it routes the nets that it changes, and the mean arrival at the top's registers went from 471.5 ps to 446.4 ps at SS.
+- Routing of the top: the clock trunk stands in one row south of the spine's M6 rails, and the ECO's router sees the trunk at its real widths, so the M6 spacing faults of runs top-7 to top-12 stay gone.
+- Shift-mode insertion (551.2 ps against 600 ps), slew and capacitance, DRC, LVS, IR of the top, the tile and every placement, scan, reset and the hand-off views.
 
 ### Open
 
-- Flat hold: -0.3 ps at FF on `rx_data[781]` into tile 3's lane register. The ECO's input-hold lead of 15 ps is a fixed figure, and the gap that it covers grew when the ECO routed the trunk again.
-- Clock reference: 471.5 ps against 450 ps. The trunk as the detailed router laid it met the target (448.4 ps), and the ECO's second routing of the trunk put more of it on M4.
+Nothing stands in `signoff/pending`. The mean clock arrival over every register of the block, the tiles' included, lies 11.2 ps before the mean over the top's own registers at FF (304.7 ps in flat timing against 315.9 ps in sign-off, both midway between early and late). The ECO covers that for input hold with a fixed lead of 15 ps on the reference that sign-off uses, and `doc/integration.rst` gives both figures to chip integration.
 
 Run names refer to `runs/index.rst`.
 

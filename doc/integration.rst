@@ -272,7 +272,7 @@ Hand-off views
    * - pin order (name, direction, side, layer, position, order along the edge)
      - ``LEVEL.pins.csv``
 
-Each Liberty corner is written by ``write_timing_model`` in an OpenROAD session of its own, because with several corners loaded the fast model takes the slow corner's clock-to-output. The models are read from a copy of the functional SDC without ``set_driving_cell``, since a port driver's delay would otherwise be added to every arc. ``write_timing_model`` leaves the timing derates out, so each input's setup and hold constraints are raised afterwards, in the same session, by what the 5% derates take from that input's slack (at most 12.7 ps at SS for the tile and 39.9 ps for the top). The delay arcs stay nominal, and the reader's derates apply to them, as OpenSTA applies the top's 5% to the tile's arcs. The parasitics are extracted once from the final database, because the kit's extraction rules hold one process corner, and the same SPEF serves all three corners. The SDC of each mode is written as read with the clock tree built and the SPEF loaded. The target fails when a view is missing or empty, or when the LEF, the netlist, the three Liberty models and the pin-order table do not list the same pins with the same directions (``make check-handoff-cases`` shows it failing on a table with one pin left out).
+Each Liberty corner is written by ``write_timing_model`` in an OpenROAD session of its own, because with several corners loaded the fast model takes the slow corner's clock-to-output. The models are read from a copy of the functional SDC without ``set_driving_cell``, since a port driver's delay would otherwise be added to every arc. ``write_timing_model`` leaves the timing derates out, so each input's setup and hold constraints are raised afterwards, in the same session, by what the 5% derates take from that input's slack (at SS at most 12.7 ps for the tile and 40.1 ps for the top, release 1.1). The delay arcs stay nominal, and the reader's derates apply to them, as OpenSTA applies the top's 5% to the tile's arcs. The parasitics are extracted once from the final database, because the kit's extraction rules hold one process corner, and the same SPEF serves all three corners. The SDC of each mode is written as read with the clock tree built and the SPEF loaded. The target fails when a view is missing or empty, or when the LEF, the netlist, the three Liberty models and the pin-order table do not list the same pins with the same directions (``make check-handoff-cases`` shows it failing on a table with one pin left out).
 
 Open items
 ----------

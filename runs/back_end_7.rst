@@ -144,4 +144,11 @@ Release 1.1 is commit 3c9f9d0. From a clean checkout of it, with an empty build 
      - 4,166.9 um2
      - 4,182.6 um2
 
+``make handoff`` then wrote and checked the views of both levels in 305 s (HANDOFF CHECK PASS, 592 and 5,457 signal pins), with the input checks of each Liberty model raised by the derates (at SS at most 12.7 ps for the tile and 40.1 ps for the top). ``signoff run --release`` was run on each level in the same build, with its own output folder, and both passed the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (540 s, -j 5)
+   SIGNOFF PASS xbar_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                   (1,414 s, -j 8)
+
 The worst setup of the top at SS is lower because the views now ask the derated setup of the tiles' inputs, which flat timing had always counted. Every target of the specification is met, and ``signoff/pending`` is empty.

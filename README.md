@@ -12,7 +12,7 @@ The routed tile of release 1.1 (run tile-8), 73.44 um square, drawn by `scripts/
 
 ## Release 1.1
 
-Release 1.1 is commit 3c9f9d0. From a clean checkout of it, `make signoff` rebuilt both levels from synthesis to GDS and gave **SIGNOFF PASS** for `xbar_tile` (run tile-8) and for `xbar_top` (run top-16), and every one of the project's own checks passed, flat timing among them. `signoff/pending` is empty. The release record is `runs/back_end_7.rst`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every figure below comes from the release run.
+Release 1.1 is commit 3c9f9d0. From a clean checkout of it, `make signoff` rebuilt both levels from synthesis to GDS and gave **SIGNOFF PASS** for `xbar_tile` (run tile-8) and for `xbar_top` (run top-16), and every one of the project's own checks passed, flat timing among them. `signoff run --release` then passed both levels as well, and `make handoff` wrote the views and found their pins in agreement. `signoff/pending` is empty. The release record is `runs/back_end_7.rst`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every figure below comes from the release run.
 
 Release 1.1 differs from release 1.0 (commit 1d8ced5) in two places. The tile's timing views now carry the 5% derates in their input checks, which `write_timing_model` leaves out, and the ECO keeps the clock trunk of the detailed-routing stage instead of routing it again.
 

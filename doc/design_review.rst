@@ -92,3 +92,48 @@ The plan was reviewed before design work by working concrete cases through it, a
      - serious
      - The budgets count from the mean clock arrival at the block's registers, which is the block's clock reference. The specification states its target (450 ps at SS), chip integration aligns the neighbours' clocks to it, and the measured arrival at SS and FF is handed over with the views.
      - sign-off's port timing and clock-arrival check, and the flat timing script's mean arrival per corner (run top-6: 495.5 ps at SS, 402.6 ps at TT and 354.4 ps at FF, midway between early and late, against the target of 450 ps at SS)
+
+Counters that clear on read
+---------------------------
+
+Release 1.2 changes the three error counters so that a read clears them (see :doc:`interface`, section Configuration). The change was reviewed from the requirements, the interface chapter and the RTL change alone, with the configuration unit simulated by itself against a model written from the interface text (six seeds of about 122,000 cycles, with saturation, resets, back-pressure and back-to-back requests). No fault was found in the RTL change. The findings concern the interface chapter and what firmware must know.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Firmware cannot tell release 1.1 from 1.2. With one refused word every 100 cycles and a read every 1,000 cycles, 1.2 returns 10, 10, 10 and 1.1 returns 10, 20, 30, and the identification register reads 0x580B in both.
+     - medium
+     - No register was added, because the change keeps every other register and the identification value as they are. The interface chapter says that firmware must know the release from the chip's revision, must drop the clearing write after a read on 1.2, and that every read, a debug read too, takes its count from the statistics.
+     - not testable at the registers; the difference between the releases is covered by the directed tests below, which fail on release 1.1
+   * - C2
+     - No read interval was given. At 32 events a cycle, reads loaded 2,048 cycles apart return 0xFFFF against 65,536 events, so one event is lost, and 0xFFFF cannot be told from exactly 65,535.
+     - medium
+     - The Counters paragraph gives the peak increment of 32 a cycle, the longest loss-free interval of 2,047 cycles and the meaning of 0xFFFF.
+     - ``config``: ``counter_read_interval`` (2,047 cycles give 0xFFE0, 2,048 give 0xFFFF) and ``counter_read_saturated``
+   * - C3
+     - The first counter read after reset had no stated value, since the configuration unit counts events of the last reset cycle.
+     - low
+     - Those events are always zero, because the front end and the cell state are held in reset in that cycle. The Reset section states that words sampled while reset acts raise no event and that the earliest read returns zero.
+     - ``config``: ``counter_reset_traffic`` and ``counter_read_reset``
+   * - C4
+     - A request handshaked exactly at the edge where reset acts (A + 4) is accepted and then lost with no response.
+     - low
+     - Documented in the Reset section. An RTL fix would need reset to reach ``cfg_in_ready`` one cycle earlier, which the change does not allow. This predates release 1.2 and stays open against the rule that no port accepts a transfer while the logic behind it is in reset.
+     - ``config``: ``config_take_at_reset``
+   * - C5
+     - The Handshakes paragraph said that ``cfg_in_ready`` is high whenever the request register will be empty in the next cycle. The RTL holds it low in the cycle after a take.
+     - low
+     - The paragraph now states that, from edge E + 4, ``cfg_in_ready`` is high in a cycle exactly when the request register is empty in that cycle.
+     - ``config``: ``config_ready_rule``
+   * - C6
+     - The Conventions paragraph called every input except ``cfg_out_ready`` registered, but ``cfg_in_valid`` acts through the take term unregistered, and the order table reused the reset edge's name E for two reads.
+     - low
+     - Both corrected in the interface chapter.
+     - document only

@@ -1,7 +1,7 @@
 Interface
 =========
 
-This chapter defines what is seen at the ports and registers of xbar_top, cycle by cycle. It is the contract for the testbench and its reference model. The tile's ports are internal and are defined in the specification.
+This chapter defines what is seen at the ports and registers of xbar_top, cycle by cycle, in release 1.2. It is the contract for the testbench and its reference model. The tile's ports are internal and are defined in the specification.
 
 Conventions
 -----------
@@ -131,7 +131,7 @@ Buses are packed vectors. Lane-major order puts byte lane L of port or bank p at
      - 36
      - chain outputs, in the same order
 
-Every output comes straight from a register. Every input except ``cfg_out_ready`` is registered before any decision is taken on it, and ``cfg_out_ready`` acts only on the response register.
+Every output comes straight from a register. Every input except the clocks, the test pins, ``cfg_in_valid`` and ``cfg_out_ready`` is registered before any decision is taken on it. ``cfg_in_valid`` is combined only with ``cfg_in_ready`` to decide whether a request is taken at the next edge, and ``cfg_out_ready`` acts only on the response register.
 
 Write path
 ----------
@@ -236,7 +236,7 @@ Requests and responses are single 32-bit words, so the parser keeps no state bet
      - the request's index
    * - 15:0
      - data
-     - a read returns the register's value, a write returns the register's value after the write, an error returns zero
+     - a read returns the register's value, a write returns the register's value after the write, a write to a counter and an error return zero
 
 .. list-table:: Registers
    :header-rows: 1
@@ -268,27 +268,33 @@ Requests and responses are single 32-bit words, so the parser keeps no state bet
      - T, from 1 to D. A write of any other value is refused with an error and leaves T unchanged.
    * - 0x04
      - ``DROPPED_WORDS``
-     - read, write clears
+     - read clears, write clears
      - 0
      - refused words of all ports, saturating at 0xFFFF
    * - 0x05
      - ``REFUSED_CELLS``
-     - read, write clears
+     - read clears, write clears
      - 0
      - refused starts of cell of all ports, saturating at 0xFFFF
    * - 0x06
      - ``ERROR_CELLS``
-     - read, write clears
+     - read clears, write clears
      - 0
      - cells that ended with the error flag, saturating at 0xFFFF
 
 Any other index returns an error.
 
-**Handshakes.** A request is taken at an edge at which ``cfg_in_valid`` and ``cfg_in_ready`` are both high. It is held in a request register until the first edge before which the response register was empty for a cycle. At that edge the request is executed and its response is loaded. ``cfg_out_ready`` acts only on the response register, so a response taken at edge n lets the next request execute at edge n + 1. ``cfg_in_ready`` is high whenever the request register will be empty in the next cycle, so the block takes at most one request every two cycles, and it stops taking requests while a response waits with ``cfg_out_ready`` low. No request or response is lost under back-pressure. A response is held, unchanged, until it is taken at an edge at which ``cfg_out_valid`` and ``cfg_out_ready`` are both high.
+**Handshakes.** A request is taken at an edge at which ``cfg_in_valid`` and ``cfg_in_ready`` are both high. It is held in a request register until the first edge before which the response register was empty for a cycle. At that edge the request is executed and its response is loaded. ``cfg_out_ready`` acts only on the response register, so a response taken at edge n lets the next request execute at edge n + 1. From edge E + 4 (see Reset) until reset acts again, ``cfg_in_ready`` is high in a cycle exactly when the request register is empty in that cycle. A request taken at edge n fills the register in cycle n, so ``cfg_in_ready`` is low in that cycle and the block takes at most one request every two cycles. While a response waits with ``cfg_out_ready`` low, the block takes one more request into the request register and no further one until that request has executed. No request or response is lost under back-pressure. A response is held, unchanged, until it is taken at an edge at which ``cfg_out_valid`` and ``cfg_out_ready`` are both high.
 
 **When a request acts.** A write takes effect at the edge that loads its response. A read returns the value that the register held in the cycle before that edge. A new port enable applies to a start of cell decided in the cycle that begins at that edge or later. A new threshold applies from that cycle, and a waiting cell is compared with it in every cycle, so lowering T below a waiting cell's count starts it as soon as the slot is free.
 
-**Counters.** An event decided in cycle n (a refused word, a refused start of cell, or a cell that ends with the error flag) is added to its counter at edge n + 2. All ports' events of one cycle are added together. A read returns the count before the edge that loads its response, so it does not include an increment that lands at that edge. A clear wins over an increment at the same edge, and that increment is lost.
+**Counters.** An event decided in cycle n (a refused word, a refused start of cell, or a cell that ends with the error flag) is added to its counter at edge n + 2. All ports' events of one cycle are added together, and the count saturates at 0xFFFF. A read or a write of a counter clears it at the edge that loads its response. At that edge the counter is loaded with the increment that lands there, not with zero. A read returns the count before that edge, so it does not include that increment, and a write returns zero. Successive reads therefore add up to every event, with none lost and none counted twice, as long as the count does not saturate between them. A request with an invalid opcode clears nothing.
+
+Up to 32 events of one counter can be decided in one cycle, one for each port, for example in ``DROPPED_WORDS`` with every port disabled and sending a word in every cycle. Reads of a counter whose responses are loaded at most 2,047 cycles apart therefore lose nothing, because 2,047 x 32 is 65,504. At 32 events a cycle, 2,048 cycles give 65,536, which saturates. A response of 0xFFFF means that at least 65,535 events occurred and that an unknown number of them, possibly none, were lost.
+
+**Release 1.1.** Release 1.2 is a functional change of release 1.1 that affects only the counters. In release 1.1 a read did not clear a counter, and a write cleared it to zero and lost the increment that landed at its edge. The identification register has the same value in both releases, so the release is not visible at the registers, and firmware must know it from the chip's revision.
+
+On release 1.2, firmware must not follow the read of a counter with a clearing write. Every read of a counter clears it, so the count returned to a debug read is missing from the statistics, and a repeated read returns only the events since the read before it. Firmware written for release 1.1 that reads a counter at edge R and clears it with a write at edge W loses, on release 1.2, the increments that land at edges R to W - 1, which are the events decided in cycles R - 2 to W - 3. This is what it lost on release 1.1 less the increment that lands at edge W. W is at least R + 2, so the events of at least two cycles are lost.
 
 Order where requests meet
 -------------------------
@@ -298,10 +304,18 @@ Order where requests meet
 
    * - Case
      - Outcome
-   * - counter read and its increment in one cycle
-     - the read returns the count without that increment, which is in the next read
-   * - counter clear and an increment at the same edge
-     - the counter is zero and the increment is lost
+   * - counter read and an increment at the same edge
+     - the read returns the count without that increment, and the counter holds exactly that increment after the edge, so the next read includes it
+   * - counter write and an increment at the same edge
+     - the write returns zero, and the counter holds exactly that increment after the edge
+   * - two counter reads at edges R and S
+     - the second read returns the sum of the increments that land at edges R to S - 1, which are the events decided in cycles R - 2 to S - 3, saturated at 0xFFFF. S is at least R + 2.
+   * - counter read while the count is saturated
+     - the read returns 0xFFFF, and the counter restarts from the increment that lands at its edge. Increments that land while the count is at 0xFFFF, and the part of an increment that would pass it, are lost and appear in no read.
+   * - counter read and reset
+     - reset wins. The counters and the response register are zero from edge A + 4 (see Reset). A read gets its response only if the response is loaded before edge A + 4 and taken at that edge at the latest, and every count not yet returned is lost.
+   * - counter read with its response held by ``cfg_out_ready`` low
+     - the counter is cleared at the edge that loads the response, not when the response is taken, so events that land while the response waits count toward the next read. A read still held in the request register behind another response has cleared nothing yet.
    * - enable write against a start of cell
      - the start of cell sees the enable held in its decision cycle. The enable is sampled only at start of cell, so disabling a port does not stop its open cell.
    * - threshold write against a waiting cell
@@ -311,7 +325,7 @@ Order where requests meet
    * - start of cell while a cut cell waits for the slot
      - the new start of cell and its words are refused and counted, and the cut cell keeps its address and count
    * - response back-pressure
-     - the response is held, the next request stays in the request register, and ``cfg_in_ready`` stays low until the response is taken
+     - the response is held, the next request stays in the request register, and ``cfg_in_ready`` stays low until that request executes, at the edge after the response is taken
    * - two requests back to back
      - executed in order, one every two cycles at the most
    * - read and write of one register
@@ -349,10 +363,10 @@ Reset
 
 ``rst_n`` is synchronized by two flops and reaches every register of the top and the tiles through two further registers, so all of them see the same reset cycle. Let A be the first edge that samples ``rst_n`` low. Reset acts at edge A + 4: from that edge ``bank_we``, ``bank_addr``, ``done_valid``, ``done_bank``, ``done_error``, ``cfg_in_ready`` and ``cfg_out_valid`` are low, all cell state, counters and configuration registers hold their reset values, and nothing is accepted on any port. Reads issued before reset acted can still bring data to ``bank_data`` until edge A + 7, with ``bank_we`` low, and from edge A + 7 ``bank_data`` is zero.
 
-Let E be the first edge that samples ``rst_n`` high again. Edge E + 3 is the last at which reset acts, so cycle E + 3 is the last cycle of reset, in which the phase is zero. The first word that can be accepted is the one sampled at edge E + 4. ``cfg_in_ready`` rises at edge E + 4, so the first request can be taken at edge E + 5.
+Let E be the first edge that samples ``rst_n`` high again. Edge E + 3 is the last at which reset acts, so cycle E + 3 is the last cycle of reset, in which the phase is zero. Words sampled at edges A + 4 to E + 3 are discarded by the input registers, which hold their reset values, so they raise no event and are counted nowhere. The first word that can be accepted is the one sampled at edge E + 4. ``cfg_in_ready`` rises at edge E + 4, so the first request can be taken at edge E + 5. The counters count only events decided in cycle E + 4 or later, so the first counter read after reset, answered at edge S, returns the events decided in cycles E + 4 to S - 3. The earliest such read is answered at edge E + 6 and returns zero.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles: 2 for the synchronizer, 2 for the distribution registers, 1 to reset the control registers and 3 for zeros to reach ``bank_data`` through the tiles' data pipeline. ``clk`` must run throughout.
 
-A word accepted before reset acts is lost with its cell, and no cell done is reported for it. A request taken before reset acts gets its response only if the response is loaded before edge A + 4, and a response that is still waiting at that edge is discarded.
+A word accepted before reset acts is lost with its cell, and no cell done is reported for it. A request taken before reset acts gets its response only if the response is loaded before edge A + 4, and a response that is still waiting at that edge is discarded. A request taken at edge A + 4 itself, with ``cfg_in_ready`` high in cycle A + 3 and ``cfg_in_valid`` high, is lost and gets no response, because reset empties the request register at that edge.
 
 The outputs are unknown after power-up and after scan shift until a reset has acted.

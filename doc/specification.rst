@@ -7,6 +7,8 @@ The block is built in ASAP7 as eight identical byte-lane tiles (``xbar_tile``) a
 
 The RTL is frozen at D = 11 and the outline given under Floorplan. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and is recorded with it in the runs.
 
+Release 1.2 is a functional ECO on the routed database of release 1.1, and it changes only the configuration unit. The error counters now clear on a read as well as on a write, and a clear keeps the increment that lands at its edge, so that successive reads count every event once. In the counters' pipeline, events are counted per group of eight ports in their own cycle and summed into a pending increment at the next edge, and the count is the base register plus that increment. A clear loads zero into the base register and leaves the pending increment to load as usual, where release 1.1 cleared both. The ECO adds no register. The behaviour at the registers is given in :doc:`interface`.
+
 Levels and units
 ----------------
 
@@ -33,7 +35,7 @@ Levels and units
      - registers ``done_valid``, ``done_bank`` and ``done_error``
    * - top
      - configuration
-     - request register, port enables, start threshold, error counters, identification, response register
+     - request register, port enables, start threshold, error counters that clear on a read or a write, identification, response register
    * - top
      - reset and clock
      - reset synchronizer, reset distribution registers, clock mux

@@ -46,6 +46,86 @@ With the RTL of commit 5fce29b and the bench of commit efeebc2, sign-off's bench
 
 The same runs pass on the synthesized and the final netlists of both levels, from three random starts and from all ones (sign-off's gatesim, 24 of 24 items at each level, runs tile-6 and top-6). The bench judges no output before the first reset has acted, and sets its own state at time zero in procedural code, since the gate-level runs randomize every variable that a declaration would have initialized.
 
+Release 1.2
+-----------
+
+Release 1.2 is a functional ECO on release 1.1 in which a read of a counter clears it as a write does, and a clear keeps the increment that lands at its edge (:doc:`interface`, section Configuration). The model and the bench of release 1.1 stay as they are. ``eco/model.patch`` and ``eco/testbench.patch`` change them, and ``make eco-source`` applies these with the RTL patch to a copy in ``build/eco``, from which the ECO's sign-off configuration (``xbar_top-eco``) makes the same twelve runs.
+
+The model clears a counter on a read or a write of it and loads the increment of that edge, where release 1.1 cleared it to zero, on a write only. The bench adds up every counter read that it takes after a reset, and the totals at the end of a run compare these sums with the words and cells sent. A counter write discards a count that no read returned, so it leaves the totals unchecked until the next reset. The counter race of the ``config`` run expects each read to return the increments since the last read or write of the same counter.
+
+The ``config`` run also holds the directed tests below, one for each counter case of the order table and others on reset and the request handshake. ``counter_read_interval`` and ``config_ready_rule`` are placed elsewhere, as given after the table. Each test places its events and requests at chosen edges and checks the exact values that the counter timing gives, without the model. It prints its name with ``passed`` or ``FAILED``, and a failed test lets the others run before the run fails. Unless the table says otherwise, the events are stray words on ports 24 to 31, starts of cell on ports 16 to 23, which are disabled, and cells of one word at T = 1 on ports 0 to 7, which underrun two cycles after their start of cell. These give increments of ``DROPPED_WORDS``, ``REFUSED_CELLS`` and ``ERROR_CELLS`` at known edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - ``counter_read_increment``
+     - for each counter, a read at edge X with 2 events before it and 3 landing at X returns 2, and the next read returns 3
+   * - ``counter_write_increment``
+     - for each counter, a write at X with 2 events before it, 2 landing at X and 3 at X + 1 returns zero, and the next read returns 5
+   * - ``counter_read_back_to_back``
+     - for each counter, reads at X and X + 2, as fast as the handshake allows, with events before, at both edges, between and after. They return 6 and 3, and a third read returns the 5 events from X + 2 on.
+   * - ``counter_invalid_opcode``
+     - for each counter, requests with opcodes 0 and 3 at its index return an error and clear nothing
+   * - ``counter_read_backpressure``
+     - a read of ``DROPPED_WORDS`` whose response is held for 24 cycles while 4 words and 2 starts of cell are refused in every cycle, with reads of ``REFUSED_CELLS`` and ``DROPPED_WORDS`` waiting behind it. The held read clears the counter at the edge that loads its response, each waiting read executes one edge after the response before it is taken, and it clears nothing until then.
+   * - ``counter_read_saturated``
+     - every port is disabled and refuses a start of cell in each of 2,050 cycles, and then four ports go on. Reads of ``DROPPED_WORDS`` and ``REFUSED_CELLS`` return 0xFFFF while events still land, and the next reads return exactly the 4 events of each edge since. ``ERROR_CELLS`` is then saturated and read in the same way, at T = 1 with a start of cell on every port in every cycle, each of which cuts the cell before it.
+   * - ``counter_read_sum``
+     - 3,000 cycles of random events on all three counters and random reads under random back-pressure. The reads add up to the events that the bench sent, and none returns 0xFFFF.
+   * - ``counter_read_reset``
+     - reset while a read waits in the request register behind a held response, and reset while the response of a read is held. Neither response is seen. The first read after reset is taken at E + 5 and returns 0 with 2 events landing at its edge, and the next two return 3 and 0.
+   * - ``counter_reset_traffic``
+     - reset is asserted and released with ``rx_valid`` high on every port throughout. Ports 0 to 15 send a start of cell in every cycle, except for a cell of D words on ports 8 to 15 from E + 4, ports 16 to 23 send cells of 32 words, and ports 24 to 31 send stray words. The counters are read at E + 6, E + 8 and E + 10, at E + 20 to E + 24 and at E + 60 to E + 64, in a different order in each of three rounds. The read at E + 6 returns 0, and every other read returns exactly the events decided from E + 4, or from two cycles before the previous read, to three cycles before its own edge. These are the stray words of ports 24 to 31 and of the cells that ports 16 to 23 had open, the starts of cell that ports 8 to 15 refuse from E + 5 + D to E + 2 + 2D while a cut cell waits for the slot, and the cut cells of ports 0 to 15.
+   * - ``config_take_at_reset``
+     - a request taken at edge A + 4, with ``cfg_in_ready`` high in cycle A + 3, is a read of ``DROPPED_WORDS`` in one round and a write of 0 to ``PORT_ENABLE_LO`` in the other. No response is seen. ``PORT_ENABLE_LO`` reads 0xFFFF at E + 6, a cell on port 0 from E + 4 is accepted, and a read of ``DROPPED_WORDS`` at E + 12 returns 48, the stray words of ports 24 to 31 decided from E + 4 to E + 9.
+   * - ``counter_read_interval``
+     - every port is disabled and refuses a start of cell in every cycle, so 32 words and 32 starts of cell are counted at every edge. Reads of ``DROPPED_WORDS`` and ``REFUSED_CELLS`` whose responses are loaded 2,047 cycles after the first reads return exactly 0xFFE0, and the next reads, 2,048 cycles later, return 0xFFFF. Reads after the events stop return 32 for every edge from the saturated read's edge on.
+   * - ``config_ready_rule``
+     - in every cycle from E + 4 until reset acts again, ``cfg_in_ready`` is high exactly when the request register is empty. The bench follows the register at the ports. It fills at an edge that takes a request, empties at the edge that loads a response (``cfg_out_valid`` high and not held from the cycle before) and is empty from A + 4.
+
+``counter_read_interval`` runs at the end of the ``errors`` run, because it takes about 4,100 cycles and the ``config`` run, at 11,892 cycles, would then pass the bench's watchdog of 15,000. ``config_ready_rule`` is checked in every run, which costs no measurable time, and each run prints the number of cycles checked.
+
+Every counter test fails with the configuration unit and the model of release 1.1 under the patched bench. ``config_take_at_reset`` fails there only at its last read of ``DROPPED_WORDS``, because a read of release 1.1 does not clear, and a request taken at A + 4 is lost in both releases. ``config_ready_rule`` holds in both releases. Both were run once with a wrong expectation and failed. One expected the write taken at A + 4 to have acted, and the other expected the request register to empty when its response is taken instead of when it is loaded. With the patched model and the configuration unit of release 1.1, the comparison with the model fails first, in the ``random``, ``cut_wait``, ``config`` and ``reset`` runs.
+
+Sign-off's mutants are drawn at random and seldom land on the lines that the ECO changed, so the faults below plant mutants of exactly those lines into ``build/eco/rtl/xbar_config.sv``. Each is a patch in ``tests/cases`` that the ECO's sign-off configuration expects to fail the bench check. Each was also applied to a copy of ``build/eco`` and the twelve runs were made on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Mutation
+     - Runs that fail
+   * - ``eco_counter_read_keeps_count``
+     - a read of ``DROPPED_WORDS`` does not clear it
+     - ``random``, ``errors``, ``cut_wait``, ``config``, ``reset`` seeds 2 and 3
+   * - ``eco_counter_write_keeps_count``
+     - a write of ``REFUSED_CELLS`` does not clear it
+     - ``config``
+   * - ``eco_counter_clear_drops_increment``
+     - a clear of ``ERROR_CELLS`` drops the increment at its edge, as in release 1.1
+     - ``random``, ``config``, ``reset`` seed 1
+   * - ``eco_counter_clear_without_execute``
+     - ``REFUSED_CELLS`` is cleared whenever the request register holds a request for it, executed or not
+     - ``random``, ``errors``, ``config``
+   * - ``eco_counter_clear_wrong_index``
+     - an access of ``REFUSED_CELLS`` clears ``ERROR_CELLS``, and an access of ``ERROR_CELLS`` does not
+     - every run except ``workload``
+   * - ``eco_counter_saturation_lost``
+     - ``DROPPED_WORDS`` wraps at 16 bits instead of saturating on the edges without a clear
+     - ``config``
+   * - ``eco_counter_opcode_inverted``
+     - ``REFUSED_CELLS`` is cleared by the invalid opcodes instead of a read or a write
+     - ``random``, ``errors``, ``cut_wait``, ``config``, ``reset`` seeds 2 and 3
+   * - ``eco_counter_clear_counts_twice``
+     - a clear of ``DROPPED_WORDS`` keeps the increment that the read has already returned
+     - ``random``, ``errors``, ``config``, ``reset`` seeds 2 and 3
+
+In the last column ``random`` stands for all four ``random`` runs.
+
+With the three patches applied, sign-off's bench check of ``xbar_top-eco`` passed 16 of 16 items, with ``bench_bank_write_pct`` at 100 and 17.1 s of simulation over the twelve runs. Coverage reached 100% of lines (234) and branches (100). The mutant check caught 29 of 30 mutants over all modules and 20 of 20 in control logic with the default draw, and 30 of 30 and 19 of 20 with ``--seed 2``. The survivors are the two that release 1.1 also left, given below. No mutant of either draw fell on a line that the ECO changed.
+
 Known weaknesses
 ----------------
 

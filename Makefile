@@ -213,6 +213,87 @@ $(TOP)/6_final.gds: $(TOP)/gds.hash
 		|| { tail -25 $(TOP)/6_gds.log; echo "xbar_top: 6_final.gds failed, see $(TOP)/6_gds.log"; exit 1; }
 	@mv $(TOP)/6_final.tmp.gds $@
 
+# ECO of the top on its routed database
+# The patched RTL, model and testbench are a copy under build/eco. The ECO's
+# stages run in their own folder from the base's final database, and the
+# base's scripts repair and finish it.
+ECO_SOURCE := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TOP := build/xbar_top_eco
+ECO_OPENROAD := $(TOP_OPENROAD)
+
+.PHONY: eco-source synth-eco patch-eco final-eco gds-eco
+
+eco-source: $(ECO_SOURCE)/rtl/files.f
+synth-eco: $(ECO_TOP)/1_synth.v
+patch-eco: $(ECO_TOP)/5_patch.odb
+final-eco: $(ECO_TOP)/6_final.odb
+gds-eco: $(ECO_TOP)/6_final.gds
+
+# stage runner of the ECO: tool command, log
+define run_eco_stage
+	@echo "xbar_top_eco: $(2)"
+	@BLOCK=xbar_top BUILD_DIR=$(ECO_TOP) $(1) > $(ECO_TOP)/$(2).log 2>&1 \
+		|| { tail -25 $(ECO_TOP)/$(2).log; echo "xbar_top_eco: $(2) failed, see $(ECO_TOP)/$(2).log"; exit 1; }
+endef
+
+$(ECO_SOURCE)/source.hash: FORCE
+	@mkdir -p $(ECO_SOURCE)
+	@scripts/stage_hash.sh $@ @$(RTL_LIST) model/xbar_model.sv tb/xbar_tb.sv $(ECO_PATCHES) scripts/eco_source.sh
+
+$(ECO_SOURCE)/rtl/files.f: $(ECO_SOURCE)/source.hash
+	@echo "xbar_top_eco: patched sources"
+	@scripts/eco_source.sh $(ECO_SOURCE) $(ECO_PATCHES)
+
+$(ECO_TOP)/1_synth.hash: $(ECO_SOURCE)/rtl/files.f FORCE
+	@mkdir -p $(ECO_TOP)
+	@scripts/stage_hash.sh $@ @$(ECO_SOURCE)/rtl/files.f flow/lib/synth.tcl flow/lib/platform.tcl flow/xbar_top/setup.tcl \
+		$(TOOLS)
+
+$(ECO_TOP)/1_synth.v: $(ECO_TOP)/1_synth.hash
+	$(call run_eco_stage,RTL_LIST=$(ECO_SOURCE)/rtl/files.f $(YOSYS) -c flow/lib/synth.tcl,1_synth)
+
+$(ECO_TOP)/patch.hash: $(TOP)/1_synth.v $(ECO_TOP)/1_synth.v $(TOP)/6_final.v FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) scripts/eco_patch.py checks/netlist.py checks/cell_models.py $(TOOLS)
+
+$(ECO_TOP)/patch.json: $(ECO_TOP)/patch.hash
+	$(call run_eco_stage,scripts/eco_patch.py $(TOP)/1_synth.v $(ECO_TOP)/1_synth.v $(TOP)/6_final.v $@.tmp --prefix counter_clear \
+		&& mv $@.tmp $@,patch)
+
+$(ECO_TOP)/5_patch.hash: $(ECO_TOP)/patch.json $(TOP)/6_final.odb $(TOP)/6_final.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/functional_eco.tcl flow/lib/eco_route.tcl \
+		$(TOP_BACK_END)
+
+$(ECO_TOP)/5_patch.odb $(ECO_TOP)/5_patch.spef &: $(ECO_TOP)/5_patch.hash
+	$(call run_eco_stage,BASE_DIR=$(TOP) $(ECO_OPENROAD) flow/xbar_top/functional_eco.tcl,5_patch)
+
+$(ECO_TOP)/5_eco.hash: $(ECO_TOP)/5_patch.odb $(ECO_TOP)/5_patch.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/eco.tcl $(TOP_BACK_END)
+
+$(ECO_TOP)/5_eco.odb $(ECO_TOP)/5_eco.spef &: $(ECO_TOP)/5_eco.hash
+	$(call run_eco_stage,ECO_FROM=5_patch ECO_TO=5_eco $(ECO_OPENROAD) flow/xbar_top/eco.tcl,5_eco)
+
+$(ECO_TOP)/6_final.hash: $(ECO_TOP)/5_eco.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/final.tcl $(TOP_BACK_END)
+
+$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef $(ECO_TOP)/6_final.sdc &: \
+		$(ECO_TOP)/6_final.hash
+	$(call run_eco_stage,$(ECO_OPENROAD) flow/xbar_top/final.tcl,6_final)
+
+$(ECO_TOP)/gds.hash: $(ECO_TOP)/6_final.def $(TILE)/6_final.gds FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) \
+		"=$(shell klayout -v)"
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/gds.hash
+	@echo "xbar_top_eco: 6_final.gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(ECO_TOP)/6_final.lyt --reference-dir $(ECO_TOP) --lef-files $(TOP_LEFS)
+	@klayout -zz -rd design_name=xbar_top -rd in_def=$(ECO_TOP)/6_final.def -rd in_files="$(TOP_GDS)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(ECO_TOP)/6_final.lyt -rd out_file=$(ECO_TOP)/6_final.tmp.gds \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_TOP)/6_gds.log 2>&1 \
+		|| { tail -25 $(ECO_TOP)/6_gds.log; echo "xbar_top_eco: 6_final.gds failed, see $(ECO_TOP)/6_gds.log"; exit 1; }
+	@mv $(ECO_TOP)/6_final.tmp.gds $@
+
 # checks of the placed databases against the floorplan and scan targets
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -259,17 +340,21 @@ test: ci
 
 ci: ci-function ci-flow ci-early
 
-ci-function:
+ci-function: eco-source
 	signoff run signoff/xbar_tile.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_function
 	signoff run signoff/xbar_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
+	signoff run signoff/xbar_top_eco.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_eco_function
 
 ci-early: ci-flow synth-top
 	signoff run signoff/xbar_tile.toml --early $(TILE)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_early
 	signoff run signoff/xbar_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
 
 # the project's own checks on the final netlists, run after sign-off
+# The released top is the ECO's.
+FINAL_TOP := $(ECO_TOP)
+FINAL_TOP_SIGNOFF := build/signoff/xbar_top-eco
 FINAL_TILE_NETLIST := $(TILE)/6_final.v
-FINAL_TOP_NETLIST := $(TOP)/6_final.v
+FINAL_TOP_NETLIST := $(FINAL_TOP)/6_final.v
 
 .PHONY: own-checks check-reset check-scan check-slvt check-reset-rtl signoff
 
@@ -288,7 +373,7 @@ check-slvt:
 
 # flat timing of the top with its eight tiles, every corner and mode
 FINAL_TILE_SPEF := $(TILE)/6_final.spef
-FINAL_TOP_SPEF := $(TOP)/6_final.spef
+FINAL_TOP_SPEF := $(FINAL_TOP)/6_final.spef
 FLAT_TIMING := build/checks/flat_timing
 FLAT_TIMING_JOBS := 3
 FLAT_TIMING_INPUTS := --top-netlist $(FINAL_TOP_NETLIST) --tile-netlist $(FINAL_TILE_NETLIST) \
@@ -322,8 +407,19 @@ check-flat-timing-cases:
 # IR of each tile placement, from the sign-off runs of both levels
 .PHONY: check-ir-placements
 
-check-ir-placements: $(TOP)/6_final.odb $(TILE)/6_final.odb
-	checks/ir_placements/run.py --top-odb $(TOP)/6_final.odb --tile-odb $(TILE)/6_final.odb
+check-ir-placements: $(FINAL_TOP)/6_final.odb $(TILE)/6_final.odb
+	checks/ir_placements/run.py --top-odb $(FINAL_TOP)/6_final.odb --tile-odb $(TILE)/6_final.odb \
+		--top-signoff $(FINAL_TOP_SIGNOFF)
+
+# the base cells that the patch removes, which the frozen check lets go
+signoff/xbar_top_eco.removed.toml: $(ECO_TOP)/5_patch.odb
+	@{ echo "# written by make from the patch stage's report"; \
+		echo "[frozen]"; \
+		echo "except = ["; \
+		awk '/^removed /{ printf "  \"%s\",\n", $$2 }' $(ECO_TOP)/reports/5_patch.eco.txt; \
+		echo "]"; \
+		echo 'reason = "cells of the old counter cones that drive nothing once the patch has rewired the counters"'; \
+	} > $@
 
 # the IR feed points on the bump landings, from the final outline
 signoff/xbar_top.bumps.toml: $(TOP)/6_final.def scripts/bump_sources.py
@@ -336,13 +432,14 @@ signoff/xbar_tile.sources.toml: $(TOP)/6_final.odb scripts/tile_sources.tcl
 
 own-checks: check-reset check-scan check-slvt check-flat-timing check-ir-placements
 
-# the whole sign-off: every level to GDS, sign-off of the tile and then the top, then the own checks
+# the whole sign-off: every level to GDS, the ECO on the base top, sign-off
+# of the tile and then the ECO's top, then the own checks
 # Each level's figures go into runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile gds-tile final-top gds-top signoff/xbar_top.bumps.toml \
-		signoff/xbar_tile.sources.toml
+		signoff/xbar_tile.sources.toml final-eco gds-eco signoff/xbar_top_eco.removed.toml
 	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/xbar_top.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/xbar_top_eco.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) --no-print-directory -k own-checks
 
 # pictures of the final layouts for the documents, drawn from the DEF
@@ -359,7 +456,7 @@ pictures: $(TILE)/6_final.def $(TOP)/6_final.def
 # final stages and GDS of both levels must have been built first.
 HANDOFF := build/handoff
 HANDOFF_TILE := $(TILE)
-HANDOFF_TOP := $(TOP)
+HANDOFF_TOP := $(FINAL_TOP)
 HANDOFF_STEPS := SS TT FF func shift
 
 .PHONY: handoff check-handoff-cases

@@ -445,11 +445,13 @@ signoff:
 # pictures of the final layouts for the documents, drawn from the DEF
 .PHONY: pictures
 
-pictures: $(TILE)/6_final.def $(TOP)/6_final.def
+pictures: $(TILE)/6_final.def $(FINAL_TOP)/6_final.def
 	@echo $(abspath $(TILE_LEFS)) > $(TILE)/picture_lefs.txt
-	@echo $(abspath $(TOP_LEFS)) > $(TOP)/picture_lefs.txt
+	@echo $(abspath $(TOP_LEFS)) > $(FINAL_TOP)/picture_lefs.txt
 	$(PYTHON_EXE) scripts/layout_picture.py $(TILE)/6_final.def $(TILE)/picture_lefs.txt doc/images/xbar_tile.png 900
-	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/6_final.def $(TOP)/picture_lefs.txt doc/images/xbar_top.png 1800
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt doc/images/xbar_top.png 1800
+	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt doc/images/xbar_top_eco.png \
+		counter_clear_ 360
 
 # hand-off views of both levels, from the folders that hold their final databases
 # The target starts no flow stage. A missing input stops it instead, so the

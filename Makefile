@@ -96,20 +96,25 @@ $(TILE)/6_final.hash: $(TILE)/5_route.odb FORCE
 $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef $(TILE)/6_final.sdc &: $(TILE)/6_final.hash
 	$(call run_stage,xbar_tile,$(TILE_OPENROAD) flow/lib/final.tcl,6_final)
 
+# GDS stream of a final DEF: label, folder, design, LEFs and the cells' GDS
+define stream_gds
+	@echo "$(1): 6_final.gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(2)/6_final.lyt --reference-dir $(2) --lef-files $(4)
+	@klayout -zz -rd design_name=$(3) -rd in_def=$(2)/6_final.def -rd in_files="$(5)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(2)/6_final.lyt -rd out_file=$(2)/6_final.tmp.gds \
+		-r $(FLOW_HOME)/util/def2stream.py > $(2)/6_gds.log 2>&1 \
+		|| { tail -25 $(2)/6_gds.log; echo "$(1): 6_final.gds failed, see $(2)/6_gds.log"; exit 1; }
+	@mv $(2)/6_final.tmp.gds $(2)/6_final.gds
+endef
+
 # The technology file names its LEFs relative to the DEF, so it is written
 # beside the DEF for each stream.
 $(TILE)/gds.hash: $(TILE)/6_final.def FORCE
 	@scripts/stage_hash.sh $@ $< $(TILE_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) "=$(shell klayout -v)"
 
 $(TILE)/6_final.gds: $(TILE)/gds.hash
-	@echo "xbar_tile: 6_final.gds"
-	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
-		--output $(TILE)/6_final.lyt --reference-dir $(TILE) --lef-files $(TILE_LEFS)
-	@klayout -zz -rd design_name=xbar_tile -rd in_def=$(TILE)/6_final.def -rd in_files="$(TILE_GDS)" \
-		-rd seal_file= -rd layer_map= -rd tech_file=$(TILE)/6_final.lyt -rd out_file=$(TILE)/6_final.tmp.gds \
-		-r $(FLOW_HOME)/util/def2stream.py > $(TILE)/6_gds.log 2>&1 \
-		|| { tail -25 $(TILE)/6_gds.log; echo "xbar_tile: 6_final.gds failed, see $(TILE)/6_gds.log"; exit 1; }
-	@mv $(TILE)/6_final.tmp.gds $@
+	$(call stream_gds,xbar_tile,$(TILE),xbar_tile,$(TILE_LEFS),$(TILE_GDS))
 
 # The placed tile's views serve the top's floorplan and placement, the routed
 # tile's its later stages. Each corner is written in a session of its own. The
@@ -204,14 +209,7 @@ $(TOP)/gds.hash: $(TOP)/6_final.def $(TILE)/6_final.gds FORCE
 		"=$(shell klayout -v)"
 
 $(TOP)/6_final.gds: $(TOP)/gds.hash
-	@echo "xbar_top: 6_final.gds"
-	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
-		--output $(TOP)/6_final.lyt --reference-dir $(TOP) --lef-files $(TOP_LEFS)
-	@klayout -zz -rd design_name=xbar_top -rd in_def=$(TOP)/6_final.def -rd in_files="$(TOP_GDS)" \
-		-rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/6_final.lyt -rd out_file=$(TOP)/6_final.tmp.gds \
-		-r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1 \
-		|| { tail -25 $(TOP)/6_gds.log; echo "xbar_top: 6_final.gds failed, see $(TOP)/6_gds.log"; exit 1; }
-	@mv $(TOP)/6_final.tmp.gds $@
+	$(call stream_gds,xbar_top,$(TOP),xbar_top,$(TOP_LEFS),$(TOP_GDS))
 
 # ECO of the top on its routed database
 # The patched RTL, model and testbench are a copy under build/eco. The ECO's
@@ -270,8 +268,11 @@ $(ECO_TOP)/5_patch.odb $(ECO_TOP)/5_patch.spef &: $(ECO_TOP)/5_patch.hash
 $(ECO_TOP)/5_eco.hash: $(ECO_TOP)/5_patch.odb $(ECO_TOP)/5_patch.spef FORCE
 	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/eco.tcl $(TOP_BACK_END)
 
+# With nothing to repair the stage copies the SPEF with its old date, which
+# would make it run again at every call of make.
 $(ECO_TOP)/5_eco.odb $(ECO_TOP)/5_eco.spef &: $(ECO_TOP)/5_eco.hash
 	$(call run_eco_stage,ECO_FROM=5_patch ECO_TO=5_eco $(ECO_OPENROAD) flow/xbar_top/eco.tcl,5_eco)
+	@touch $(ECO_TOP)/5_eco.odb $(ECO_TOP)/5_eco.spef
 
 $(ECO_TOP)/6_final.hash: $(ECO_TOP)/5_eco.odb FORCE
 	@scripts/stage_hash.sh $@ $< flow/xbar_top/final.tcl $(TOP_BACK_END)
@@ -285,14 +286,7 @@ $(ECO_TOP)/gds.hash: $(ECO_TOP)/6_final.def $(TILE)/6_final.gds FORCE
 		"=$(shell klayout -v)"
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/gds.hash
-	@echo "xbar_top_eco: 6_final.gds"
-	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
-		--output $(ECO_TOP)/6_final.lyt --reference-dir $(ECO_TOP) --lef-files $(TOP_LEFS)
-	@klayout -zz -rd design_name=xbar_top -rd in_def=$(ECO_TOP)/6_final.def -rd in_files="$(TOP_GDS)" \
-		-rd seal_file= -rd layer_map= -rd tech_file=$(ECO_TOP)/6_final.lyt -rd out_file=$(ECO_TOP)/6_final.tmp.gds \
-		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_TOP)/6_gds.log 2>&1 \
-		|| { tail -25 $(ECO_TOP)/6_gds.log; echo "xbar_top_eco: 6_final.gds failed, see $(ECO_TOP)/6_gds.log"; exit 1; }
-	@mv $(ECO_TOP)/6_final.tmp.gds $@
+	$(call stream_gds,xbar_top_eco,$(ECO_TOP),xbar_top,$(TOP_LEFS),$(TOP_GDS))
 
 # checks of the placed databases against the floorplan and scan targets
 check-floorplan: check-floorplan-tile check-floorplan-top

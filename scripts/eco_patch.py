@@ -39,13 +39,6 @@ CANDIDATES = 16
 class Function(Expression):
     """Liberty boolean function to a Python expression on pattern words."""
 
-    def disjunction(self):
-        terms = [self.conjunction()]
-        while self.peek() in ("+", "|"):
-            self.take()
-            terms.append(self.conjunction())
-        return terms[0] if len(terms) == 1 else "(" + " | ".join(terms) + ")"
-
     def factor(self):
         token = self.take()
         if token == "!":

@@ -3,6 +3,50 @@ Integration notes
 
 These notes are for the chip team that places the eight copies of ``xbar_top`` in the pipes of the switch ASIC. The block is a hard macro of 732.672 x 87.480 um with its own supply grid up to M9.
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on the routed block of release 1.1 that changes only the three error counters of the configuration unit. Ports, pins, pin order, outline, clock tree, supply grid and the tile are unchanged, and no cell of release 1.1 moved (sign-off's frozen check, run eco-4).
+
+.. list-table:: What chip integration sees
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - read of ``DROPPED_WORDS``, ``REFUSED_CELLS`` or ``ERROR_CELLS``
+     - returns the count and leaves it
+     - returns the count and clears it, keeping the increment that lands at the read's edge
+   * - write of a counter
+     - clears it and loses the increment that lands at its edge
+     - clears it and keeps that increment
+   * - firmware
+     - reads, then clears with a write
+     - reads only. A clearing write after a read loses the events between the two.
+   * - identification register
+     - 0x580B
+     - 0x580B, so firmware must take the release from the chip's revision
+   * - LEF and pin order
+     - as handed over
+     - unchanged
+   * - GDS, netlist, SPEF and Liberty of ``xbar_top``
+     - as handed over
+     - written anew from the ECO's database
+   * - views of ``xbar_tile``
+     - as handed over
+     - unchanged
+   * - setup at SS, hold at FF (sign-off)
+     - +9.2 ps, +7.9 ps
+     - +9.2 ps, +7.9 ps
+   * - clock reference at SS, func
+     - 446.4 ps
+     - 446.5 ps
+   * - power at the workload, static IR drop
+     - 128.2 mW, 1.337%
+     - 128.2 mW, 1.337%
+
+Every read of a counter clears it, so a debug read takes its count from the statistics. With every port disabled and sending, a counter gains 32 a cycle, and reads at most 2,047 cycles apart lose nothing (:doc:`interface`, section Configuration).
+
 Outline and pins
 ----------------
 
@@ -27,7 +71,7 @@ Byte lane L of every port enters above tile L and leaves below it, in port order
 Clock
 -----
 
-Port budgets count from the mean clock arrival at the block's own registers. That arrival is the block's clock reference. The specification aims at 450 ps from the ``clk`` pin at SS. The measured values of release 1.1 (run top-16) are below (sign-off, mean over the top's registers, extracted).
+Port budgets count from the mean clock arrival at the block's own registers. That arrival is the block's clock reference. The specification aims at 450 ps from the ``clk`` pin at SS. The measured values of release 1.2 (run eco-4) are below (sign-off, mean over the top's registers, extracted).
 
 .. list-table:: Clock reference
    :header-rows: 1
@@ -37,15 +81,15 @@ Port budgets count from the mean clock arrival at the block's own registers. Tha
      - TT
      - FF
    * - func, ``clk``
-     - 446.4 ps
+     - 446.5 ps
      - 360.1 ps
      - 315.9 ps
    * - shift, ``scan_clk``
-     - 495.7 ps
+     - 495.8 ps
      - 403.0 ps
      - 355.4 ps
 
-Insertion to the latest register of the tiles and the top together is 498.9 ps at SS in func and 551.2 ps at SS in shift, with 48.7 ps of skew (flat timing of run top-16). Over all registers of the block, the mean arrival at FF is 304.7 ps, 11.2 ps before the top's own, because the tiles' registers are clocked earlier than the top's. A neighbour aligned to the figures in the table sees the tiles' registers that much earlier.
+Insertion to the latest register of the tiles and the top together is 498.9 ps at SS in func and 551.2 ps at SS in shift, with 48.8 ps of skew (flat timing of release 1.2, runs eco-4 and tile-9). Over all registers of the block, the mean arrival at FF is 304.7 ps, 11.2 ps before the top's own, because the tiles' registers are clocked earlier than the top's. A neighbour aligned to the figures in the table sees the tiles' registers that much earlier.
 
 ``clk`` enters at the west end of the south edge, where the chip's clock spine meets the block. ``scan_clk`` enters at the south end of the east edge and is used only with ``scan_mode`` high. Both pins present one BUFx16f input, and both are timed with a BUFx4 as their driver.
 
@@ -114,7 +158,7 @@ Every flop but the two of the reset synchronizer is a scan flop (SDFH), in 36 ch
      - as above, through tile L's chain 3
      - non-inverting
 
-Lengths and polarities come from the scan shift check on the final netlists of release 1.1 (runs top-16 and tile-8), which shifts a pattern through every chain with the clock gates and multiplexers as built. The longest chain has 1,115 flops, against a limit of 1,200.
+Lengths and polarities come from the scan shift check on the final netlists of release 1.2 (runs eco-4 and tile-9), which shifts a pattern through every chain with the clock gates and multiplexers as built. The longest chain has 1,115 flops, against a limit of 1,200.
 
 To shift, set ``scan_mode`` and ``scan_enable`` high, hold ``rst_n`` high, and clock ``scan_clk`` at up to 100 MHz with ``clk`` stopped. ``scan_mode`` selects ``scan_clk`` at the clock mux beside the trunk's root, and ``scan_enable`` puts every scan flop on its scan input and holds every staging clock gate open. Shift 1,115 cycles to load or unload every chain. A capture cycle is a single ``scan_clk`` pulse with ``scan_enable`` low and ``scan_mode`` still high. Sign-off times mode shift at 10 ns with the budgets above, and mode func at 941 ps. Capture at speed is not timed as a mode of its own. After shift, a reset must act before functional traffic.
 
@@ -125,12 +169,12 @@ The block expects package bumps on a 50 um grid over its outline, in two rows at
 
 Sign-off solves the static drop of the top with the bump landings as its feed points, and of the tile with its feed at the 77 points of each net where the top's M7 straps cut down onto its M6 pins, the same in every placement. The power is that of the bench's workload, all 32 ports sending back-to-back cells of random data, at TT.
 
-.. list-table:: Power at the workload, run top-16
+.. list-table:: Power at the workload, run eco-4
    :header-rows: 1
 
    * - Part
      - Power
-   * - eight tiles, 13.74 mW each (run tile-8)
+   * - eight tiles, 13.74 mW each (run tile-9)
      - 109.9 mW
    * - the top's own cells
      - 18.3 mW, of which the clock takes 4.8 mW
@@ -139,7 +183,7 @@ Sign-off solves the static drop of the top with the bump landings as its feed po
 
 The IR check of each placement adds, for each tile and each net, the top's drop at that tile's pins to the tile's own drop as fed at that placement's cuts. Its limit is 3% at 1.25 times the workload's power, and since static drop scales with current that is 2.4% at the workload's power.
 
-.. list-table:: Static drop of each placement, runs top-16 and tile-8
+.. list-table:: Static drop of each placement, runs eco-4 and tile-9
    :header-rows: 1
 
    * - Tile
@@ -245,7 +289,7 @@ The IR check of each placement adds, for each tile and each net, the top's drop 
      - 1.908%
      - 2.385%
 
-The top's figures come from the sign-off of run top-16, fed at the 30 bump landings. The tile's come from the sign-off of run tile-8, fed at the 77 cuts of each net, which every placement meets alike. Every placement stays within 2.4% (3% at 1.25 times), and the worst is tile 5 on VSS.
+The top's figures come from the sign-off of run eco-4, fed at the 30 bump landings. The tile's come from the sign-off of run tile-9, fed at the 77 cuts of each net, which every placement meets alike. Every placement stays within 2.4% (3% at 1.25 times), and the worst is tile 5 on VSS.
 
 Hand-off views
 --------------
@@ -272,9 +316,11 @@ Hand-off views
    * - pin order (name, direction, side, layer, position, order along the edge)
      - ``LEVEL.pins.csv``
 
-Each Liberty corner is written by ``write_timing_model`` in an OpenROAD session of its own, because with several corners loaded the fast model takes the slow corner's clock-to-output. The models are read from a copy of the functional SDC without ``set_driving_cell``, since a port driver's delay would otherwise be added to every arc. ``write_timing_model`` leaves the timing derates out, so each input's setup and hold constraints are raised afterwards, in the same session, by what the 5% derates take from that input's slack (at SS at most 12.7 ps for the tile and 40.1 ps for the top, release 1.1). The delay arcs stay nominal, and the reader's derates apply to them, as OpenSTA applies the top's 5% to the tile's arcs. The parasitics are extracted once from the final database, because the kit's extraction rules hold one process corner, and the same SPEF serves all three corners. The SDC of each mode is written as read with the clock tree built and the SPEF loaded. The target fails when a view is missing or empty, or when the LEF, the netlist, the three Liberty models and the pin-order table do not list the same pins with the same directions (``make check-handoff-cases`` shows it failing on a table with one pin left out).
+Each Liberty corner is written by ``write_timing_model`` in an OpenROAD session of its own, because with several corners loaded the fast model takes the slow corner's clock-to-output. The models are read from a copy of the functional SDC without ``set_driving_cell``, since a port driver's delay would otherwise be added to every arc. ``write_timing_model`` leaves the timing derates out, so each input's setup and hold constraints are raised afterwards, in the same session, by what the 5% derates take from that input's slack (at SS at most 12.7 ps for the tile and 40.1 ps for the top, release 1.2). The delay arcs stay nominal, and the reader's derates apply to them, as OpenSTA applies the top's 5% to the tile's arcs. The parasitics are extracted once from the final database, because the kit's extraction rules hold one process corner, and the same SPEF serves all three corners. The SDC of each mode is written as read with the clock tree built and the SPEF loaded. The target fails when a view is missing or empty, or when the LEF, the netlist, the three Liberty models and the pin-order table do not list the same pins with the same directions (``make check-handoff-cases`` shows it failing on a table with one pin left out).
 
 Open items
 ----------
 
-Release 1.1 passes sign-off at both levels, and flat timing of the tiles and the top together passes (setup +3.1 ps at SS, hold +6.3 ps at FF). Nothing stands in ``signoff/pending``. The clock reference figures in the table count the top's own registers, as sign-off does. A neighbour that is aligned to them sees the tiles' registers 11.2 ps earlier at FF, as above, and the block's inputs are repaired for hold with 15 ps of lead on that reference to cover it.
+Release 1.2 passes sign-off for the tile and for the ECO's top, and flat timing of the tiles and the top together passes (setup +3.1 ps at SS, hold +6.3 ps at FF). Nothing stands in ``signoff/pending``. The clock reference figures in the table count the top's own registers, as sign-off does. A neighbour that is aligned to them sees the tiles' registers 11.2 ps earlier at FF, as above, and the block's inputs are repaired for hold with 15 ps of lead on that reference to cover it.
+
+A request taken at the very edge where reset acts is lost with no response (:doc:`interface`, section Reset). This holds in both releases and is open against the rule that no port accepts a transfer while the logic behind it is in reset. It was not changed, because the ECO changes only the counters. The ECO's own figures are in the run record *Counters that clear on read*, and the review of the change is in :doc:`design_review`.

@@ -124,7 +124,7 @@ Sign-off's mutants are drawn at random and seldom land on the lines that the ECO
 
 In the last column ``random`` stands for all four ``random`` runs.
 
-With the three patches applied, sign-off's bench check of ``xbar_top-eco`` passed 16 of 16 items, with ``bench_bank_write_pct`` at 100 and 17.1 s of simulation over the twelve runs. Coverage reached 100% of lines (234) and branches (100). The mutant check caught 29 of 30 mutants over all modules and 20 of 20 in control logic with the default draw, and 30 of 30 and 19 of 20 with ``--seed 2``. The survivors are the two that release 1.1 also left, given below. No mutant of either draw fell on a line that the ECO changed.
+In the sign-off of release 1.2 (run eco-4), the bench check of ``xbar_top-eco`` passed 16 of 16 items, with ``bench_bank_write_pct`` at 100 and 14.3 s of simulation over the twelve runs. Coverage reached 100% of lines and branches, the mutant check caught 29 of 30 mutants over all modules and 20 of 20 in control logic, and all eight faults above failed the bench as they must. A mutant run with ``--seed 2`` outside the release caught 30 of 30 and 19 of 20. The survivors are the two that release 1.1 also left, given below, and no mutant of either draw fell on a line that the ECO changed.
 
 Known weaknesses
 ----------------
@@ -133,3 +133,4 @@ Known weaknesses
 - A mutant that holds one tile's write strobe high for one port survives. The extra write lands in the next free staging slot, which the next accepted word overwrites, and the occupancy bound keeps it from reaching a word that is still unread. No legal input shows it.
 - The bench holds the scan inputs at zero and does not look at ``scan_out``. The chains are checked by the scan shift simulation in ``checks/``.
 - A reset shorter than 8 cycles is not specified and not tested.
+- In ``finish_run`` of the bench of release 1.1, the check for missing bank writes or cell dones calls ``fail`` and the run then prints ``BENCH PASS`` in the same time step. Such a run still fails sign-off, which rejects a log with ``BENCH FAIL`` in it, but its last line reads as a pass. The frozen bench was left as it is, and the new ``config_ready_rule`` check returns after its failure.

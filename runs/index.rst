@@ -281,3 +281,69 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (sign-off DRC and routing)
      - 4,182.6 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`back_end_7`
+   * - eco-1
+     - work before 2071270, joins not proved
+     - top, ECO of release 1.2
+     - patch stage, routed and extracted
+     - -45.2 (patch stage, extracted)
+     - -45.2
+     - +7.9 at FF
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`counter_eco`
+   * - eco-2
+     - work before 2071270, joins proved
+     - top, ECO of release 1.2
+     - stopped in the dead-gate sweep (malloc_consolidate)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`counter_eco`
+   * - eco-3
+     - 2071270
+     - top, ECO of release 1.2
+     - ECO, final, GDS and sign-off; every check passed but record, which had no row yet; every own check passes
+     - +9.2 (sign-off)
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,190.3 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`counter_eco`
+   * - tile-9
+     - 5ef3895 (release 1.2, clean checkout)
+     - tile
+     - GDS and sign-off, SIGNOFF PASS
+     - +14.2
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (sign-off DRC)
+     - 2,892.4
+     - :doc:`counter_eco`
+   * - top-17
+     - 5ef3895 (release 1.2, clean checkout)
+     - top
+     - release 1.1's top rebuilt to its final database and GDS as the ECO's start; not signed off on its own
+     - +9.2 (its final extraction)
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`counter_eco`
+   * - eco-4
+     - 5ef3895 (release 1.2, clean checkout)
+     - top, ECO of release 1.2
+     - ECO, final, GDS and sign-off, SIGNOFF PASS; every own check passes
+     - +9.2
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,190.3 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`counter_eco`

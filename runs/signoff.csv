@@ -32,3 +32,20 @@ xbar_top,setup_slack_ns,0.00925
 xbar_top,synth_cells,20565
 xbar_top,timed_endpoints,28746
 xbar_top,wire_length_um,352143
+xbar_top-eco,bench_bank_write_pct,100
+xbar_top-eco,bench_cycles,4074
+xbar_top-eco,bench_steady_end_ns,3626.1
+xbar_top-eco,bench_steady_start_ns,30.6
+xbar_top-eco,cell_area_um2,4190.28
+xbar_top-eco,core_area_um2,63265.5
+xbar_top-eco,die_area_um2,64094.1
+xbar_top-eco,excepted_endpoints,4
+xbar_top-eco,exceptions,8
+xbar_top-eco,hold_slack_ns,0.007918
+xbar_top-eco,max_delays_ns,2.941
+xbar_top-eco,period_ns,0.941
+xbar_top-eco,power_mw,128.232
+xbar_top-eco,setup_slack_ns,0.009187
+xbar_top-eco,synth_cells,20711
+xbar_top-eco,timed_endpoints,28746
+xbar_top-eco,wire_length_um,352842

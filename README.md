@@ -4,47 +4,54 @@ Waiheke-XBAR is the 32-port shared-buffer write crossbar of one pipe of a 12.8 T
 
 ![Routed top](doc/images/xbar_top.png)
 
-The routed top of release 1.1 (run top-16), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
+The routed top of release 1.2 (run eco-4), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
 
 ![Routed tile](doc/images/xbar_tile.png)
 
-The routed tile of release 1.1 (run tile-8), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
+The routed tile of releases 1.1 and 1.2 (run tile-9), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
+
+## Release 1.2
+
+Release 1.2 is commit 5ef3895. It is an ECO on the routed top of release 1.1: the three error counters now clear on read, and a clear keeps the increment that lands at its edge, so that successive reads count every event once (`doc/interface.rst`, section Configuration). The RTL, model and bench changes are patches in `eco/`, and `flow/xbar_top/functional_eco.tcl` makes the change on release 1.1's final database with 170 new cells and 96 removed, no cell of the base moved, and 472 nets routed again. The tile is not touched. From a clean checkout, `make signoff` rebuilt release 1.1, applied the ECO and gave **SIGNOFF PASS** for `xbar_tile` (run tile-9) and for the ECO's top, `xbar_top-eco` (run eco-4), and every one of the project's own checks passed on the ECO's top with the tiles. `signoff run --release` passed both, and `make handoff` wrote the views from the ECO's database. `signoff/pending` is empty. The record is `runs/counter_eco.rst`, and every figure below comes from the release run.
 
 ## Release 1.1
 
-Release 1.1 is commit 3c9f9d0. From a clean checkout of it, `make signoff` rebuilt both levels from synthesis to GDS and gave **SIGNOFF PASS** for `xbar_tile` (run tile-8) and for `xbar_top` (run top-16), and every one of the project's own checks passed, flat timing among them. `signoff run --release` then passed both levels as well, and `make handoff` wrote the views and found their pins in agreement. `signoff/pending` is empty. The release record is `runs/back_end_7.rst`. The RTL is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every figure below comes from the release run.
+Release 1.1 is commit 3c9f9d0, signed off at both levels (runs tile-8 and top-16, record `runs/back_end_7.rst`). It is the base of release 1.2 and stays buildable: its RTL, bench and flow scripts are unchanged, `make` rebuilds its tile and top (run top-17 read the timing of run top-16 on its own extraction), and the ECO starts from that final database. It differs from release 1.0 (commit 1d8ced5) in two places. The tile's timing views carry the 5% derates in their input checks, and the repair ECO keeps the clock trunk of the detailed-routing stage.
 
-Release 1.1 differs from release 1.0 (commit 1d8ced5) in two places. The tile's timing views now carry the 5% derates in their input checks, which `write_timing_model` leaves out, and the ECO keeps the clock trunk of the detailed-routing stage instead of routing it again.
+The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-8 |
-| | | top: setup +9.2 ps at SS, hold +7.9 ps at FF | top-16 |
+| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-9 |
+| | | top: setup +9.2 ps at SS, hold +7.9 ps at FF | eco-4 |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | constraints/ |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | early check, ci |
 | bank_write_pct at full load | 100 | 100.0 | bench run workload |
 | First word to its bank | within 6 cycles of the start decision | 5 cycles, asserted in every run | bench |
 | Tile size (estimate) | 21,500 cells | 15,832 cells at D = 11 | first synthesis |
-| Top size (estimate) | 12,500 cells | 20,565 cells | top-16 |
-| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists | top-16, tile-8 |
+| Top size (estimate) | 12,500 cells | 20,711 cells (20,565 in release 1.1) | eco-4 |
+| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists | eco-4, tile-9 |
 | Tile utilization | 52% | 50.8% at floorplan, 51.2% placed, 73.44 um square | tile-5 |
-| Channels between tiles | at most 12 um | 10.368 um | top-16 |
-| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-16 |
-| Tile static IR drop | 0.8% | 0.726% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-8 |
-| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | top-16 |
-| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.521% at 1.25 times), tile 5 on VSS | top-16, tile-8, own check |
-| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | top-16 |
-| Insertion and skew, flat | 600 ps, 100 ps | 498.9 ps and 48.7 ps at SS func, 551.2 ps at SS shift | top-16, flat timing |
-| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | top-16, flat timing |
-| Clock reference at SS | target 450 ps | 446.4 ps, mean at the top's registers | top-16, sign-off |
-| SLVT share | 28% a level | top 4.8%, tile 1.3% | top-16, tile-8 |
-| Reset on the final netlists | no unknown control output | RESET SIM PASS | top-16 |
-| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins | top-16, tile-8 |
+| Channels between tiles | at most 12 um | 10.368 um | eco-4 |
+| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | eco-4 |
+| Tile static IR drop | 0.8% | 0.726% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-9 |
+| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | eco-4 |
+| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.521% at 1.25 times), tile 5 on VSS | eco-4, tile-9, own check |
+| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | eco-4 |
+| Insertion and skew, flat | 600 ps, 100 ps | 498.9 ps and 48.8 ps at SS func, 551.2 ps at SS shift | eco-4, flat timing |
+| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | eco-4, flat timing |
+| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | eco-4, sign-off |
+| SLVT share | 28% a level | top 4.7%, tile 1.3% | eco-4, tile-9 |
+| Reset on the final netlists | no unknown control output | RESET SIM PASS | eco-4 |
+| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins | eco-4, tile-9 |
+| ECO size | goals set from the first patch | 170 cells added, 96 removed, 0 moved, 472 nets routed again | eco-4, frozen check |
+| Counter reads | every event counted once | twelve directed tests and eight planted faults of the changed lines, all caught | bench of release 1.2 |
 
 ### Closed
 
+- Counter reads (release 1.2): a read clears the counter and keeps the increment of its edge, so reads add up to every event. The gate-level patch is proved register by register before layout, and sign-off proves the final netlist against the patched RTL.
 - Flat timing: the tile's views held its input checks at nominal delay, so the top saw 6.4 ps more hold at a tile's pin than flat timing did. With the derates in the views, flat hold went from -0.3 ps (release 1.0) to +6.3 ps.
 - Clock reference: the ECO holds the trunk of the detailed-routing stage while it routes the nets that it changes, and the mean arrival at the top's registers went from 471.5 ps to 446.4 ps at SS.
 - Routing of the top: the clock trunk stands in one row south of the spine's M6 rails, and the ECO's router sees the trunk at its real widths, so the M6 spacing faults of runs top-7 to top-12 stay gone.
@@ -52,7 +59,7 @@ Release 1.1 differs from release 1.0 (commit 1d8ced5) in two places. The tile's 
 
 ### Open
 
-Nothing stands in `signoff/pending`. The mean clock arrival over every register of the block, the tiles' included, lies 11.2 ps before the mean over the top's own registers at FF (304.7 ps in flat timing against 315.9 ps in sign-off, both midway between early and late). The ECO covers that for input hold with a fixed lead of 15 ps on the reference that sign-off uses, and `doc/integration.rst` gives both figures to chip integration.
+Nothing stands in `signoff/pending`. Firmware cannot read the release from the block, since the change keeps the identification register as it was, and a configuration request taken at the very edge where reset acts is lost with no response in both releases (`doc/design_review.rst`, findings C1 and C4). The mean clock arrival over every register of the block, the tiles' included, lies 11.2 ps before the mean over the top's own registers at FF (304.7 ps in flat timing against 315.9 ps in sign-off, both midway between early and late). The ECO covers that for input hold with a fixed lead of 15 ps on the reference that sign-off uses, and `doc/integration.rst` gives both figures to chip integration.
 
 Run names refer to `runs/index.rst`.
 
@@ -61,7 +68,8 @@ Run names refer to `runs/index.rst`.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review (reStructuredText) |
-| `rtl/` | SystemVerilog of both levels, one module per file, listed in `rtl/files.f` |
+| `rtl/` | SystemVerilog of both levels, one module per file, listed in `rtl/files.f` (release 1.1) |
+| `eco/` | patches of the RTL, model and testbench for release 1.2, applied to a copy in `build/eco` |
 | `model/`, `tb/` | cycle-level reference model and the self-checking testbench |
 | `constraints/` | SDC by level and mode (func, shift) |
 | `flow/` | Tcl flow on Yosys and OpenROAD: shared steps in `flow/lib`, setup, floorplan, clock, routing and ECO files per block |
@@ -71,7 +79,7 @@ Run names refer to `runs/index.rst`.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+The project needs the machine's `signoff` command, which is its sign-off, and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and GNU patch, with the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
@@ -79,6 +87,6 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks at both levels, takes the tile through placement and holds it to the floorplan and scan targets, and runs sign-off's early constraint check on the placed tile and the synthesized top. `make` builds both levels through placement, and each stage reruns when the content of its inputs changes.
+It runs sign-off's lock, design, bench, coverage and mutant checks at both levels and on the patched copy of release 1.2 (`xbar_top-eco`), takes the tile through placement and holds it to the floorplan and scan targets, and runs sign-off's early constraint check on the placed tile and the synthesized top. `make` builds both levels through placement, and each stage reruns when the content of its inputs changes.
 
-`make signoff` rebuilds both levels to GDS from the committed files, runs `signoff run` on the tile and then the top, and then the project's own checks (`make own-checks`: reset simulation, scan shift, SLVT share, flat timing and the IR figure of each placement). `make pictures` redraws the layout pictures. `make handoff` writes the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) from their final databases into `build/handoff/` and checks that their pins agree. It starts no flow stage, so the final stages must have been built first.
+`make signoff` rebuilds both levels of release 1.1 to GDS from the committed files, applies the ECO of release 1.2 to the top's final database (`make final-eco gds-eco`), runs `signoff run` on the tile and then on the ECO's top (`signoff/xbar_top_eco.toml`), and then the project's own checks on the ECO's top with the tiles (`make own-checks`: reset simulation, scan shift, SLVT share, flat timing and the IR figure of each placement). `make pictures` redraws the layout pictures. `make handoff` writes the hand-off views of the tile and of the ECO's top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) from their final databases into `build/handoff/` and checks that their pins agree. It starts no flow stage, so the final stages must have been built first.

@@ -137,3 +137,33 @@ Release 1.2 changes the three error counters so that a read clears them (see :do
      - low
      - Both corrected in the interface chapter.
      - document only
+
+Release 1.2 records and bench
+-----------------------------
+
+Three findings came from reading the records, configuration and bench of release 1.2 before the spare cells were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The ECO's sign-off configuration cited its size goals to a run record that does not exist.
+     - low
+     - The comment now cites the run record *Counters that clear on read*.
+     - document only
+   * - D2
+     - In the bench of release 1.2, ``finish_run`` could call ``fail`` and still print ``BENCH PASS`` in the same time step. Sign-off failed such a run, but its last line read as a pass.
+     - low
+     - The bench of releases 1.2 and 1.3 (``eco/testbench.patch``) returns from ``finish_run`` after any failure. The bench of release 1.1 stays as it is.
+     - the planted fault ``bench_missing_bank_write`` of ``xbar_top-spare``, which drops one bank write in each of port 0's cells and fails every run
+   * - D3
+     - The top of release 1.1 rebuilt in the release 1.2 run was compared with release 1.1 by its timing figures only.
+     - medium
+     - The SHA-256 digests of the final netlist and DEF of each released level (tile and top of release 1.1, the ECO's top of release 1.2, both spare levels of release 1.3) are committed in ``release/digests/``, made by ``scripts/level_digest.sh``. ``make signoff`` writes fresh digests, and sign-off's rebuilt check of both spare levels fails when one differs.
+     - sign-off's rebuilt check, seen to fail on a digest with one changed character

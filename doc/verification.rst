@@ -133,4 +133,4 @@ Known weaknesses
 - A mutant that holds one tile's write strobe high for one port survives. The extra write lands in the next free staging slot, which the next accepted word overwrites, and the occupancy bound keeps it from reaching a word that is still unread. No legal input shows it.
 - The bench holds the scan inputs at zero and does not look at ``scan_out``. The chains are checked by the scan shift simulation in ``checks/``.
 - A reset shorter than 8 cycles is not specified and not tested.
-- In ``finish_run`` of the bench of release 1.1, the check for missing bank writes or cell dones calls ``fail`` and the run then prints ``BENCH PASS`` in the same time step. Such a run still fails sign-off, which rejects a log with ``BENCH FAIL`` in it, but its last line reads as a pass. The frozen bench was left as it is, and the new ``config_ready_rule`` check returns after its failure.
+- In ``finish_run`` of the bench of release 1.1, the check for missing bank writes or cell dones calls ``fail`` and the run then prints ``BENCH PASS`` in the same time step. Such a run still fails sign-off, which rejects a log with ``BENCH FAIL`` in it, but its last line reads as a pass. The frozen bench was left as it is, and the new ``config_ready_rule`` check returns after its failure. The release 1.3 bench returns from ``finish_run`` after any failure, so a failed run no longer ends with ``BENCH PASS``. The fault case ``bench_missing_bank_write`` drops one bank write in each of port 0's cells and fails every run without ``BENCH PASS``, but the comparison with the model catches the missing write in its own cycle, so a dropped write never reaches the check in ``finish_run``.

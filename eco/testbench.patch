@@ -171,7 +171,7 @@
          fail("counter saturated, totals cannot be checked");
        end
        if (writes_seen != words_sent - dropped) begin
-@@ -824,6 +894,12 @@
+@@ -824,6 +894,16 @@
      if (write_queue.size() != 0 || done_queue.size() != 0 || first_queue.size() != 0) begin
        fail("expected writes or cell done not seen");
      end
@@ -179,12 +179,16 @@
 +    $display("config_ready_rule %s", ready_rule_failures == 0 ? "passed" : "FAILED");
 +    if (ready_rule_failures != 0) begin
 +      fail("cfg_in_ready against the request register");
++    end
++
++    // stop after any failure, because fail ends the run only at the end of the time step
++    if (failed) begin
 +      return;
 +    end
      $display("first word latency at most %0d cycles after the start decision", first_latency_max);
      $display("FIGURE cycles %0d", cycle);
      $display("BENCH PASS");
-@@ -990,6 +1066,12 @@
+@@ -990,6 +1070,12 @@
      wait_quiet();
      expect_counters(29, 0, 1);
      write_register(REG_THRESHOLD, 16'(DEPTH));
@@ -197,7 +201,7 @@
      drain_and_check();
    endtask
  
-@@ -1021,13 +1103,656 @@
+@@ -1021,13 +1107,656 @@
      drain_and_check();
    endtask
  
@@ -856,7 +860,7 @@
      logic [31:0] word;
      totals_valid = 1'b0;
  
-@@ -1124,6 +1849,9 @@
+@@ -1124,6 +1853,9 @@
      wait_quiet();
      write_register(REG_THRESHOLD, 16'(DEPTH));
  
@@ -866,7 +870,7 @@
      // counter reads and clears against increments in every cycle
      write_register(REG_ENABLE_HI, 16'hff7f);
      for (int p = 20; p < 23; p++) begin
-@@ -1142,15 +1870,21 @@
+@@ -1142,15 +1874,21 @@
      request(request_word(OP_READ, REG_DROPPED, 16'd0));
      request(request_word(OP_READ, REG_REFUSED, 16'd0));
      wait_configuration();
@@ -894,7 +898,7 @@
        end
      end
      wait_quiet();
-@@ -1293,6 +2027,19 @@
+@@ -1293,6 +2031,19 @@
      writes_seen = 0;
      dones_seen = 0;
      errors_seen = 0;

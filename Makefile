@@ -288,6 +288,141 @@ $(ECO_TOP)/gds.hash: $(ECO_TOP)/6_final.def $(TILE)/6_final.gds FORCE
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/gds.hash
 	$(call stream_gds,xbar_top_eco,$(ECO_TOP),xbar_top,$(TOP_LEFS),$(TOP_GDS))
 
+# spare cells on the released databases of both levels
+# Each level's stages run in a folder of their own from its released final
+# database. The top's stages read the spare tile's timing views.
+TILE_SPARE := build/xbar_tile_spare
+TOP_SPARE := build/xbar_top_spare
+SPARE_SCRIPTS := flow/lib/spare_cells.tcl flow/lib/eco_route.tcl
+
+.PHONY: final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare
+
+final-tile-spare: $(TILE_SPARE)/6_final.odb
+views-tile-spare: $(TILE_SPARE)/xbar_tile_SS.lib
+gds-tile-spare: $(TILE_SPARE)/6_final.gds
+final-top-spare: $(TOP_SPARE)/6_final.odb
+gds-top-spare: $(TOP_SPARE)/6_final.gds
+
+# stage runner of a spare level: BLOCK, folder, tool command, log
+define run_spare_stage
+	@echo "$(2): $(4)"
+	@mkdir -p $(2)
+	@BLOCK=$(1) BUILD_DIR=$(2) $(3) > $(2)/$(4).log 2>&1 \
+		|| { tail -25 $(2)/$(4).log; echo "$(2): $(4) failed, see $(2)/$(4).log"; exit 1; }
+endef
+
+$(TILE_SPARE)/5_spare.hash: $(TILE)/6_final.odb $(TILE)/6_final.spef FORCE
+	@mkdir -p $(TILE_SPARE)
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(SPARE_SCRIPTS) flow/xbar_tile/spares.tcl $(TILE_BACK_END)
+
+$(TILE_SPARE)/5_spare.odb $(TILE_SPARE)/5_spare.spef &: $(TILE_SPARE)/5_spare.hash
+	$(call run_spare_stage,xbar_tile,$(TILE_SPARE),BASE_DIR=$(TILE) $(TILE_OPENROAD) flow/lib/spare_cells.tcl,5_spare)
+
+# The tile's repair stage routes every signal wire again, which would undo
+# a change in the tie nets alone. The spare stage stops on any timing miss
+# instead, and its database goes on to the final stage as it is.
+$(TILE_SPARE)/5_route.odb: $(TILE_SPARE)/5_spare.odb
+	cp $< $@
+
+$(TILE_SPARE)/6_final.hash: $(TILE_SPARE)/5_route.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/lib/final.tcl $(TILE_BACK_END)
+
+$(TILE_SPARE)/6_final.odb $(TILE_SPARE)/6_final.def $(TILE_SPARE)/6_final.v $(TILE_SPARE)/6_final.spef \
+		$(TILE_SPARE)/6_final.sdc &: $(TILE_SPARE)/6_final.hash
+	$(call run_spare_stage,xbar_tile,$(TILE_SPARE),$(TILE_OPENROAD) flow/lib/final.tcl,6_final)
+
+$(TILE_SPARE)/views.hash: $(TILE_SPARE)/6_final.odb $(TILE_SPARE)/6_final.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/lib/views.tcl flow/lib/timing_model.tcl $(TILE_BACK_END)
+
+$(TILE_SPARE)/xbar_tile_final.lef.txt $(TILE_SPARE)/xbar_tile_SS.lib $(TILE_SPARE)/xbar_tile_TT.lib \
+		$(TILE_SPARE)/xbar_tile_FF.lib &: $(TILE_SPARE)/views.hash
+	$(call run_spare_stage,xbar_tile,$(TILE_SPARE),VIEW_STAGE=final VIEW_CORNER=SS $(TILE_OPENROAD) flow/lib/views.tcl,views_SS)
+	$(call run_spare_stage,xbar_tile,$(TILE_SPARE),VIEW_STAGE=final VIEW_CORNER=TT $(TILE_OPENROAD) flow/lib/views.tcl,views_TT)
+	$(call run_spare_stage,xbar_tile,$(TILE_SPARE),VIEW_STAGE=final VIEW_CORNER=FF $(TILE_OPENROAD) flow/lib/views.tcl,views_FF)
+
+$(TILE_SPARE)/gds.hash: $(TILE_SPARE)/6_final.def FORCE
+	@scripts/stage_hash.sh $@ $< $(TILE_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) "=$(shell klayout -v)"
+
+$(TILE_SPARE)/6_final.gds: $(TILE_SPARE)/gds.hash
+	$(call stream_gds,xbar_tile_spare,$(TILE_SPARE),xbar_tile,$(TILE_LEFS),$(TILE_GDS))
+
+# The spare tile keeps the base tile's pins and outline, so the top keeps
+# its abstract.
+TOP_SPARE_OPENROAD := TILE_VIEWS=$(TILE_SPARE) $(TOP_OPENROAD)
+TOP_SPARE_BACK_END := $(filter-out $(TILE)/%.lib,$(TOP_BACK_END)) $(TILE_SPARE)/xbar_tile_SS.lib $(TILE_SPARE)/xbar_tile_FF.lib
+
+$(TOP_SPARE)/5_spare.hash: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.spef $(TILE_SPARE)/xbar_tile_SS.lib \
+		$(TILE_SPARE)/xbar_tile_FF.lib FORCE
+	@mkdir -p $(TOP_SPARE)
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(SPARE_SCRIPTS) flow/xbar_top/spares.tcl $(TOP_SPARE_BACK_END)
+
+$(TOP_SPARE)/5_spare.odb $(TOP_SPARE)/5_spare.spef &: $(TOP_SPARE)/5_spare.hash
+	$(call run_spare_stage,xbar_top,$(TOP_SPARE),BASE_DIR=$(ECO_TOP) $(TOP_SPARE_OPENROAD) flow/lib/spare_cells.tcl,5_spare)
+
+$(TOP_SPARE)/5_eco.hash: $(TOP_SPARE)/5_spare.odb $(TOP_SPARE)/5_spare.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/eco.tcl $(TOP_SPARE_BACK_END)
+
+# With nothing to repair the stage copies the SPEF with its old date.
+$(TOP_SPARE)/5_eco.odb $(TOP_SPARE)/5_eco.spef &: $(TOP_SPARE)/5_eco.hash
+	$(call run_spare_stage,xbar_top,$(TOP_SPARE),ECO_FROM=5_spare ECO_TO=5_eco $(TOP_SPARE_OPENROAD) flow/xbar_top/eco.tcl,5_eco)
+	@touch $(TOP_SPARE)/5_eco.odb $(TOP_SPARE)/5_eco.spef
+
+$(TOP_SPARE)/6_final.hash: $(TOP_SPARE)/5_eco.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/final.tcl $(TOP_SPARE_BACK_END)
+
+$(TOP_SPARE)/6_final.odb $(TOP_SPARE)/6_final.def $(TOP_SPARE)/6_final.v $(TOP_SPARE)/6_final.spef \
+		$(TOP_SPARE)/6_final.sdc &: $(TOP_SPARE)/6_final.hash
+	$(call run_spare_stage,xbar_top,$(TOP_SPARE),$(TOP_SPARE_OPENROAD) flow/xbar_top/final.tcl,6_final)
+
+TOP_SPARE_GDS := $(TILE_GDS) $(TILE_SPARE)/6_final.gds
+
+$(TOP_SPARE)/gds.hash: $(TOP_SPARE)/6_final.def $(TILE_SPARE)/6_final.gds FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) \
+		"=$(shell klayout -v)"
+
+$(TOP_SPARE)/6_final.gds: $(TOP_SPARE)/gds.hash
+	$(call stream_gds,xbar_top_spare,$(TOP_SPARE),xbar_top,$(TOP_LEFS),$(TOP_SPARE_GDS))
+
+# spare cell maps of both levels
+SPARE_TOOLS := scripts/spare_map.py scripts/spare_def.py
+SPARE_CASES := build/checks/spare_cases
+
+.PHONY: spare-maps check-spare-tools-cases
+
+spare-maps: doc/spares/xbar_tile.csv doc/spares/xbar_top.csv
+
+doc/spares/xbar_tile.csv: $(TILE_SPARE)/6_final.def $(SPARE_TOOLS)
+	@mkdir -p $(@D)
+	scripts/spare_map.py $< $@
+
+doc/spares/xbar_top.csv: $(TOP_SPARE)/6_final.def $(SPARE_TOOLS)
+	@mkdir -p $(@D)
+	scripts/spare_map.py $< $@
+
+# bad case: its name, the message it must fail with, and its command
+define spare_case
+	@if $(3) > $(SPARE_CASES)/$(1).log 2>&1; then \
+		echo "$(1): passed, but it must fail"; exit 1; \
+	fi
+	@grep -qF "$(2)" $(SPARE_CASES)/$(1).log \
+		|| { tail -3 $(SPARE_CASES)/$(1).log; echo "$(1): failed for another reason"; exit 1; }
+	@echo "$(1): fails as it must"; grep -h "^error" $(SPARE_CASES)/$(1).log
+endef
+
+# The DEF without spares is the base tile's.
+check-spare-tools-cases: $(TILE)/6_final.def $(TILE_SPARE)/6_final.def
+	@mkdir -p $(SPARE_CASES)
+	$(call spare_case,no_spares,$(TILE)/6_final.def holds no spare cell,\
+		scripts/spare_map.py $(TILE)/6_final.def $(SPARE_CASES)/no_spares.csv)
+	$(call spare_case,unknown_function,unknown function nand3,\
+		scripts/nearest_spare.py $(TILE_SPARE)/6_final.def nand3 30 30)
+	$(call spare_case,outside_die,lies outside the die of xbar_tile,\
+		scripts/nearest_spare.py $(TILE_SPARE)/6_final.def nand2 80 30)
+	@sed -f tests/cases/spare_broken_name.sed $(TILE_SPARE)/6_final.def > $(SPARE_CASES)/broken_name.def
+	@! cmp -s $(TILE_SPARE)/6_final.def $(SPARE_CASES)/broken_name.def
+	$(call spare_case,broken_name,spare name spare_nand_core07 has the unknown function nand,\
+		scripts/spare_map.py $(SPARE_CASES)/broken_name.def $(SPARE_CASES)/broken_name.csv)
+
 # checks of the placed databases against the floorplan and scan targets
 check-floorplan: check-floorplan-tile check-floorplan-top
 
@@ -338,16 +473,36 @@ ci-function: eco-source
 	signoff run signoff/xbar_tile.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_function
 	signoff run signoff/xbar_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
 	signoff run signoff/xbar_top_eco.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_eco_function
+	signoff validate signoff/xbar_tile_spare.toml
+	signoff validate signoff/xbar_top_spare.toml
 
 ci-early: ci-flow synth-top
 	signoff run signoff/xbar_tile.toml --early $(TILE)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_early
 	signoff run signoff/xbar_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
 
+# digests of the final netlist and DEF of each released level
+# Sign-off's rebuilt check compares the committed copies with fresh ones, so
+# commit-digests copies them unchanged.
+DIGEST_LEVELS := xbar_tile xbar_top xbar_top_eco xbar_tile_spare xbar_top_spare
+DIGESTS := $(foreach level,$(DIGEST_LEVELS),build/digests/$(level).sha256)
+
+.PHONY: digests commit-digests
+
+digests: $(DIGESTS)
+
+$(DIGESTS): build/digests/%.sha256: build/%/6_final.v build/%/6_final.def scripts/level_digest.sh
+	scripts/level_digest.sh build/$* $@
+
+commit-digests: $(DIGESTS)
+	@mkdir -p release/digests
+	cp $(DIGESTS) release/digests/
+
 # the project's own checks on the final netlists, run after sign-off
-# The released top is the ECO's.
-FINAL_TOP := $(ECO_TOP)
-FINAL_TOP_SIGNOFF := build/signoff/xbar_top-eco
-FINAL_TILE_NETLIST := $(TILE)/6_final.v
+# The released levels are the spare ones.
+FINAL_TILE := $(TILE_SPARE)
+FINAL_TOP := $(TOP_SPARE)
+FINAL_TOP_SIGNOFF := build/signoff/xbar_top-spare
+FINAL_TILE_NETLIST := $(FINAL_TILE)/6_final.v
 FINAL_TOP_NETLIST := $(FINAL_TOP)/6_final.v
 
 .PHONY: own-checks check-reset check-scan check-slvt check-reset-rtl signoff
@@ -366,7 +521,7 @@ check-slvt:
 	checks/slvt_share.py $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
 
 # flat timing of the top with its eight tiles, every corner and mode
-FINAL_TILE_SPEF := $(TILE)/6_final.spef
+FINAL_TILE_SPEF := $(FINAL_TILE)/6_final.spef
 FINAL_TOP_SPEF := $(FINAL_TOP)/6_final.spef
 FLAT_TIMING := build/checks/flat_timing
 FLAT_TIMING_JOBS := 3
@@ -401,8 +556,8 @@ check-flat-timing-cases:
 # IR of each tile placement, from the sign-off runs of both levels
 .PHONY: check-ir-placements
 
-check-ir-placements: $(FINAL_TOP)/6_final.odb $(TILE)/6_final.odb
-	checks/ir_placements/run.py --top-odb $(FINAL_TOP)/6_final.odb --tile-odb $(TILE)/6_final.odb \
+check-ir-placements: $(FINAL_TOP)/6_final.odb $(FINAL_TILE)/6_final.odb
+	checks/ir_placements/run.py --top-odb $(FINAL_TOP)/6_final.odb --tile-odb $(FINAL_TILE)/6_final.odb \
 		--top-signoff $(FINAL_TOP_SIGNOFF)
 
 # the base cells that the patch removes, which the frozen check lets go
@@ -426,32 +581,39 @@ signoff/xbar_tile.sources.toml: $(TOP)/6_final.odb scripts/tile_sources.tcl
 
 own-checks: check-reset check-scan check-slvt check-flat-timing check-ir-placements
 
-# the whole sign-off: every level to GDS, the ECO on the base top, sign-off
-# of the tile and then the ECO's top, then the own checks
+# the whole sign-off: both levels to GDS, the counter ECO on the base top,
+# the spares on the tile and the ECO's top, digests of every released
+# level, sign-off of the spare tile and then the spare top, then the own
+# checks on the spare levels
 # Each level's figures go into runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile gds-tile final-top gds-top signoff/xbar_top.bumps.toml \
 		signoff/xbar_tile.sources.toml final-eco gds-eco signoff/xbar_top_eco.removed.toml
-	signoff run signoff/xbar_tile.toml -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/xbar_top_eco.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) --no-print-directory final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare digests
+	signoff run signoff/xbar_tile_spare.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/xbar_top_spare.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) --no-print-directory -k own-checks
 
 # pictures of the final layouts for the documents, drawn from the DEF
 .PHONY: pictures
 
-pictures: $(TILE)/6_final.def $(FINAL_TOP)/6_final.def
-	@echo $(abspath $(TILE_LEFS)) > $(TILE)/picture_lefs.txt
+pictures: $(FINAL_TILE)/6_final.def $(FINAL_TOP)/6_final.def
+	@echo $(abspath $(TILE_LEFS)) > $(FINAL_TILE)/picture_lefs.txt
 	@echo $(abspath $(TOP_LEFS)) > $(FINAL_TOP)/picture_lefs.txt
-	$(PYTHON_EXE) scripts/layout_picture.py $(TILE)/6_final.def $(TILE)/picture_lefs.txt doc/images/xbar_tile.png 900
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_TILE)/6_final.def $(FINAL_TILE)/picture_lefs.txt doc/images/xbar_tile.png 900
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt doc/images/xbar_top.png 1800
 	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt doc/images/xbar_top_eco.png \
 		counter_clear_ 360
+	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TILE)/6_final.def $(FINAL_TILE)/picture_lefs.txt \
+		doc/images/xbar_tile_spares.png spare_ 900
+	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt \
+		doc/images/xbar_top_spares.png spare_ 1800
 
 # hand-off views of both levels, from the folders that hold their final databases
 # The target starts no flow stage. A missing input stops it instead, so the
 # final stages and GDS of both levels must have been built first.
 HANDOFF := build/handoff
-HANDOFF_TILE := $(TILE)
+HANDOFF_TILE := $(FINAL_TILE)
 HANDOFF_TOP := $(FINAL_TOP)
 HANDOFF_STEPS := SS TT FF func shift
 

@@ -3,6 +3,48 @@ Integration notes
 
 These notes are for the chip team that places the eight copies of ``xbar_top`` in the pipes of the switch ASIC. The block is a hard macro of 732.672 x 87.480 um with its own supply grid up to M9.
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare cells to both levels of release 1.2 and changes no function. The spares stand in free sites of the released databases, and only their tie nets are new wiring. Ports, pins, pin order, outline, clock tree and the place of every cell of release 1.2 are unchanged (sign-off's frozen check at both levels). The spare set is described in :doc:`specification`, section Spare cells.
+
+.. list-table:: What chip integration sees
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - function, registers, identification
+     - as release 1.2
+     - unchanged
+   * - LEF and pin order of both levels
+     - as handed over
+     - unchanged
+   * - GDS, netlist, SPEF and Liberty of both levels
+     - as handed over
+     - written anew from the spare databases
+   * - cells added
+     - none
+     - 195 in the tile and 345 in the top, spares and tie cells
+   * - timing, power and IR drop
+     - see release 1.2
+     - every limit holds, with the figures of the README's table
+
+The netlists of both levels now hold the spare cells and their tie cells. The spare outputs are open, and a netlist reader that flags floating outputs will list them. The spares carry no function, so no simulation of the chip is changed by them.
+
+Spare-cell map
+~~~~~~~~~~~~~~
+
+The map of each level, ``doc/spares/xbar_tile.csv`` and ``doc/spares/xbar_top.csv``, gives every spare's name, cell, function, cluster, centre in the level's coordinates and status. It is written by ``make spare-maps`` from the level's final DEF (``scripts/spare_map.py``). A spare is unused while each of its inputs is on its cluster's tie net and its output is open.
+
+A metal-only change starts from the cell function and the place where it is needed:
+
+.. code-block:: text
+
+   scripts/nearest_spare.py build/xbar_top_spare/6_final.def nand2 704.0 44.0 --count 3
+
+lists the nearest unused spares of that function with their distance. The change then moves the spare's inputs from the tie net to the functional nets, connects its output, and routes only those nets in the metal and via layers. The base layers of the level stay as released, which sign-off's frozen check can confirm with ``keep = ["base_layers"]`` against the release 1.3 database. A fix inside a tile changes the tile's GDS and views and is seen by the top through them, like any tile change.
+
 Release 1.2
 -----------
 

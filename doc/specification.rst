@@ -415,6 +415,66 @@ Test
 
 Every flop except the two flops of the reset synchronizer is an SDFH scan flop, stitched by location into four chains per level of at most 1,200 flops each. The synchronizer stays off the chains, so that no chain ends on its first stage and shift never disturbs the reset. Chains 0 to 3 are the top's own and chains 4L + 4 to 4L + 7 are tile L's, which makes 36 chains in all. The staging clock gates take ``scan_enable`` on their test enable. No chain ends on the reset synchronizer's first stage. Every scan port has a buffer at its pin, and ``scan_enable`` reaches its 4,466 pins at the top through a buffer tree that the flow builds before the clock tree, with the case analysis of both modes lifted. The tree splits at its port buffer into a line along the spine to the eight tiles and a tree over the top's 4,457 pins, which are split by location into groups of at most 24 pins, each driven by a BUFx4 at its centre, and then into groups of at most eight buffers per level (BUFx8, then BUFx12f) up to a BUFx12f at the centre of the top region.
 
+
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells in their free sites, so that a later fix can be made in the metal and via layers alone. The spares stand in clusters, and every cluster holds the same thirteen cells:
+
+.. list-table:: Spare cells of one cluster
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Count
+     - Typical use
+   * - ``inv``
+     - INVx2_ASAP7_75t_R
+     - 1
+     - a polarity fix, or the select of ``mux2``
+   * - ``inv_strong``
+     - INVx8_ASAP7_75t_R
+     - 1
+     - an inverted high-fanout enable
+   * - ``buf``
+     - BUFx2_ASAP7_75t_R
+     - 1
+     - a local delay or a split load
+   * - ``buf_strong``
+     - BUFx12f_ASAP7_75t_R
+     - 1
+     - a repeater on the spine, the size of its control repeaters
+   * - ``nand2``, ``nor2``
+     - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - 1 each
+     - a qualifier added to a decode, a start condition or an enable
+   * - ``aoi22``, ``oai22``
+     - AOI22x1_ASAP7_75t_R, OAI22x1_ASAP7_75t_R
+     - 1 each
+     - a two-term decode or enable in one stage
+   * - ``xor2``
+     - XOR2x2_ASAP7_75t_R
+     - 1
+     - a phase or parity term of the rotator's control
+   * - ``mux2``
+     - AO22x1_ASAP7_75t_R
+     - 1
+     - a 2:1 mux with the cluster's ``inv`` on the select, since the kit has no mux cell
+   * - ``flop_a``, ``flop_b``
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - a pipeline stage on a reset, cell-done or start path, or a new state bit
+   * - ``clock_gate``
+     - ICGx2_ASAP7_75t_R
+     - 1
+     - the staging's clock-gate cell, for a new gated group or an enable fix
+
+The mix follows the logic where a fix is most likely. In the top these are the configuration decode, the start control's qualifiers and the cell-done and reset paths, and in the tile the staging's write enables and the rotator's control. Decodes and qualifiers take the two-input gates and the AOI22 and OAI22, a path that must gain a cycle takes a flop, and an enable takes the clock gate. Every spare is of the regular threshold flavour, as are nearly all flops of the design, so that a fix keeps the leakage and SLVT share of its level.
+
+The tile has 13 clusters on the black squares of a 5 x 5 checkerboard over its core, so that no point of the tile lies more than about 16 um from a cluster's point. The top has 15 clusters on a 3 x 5 grid over the top region at the east end, whose east column lies in the strip of the configuration and cell-done logic, and one cluster in the spine under each tile at the mean place of that tile's control pins, where a fix to the control distribution would land. That gives 169 spares in the tile and 299 in the top, about 1% of each level's 17,356 and 30,906 placed cells without taps and fill. A cluster's cells are legalized next to its point with one free site on each side, and no cell of the base moves.
+
+Each cluster has two TIELOx1_ASAP7_75t_R cells. One holds the 22 inputs of the ten logic spares and the other the 11 inputs of the two flops and the clock gate, so that a fix on one kind frees its pins without touching the other net. No spare input is tied to a rail. A spare flop's clock, scan enable and scan input are tied low, so it is no clock-tree sink and stays off the 36 scan chains, and the clock gate's clock and enables are tied low. Spare outputs are left open. Spares and tie cells are named ``spare_FUNCTION_CLUSTER``, ``spare_tie_logic_CLUSTER`` and ``spare_tie_sequential_CLUSTER`` (for example ``spare_nand2_core07`` in the tile or ``spare_flop_b_east03`` in the top), and carry dont_touch in the database so that no repair uses or resizes them.
+
 Reset
 -----
 

@@ -6,12 +6,6 @@ sdc = ["constraints/xbar_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/xbar_top.shift.sdc"]
 
-[[macro]]
-name = "xbar_tile"
-lef = "build/xbar_tile/xbar_tile.lef"
-gds = "build/xbar_tile/6_final.gds"
-lib = { slow = "build/xbar_tile/xbar_tile_SS.lib", typical = "build/xbar_tile/xbar_tile_TT.lib", fast = "build/xbar_tile/xbar_tile_FF.lib" }
-
 # scan pins carry nothing in func, and keep the whole period for the route to the east edge
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

@@ -1,4 +1,5 @@
-include = ["signoff/xbar_top.limits.toml", "signoff/xbar_top.bumps.toml", "signoff/xbar_top.common.toml"]
+include = ["signoff/xbar_top.limits.toml", "signoff/xbar_top.bumps.toml", "signoff/xbar_top.common.toml",
+  "signoff/xbar_top.tile.toml"]
 design = "designs/xbar_top.json"
 patience = 4
 

@@ -1,5 +1,5 @@
 include = ["signoff/xbar_top.limits.toml", "signoff/xbar_top.bumps.toml", "signoff/xbar_top.common.toml",
-  "signoff/xbar_top_eco.removed.toml"]
+  "signoff/xbar_top.tile.toml", "signoff/xbar_top_eco.removed.toml"]
 name = "xbar_top-eco"
 design = "designs/xbar_top_eco.json"
 patience = 4
@@ -14,7 +14,7 @@ gds = "build/xbar_top_eco/6_final.gds"
 start = "build/xbar_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# size of the change, from the patch (runs/top_functional_eco.rst)
+# size of the change, from the patch (run record "Counters that clear on read")
 [[goal]]
 figure = "cells_added"
 max = 200

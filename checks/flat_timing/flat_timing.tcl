@@ -150,12 +150,27 @@ proc arrival {pin side} {
   return $found
 }
 
+# spare flops and clock gates, whose clock pin a tie cell holds low
+proc tied_clock {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 sta::worst_slack_cmd max
 set arrivals {}
 set midpoints {}
 set unclocked {}
+set tied 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
+  if {[tied_clock $pin]} {
+    incr tied
+    continue
+  }
   set late [arrival $pin max]
   set early [arrival $pin min]
   if {$late eq "" || $early eq ""} {
@@ -171,6 +186,7 @@ foreach pin [all_registers -clock_pins] {
 if {[llength $unclocked]} {
   error "[llength $unclocked] register clock pins get no rising edge of $clock_name, the first: [lindex $unclocked 0]"
 }
+puts "register clock pins held by a tie cell: $tied"
 foreach group [concat top $tiles] {
   if {![dict exists $arrivals $group]} {
     error "no register of $group is clocked by $clock_name"

@@ -169,6 +169,24 @@ def scan_exclude(module_name):
     return match.group(1).split()
 
 
+def constant_clock(level, flop):
+    """True for a flop whose clock is a constant or a tie cell's output, as a spare's is."""
+    bits = flop.connections.get("CLK")
+    if not bits:
+        return False
+    root = level.nets.find(bits[0])
+    if root.startswith("1'b"):
+        return True
+    for instance, pin, position in level.nets.pins.get(root, []):
+        cell = level.cells.get(instance.cell)
+        if cell is None or cell_models.pin_directions(cell).get(pin) != "output":
+            continue
+        for kind, arguments, group in cell["groups"]:
+            if kind == "pin" and arguments[0] == pin and group["attributes"].get("function", "").strip('"') in ("0", "1"):
+                return True
+    return False
+
+
 def structure(level):
     """Problems of one level's own chains and flops."""
     problems = []
@@ -188,10 +206,15 @@ def structure(level):
         for name in chain.flops:
             counts[name] = counts.get(name, 0) + 1
     excluded = 0
+    spares = 0
     missing = []
     for flop in level.flops:
         times = counts.get(flop.name, 0)
-        if any(fnmatch.fnmatchcase(plain(flop.name), pattern) for pattern in patterns):
+        if constant_clock(level, flop):
+            spares += 1
+            if times:
+                problems.append(f"{level.module.name}: {plain(flop.name)} has a constant clock but is on a chain")
+        elif any(fnmatch.fnmatchcase(plain(flop.name), pattern) for pattern in patterns):
             excluded += 1
         elif times == 0:
             missing.append(plain(flop.name))
@@ -201,7 +224,8 @@ def structure(level):
         problems.append(f"{level.module.name}: {len(missing)} flops on no chain, for example {missing[0]}")
     on_chains = sum(counts.values())
     print(f"{level.module.name}: {len(level.flops)} flops, {on_chains} on chains, "
-          f"{excluded} kept off by scan_exclude {' '.join(patterns) or '(none)'}")
+          f"{excluded} kept off by scan_exclude {' '.join(patterns) or '(none)'}, "
+          f"{spares} spares with a constant clock off the chains")
     return problems
 
 

@@ -502,6 +502,7 @@ commit-digests: $(DIGESTS)
 FINAL_TILE := $(TILE_SPARE)
 FINAL_TOP := $(TOP_SPARE)
 FINAL_TOP_SIGNOFF := build/signoff/xbar_top-spare
+FINAL_TILE_SIGNOFF := build/signoff/xbar_tile-spare
 FINAL_TILE_NETLIST := $(FINAL_TILE)/6_final.v
 FINAL_TOP_NETLIST := $(FINAL_TOP)/6_final.v
 
@@ -558,7 +559,7 @@ check-flat-timing-cases:
 
 check-ir-placements: $(FINAL_TOP)/6_final.odb $(FINAL_TILE)/6_final.odb
 	checks/ir_placements/run.py --top-odb $(FINAL_TOP)/6_final.odb --tile-odb $(FINAL_TILE)/6_final.odb \
-		--top-signoff $(FINAL_TOP_SIGNOFF)
+		--top-signoff $(FINAL_TOP_SIGNOFF) --tile-signoff $(FINAL_TILE_SIGNOFF)
 
 # the base cells that the patch removes, which the frozen check lets go
 signoff/xbar_top_eco.removed.toml: $(ECO_TOP)/5_patch.odb

@@ -347,3 +347,102 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (sign-off DRC and routing)
      - 4,190.3 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`counter_eco`
+   * - tile-spare-1
+     - 52c75d4 (first spare stage, on the build of release 1.2)
+     - tile, spares
+     - spares, final, GDS and sign-off, SIGNOFF FAIL: frozen (spare flops and clock gates not yet excepted) and goals (131 nets rerouted against 26)
+     - +16.0
+     - 0.0
+     - +4.9
+     - 0
+     - 0 (sign-off DRC)
+     - -
+     - :doc:`spare_cells`
+   * - top-spare-1
+     - 52c75d4 (first spare stage)
+     - top, spares
+     - spares; detailed routing stopped twice on DRT-1231 at scan-enable pins beside clusters east13 and east07, run stopped
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`spare_cells`
+   * - tile-spare-2
+     - 52c75d4 (on the build of release 1.2)
+     - tile, spares
+     - spares with one free site on each side, final, GDS and sign-off, SIGNOFF OPEN on goals (121 nets rerouted against 26)
+     - +14.1
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (sign-off DRC)
+     - 2,923.5
+     - :doc:`spare_cells`
+   * - top-spare-2
+     - 52c75d4 (on the build of release 1.2)
+     - top, spares
+     - spares with the scan-enable nets beside the clusters routed anew, repair (no change), final, GDS and sign-off, SIGNOFF OPEN on goals (425 nets rerouted against 46) and levels; every own check passes
+     - +9.3
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,245.3 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`spare_cells`
+   * - tile-10
+     - 5b26093 (release 1.3, clean checkout)
+     - tile
+     - release 1.1's tile rebuilt to its final database, views and GDS as the spare stage's start; netlist and DEF equal to release 1.1's digests (sign-off's rebuilt check); not signed off on its own
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`spare_cells`
+   * - top-18
+     - 5b26093 (release 1.3, clean checkout)
+     - top
+     - release 1.1's top rebuilt to its final database and GDS as the ECO's start; netlist and DEF equal to release 1.1's digests; not signed off on its own
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`spare_cells`
+   * - eco-5
+     - 5b26093 (release 1.3, clean checkout)
+     - top, ECO of release 1.2
+     - the ECO of release 1.2 on run top-18, to its final database and GDS as the spare stage's start; netlist and DEF equal to release 1.2's digests; not signed off on its own
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`spare_cells`
+   * - tile-spare-3
+     - 5b26093 (release 1.3, clean checkout)
+     - tile, spares
+     - spares on run tile-10, final, views, GDS and sign-off, SIGNOFF OPEN on goals (121 nets rerouted against 26)
+     - +14.1
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (sign-off DRC)
+     - 2,923.5
+     - :doc:`spare_cells`
+   * - top-spare-3
+     - 5b26093 (release 1.3, clean checkout)
+     - top, spares
+     - spares on run eco-5 with the views of tile-spare-3, repair (no change), final, GDS and sign-off, SIGNOFF OPEN on goals (425 nets rerouted against 46) and levels; every own check passes
+     - +9.3
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,245.3 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`spare_cells`

@@ -4,11 +4,17 @@ Waiheke-XBAR is the 32-port shared-buffer write crossbar of one pipe of a 12.8 T
 
 ![Routed top](doc/images/xbar_top.png)
 
-The routed top of release 1.2 (run eco-4), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
+The routed top of release 1.3 (run top-spare-3), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
 
 ![Routed tile](doc/images/xbar_tile.png)
 
-The routed tile of releases 1.1 and 1.2 (run tile-9), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
+The routed tile of release 1.3 (run tile-spare-3), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
+
+## Release 1.3
+
+Release 1.3 is commit 5b26093. It adds spare cells to both levels of release 1.2 and changes no function: 169 spares and 26 tie cells in 13 clusters over the tile, and 299 spares and 46 tie cells in 23 clusters over the top, 15 in the top region at the east end and one in the spine under each tile (`doc/specification.rst`, section Spare cells). The spares go into free sites of the released final databases, so no cell of release 1.2 moved. The new wiring is the tie nets and the wires of the neighbouring nets that the router moved to make room for them. The spare-cell maps are `doc/spares/xbar_tile.csv` and `doc/spares/xbar_top.csv`, and `scripts/nearest_spare.py` finds the nearest unused spare of a function for a metal-only fix (`doc/integration.rst`, section Release 1.3). The record is `runs/spare_cells.rst`.
+
+**Release 1.3 is not signed off.** From a clean checkout, `make signoff` rebuilt releases 1.1 and 1.2, added the spares and ran sign-off on both spare levels: SIGNOFF OPEN for the spare tile (run tile-spare-3) and for the spare top (run top-spare-3), and every own check passed. `signoff run --release`, which counts no pending row, gives SIGNOFF FAIL at both levels on the same goal and, at the top, on the open tile. The rebuilt tile and top of release 1.1 and the ECO's top of release 1.2 equal their committed digests. Every limit of both levels holds. What stays open is the goal on routed nets, set from the plan at the tie nets alone: the detailed router also moved the wires of neighbouring nets (121 nets in the tile against 26, 425 in the top against 46), and the top is open with the tile. The rows stand in `signoff/pending`. The digests of every released level's final netlist and DEF are committed in `release/digests/`, and sign-off's rebuilt check compared the rebuilt levels with them.
 
 ## Release 1.2
 
@@ -24,42 +30,47 @@ The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-9 |
-| | | top: setup +9.2 ps at SS, hold +7.9 ps at FF | eco-4 |
+| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.1 ps, hold +5.4 ps | tile-spare-3 |
+| | | top: setup +9.3 ps at SS, hold +7.9 ps at FF | top-spare-3 |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | constraints/ |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | early check, ci |
 | bank_write_pct at full load | 100 | 100.0 | bench run workload |
 | First word to its bank | within 6 cycles of the start decision | 5 cycles, asserted in every run | bench |
 | Tile size (estimate) | 21,500 cells | 15,832 cells at D = 11 | first synthesis |
-| Top size (estimate) | 12,500 cells | 20,711 cells (20,565 in release 1.1) | eco-4 |
-| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists | eco-4, tile-9 |
+| Top size (estimate) | 12,500 cells | 20,711 cells (20,565 in release 1.1) | top-spare-3 |
+| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | top-spare-3, tile-spare-3 |
 | Tile utilization | 52% | 50.8% at floorplan, 51.2% placed, 73.44 um square | tile-5 |
-| Channels between tiles | at most 12 um | 10.368 um | eco-4 |
-| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | eco-4 |
-| Tile static IR drop | 0.8% | 0.726% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-9 |
-| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | eco-4 |
-| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.521% at 1.25 times), tile 5 on VSS | eco-4, tile-9, own check |
-| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | eco-4 |
-| Insertion and skew, flat | 600 ps, 100 ps | 498.9 ps and 48.8 ps at SS func, 551.2 ps at SS shift | eco-4, flat timing |
-| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | eco-4, flat timing |
-| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | eco-4, sign-off |
-| SLVT share | 28% a level | top 4.7%, tile 1.3% | eco-4, tile-9 |
-| Reset on the final netlists | no unknown control output | RESET SIM PASS | eco-4 |
-| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins | eco-4, tile-9 |
+| Channels between tiles | at most 12 um | 10.368 um | top-spare-3 |
+| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-spare-3 |
+| Tile static IR drop | 0.8% | 0.727% VDD, 0.682% VSS, fed at the 77 M7 cuts of each net | tile-spare-3 |
+| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | top-spare-3 |
+| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.522% at 1.25 times), tile 5 on VSS | top-spare-3, tile-spare-3, own check |
+| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | top-spare-3 |
+| Insertion and skew, flat | 600 ps, 100 ps | 499.0 ps and 48.7 ps at SS func, 551.3 ps at SS shift | top-spare-3, flat timing |
+| Setup and hold, flat | 0 ps | setup +3.0 ps at SS, hold +6.2 ps at FF | top-spare-3, flat timing |
+| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | top-spare-3, sign-off |
+| SLVT share | 28% a level | top 4.7%, tile 1.2% | top-spare-3, tile-spare-3 |
+| Reset on the final netlists | no unknown control output | RESET SIM PASS | top-spare-3 |
+| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins, from the spare databases | top-spare-3, tile-spare-3 |
 | ECO size | goals set from the first patch | 170 cells added, 96 removed, 0 moved, 472 nets routed again | eco-4, frozen check |
 | Counter reads | every event counted once | twelve directed tests and eight planted faults of the changed lines, all caught | bench of release 1.2 |
+| Spare cells | about 1% of each level's placed cells | 169 spares and 26 tie cells in the tile, 299 and 46 in the top | tile-spare-3, top-spare-3 |
+| Spare insertion | goals set from the plan: spares and ties added, none removed or moved, only tie nets routed | 195 and 345 cells added, 0 removed, 0 moved; 121 nets routed in the tile against 26 and 425 in the top against 46 (open) | tile-spare-3, top-spare-3, frozen check |
 
 ### Closed
 
+- Spare cells (release 1.3): both levels carry spares in free sites of their released databases, tied low through tie cells of their own cluster, off the clock tree and the scan chains, with no cell of release 1.2 moved. Every limit of both levels holds with them.
 - Counter reads (release 1.2): a read clears the counter and keeps the increment of its edge, so reads add up to every event. The gate-level patch is proved register by register before layout, and sign-off proves the final netlist against the patched RTL.
 - Flat timing: the tile's views held its input checks at nominal delay, so the top saw 6.4 ps more hold at a tile's pin than flat timing did. With the derates in the views, flat hold went from -0.3 ps (release 1.0) to +6.3 ps.
 - Clock reference: the ECO holds the trunk of the detailed-routing stage while it routes the nets that it changes, and the mean arrival at the top's registers went from 471.5 ps to 446.4 ps at SS.
 - Routing of the top: the clock trunk stands in one row south of the spine's M6 rails, and the ECO's router sees the trunk at its real widths, so the M6 spacing faults of runs top-7 to top-12 stay gone.
-- Shift-mode insertion (551.2 ps against 600 ps), slew and capacitance, DRC, LVS, IR of the top, the tile and every placement, scan, reset and the hand-off views.
+- Shift-mode insertion (551.3 ps against 600 ps), slew and capacitance, DRC, LVS, IR of the top, the tile and every placement, scan, reset and the hand-off views.
 
 ### Open
 
-Nothing stands in `signoff/pending`. Firmware cannot read the release from the block, since the change keeps the identification register as it was, and a configuration request taken at the very edge where reset acts is lost with no response in both releases (`doc/design_review.rst`, findings C1 and C4). The mean clock arrival over every register of the block, the tiles' included, lies 11.2 ps before the mean over the top's own registers at FF (304.7 ps in flat timing against 315.9 ps in sign-off, both midway between early and late). The ECO covers that for input hold with a fixed lead of 15 ps on the reference that sign-off uses, and `doc/integration.rst` gives both figures to chip integration.
+Three rows stand in `signoff/pending`, and release 1.3 is therefore not signed off. The goal on routed nets of each spare level was set from the plan at the tie nets alone (26 in the tile, 46 in the top). The detailed router also moved the wires of neighbouring nets around the new cells, 121 nets in all in the tile and 425 in the top, where the stage also routes anew 198 scan-enable nets beside the clusters to get past DRT-1231. The top's levels check is open because the tile's run is open. Every limit of both levels holds (`runs/spare_cells.rst`).
+
+Firmware cannot read the release from the block, since the changes keep the identification register as it was, and a configuration request taken at the very edge where reset acts is lost with no response in every release (`doc/design_review.rst`, findings C1 and C4). The mean clock arrival over every register of the block, the tiles' included, lies 11.2 ps before the mean over the top's own registers at FF (304.7 ps in flat timing against 315.9 ps in sign-off, both midway between early and late). The ECO covers that for input hold with a fixed lead of 15 ps on the reference that sign-off uses, and `doc/integration.rst` gives both figures to chip integration.
 
 Run names refer to `runs/index.rst`.
 
@@ -67,12 +78,13 @@ Run names refer to `runs/index.rst`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review (reStructuredText) |
+| `doc/` | specification, interface, integration notes, design review (reStructuredText), and the spare-cell maps in `doc/spares/` |
 | `rtl/` | SystemVerilog of both levels, one module per file, listed in `rtl/files.f` (release 1.1) |
 | `eco/` | patches of the RTL, model and testbench for release 1.2, applied to a copy in `build/eco` |
+| `release/` | digests of the final netlist and DEF of every released level |
 | `model/`, `tb/` | cycle-level reference model and the self-checking testbench |
 | `constraints/` | SDC by level and mode (func, shift) |
-| `flow/` | Tcl flow on Yosys and OpenROAD: shared steps in `flow/lib`, setup, floorplan, clock, routing and ECO files per block |
+| `flow/` | Tcl flow on Yosys and OpenROAD: shared steps in `flow/lib`, setup, floorplan, clock, routing, ECO and spare-cell files per block |
 | `checks/` | the project's own checks: four-state reset simulation, scan shift, SLVT share, flat timing, IR of each placement |
 | `signoff/` | sign-off configuration of each level and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -87,6 +99,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks at both levels and on the patched copy of release 1.2 (`xbar_top-eco`), takes the tile through placement and holds it to the floorplan and scan targets, and runs sign-off's early constraint check on the placed tile and the synthesized top. `make` builds both levels through placement, and each stage reruns when the content of its inputs changes.
+It runs sign-off's lock, design, bench, coverage and mutant checks at both levels and on the patched copy of release 1.2 (`xbar_top-eco`), validates the configurations of the spare levels, takes the tile through placement and holds it to the floorplan and scan targets, and runs sign-off's early constraint check on the placed tile and the synthesized top. `make` builds both levels through placement, and each stage reruns when the content of its inputs changes.
 
-`make signoff` rebuilds both levels of release 1.1 to GDS from the committed files, applies the ECO of release 1.2 to the top's final database (`make final-eco gds-eco`), runs `signoff run` on the tile and then on the ECO's top (`signoff/xbar_top_eco.toml`), and then the project's own checks on the ECO's top with the tiles (`make own-checks`: reset simulation, scan shift, SLVT share, flat timing and the IR figure of each placement). `make pictures` redraws the layout pictures. `make handoff` writes the hand-off views of the tile and of the ECO's top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) from their final databases into `build/handoff/` and checks that their pins agree. It starts no flow stage, so the final stages must have been built first.
+`make signoff` rebuilds both levels of release 1.1 to GDS from the committed files, applies the ECO of release 1.2 to the top's final database (`make final-eco gds-eco`), adds the spares to the tile and to the ECO's top (`make final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`), writes the digests of every released level (`make digests`), runs `signoff run --record` on the spare tile and then on the spare top (`signoff/xbar_tile_spare.toml`, `signoff/xbar_top_spare.toml`), and then the project's own checks on the spare top with the spare tiles (`make own-checks`: reset simulation, scan shift, SLVT share, flat timing and the IR figure of each placement). Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh digests there after a change that is meant to alter a level. `make pictures` redraws the layout pictures and `make spare-maps` the spare-cell maps. `make handoff` writes the hand-off views of the spare tile and the spare top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) from their final databases into `build/handoff/` and checks that their pins agree. It starts no flow stage, so the final stages must have been built first.
+
+`scripts/nearest_spare.py DEF FUNCTION X Y` lists the nearest unused spares of a function to a point of a level, for a metal-only fix.

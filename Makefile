@@ -293,7 +293,8 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP)/gds.hash
 # database. The top's stages read the spare tile's timing views.
 TILE_SPARE := build/xbar_tile_spare
 TOP_SPARE := build/xbar_top_spare
-SPARE_SCRIPTS := flow/lib/spare_cells.tcl flow/lib/eco_route.tcl
+SPARE_SCRIPTS := flow/lib/spare_cells.tcl flow/lib/spare_sites.tcl flow/lib/spare_route.tcl flow/lib/spare_check.tcl \
+	flow/lib/eco_route.tcl
 
 .PHONY: final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare
 
@@ -313,10 +314,10 @@ endef
 
 $(TILE_SPARE)/5_spare.hash: $(TILE)/6_final.odb $(TILE)/6_final.spef FORCE
 	@mkdir -p $(TILE_SPARE)
-	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(SPARE_SCRIPTS) flow/xbar_tile/spares.tcl $(TILE_BACK_END)
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(SPARE_SCRIPTS) flow/xbar_tile/spares.tcl $(TILE_BACK_END) $(TILE_LEFS)
 
 $(TILE_SPARE)/5_spare.odb $(TILE_SPARE)/5_spare.spef &: $(TILE_SPARE)/5_spare.hash
-	$(call run_spare_stage,xbar_tile,$(TILE_SPARE),BASE_DIR=$(TILE) $(TILE_OPENROAD) flow/lib/spare_cells.tcl,5_spare)
+	$(call run_spare_stage,xbar_tile,$(TILE_SPARE),BASE_DIR=$(TILE) SPARE_LEFS="$(TILE_LEFS)" $(TILE_OPENROAD) flow/lib/spare_cells.tcl,5_spare)
 
 # The tile's repair stage routes every signal wire again, which would undo
 # a change in the tie nets alone. The spare stage stops on any timing miss
@@ -354,10 +355,10 @@ TOP_SPARE_BACK_END := $(filter-out $(TILE)/%.lib,$(TOP_BACK_END)) $(TILE_SPARE)/
 $(TOP_SPARE)/5_spare.hash: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.spef $(TILE_SPARE)/xbar_tile_SS.lib \
 		$(TILE_SPARE)/xbar_tile_FF.lib FORCE
 	@mkdir -p $(TOP_SPARE)
-	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(SPARE_SCRIPTS) flow/xbar_top/spares.tcl $(TOP_SPARE_BACK_END)
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(SPARE_SCRIPTS) flow/xbar_top/spares.tcl $(TOP_SPARE_BACK_END) $(TOP_LEFS)
 
 $(TOP_SPARE)/5_spare.odb $(TOP_SPARE)/5_spare.spef &: $(TOP_SPARE)/5_spare.hash
-	$(call run_spare_stage,xbar_top,$(TOP_SPARE),BASE_DIR=$(ECO_TOP) $(TOP_SPARE_OPENROAD) flow/lib/spare_cells.tcl,5_spare)
+	$(call run_spare_stage,xbar_top,$(TOP_SPARE),BASE_DIR=$(ECO_TOP) SPARE_LEFS="$(TOP_LEFS)" $(TOP_SPARE_OPENROAD) flow/lib/spare_cells.tcl,5_spare)
 
 $(TOP_SPARE)/5_eco.hash: $(TOP_SPARE)/5_spare.odb $(TOP_SPARE)/5_spare.spef FORCE
 	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/eco.tcl $(TOP_SPARE_BACK_END)

@@ -161,7 +161,7 @@ Three findings came from reading the records, configuration and bench of release
      - In the bench of release 1.2, ``finish_run`` could call ``fail`` and still print ``BENCH PASS`` in the same time step. Sign-off failed such a run, but its last line read as a pass.
      - low
      - The bench of releases 1.2 and 1.3 (``eco/testbench.patch``) returns from ``finish_run`` after any failure. The bench of release 1.1 stays as it is.
-     - the planted fault ``bench_missing_bank_write`` of ``xbar_top-spare``, which drops one bank write in each of port 0's cells and fails every run
+     - the planted fault ``bench_ready_low_while_response_held`` of ``xbar_top-spare``, which holds ``cfg_in_ready`` low under a held response in the configuration unit and the model alike. Only the ``config_ready_rule`` check in ``finish_run`` sees it, and eight of the twelve runs fail there without ``BENCH PASS``. The planted fault ``bench_missing_bank_write`` drops one bank write in each of port 0's cells and fails every run, but the comparison with the model catches it in the cycle of the missing write, so it never reaches ``finish_run``.
    * - D3
      - The top of release 1.1 rebuilt in the release 1.2 run was compared with release 1.1 by its timing figures only.
      - medium

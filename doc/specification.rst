@@ -471,9 +471,41 @@ From release 1.3 both levels carry spare cells in their free sites, so that a la
 
 The mix follows the logic where a fix is most likely. In the top these are the configuration decode, the start control's qualifiers and the cell-done and reset paths, and in the tile the staging's write enables and the rotator's control. Decodes and qualifiers take the two-input gates and the AOI22 and OAI22, a path that must gain a cycle takes a flop, and an enable takes the clock gate. Every spare is of the regular threshold flavour, as are nearly all flops of the design, so that a fix keeps the leakage and SLVT share of its level.
 
-The tile has 13 clusters on the black squares of a 5 x 5 checkerboard over its core, so that no point of the tile lies more than about 16 um from a cluster's point. The top has 15 clusters on a 3 x 5 grid over the top region at the east end, whose east column lies in the strip of the configuration and cell-done logic, and one cluster in the spine under each tile at the mean place of that tile's control pins, where a fix to the control distribution would land. That gives 169 spares in the tile and 299 in the top, about 1% of each level's 17,356 and 30,906 placed cells without taps and fill. A cluster's cells are legalized next to its point with one free site on each side, and no cell of the base moves.
+The tile has 13 clusters on the black squares of a 5 x 5 checkerboard over its core, so that no point of the tile lies more than about 16 um from a cluster's point. The top has 15 clusters on a 3 x 5 grid over the top region at the east end, whose east column lies in the strip of the configuration and cell-done logic, and one cluster in the spine under each tile at the mean place of that tile's control pins, where a fix to the control distribution would land. That gives 169 spares in the tile and 299 in the top, about 1% of each level's 17,356 and 30,906 placed cells without taps and fill.
 
-Each cluster has two TIELOx1_ASAP7_75t_R cells. One holds the 22 inputs of the ten logic spares and the other the 11 inputs of the two flops and the clock gate, so that a fix on one kind frees its pins without touching the other net. No spare input is tied to a rail. A spare flop's clock, scan enable and scan input are tied low, so it is no clock-tree sink and stays off the 36 scan chains, and the clock gate's clock and enables are tied low. Spare outputs are left open. Spares and tie cells are named ``spare_FUNCTION_CLUSTER``, ``spare_tie_logic_CLUSTER`` and ``spare_tie_sequential_CLUSTER`` (for example ``spare_nand2_core07`` in the tile or ``spare_flop_b_east03`` in the top), and carry dont_touch in the database so that no repair uses or resizes them.
+A cluster's spares stand in eight groups, each a row of cells with one free site between them and on either side:
+
+.. list-table:: Spare groups of one cluster
+   :header-rows: 1
+
+   * - Group
+     - Cells, west to east
+     - Tied inputs
+   * - ``inv``
+     - ``inv``, tie cell, ``inv_strong``
+     - 2
+   * - ``buf``
+     - ``buf``, tie cell, ``buf_strong``
+     - 2
+   * - ``nand2``
+     - ``nand2``, tie cell, ``nor2``
+     - 4
+   * - ``aoi22``
+     - ``aoi22``, tie cell, ``oai22``
+     - 8
+   * - ``xor2``
+     - ``xor2``, tie cell, ``mux2``
+     - 6
+   * - ``flop_a``, ``flop_b``
+     - the flop, tie cell
+     - 4 each
+   * - ``clock_gate``
+     - ``clock_gate``, tie cell
+     - 3
+
+Each group's site is taken from the routed database of the level. Its sites and the one on either side must be free, no M1 wire of the base may lie over it, at least three of the six M2 tracks of its row must be free over it, one of them a track that crosses every pin to be tied, and the M2 pins and obstructions of the flops and clock gates must keep their spacing to every wire of the base. The nearest such place to the cluster's point is taken, and a group whose tie wiring still breaks a design rule against the base moves to its next place. Most groups lie within 5 um of the point (88 of 104 in the tile, 126 of 184 in the top), and the farthest lie 14.8 um away in the tile (a flop of cluster ``core07``) and 27.4 um in the top (a flop of cluster ``east02`` in the crowded strip). No cell of the base moves and no wire of the base changes.
+
+Each group has its own TIELOx1_ASAP7_75t_R cell between its spares, whose net holds only that group's inputs and spans a few sites on the group's M2 track, with a step to M3 where the router needs one. The logic gates and the sequential cells never share a tie cell, so that a fix on one group frees its pins without touching another net. No spare input is tied to a rail. A spare flop's clock, scan enable and scan input are tied low, so it is no clock-tree sink and stays off the 36 scan chains, and the clock gate's clock and enables are tied low. Spare outputs are left open. Spares, tie cells and tie nets are named ``spare_FUNCTION_CLUSTER``, ``spare_tie_GROUP_CLUSTER`` and ``spare_low_GROUP_CLUSTER`` (for example ``spare_nand2_core07`` and ``spare_tie_nand2_core07`` in the tile, or ``spare_flop_b_east03`` in the top), and carry dont_touch in the database so that no repair uses or resizes them. The tile has 104 tie cells and the top 184.
 
 Reset
 -----

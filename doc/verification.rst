@@ -126,6 +126,26 @@ In the last column ``random`` stands for all four ``random`` runs.
 
 In the sign-off of release 1.2 (run eco-4), the bench check of ``xbar_top-eco`` passed 16 of 16 items, with ``bench_bank_write_pct`` at 100 and 14.3 s of simulation over the twelve runs. Coverage reached 100% of lines and branches, the mutant check caught 29 of 30 mutants over all modules and 20 of 20 in control logic, and all eight faults above failed the bench as they must. A mutant run with ``--seed 2`` outside the release caught 30 of 30 and 19 of 20. The survivors are the two that release 1.1 also left, given below, and no mutant of either draw fell on a line that the ECO changed.
 
+The spare top's sign-off configuration (``xbar_top-spare``) plants two faults of its own in the same bench. The comparison with the model sees a change at any output that it compares in the cycle that it happens, so a fault that reaches the checks in ``finish_run`` must change the configuration unit and the model alike. The second fault does, and only ``config_ready_rule`` catches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Caught by
+     - Runs that fail
+   * - ``bench_missing_bank_write``
+     - port 0's bank write enable is dropped whenever the phase counter is 0
+     - the comparison with the model, in the cycle of the first missing write
+     - all twelve
+   * - ``bench_ready_low_while_response_held``
+     - ``cfg_in_ready`` stays low while a response is held and the request register is empty, in ``build/eco/rtl/xbar_config.sv`` and ``build/eco/model/xbar_model.sv``
+     - ``config_ready_rule`` in ``finish_run``, after the last test of the run
+     - all four ``random``, ``config`` and all three ``reset``
+
+The ``workload``, ``threshold``, ``errors`` and ``cut_wait`` runs take every response at once, so the second fault does not show in them. In the ``config`` run every directed test still passes, and the rule fails in 223 of 11,827 cycles. With the return after the checks in ``finish_run`` taken out of a copy of the bench, the eight failing runs print ``BENCH PASS`` after ``BENCH FAIL``, while the first fault still stops every run in the cycle of its first missing write.
+
 Known weaknesses
 ----------------
 
@@ -133,4 +153,4 @@ Known weaknesses
 - A mutant that holds one tile's write strobe high for one port survives. The extra write lands in the next free staging slot, which the next accepted word overwrites, and the occupancy bound keeps it from reaching a word that is still unread. No legal input shows it.
 - The bench holds the scan inputs at zero and does not look at ``scan_out``. The chains are checked by the scan shift simulation in ``checks/``.
 - A reset shorter than 8 cycles is not specified and not tested.
-- In ``finish_run`` of the bench of release 1.1, the check for missing bank writes or cell dones calls ``fail`` and the run then prints ``BENCH PASS`` in the same time step. Such a run still fails sign-off, which rejects a log with ``BENCH FAIL`` in it, but its last line reads as a pass. The frozen bench was left as it is, and the new ``config_ready_rule`` check returns after its failure. The release 1.3 bench returns from ``finish_run`` after any failure, so a failed run no longer ends with ``BENCH PASS``. The fault case ``bench_missing_bank_write`` drops one bank write in each of port 0's cells and fails every run without ``BENCH PASS``, but the comparison with the model catches the missing write in its own cycle, so a dropped write never reaches the check in ``finish_run``.
+- In ``finish_run`` of the bench of release 1.1, the check for missing bank writes or cell dones calls ``fail`` and the run then prints ``BENCH PASS`` in the same time step. Such a run still fails sign-off, which rejects a log with ``BENCH FAIL`` in it, but its last line reads as a pass. The frozen bench is left as it is. The bench of releases 1.2 and 1.3 returns from ``finish_run`` after any failure, so a failed run no longer ends with ``BENCH PASS``, and the fault ``bench_ready_low_while_response_held`` above fails there. The check for missing bank writes or cell dones has no planted fault of its own, because every expected write, cell done and first word is checked in the cycle that it falls due, and only an expectation that falls due after the end of the run could reach it.

@@ -6,7 +6,7 @@ from dataclasses import dataclass
 
 FUNCTIONS = ("inv", "inv_strong", "buf", "buf_strong", "nand2", "nor2", "aoi22", "oai22", "xor2", "mux2",
              "flop_a", "flop_b", "clock_gate")
-TIE_KINDS = ("logic", "sequential")
+TIE_KINDS = ("inv", "buf", "nand2", "aoi22", "xor2", "flop_a", "flop_b", "clock_gate")
 
 # cluster prefix, count and digits of each level
 CLUSTER_GROUPS = {
@@ -196,7 +196,7 @@ def split_name(name, design, clusters):
         return None, f"spare name {name} names no cluster of {design} ({cluster_range(design)})"
     if function.startswith("tie_"):
         if function[len("tie_"):] not in TIE_KINDS:
-            return None, f"tie name {name} is neither spare_tie_logic_{cluster} nor spare_tie_sequential_{cluster}"
+            return None, f"tie name {name} names no group of spares ({', '.join(TIE_KINDS)})"
         return (function, cluster), None
     if function not in FUNCTIONS:
         return None, f"spare name {name} has the unknown function {function or 'of nothing'}"
@@ -232,7 +232,7 @@ def read_level(path, lefs=LEFS):
     for cluster in sorted({spare[3] for spare in spares}):
         missing = [f"spare_tie_{kind}_{cluster}" for kind in TIE_KINDS if f"spare_tie_{kind}_{cluster}" not in ties]
         if missing:
-            problems.append(f"cluster {cluster} lacks its tie cell {' and '.join(missing)}")
+            problems.append(f"cluster {cluster} lacks its tie cells {', '.join(missing)}")
     if problems:
         raise SpareError("\n".join(problems))
 

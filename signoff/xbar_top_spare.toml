@@ -23,10 +23,11 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "log
 except = ["spare_flop_a_*", "spare_flop_b_*", "spare_clock_gate_*"]
 reason = "spare flops and clock gates, whose clock and every input are tied low and whose outputs are open, so that they are neither clock sinks nor registers of the function"
 
-# size of the change, from the spare plan: 23 clusters of 13 spares and 2 tie cells
+# size of the change, from the spare plan: 23 clusters of 13 spares in eight groups,
+# each group with a tie cell and a tie net of its own, and no net of the base routed again
 [[goal]]
 figure = "cells_added"
-max = 345
+max = 483
 
 [[goal]]
 figure = "cells_removed"
@@ -37,10 +38,19 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "nets_rerouted"
-max = 46
+max = 184
 
 # a bank write dropped in the design fails the bench of this release
 [[fault]]
 patch = "tests/cases/bench_missing_bank_write.patch"
+fails = "bench"
+
+# cfg_in_ready low under a held response, in the design and the model, fails only the ready rule at the end of a run
+[[fault]]
+patch = "tests/cases/bench_ready_low_while_response_held.patch"
 fails = "bench"

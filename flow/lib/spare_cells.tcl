@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/$block/back_end.tcl
 source flow/lib/layout.tcl
 source flow/lib/eco_route.tcl
+source flow/lib/spare_sites.tcl
 source flow/$block/spares.tcl
 
 # The spares go into the final database of the released level in BASE_DIR.
@@ -22,102 +23,111 @@ report_corners 5_spare_base
 set block [ord::get_db_block]
 remove_fillers
 set before [net_terminals]
-set guides [saved_guides]
+set wires_before [net_wire_prints]
 set places {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-spare_route_adjustments
-global_route -start_incremental
-if {![grt::have_routes]} {
-  error "the base database holds no global route guides"
-}
-
-# spare set of a cluster
-# Logic gates and the sequential cells hang on separate tie cells, so that
-# a fix on one kind frees its pins without touching the other net.
-set spare_mix {
-  inv        INVx2_ASAP7_75t_R   logic
-  inv_strong INVx8_ASAP7_75t_R   logic
-  buf        BUFx2_ASAP7_75t_R   logic
-  buf_strong BUFx12f_ASAP7_75t_R logic
-  nand2      NAND2x1_ASAP7_75t_R logic
-  nor2       NOR2x1_ASAP7_75t_R  logic
-  aoi22      AOI22x1_ASAP7_75t_R logic
-  oai22      OAI22x1_ASAP7_75t_R logic
-  xor2       XOR2x2_ASAP7_75t_R  logic
-  mux2       AO22x1_ASAP7_75t_R  logic
-  flop_a     SDFHx1_ASAP7_75t_R  sequential
-  flop_b     SDFHx1_ASAP7_75t_R  sequential
-  clock_gate ICGx2_ASAP7_75t_R   sequential
+# spare groups of a cluster
+# Each group is one row of spare, tie cell and spare, so that a tie net spans
+# a few sites and its wire stays on the group's own M2 track. The flops go
+# one to a group, since a row of two flops found free M2 tracks only up to
+# 16 um from the cluster's point in the middle of the tile. The logic gates
+# and the sequential cells never share a tie cell, so that a fix on one kind
+# frees its pins without touching the other.
+set spare_groups {
+  inv        {inv INVx2_ASAP7_75t_R inv_strong INVx8_ASAP7_75t_R}
+  buf        {buf BUFx2_ASAP7_75t_R buf_strong BUFx12f_ASAP7_75t_R}
+  nand2      {nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R}
+  aoi22      {aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R}
+  xor2       {xor2 XOR2x2_ASAP7_75t_R mux2 AO22x1_ASAP7_75t_R}
+  flop_a     {flop_a SDFHx1_ASAP7_75t_R}
+  flop_b     {flop_b SDFHx1_ASAP7_75t_R}
+  clock_gate {clock_gate ICGx2_ASAP7_75t_R}
 }
 set tie_master TIELOx1_ASAP7_75t_R
 
-proc find_master {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    error "no master $name"
+# free sites and free M2 tracks of the routed base
+# A group goes where at least three of the six M2 tracks of its row are free
+# over its cells, one of them a track that crosses every pin to be tied. With
+# three free tracks alone the router shorted a tie wire to a base wire on the
+# one track that reached a spare's pins, and with two free tracks it was left
+# with shorts where a pin's access was crowded. The flops and the clock gate
+# also have M2 pins and obstructions, which must keep clear of base wires.
+set spare_free_tracks 3
+set sites [free_site_map]
+set tracks [blocked_tracks M2 1]
+set metal1 [blocked_tracks M1 0]
+
+proc site_group {key} {
+  global sites tracks metal1 group_masters group_cells group_points site_log
+  lassign [dict get $group_points $key] x y
+  set masters [dict get $group_masters $key]
+  set site [find_group_site $sites $tracks $metal1 $masters $x $y]
+  if {$site eq ""} {
+    error "no free site with free M2 tracks for spare group $key"
   }
-  return $master
+  lassign $site row start free_tracks distance track
+  set sites [take_sites $sites $row $start $masters]
+  place_group $row $start [dict get $group_cells $key]
+  puts $site_log [format "%s row %s site %d free_tracks %d distance_um %.2f tie_track_um %.3f" $key \
+    [[lindex [[ord::get_db_block] getRows] $row] getName] $start $free_tracks $distance [ord::dbu_to_microns $track]]
 }
 
-proc place_at {inst x y} {
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-}
-
-# new cells
+# spares, tie cells and tie nets
 set spares {}
 set ties {}
 set tie_nets {}
+set group_masters {}
+set group_cells {}
+set group_points {}
+set group_of {}
+set site_log [open $build_dir/reports/5_spare.sites.txt w]
 foreach {cluster x y} [spare_clusters] {
-  set tie_net [dict create]
-  foreach kind {logic sequential} {
-    set tie [odb::dbInst_create $block [find_master $tie_master] spare_tie_${kind}_$cluster]
-    set net [odb::dbNet_create $block spare_low_${kind}_$cluster]
-    [$tie findITerm L] connect $net
-    place_at $tie $x $y
-    dict set tie_net $kind $net
-    lappend ties $tie
+  foreach {group members} $spare_groups {
+    set key ${group}_$cluster
+    set masters {}
+    foreach {function master} $members {
+      lappend masters [find_master $master]
+    }
+    set masters [linsert $masters 1 [find_master $tie_master]]
+    set names [linsert [dict keys $members] 1 tie]
+    set cells {}
+    foreach name $names master $masters {
+      if {$name eq "tie"} {
+        set inst [odb::dbInst_create $block $master spare_tie_$key]
+        lappend ties $inst
+      } else {
+        set inst [odb::dbInst_create $block $master spare_${name}_$cluster]
+        lappend spares $inst
+      }
+      lappend cells $inst
+    }
+    foreach inst $cells {
+      dict set group_of [$inst getName] $key
+    }
+    dict set group_masters $key $masters
+    dict set group_cells $key $cells
+    dict set group_points $key [list $x $y]
+    site_group $key
+
+    set net [odb::dbNet_create $block spare_low_$key]
+    [[lindex $cells 1] findITerm L] connect $net
+    foreach inst $cells {
+      if {[$inst getMaster] eq [find_master $tie_master]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+        $iterm connect $net
+      }
+    }
     lappend tie_nets [$net getName]
   }
-  foreach {function master kind} $spare_mix {
-    set inst [odb::dbInst_create $block [find_master $master] spare_${function}_$cluster]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
-      $iterm connect [dict get $tie_net $kind]
-    }
-    place_at $inst $x $y
-    lappend spares $inst
-  }
 }
-puts "spares [llength $spares], tie cells [llength $ties], clusters [expr {[llength [spare_clusters]] / 3}]"
-
-# legalization next to each cluster's point, every other cell locked
-# Each new cell keeps one site clear on both sides. Abutted to the base's
-# flops in the top region, the spares took the access points of their scan
-# enable pins, and detailed routing stopped twice on DRT-1231.
 if {[llength [info procs join_regions]]} {
   join_regions
 }
-set new_insts [dict create]
-foreach inst [concat $spares $ties] {
-  dict set new_insts [$inst getName] 1
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_insts [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -instances [dict keys $new_insts] -left 1 -right 1
-detailed_placement
-set_placement_padding -instances [dict keys $new_insts] -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+puts "spares [llength $spares], tie cells [llength $ties], clusters [expr {[llength [spare_clusters]] / 3}]"
 check_placement -verbose
 
 # Repair in later stages must leave the spares and their ties alone.
@@ -125,7 +135,7 @@ foreach inst [concat $spares $ties] {
   $inst setDoNotTouch 1
 }
 
-# cells of the base that moved or changed master
+# cells and nets of the base
 set moved 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -142,8 +152,6 @@ foreach inst [$block getInsts] {
 if {$moved || $resized} {
   error "spare insertion moved $moved and resized $resized cells of the base"
 }
-
-# routes of the tie nets
 set changed [release_changed_nets $before]
 set others {}
 foreach name [dict keys $changed] {
@@ -154,26 +162,118 @@ foreach name [dict keys $changed] {
 if {[llength $others]} {
   error "spare insertion changed [llength $others] nets of the base, such as [lindex $others 0]"
 }
-puts "nets routed [dict size $changed]"
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_spare.congestion.rpt -verbose
-puts "nets with their own guides [restore_unchanged_guides $guides $changed]"
-if {[llength [info procs spare_rerouted_nets]]} {
-  set rerouted [spare_rerouted_nets [dict keys $new_insts]]
-  foreach net $rerouted {
+
+# tie nets routed in a session of their own
+# The detailed router moves the wires of neighbouring nets around new pins,
+# and holding them as special wiring in a session read from the database
+# crashed it. The session reads the placed DEF instead, holds every net of
+# the base as special wiring, and routes the tie nets alone. The wires are
+# then copied into this database from the DEF that it writes.
+# The router checks no corner spacing against special wiring, so the copied
+# wires are checked here against the base's own wires. A group whose tie
+# net or cells are left with a violation moves to its next site, and every
+# tie net is routed again, in at most four rounds.
+set placed_def $build_dir/5_spare.placed.def
+set routed_def $build_dir/5_spare.routed.def
+set tie_report $build_dir/reports/5_spare.tie_route.drc.rpt
+set check_report $build_dir/reports/5_spare.tie_check.drc.rpt
+for {set round 1} {1} {incr round} {
+  file delete $routed_def $tie_report $check_report
+  write_def $placed_def
+  set route_log $build_dir/5_spare.route_$round.log
+  if {[catch {exec env SPARE_DEF=$placed_def SPARE_ROUTED_DEF=$routed_def \
+        openroad -no_init -exit -threads $thread_count flow/lib/spare_route.tcl > $route_log 2>@1} message]} {
+    if {![file exists $tie_report]} {
+      puts [exec tail -20 $route_log]
+      error "tie net routing failed: $message"
+    }
+    set report $tie_report
+  } else {
+    puts [exec grep -E {DRT-0199|held as special} $route_log]
+    set routes [read_def_routes $routed_def $tie_nets]
+    copy_routes $routes
+    set copied $build_dir/5_spare.copied.def
+    write_def $copied
+    if {[read_def_routes $copied $tie_nets] ne $routes} {
+      error "the tie nets' wires in the database differ from the routed DEF"
+    }
+
+    # The checker keeps the design it first read, so each round's check is
+    # a session of its own on the DEF with the copied wires.
+    set check_log $build_dir/5_spare.check_$round.log
+    if {[catch {exec env SPARE_DEF=$copied SPARE_CHECK_REPORT=$check_report \
+          openroad -no_init -exit -threads $thread_count flow/lib/spare_check.tcl > $check_log 2>@1} message]} {
+      puts [exec tail -20 $check_log]
+      error "the design rule check of round $round failed: $message"
+    }
+    if {![file exists $check_report]} {
+      error "the design rule check of round $round wrote no report"
+    }
+    file delete $copied
+    file copy -force $check_report $build_dir/reports/5_spare.tie_check_$round.drc.rpt
+    set report $check_report
+  }
+
+  set failed {}
+  foreach {match kind name} [regexp -all -inline {(net|inst):(spare_\S+)} [exec cat $report]] {
+    if {$kind eq "net"} {
+      set key [string range $name [string length spare_low_] end]
+    } else {
+      set key [dict get $group_of $name]
+    }
+    if {$key ni $failed} {
+      lappend failed $key
+    }
+  }
+  puts "round $round: spare groups with violations [llength $failed] $failed"
+  if {![llength $failed]} break
+  if {$round == 4} {
+    error "spare groups still with violations after $round rounds: $failed"
+  }
+
+  # next sites of the groups that failed
+  foreach name $tie_nets {
+    set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "nets of the base routed anew [llength $rerouted]"
+  foreach key $failed {
+    foreach inst [dict get $group_cells $key] {
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
+      if {[$inst getRegion] ne "NULL"} {
+        [$inst getRegion] removeInst $inst
+      }
+    }
+    site_group $key
+  }
+  flush $site_log
+  if {[llength [info procs join_regions]]} {
+    join_regions
+  }
+  check_placement -verbose
 }
-set held [hold_wide_nets $changed]
-puts "wide nets held as special wiring [expr {[llength $held] / 2}]"
-set drc_report $build_dir/reports/5_spare.drc.rpt
-detailed_route_changed $drc_report
-release_wide_nets $held $guides
+close $site_log
+puts "tie nets routed [llength $tie_nets] in $round rounds"
+
+# the base's wires are those of the released level
+set rewired {}
+dict for {name print} [net_wire_prints] {
+  if {$name in $tie_nets} continue
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $print} {
+    lappend rewired $name
+  }
+}
+if {[llength $rewired]} {
+  error "[llength $rewired] nets of the base have new wires, such as [lindex $rewired 0]"
+}
 
 fill_and_connect $filler_cells
 check_antennas -report_file $build_dir/reports/5_spare.antenna.txt
+set drc_report $build_dir/reports/5_spare.drc.rpt
+file copy -force $build_dir/reports/5_spare.tie_route.drc.rpt $drc_report
 if {[check_routes $drc_report]} {
   write_db $build_dir/5_spare.failed.odb
   error "detailed route after spare insertion is not clean"
@@ -188,7 +288,7 @@ puts $handle "tie_cells [llength $ties]"
 puts $handle "cells_removed 0"
 puts $handle "cells_moved $moved"
 puts $handle "cells_resized $resized"
-puts $handle "nets_rerouted [dict size $changed]"
+puts $handle "nets_rerouted [llength $tie_nets]"
 close $handle
 
 # timing on the new routes

@@ -3,11 +3,6 @@ proc read_spare_libraries {} {
   read_libraries $corners
 }
 
-proc spare_route_adjustments {} {
-  global route_signal_layers route_adjustment
-  set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
-}
-
 # clusters
 # Thirteen points of a 5 x 5 checkerboard over the core, so that no place in
 # the tile lies more than about 15 um from a cluster. The staging's write

@@ -2,18 +2,6 @@ proc read_spare_libraries {} {
   read_top_libraries
 }
 
-# the global-route stage's reserves, as in every ECO of the top
-proc spare_route_adjustments {} {
-  global route_signal_layers route_adjustment route_upper_layers route_upper_adjustment
-  global spine trunk_reserve trunk_y row_height
-  set die_east [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
-  set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
-  set_global_routing_layer_adjustment $route_upper_layers $route_upper_adjustment
-  set_global_routing_region_adjustment [list 0 0 $die_east $spine] -layer M6 -adjustment $trunk_reserve
-  set_global_routing_region_adjustment [list 0 $trunk_y $die_east [expr {$trunk_y + $row_height}]] -layer M6 \
-    -adjustment 1.0
-}
-
 # clusters
 # Fifteen clusters on a 3 x 5 grid over the top region, the east column in
 # the strip of the configuration and cell-done logic, and one in the spine
@@ -74,42 +62,4 @@ proc spare_clusters {} {
     lappend clusters spine$tile [expr {$sum / $count}] [expr {$spine / 2}]
   }
   return $clusters
-}
-
-# Scan enable nets of the flops next to a cluster are routed anew. With their
-# old wires kept, detailed routing stopped on DRT-1231 at the scan enable pin
-# of a flop beside the spares, one pin a pass. Both modes hold scan enable
-# constant, so its new wires cost no timing.
-proc spare_rerouted_nets {names} {
-  set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu 5.0]
-  set boxes [dict create]
-  foreach name $names {
-    set cluster [lindex [split $name _] end]
-    set box [[$block findInst $name] getBBox]
-    set bounds [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    if {[dict exists $boxes $cluster]} {
-      lassign [dict get $boxes $cluster] x0 y0 x1 y1
-      set bounds [list [expr {min($x0, [lindex $bounds 0])}] [expr {min($y0, [lindex $bounds 1])}] \
-        [expr {max($x1, [lindex $bounds 2])}] [expr {max($y1, [lindex $bounds 3])}]]
-    }
-    dict set boxes $cluster $bounds
-  }
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set enable [$inst findITerm SE]
-    if {$enable eq "NULL" || [string match spare_* [$inst getName]]} continue
-    set net [$enable getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    lassign [$inst getLocation] x y
-    dict for {cluster bounds} $boxes {
-      lassign $bounds x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        dict set nets [$net getName] $net
-        break
-      }
-    }
-  }
-  return [dict values $nets]
 }

@@ -288,6 +288,41 @@ $(ECO_TOP)/gds.hash: $(ECO_TOP)/6_final.def $(TILE)/6_final.gds FORCE
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/gds.hash
 	$(call stream_gds,xbar_top_eco,$(ECO_TOP),xbar_top,$(TOP_LEFS),$(TOP_GDS))
 
+# function of the metal ECO of release 1.4 on the top
+# The patches in eco/metal are applied after those of release 1.2 to a copy
+# under build/metal, and every fault patch of the ECO must fail its bench.
+METAL_SOURCE := build/metal
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+METAL_FAULTS := $(sort $(wildcard tests/cases/metal_*.patch))
+
+.PHONY: metal-source metal-bench metal-faults
+
+metal-source: $(METAL_SOURCE)/rtl/files.f
+
+$(METAL_SOURCE)/source.hash: FORCE
+	@mkdir -p $(METAL_SOURCE)
+	@scripts/stage_hash.sh $@ @$(RTL_LIST) model/xbar_model.sv tb/xbar_tb.sv $(ECO_PATCHES) $(METAL_PATCHES) \
+		scripts/eco_source.sh scripts/metal_source.sh
+
+$(METAL_SOURCE)/rtl/files.f: $(METAL_SOURCE)/source.hash
+	@echo "xbar_top metal: patched sources"
+	@scripts/metal_source.sh $(METAL_SOURCE)
+
+metal-bench: $(METAL_SOURCE)/rtl/files.f
+	scripts/metal_bench.sh $(METAL_SOURCE)
+
+# A bench that cannot be built or run exits with 2, which stops the loop.
+metal-faults: $(METAL_SOURCE)/rtl/files.f
+	@for fault in $(METAL_FAULTS); do \
+		status=0; \
+		scripts/metal_bench.sh $(METAL_SOURCE) $$fault > $(METAL_SOURCE)/fault.log 2>&1 || status=$$?; \
+		case $$status in \
+			0) echo "$$fault: passed, but it must fail"; exit 1 ;; \
+			1) echo "$$fault: fails as it must"; grep "^FAIL" $(METAL_SOURCE)/fault.log ;; \
+			*) cat $(METAL_SOURCE)/fault.log; exit 1 ;; \
+		esac; \
+	done
+
 # spare cells on the released databases of both levels
 # Each level's stages run in a folder of their own from its released final
 # database. The top's stages read the spare tile's timing views.

@@ -1,7 +1,7 @@
 Interface
 =========
 
-This chapter defines what is seen at the ports and registers of xbar_top, cycle by cycle, in release 1.2. It is the contract for the testbench and its reference model. The tile's ports are internal and are defined in the specification.
+This chapter defines what is seen at the ports and registers of xbar_top, cycle by cycle, in release 1.2. The changes of release 1.4 are marked where they apply. It is the contract for the testbench and its reference model. The tile's ports are internal and are defined in the specification.
 
 Conventions
 -----------
@@ -249,8 +249,8 @@ Requests and responses are single 32-bit words, so the parser keeps no state bet
    * - 0x00
      - ``ID``
      - read
-     - 0x5800 + D
-     - identification and staging depth
+     - 0x5800 + 16R + D
+     - identification, revision R and staging depth, see below
    * - 0x01
      - ``PORT_ENABLE_LO``
      - read, write
@@ -284,7 +284,25 @@ Requests and responses are single 32-bit words, so the parser keeps no state bet
 
 Any other index returns an error.
 
-**Handshakes.** A request is taken at an edge at which ``cfg_in_valid`` and ``cfg_in_ready`` are both high. It is held in a request register until the first edge before which the response register was empty for a cycle. At that edge the request is executed and its response is loaded. ``cfg_out_ready`` acts only on the response register, so a response taken at edge n lets the next request execute at edge n + 1. From edge E + 4 (see Reset) until reset acts again, ``cfg_in_ready`` is high in a cycle exactly when the request register is empty in that cycle. A request taken at edge n fills the register in cycle n, so ``cfg_in_ready`` is low in that cycle and the block takes at most one request every two cycles. While a response waits with ``cfg_out_ready`` low, the block takes one more request into the request register and no further one until that request has executed. No request or response is lost under back-pressure. A response is held, unchanged, until it is taken at an edge at which ``cfg_out_valid`` and ``cfg_out_ready`` are both high.
+.. list-table:: Identification register
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 15:8
+     - identification
+     - 0x58
+   * - 7:4
+     - revision R
+     - 0 in releases 1.1 to 1.3.1, 1 in release 1.4
+   * - 3:0
+     - staging depth
+     - D
+
+The staging depth fits bits 3:0, so bits 7:4 read zero in every release before 1.4 and can hold the revision. Releases 1.1 to 1.3.1 all read revision 0 (0x580B) and cannot be told apart at the registers. Release 1.4 reads revision 1 (0x581B). Each revision bit must be driven by a tie cell of its own in the layout, so that a later metal change can step the revision by moving tie connections alone.
+
+**Handshakes.** A request is taken at an edge at which ``cfg_in_valid`` and ``cfg_in_ready`` are both high. It is held in a request register until the first edge before which the response register was empty for a cycle. At that edge the request is executed and its response is loaded. ``cfg_out_ready`` acts only on the response register, so a response taken at edge n lets the next request execute at edge n + 1. From edge E + 4 (see Reset) until reset acts again, ``cfg_in_ready`` is high in a cycle exactly when the request register is empty in that cycle. In release 1.4 it is also low in cycle A + 3, whose closing edge resets the request register. A request taken at edge n fills the register in cycle n, so ``cfg_in_ready`` is low in that cycle and the block takes at most one request every two cycles. While a response waits with ``cfg_out_ready`` low, the block takes one more request into the request register and no further one until that request has executed. No request or response is lost under back-pressure. A response is held, unchanged, until it is taken at an edge at which ``cfg_out_valid`` and ``cfg_out_ready`` are both high.
 
 **When a request acts.** A write takes effect at the edge that loads its response. A read returns the value that the register held in the cycle before that edge. A new port enable applies to a start of cell decided in the cycle that begins at that edge or later. A new threshold applies from that cycle, and a waiting cell is compared with it in every cycle, so lowering T below a waiting cell's count starts it as soon as the slot is free.
 
@@ -292,7 +310,7 @@ Any other index returns an error.
 
 Up to 32 events of one counter can be decided in one cycle, one for each port, for example in ``DROPPED_WORDS`` with every port disabled and sending a word in every cycle. Reads of a counter whose responses are loaded at most 2,047 cycles apart therefore lose nothing, because 2,047 x 32 is 65,504. At 32 events a cycle, 2,048 cycles give 65,536, which saturates. A response of 0xFFFF means that at least 65,535 events occurred and that an unknown number of them, possibly none, were lost.
 
-**Release 1.1.** Release 1.2 is a functional change of release 1.1 that affects only the counters. In release 1.1 a read did not clear a counter, and a write cleared it to zero and lost the increment that landed at its edge. The identification register has the same value in both releases, so the release is not visible at the registers, and firmware must know it from the chip's revision.
+**Release 1.1.** Release 1.2 is a functional change of release 1.1 that affects only the counters. In release 1.1 a read did not clear a counter, and a write cleared it to zero and lost the increment that landed at its edge. The identification register has the same value in both releases, so the release is not visible at the registers, and firmware must know it from the chip's revision. From release 1.4 on, the revision field of the identification register names the release.
 
 On release 1.2, firmware must not follow the read of a counter with a clearing write. Every read of a counter clears it, so the count returned to a debug read is missing from the statistics, and a repeated read returns only the events since the read before it. Firmware written for release 1.1 that reads a counter at edge R and clears it with a write at edge W loses, on release 1.2, the increments that land at edges R to W - 1, which are the events decided in cycles R - 2 to W - 3. This is what it lost on release 1.1 less the increment that lands at edge W. W is at least R + 2, so the events of at least two cycles are lost.
 
@@ -314,6 +332,8 @@ Order where requests meet
      - the read returns 0xFFFF, and the counter restarts from the increment that lands at its edge. Increments that land while the count is at 0xFFFF, and the part of an increment that would pass it, are lost and appear in no read.
    * - counter read and reset
      - reset wins. The counters and the response register are zero from edge A + 4 (see Reset). A read gets its response only if the response is loaded before edge A + 4 and taken at that edge at the latest, and every count not yet returned is lost.
+   * - request offered while reset comes
+     - in release 1.4 no request is taken at an edge where reset acts. A request offered from A + 4 on waits and is taken at E + 5, and one taken at A + 3 is lost with no response (see Reset). In releases 1.1 to 1.3.1 a request taken at A + 4 is lost as well.
    * - counter read with its response held by ``cfg_out_ready`` low
      - the counter is cleared at the edge that loads the response, not when the response is taken, so events that land while the response waits count toward the next read. A read still held in the request register behind another response has cleared nothing yet.
    * - enable write against a start of cell
@@ -367,6 +387,42 @@ Let E be the first edge that samples ``rst_n`` high again. Edge E + 3 is the las
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles: 2 for the synchronizer, 2 for the distribution registers, 1 to reset the control registers and 3 for zeros to reach ``bank_data`` through the tiles' data pipeline. ``clk`` must run throughout.
 
-A word accepted before reset acts is lost with its cell, and no cell done is reported for it. A request taken before reset acts gets its response only if the response is loaded before edge A + 4, and a response that is still waiting at that edge is discarded. A request taken at edge A + 4 itself, with ``cfg_in_ready`` high in cycle A + 3 and ``cfg_in_valid`` high, is lost and gets no response, because reset empties the request register at that edge.
+A word accepted before reset acts is lost with its cell, and no cell done is reported for it. A request taken before reset acts gets its response only if the response is loaded before edge A + 4, and a response that is still waiting at that edge is discarded. In releases 1.1 to 1.3.1 a request taken at edge A + 4 itself, with ``cfg_in_ready`` high in cycle A + 3 and ``cfg_in_valid`` high, is lost and gets no response, because reset empties the request register at that edge.
+
+**Release 1.4.** ``cfg_in_ready`` is low in every cycle whose closing edge resets the request register, so no request is taken at an edge where reset acts. The register that loads ``cfg_in_ready`` also takes the distribution register of the top (``top_reset``), which is high one cycle before the local reset register. The table gives the configuration input edge by edge, for a request offered with ``cfg_in_valid`` high in the cycle before the edge and the request register empty.
+
+.. list-table:: Configuration input around reset
+   :header-rows: 1
+
+   * - Edge
+     - ``cfg_in_ready`` in the cycle before
+     - Release 1.4
+     - Releases 1.1 to 1.3.1
+   * - A + 2
+     - high
+     - taken, executed at A + 3, and answered if the response is taken at A + 4
+     - as release 1.4
+   * - A + 3
+     - high
+     - taken, and lost with no response, because its response would load at A + 4
+     - as release 1.4
+   * - A + 4
+     - low in release 1.4, high before
+     - not taken. The request waits and is taken at E + 5.
+     - taken, and lost with no response
+   * - A + 5 to E + 3
+     - low
+     - not taken
+     - as release 1.4
+   * - E + 4
+     - low
+     - not taken. ``cfg_in_ready`` rises at this edge.
+     - as release 1.4
+   * - E + 5
+     - high
+     - taken, executed at E + 6
+     - as release 1.4
+
+In release 1.4 every request taken at the port is therefore held in the request register after its edge, and it gets its response unless reset acts before the response is loaded. A request first offered at any edge from A + 4 to E + 5, or kept offered across reset, is taken at E + 5 and executes at E + 6 on the reset values.
 
 The outputs are unknown after power-up and after scan shift until a reset has acted.

@@ -3,17 +3,17 @@ Integration notes
 
 These notes are for the chip team that places the eight copies of ``xbar_top`` in the pipes of the switch ASIC. The block is a hard macro of 732.672 x 87.480 um with its own supply grid up to M9.
 
-Release 1.3
------------
+Release 1.3.1
+-------------
 
-Release 1.3 adds spare cells to both levels of release 1.2 and changes no function. The spares stand in free sites of the released databases. The new wiring is their tie nets and the wires of neighbouring nets that the router moved to make room for them. Ports, pins, pin order, outline, clock tree and the place of every cell of release 1.2 are unchanged (sign-off's frozen check at both levels). The spare set is described in :doc:`specification`, section Spare cells.
+Release 1.3.1 adds spare cells to both levels of release 1.2 and changes no function. It replaces release 1.3, whose spares had the same mix and clusters but were sited in free sites alone and tied through two tie cells a cluster, so that the router moved the wires of neighbouring nets around them. In release 1.3.1 the spares stand in free sites of the released databases that the base's wiring leaves clear, each group of two spares with its own tie cell, and the only new wiring is the tie nets. Ports, pins, pin order, outline, clock tree, the place of every cell and the wire of every net of release 1.2 are unchanged (sign-off's frozen check at both levels, and ``scripts/spare_moves.py``). The spare set is described in :doc:`specification`, section Spare cells.
 
 .. list-table:: What chip integration sees
    :header-rows: 1
 
    * - Item
      - Release 1.2
-     - Release 1.3
+     - Release 1.3.1
    * - function, registers, identification
      - as release 1.2
      - unchanged
@@ -25,19 +25,22 @@ Release 1.3 adds spare cells to both levels of release 1.2 and changes no functi
      - written anew from the spare databases
    * - cells added
      - none
-     - 195 in the tile and 345 in the top, spares and tie cells
+     - 273 in the tile and 483 in the top, spares and tie cells
+   * - nets added, none of release 1.2 routed again
+     - none
+     - 104 tie nets in the tile and 184 in the top
    * - timing, power and IR drop
      - see release 1.2
      - every limit holds, with the figures of the README's table
 
-The figures in the sections below are those of release 1.2 (runs eco-4 and tile-9). On the spare levels of release 1.3 (runs top-spare-3 and tile-spare-3) they are the same except for these small shifts: the tile's own drop is 0.727% on VDD and 0.682% on VSS (0.726% and 0.681% before), the worst placement stays at 2.017% on VSS of tile 5 (2.522% at 1.25 times, 2.521% before), flat insertion is 499.0 ps at SS func and 551.3 ps at SS shift with 48.7 ps of skew, the clock reference of mode shift at TT is 403.1 ps (403.0 ps before), and the top's leakage at TT is 85.68 uW (85.61 uW before). The clock reference of mode func, the power of 128.2 mW, the scan chains and the pins are unchanged.
+The figures in the sections below are those of release 1.2 (runs eco-4 and tile-9). On the spare levels of release 1.3.1 they are the same except for the small shifts that the README's table gives.
 
 The netlists of both levels now hold the spare cells and their tie cells. The spare outputs are open, and a netlist reader that flags floating outputs will list them. The spares carry no function, so no simulation of the chip is changed by them.
 
 Spare-cell map
 ~~~~~~~~~~~~~~
 
-The map of each level, ``doc/spares/xbar_tile.csv`` and ``doc/spares/xbar_top.csv``, gives every spare's name, cell, function, cluster, centre in the level's coordinates and status. It is written by ``make spare-maps`` from the level's final DEF (``scripts/spare_map.py``). A spare is unused while each of its inputs is on its cluster's tie net and its output is open.
+The map of each level, ``doc/spares/xbar_tile.csv`` and ``doc/spares/xbar_top.csv``, gives every spare's name, cell, function, cluster, centre in the level's coordinates and status. It is written by ``make spare-maps`` from the level's final DEF (``scripts/spare_map.py``). A spare is unused while each of its inputs is on its group's tie net and its output is open.
 
 A metal-only change starts from the cell function and the place where it is needed:
 
@@ -45,7 +48,7 @@ A metal-only change starts from the cell function and the place where it is need
 
    scripts/nearest_spare.py build/xbar_top_spare/6_final.def nand2 704.0 44.0 --count 3
 
-lists the nearest unused spares of that function with their distance. The change then moves the spare's inputs from the tie net to the functional nets, connects its output, and routes only those nets in the metal and via layers. The base layers of the level stay as released, which sign-off's frozen check can confirm with ``keep = ["base_layers"]`` against the release 1.3 database. A fix inside a tile changes the tile's GDS and views and is seen by the top through them, like any tile change.
+lists the nearest unused spares of that function with their distance. The change then moves the spare's inputs from the tie net to the functional nets, connects its output, and routes only those nets in the metal and via layers. The base layers of the level stay as released, which sign-off's frozen check can confirm with ``keep = ["base_layers"]`` against the release 1.3.1 database. A used spare's tie cell stays in place and keeps driving the inputs of the group's other spare. A fix inside a tile changes the tile's GDS and views and is seen by the top through them, like any tile change.
 
 Release 1.2
 -----------
@@ -365,6 +368,6 @@ Each Liberty corner is written by ``write_timing_model`` in an OpenROAD session 
 Open items
 ----------
 
-Release 1.3 meets every limit of both levels, and flat timing of the spare tiles and the spare top together passes (setup +3.0 ps at SS, hold +6.2 ps at FF). It is not signed off, because the goal on routed nets of each spare level, set from the plan at the tie nets alone, is missed: the detailed router also moved the wires of neighbouring nets (121 nets in the tile, 425 in the top). These rows stand in ``signoff/pending`` and concern the size of the change only. The clock reference figures in the table count the top's own registers, as sign-off does. A neighbour that is aligned to them sees the tiles' registers 11.2 ps earlier at FF, as above, and the block's inputs are repaired for hold with 15 ps of lead on that reference to cover it.
+Release 1.3.1 is signed off at both levels, and flat timing of the spare tiles and the spare top together passes (setup +3.1 ps at SS, hold +6.3 ps at FF). The clock reference figures in the table count the top's own registers, as sign-off does. A neighbour that is aligned to them sees the tiles' registers 11.2 ps earlier at FF, as above, and the block's inputs are repaired for hold with 15 ps of lead on that reference to cover it.
 
 A request taken at the very edge where reset acts is lost with no response (:doc:`interface`, section Reset). This holds in both releases and is open against the rule that no port accepts a transfer while the logic behind it is in reset. It was not changed, because the ECO changes only the counters. The ECO's own figures are in the run record *Counters that clear on read*, and the review of the change is in :doc:`design_review`.

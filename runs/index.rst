@@ -446,3 +446,146 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (sign-off DRC and routing)
      - 4,245.3 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`spare_cells`
+   * - tile-spare-4
+     - 79cbfe1 and the new spare stage (attempt 1)
+     - tile, spares
+     - groups with their own tie cell at sites with three free M2 tracks, tie nets routed with the base held as special wiring (62, 37, 32, 0 markers), final, views and GDS; not signed off
+     - +14.2 (flow, SS)
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`spare_sites`
+   * - top-spare-4
+     - 79cbfe1 and the new spare stage (attempt 1)
+     - top, spares
+     - spare stage; the tie-net router stopped after 64 passes at 10 markers, run stopped
+     - -
+     - -
+     - -
+     - 0
+     - 10 (router)
+     - -
+     - :doc:`spare_sites`
+   * - tile-spare-5
+     - 79cbfe1 and the new spare stage (attempt 2)
+     - tile, spares
+     - spare stage with two free tracks and one crossing every tied pin; tie-net router at 3 markers after 14 passes, run stopped
+     - -
+     - -
+     - -
+     - 0
+     - 3 (router)
+     - -
+     - :doc:`spare_sites`
+   * - top-spare-5
+     - 79cbfe1 and the new spare stage (attempt 2)
+     - top, spares
+     - as tile-spare-5; tie-net router at 20 markers after 11 passes, run stopped
+     - -
+     - -
+     - -
+     - 0
+     - 20 (router)
+     - -
+     - :doc:`spare_sites`
+   * - tile-spare-6
+     - 79cbfe1 and the new spare stage (attempt 3, no check round)
+     - tile, spares
+     - spare stage with the flops' M2 shapes clear of base wires, final, views, GDS and sign-off, SIGNOFF FAIL on routing (4 M2 corner-spacing markers)
+     - +14.2
+     - 0.0
+     - +5.4
+     - 0
+     - 4 (sign-off routing)
+     - -
+     - :doc:`spare_sites`
+   * - top-spare-6
+     - 79cbfe1 and the new spare stage (attempt 3, no check round)
+     - top, spares
+     - as tile-spare-6 on tile-spare-6, repair (no change), final, GDS and sign-off, SIGNOFF FAIL on routing (28 markers), DRC (10, M2.S.6) and goals (the obsolete pending row)
+     - +9.2
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 28 (sign-off routing)
+     - -
+     - :doc:`spare_sites`
+   * - tile-spare-7
+     - 3a3ac22 (release 1.3.1), development build
+     - tile, spares
+     - spare stage with a check round (2 rounds), final, views, GDS and sign-off; every check passes, goals failing only on the pending row that the run made obsolete, which was then removed
+     - +14.2
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 2,926.9
+     - :doc:`spare_sites`
+   * - top-spare-7
+     - 3a3ac22 (release 1.3.1), development build
+     - top, spares
+     - spare stage with a check round (2 rounds) on tile-spare-7, repair (no change), final, GDS and sign-off; every check passes but levels, which read the development tile run
+     - +9.2
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,251.3 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`spare_sites`
+   * - tile-11
+     - 3a3ac22 (release 1.3.1, clean checkout)
+     - tile
+     - release 1.1's tile rebuilt to its final database, views and GDS as the spare stage's start; netlist and DEF equal to release 1.1's digests; not signed off on its own
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`spare_sites`
+   * - top-19
+     - 3a3ac22 (release 1.3.1, clean checkout)
+     - top
+     - release 1.1's top rebuilt to its final database and GDS as the ECO's start; netlist and DEF equal to release 1.1's digests; not signed off on its own
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`spare_sites`
+   * - eco-6
+     - 3a3ac22 (release 1.3.1, clean checkout)
+     - top, ECO of release 1.2
+     - the ECO of release 1.2 on run top-19, to its final database and GDS as the spare stage's start; netlist and DEF equal to release 1.2's digests; not signed off on its own
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`spare_sites`
+   * - tile-spare-8
+     - 3a3ac22 (release 1.3.1, clean checkout)
+     - tile, spares
+     - spares on run tile-11 (2 check rounds), final, views, GDS and sign-off, SIGNOFF PASS; netlist and DEF equal to the committed digests
+     - +14.2
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 2,926.9
+     - :doc:`spare_sites`
+   * - top-spare-8
+     - 3a3ac22 (release 1.3.1, clean checkout)
+     - top, spares
+     - spares on run eco-6 with the views of tile-spare-8 (2 check rounds), repair (no change), final, GDS and sign-off, SIGNOFF PASS; every own check passes
+     - +9.2
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,251.3 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`spare_sites`

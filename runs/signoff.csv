@@ -19,18 +19,18 @@ xbar_tile-spare,bench_bank_write_pct,100
 xbar_tile-spare,bench_cycles,4076
 xbar_tile-spare,bench_steady_end_ns,3626.1
 xbar_tile-spare,bench_steady_start_ns,30.6
-xbar_tile-spare,cell_area_um2,2923.49
+xbar_tile-spare,cell_area_um2,2926.91
 xbar_tile-spare,core_area_um2,5282.86
 xbar_tile-spare,die_area_um2,5393.43
 xbar_tile-spare,excepted_endpoints,0
 xbar_tile-spare,exceptions,2
-xbar_tile-spare,hold_slack_ns,0.005431
+xbar_tile-spare,hold_slack_ns,0.005435
 xbar_tile-spare,period_ns,0.941
-xbar_tile-spare,power_mw,13.7395
-xbar_tile-spare,setup_slack_ns,0.01411
+xbar_tile-spare,power_mw,13.74
+xbar_tile-spare,setup_slack_ns,0.014183
 xbar_tile-spare,synth_cells,15832
 xbar_tile-spare,timed_endpoints,18940
-xbar_tile-spare,wire_length_um,123372
+xbar_tile-spare,wire_length_um,123335
 xbar_top,bench_bank_write_pct,100
 xbar_top,bench_cycles,4076
 xbar_top,bench_steady_end_ns,3626.1
@@ -69,16 +69,16 @@ xbar_top-spare,bench_bank_write_pct,100
 xbar_top-spare,bench_cycles,4074
 xbar_top-spare,bench_steady_end_ns,3626.1
 xbar_top-spare,bench_steady_start_ns,30.6
-xbar_top-spare,cell_area_um2,4245.27
+xbar_top-spare,cell_area_um2,4251.31
 xbar_top-spare,core_area_um2,63265.5
 xbar_top-spare,die_area_um2,64094.1
 xbar_top-spare,excepted_endpoints,4
 xbar_top-spare,exceptions,8
-xbar_top-spare,hold_slack_ns,0.007948
+xbar_top-spare,hold_slack_ns,0.007919
 xbar_top-spare,max_delays_ns,2.941
 xbar_top-spare,period_ns,0.941
-xbar_top-spare,power_mw,128.232
-xbar_top-spare,setup_slack_ns,0.009291
+xbar_top-spare,power_mw,128.236
+xbar_top-spare,setup_slack_ns,0.009154
 xbar_top-spare,synth_cells,20711
 xbar_top-spare,timed_endpoints,28746
-xbar_top-spare,wire_length_um,353235
+xbar_top-spare,wire_length_um,353062

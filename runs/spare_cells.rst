@@ -189,3 +189,5 @@ Not checked
 Holding every other net as special wiring was tried only in a session that read the routed database. A scratch session read from the DEF, whose routes of the tie nets would then be spliced back, was not tried, and the 18 shorts of that trial lie where held M2 wires cover spare pins, which such a session would not change by itself.
 
 No fix has yet been made with a spare, so the claim that a change needs the metal and via layers alone rests on the spares' ties and free pins, not on a routed fix. The rerouted scan-enable nets were timed by sign-off in both modes like every other net, but no run compared their slew before and after.
+
+Release 1.3 is replaced by release 1.3.1, whose record is :doc:`spare_sites`. That record's cause analysis also corrects one figure above: 4 of the 198 scan-enable nets that the top's stage routed anew came back on identical wires, so the router moved 185 further base nets, not 181.

@@ -4,17 +4,19 @@ Waiheke-XBAR is the 32-port shared-buffer write crossbar of one pipe of a 12.8 T
 
 ![Routed top](doc/images/xbar_top.png)
 
-The routed top of release 1.3 (run top-spare-3), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
+The routed top of release 1.3.1 (run top-spare-8), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
 
 ![Routed tile](doc/images/xbar_tile.png)
 
-The routed tile of release 1.3 (run tile-spare-3), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
+The routed tile of release 1.3.1 (run tile-spare-8), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
 
-## Release 1.3
+## Release 1.3.1
 
-Release 1.3 is commit 5b26093. It adds spare cells to both levels of release 1.2 and changes no function: 169 spares and 26 tie cells in 13 clusters over the tile, and 299 spares and 46 tie cells in 23 clusters over the top, 15 in the top region at the east end and one in the spine under each tile (`doc/specification.rst`, section Spare cells). The spares go into free sites of the released final databases, so no cell of release 1.2 moved. The new wiring is the tie nets and the wires of the neighbouring nets that the router moved to make room for them. The spare-cell maps are `doc/spares/xbar_tile.csv` and `doc/spares/xbar_top.csv`, and `scripts/nearest_spare.py` finds the nearest unused spare of a function for a metal-only fix (`doc/integration.rst`, section Release 1.3). The record is `runs/spare_cells.rst`.
+Release 1.3.1 is commit 3a3ac22. It adds spare cells to both levels of release 1.2 and changes no function: 169 spares and 104 tie cells in 13 clusters over the tile, and 299 spares and 184 tie cells in 23 clusters over the top, 15 in the top region at the east end and one in the spine under each tile (`doc/specification.rst`, section Spare cells). Each cluster's spares stand in eight groups, each a row of spare, tie cell and spare with a tie net of its own, sited where the routed base leaves room for their shapes and their tie wire. The tie nets are routed in a session that holds every other net as special wiring, so no cell and no wire of release 1.2 moved. The spare-cell maps are `doc/spares/xbar_tile.csv` and `doc/spares/xbar_top.csv`, and `scripts/nearest_spare.py` finds the nearest unused spare of a function for a metal-only fix (`doc/integration.rst`, section Release 1.3.1). The record is `runs/spare_sites.rst`.
 
-**Release 1.3 is not signed off.** From a clean checkout, `make signoff` rebuilt releases 1.1 and 1.2, added the spares and ran sign-off on both spare levels: SIGNOFF OPEN for the spare tile (run tile-spare-3) and for the spare top (run top-spare-3), and every own check passed. `signoff run --release`, which counts no pending row, gives SIGNOFF FAIL at both levels on the same goal and, at the top, on the open tile. The rebuilt tile and top of release 1.1 and the ECO's top of release 1.2 equal their committed digests. Every limit of both levels holds. What stays open is the goal on routed nets, set from the plan at the tie nets alone: the detailed router also moved the wires of neighbouring nets (121 nets in the tile against 26, 425 in the top against 46), and the top is open with the tile. The rows stand in `signoff/pending`. The digests of every released level's final netlist and DEF are committed in `release/digests/`, and sign-off's rebuilt check compared the rebuilt levels with them.
+From a clean checkout, `make signoff` rebuilt releases 1.1 and 1.2, added the spares and gave **SIGNOFF PASS** for the spare tile (run tile-spare-8) and the spare top (run top-spare-8), and every own check passed. `signoff run --release` passed both, and `make handoff` wrote the views from the spare databases. The rebuilt levels of releases 1.1 and 1.2 and both spare levels equal their committed digests in `release/digests/`. `signoff/pending` is empty.
+
+Release 1.3 (commit 5b26093) had the same spares, sited in free sites alone with two tie cells a cluster. It was not signed off, because the router moved the wires of 95 neighbouring nets in the tile and 379 in the top (`runs/spare_cells.rst`).
 
 ## Release 1.2
 
@@ -30,36 +32,36 @@ The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.1 ps, hold +5.4 ps | tile-spare-3 |
-| | | top: setup +9.3 ps at SS, hold +7.9 ps at FF | top-spare-3 |
+| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-spare-8 |
+| | | top: setup +9.2 ps at SS, hold +7.9 ps at FF | top-spare-8 |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | constraints/ |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | early check, ci |
 | bank_write_pct at full load | 100 | 100.0 | bench run workload |
 | First word to its bank | within 6 cycles of the start decision | 5 cycles, asserted in every run | bench |
 | Tile size (estimate) | 21,500 cells | 15,832 cells at D = 11 | first synthesis |
-| Top size (estimate) | 12,500 cells | 20,711 cells (20,565 in release 1.1) | top-spare-3 |
-| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | top-spare-3, tile-spare-3 |
+| Top size (estimate) | 12,500 cells | 20,711 cells (20,565 in release 1.1) | top-spare-8 |
+| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | top-spare-8, tile-spare-8 |
 | Tile utilization | 52% | 50.8% at floorplan, 51.2% placed, 73.44 um square | tile-5 |
-| Channels between tiles | at most 12 um | 10.368 um | top-spare-3 |
-| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-spare-3 |
-| Tile static IR drop | 0.8% | 0.727% VDD, 0.682% VSS, fed at the 77 M7 cuts of each net | tile-spare-3 |
-| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | top-spare-3 |
-| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.522% at 1.25 times), tile 5 on VSS | top-spare-3, tile-spare-3, own check |
-| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | top-spare-3 |
-| Insertion and skew, flat | 600 ps, 100 ps | 499.0 ps and 48.7 ps at SS func, 551.3 ps at SS shift | top-spare-3, flat timing |
-| Setup and hold, flat | 0 ps | setup +3.0 ps at SS, hold +6.2 ps at FF | top-spare-3, flat timing |
-| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | top-spare-3, sign-off |
-| SLVT share | 28% a level | top 4.7%, tile 1.2% | top-spare-3, tile-spare-3 |
-| Reset on the final netlists | no unknown control output | RESET SIM PASS | top-spare-3 |
-| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins, from the spare databases | top-spare-3, tile-spare-3 |
+| Channels between tiles | at most 12 um | 10.368 um | top-spare-8 |
+| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-spare-8 |
+| Tile static IR drop | 0.8% | 0.727% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-spare-8 |
+| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | top-spare-8 |
+| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.521% at 1.25 times), tile 5 on VSS | top-spare-8, tile-spare-8, own check |
+| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | top-spare-8 |
+| Insertion and skew, flat | 600 ps, 100 ps | 499.0 ps and 48.7 ps at SS func, 551.3 ps at SS shift | top-spare-8, flat timing |
+| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | top-spare-8, flat timing |
+| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | top-spare-8, sign-off |
+| SLVT share | 28% a level | top 4.7%, tile 1.2% | top-spare-8, tile-spare-8 |
+| Reset on the final netlists | no unknown control output | RESET SIM PASS | top-spare-8 |
+| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins, from the spare databases | top-spare-8, tile-spare-8 |
 | ECO size | goals set from the first patch | 170 cells added, 96 removed, 0 moved, 472 nets routed again | eco-4, frozen check |
 | Counter reads | every event counted once | twelve directed tests and eight planted faults of the changed lines, all caught | bench of release 1.2 |
-| Spare cells | about 1% of each level's placed cells | 169 spares and 26 tie cells in the tile, 299 and 46 in the top | tile-spare-3, top-spare-3 |
-| Spare insertion | goals set from the plan: spares and ties added, none removed or moved, only tie nets routed | 195 and 345 cells added, 0 removed, 0 moved; 121 nets routed in the tile against 26 and 425 in the top against 46 (open) | tile-spare-3, top-spare-3, frozen check |
+| Spare cells | about 1% of each level's placed cells | 169 spares and 104 tie cells in the tile, 299 and 184 in the top | tile-spare-8, top-spare-8 |
+| Spare insertion | goals set from the plan: spares and ties added, none removed, moved or resized, only the new tie nets routed | 273 and 483 cells added, 0 removed, 0 moved, 0 resized; 104 nets routed in the tile and 184 in the top, all of them tie nets | tile-spare-8, top-spare-8, frozen check |
 
 ### Closed
 
-- Spare cells (release 1.3): both levels carry spares in free sites of their released databases, tied low through tie cells of their own cluster, off the clock tree and the scan chains, with no cell of release 1.2 moved. Every limit of both levels holds with them.
+- Spare cells (release 1.3.1): both levels carry spares in sites of their released databases that the base's wiring leaves clear, tied low through a tie cell of their own group, off the clock tree and the scan chains. No cell and no wire of release 1.2 moved, and both spare levels are signed off.
 - Counter reads (release 1.2): a read clears the counter and keeps the increment of its edge, so reads add up to every event. The gate-level patch is proved register by register before layout, and sign-off proves the final netlist against the patched RTL.
 - Flat timing: the tile's views held its input checks at nominal delay, so the top saw 6.4 ps more hold at a tile's pin than flat timing did. With the derates in the views, flat hold went from -0.3 ps (release 1.0) to +6.3 ps.
 - Clock reference: the ECO holds the trunk of the detailed-routing stage while it routes the nets that it changes, and the mean arrival at the top's registers went from 471.5 ps to 446.4 ps at SS.
@@ -68,7 +70,9 @@ The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (
 
 ### Open
 
-Three rows stand in `signoff/pending`, and release 1.3 is therefore not signed off. The goal on routed nets of each spare level was set from the plan at the tie nets alone (26 in the tile, 46 in the top). The detailed router also moved the wires of neighbouring nets around the new cells, 121 nets in all in the tile and 425 in the top, where the stage also routes anew 198 scan-enable nets beside the clusters to get past DRT-1231. The top's levels check is open because the tile's run is open. Every limit of both levels holds (`runs/spare_cells.rst`).
+`signoff/pending` is empty. No fix has yet been made with a spare.
+
+Release 1.4, a metal-only change of the top on the spares of release 1.3.1, is in preparation. Its RTL, model and bench patches are in `eco/metal/`, and `make metal-bench` and `make metal-faults` run its bench and planted faults (`doc/interface.rst`, sections Configuration and Reset). The gate-level patch, the layout and its sign-off have not been made, so findings C1 and C4 stay open in every released block.
 
 Firmware cannot read the release from the block, since the changes keep the identification register as it was, and a configuration request taken at the very edge where reset acts is lost with no response in every release (`doc/design_review.rst`, findings C1 and C4). The mean clock arrival over every register of the block, the tiles' included, lies 11.2 ps before the mean over the top's own registers at FF (304.7 ps in flat timing against 315.9 ps in sign-off, both midway between early and late). The ECO covers that for input hold with a fixed lead of 15 ps on the reference that sign-off uses, and `doc/integration.rst` gives both figures to chip integration.
 

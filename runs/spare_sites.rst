@@ -311,6 +311,18 @@ Release 1.3.1 is commit 3a3ac22. A clean checkout of it, with an empty build fol
 
 The spare stages of the release run chose the same sites, needed the same two rounds and named the same groups in their first check round as the development runs tile-spare-7 and top-spare-7, and their netlists and DEFs equal the digests committed from those runs. The top's repair stage found nothing to do (no change: setup 9.2 ps, hold 7.9 ps). Both planted faults of ``xbar_top-spare`` failed the bench as they must: ``bench_missing_bank_write`` and ``bench_ready_low_while_response_held``, which only the ready rule in ``finish_run`` sees (:doc:`../doc/verification`).
 
+.. image:: ../doc/images/xbar_tile_spares.png
+   :width: 300
+
+The spare tile of run tile-spare-8 with its 273 new cells in red (``scripts/eco_picture.py``, from the final DEF).
+
+.. image:: ../doc/images/xbar_top_spares.png
+   :width: 600
+
+The spare top of run top-spare-8 with its 483 new cells, the 15 clusters of the top region at the east end and one in the spine under each tile.
+
+The digests of both spare levels in ``release/digests/`` replace those of release 1.3 (commit 5b26093), and the spare-cell maps ``doc/spares/xbar_tile.csv`` and ``doc/spares/xbar_top.csv`` were written again by ``make spare-maps``, equal in the development build and the release run.
+
 Not checked
 -----------
 

@@ -4,6 +4,8 @@ SHELL := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export RTL_LIST ?= rtl/files.f
+# Python with the klayout module, for the GDS and picture scripts
+PYTHON_EXE ?= python3
 THREADS := 8
 OPENROAD := nice openroad -no_init -exit -threads $(THREADS)
 YOSYS := TMPDIR=/tmp nice yosys
@@ -419,6 +421,104 @@ $(TOP_SPARE)/gds.hash: $(TOP_SPARE)/6_final.def $(TILE_SPARE)/6_final.gds FORCE
 $(TOP_SPARE)/6_final.gds: $(TOP_SPARE)/gds.hash
 	$(call stream_gds,xbar_top_spare,$(TOP_SPARE),xbar_top,$(TOP_LEFS),$(TOP_SPARE_GDS))
 
+# metal change of release 1.4 on the spare top
+# The patched sources of build/metal are synthesized, the patch is found on
+# the spare top's final netlist and mapped onto its spares, and the stage
+# rewires and routes it in metal alone. An identification read needs index
+# 0, which uniform random values give in one pattern of 256, so the search
+# holds the index bits of the request register mostly at 0.
+METAL_TOP := build/xbar_top_metal
+METAL_BIAS := u_config.request[23:16]=0:0.92
+
+.PHONY: synth-metal patch-metal final-metal gds-metal
+
+synth-metal: $(METAL_TOP)/1_synth.v
+patch-metal: $(METAL_TOP)/patch.json
+final-metal: $(METAL_TOP)/6_final.odb
+gds-metal: $(METAL_TOP)/6_final.gds
+
+$(METAL_TOP)/1_synth.hash: $(METAL_SOURCE)/rtl/files.f FORCE
+	@mkdir -p $(METAL_TOP)
+	@scripts/stage_hash.sh $@ @$(METAL_SOURCE)/rtl/files.f flow/lib/synth.tcl flow/lib/platform.tcl \
+		flow/xbar_top/setup.tcl $(TOOLS)
+
+$(METAL_TOP)/1_synth.v: $(METAL_TOP)/1_synth.hash
+	$(call run_spare_stage,xbar_top,$(METAL_TOP),RTL_LIST=$(METAL_SOURCE)/rtl/files.f $(YOSYS) -c flow/lib/synth.tcl,1_synth)
+
+# slack and arrival of every pin of the spare top, for the choice of the
+# pins where the spares join
+$(METAL_TOP)/metal_timing.hash: $(TOP_SPARE)/6_final.odb $(TOP_SPARE)/6_final.spef $(TILE_SPARE)/xbar_tile_SS.lib \
+		$(TILE_SPARE)/xbar_tile_FF.lib FORCE
+	@mkdir -p $(METAL_TOP)
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/metal_timing.tcl flow/xbar_top/spares.tcl \
+		$(TOP_SPARE_BACK_END)
+
+$(METAL_TOP)/metal_timing.txt: $(METAL_TOP)/metal_timing.hash
+	$(call run_spare_stage,xbar_top,$(METAL_TOP),BASE_DIR=$(TOP_SPARE) $(TOP_SPARE_OPENROAD) flow/xbar_top/metal_timing.tcl,metal_timing)
+
+$(METAL_TOP)/patch.hash: $(ECO_TOP)/1_synth.v $(METAL_TOP)/1_synth.v $(TOP_SPARE)/6_final.v $(TOP_SPARE)/6_final.def \
+		$(METAL_TOP)/metal_timing.txt FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) scripts/metal_patch.py scripts/eco_patch.py scripts/nearest_spare.py \
+		scripts/spare_def.py checks/netlist.py checks/cell_models.py $(TOOLS) "=$(METAL_BIAS)"
+
+$(METAL_TOP)/patch.json: $(METAL_TOP)/patch.hash
+	$(call run_spare_stage,xbar_top,$(METAL_TOP),scripts/metal_patch.py $(ECO_TOP)/1_synth.v $(METAL_TOP)/1_synth.v \
+		$(TOP_SPARE)/6_final.v $(TOP_SPARE)/6_final.def $(METAL_TOP)/metal_timing.txt $@.tmp --bias '$(METAL_BIAS)',patch)
+	@mv $@.tmp $@
+
+$(METAL_TOP)/5_metal.hash: $(METAL_TOP)/patch.json $(TOP_SPARE)/6_final.odb $(TOP_SPARE)/6_final.spef \
+		$(TILE_SPARE)/xbar_tile_SS.lib $(TILE_SPARE)/xbar_tile_FF.lib FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/metal.tcl flow/lib/metal_route.tcl $(SPARE_SCRIPTS) \
+		flow/xbar_top/spares.tcl $(TOP_SPARE_BACK_END) $(TOP_LEFS)
+
+$(METAL_TOP)/5_metal.odb $(METAL_TOP)/5_metal.spef &: $(METAL_TOP)/5_metal.hash
+	$(call run_spare_stage,xbar_top,$(METAL_TOP),BASE_DIR=$(TOP_SPARE) METAL_PATCH=$(METAL_TOP)/patch.json \
+		METAL_LEFS="$(TOP_LEFS)" SPARE_LEFS="$(TOP_LEFS)" $(TOP_SPARE_OPENROAD) flow/xbar_top/metal.tcl,5_metal)
+
+# No repair step runs on a metal change, so the stage's database goes on to
+# the final stage as it is.
+$(METAL_TOP)/5_eco.odb: $(METAL_TOP)/5_metal.odb
+	cp $< $@
+
+$(METAL_TOP)/6_final.hash: $(METAL_TOP)/5_eco.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/final.tcl $(TOP_SPARE_BACK_END)
+
+$(METAL_TOP)/6_final.odb $(METAL_TOP)/6_final.def $(METAL_TOP)/6_final.v $(METAL_TOP)/6_final.spef \
+		$(METAL_TOP)/6_final.sdc &: $(METAL_TOP)/6_final.hash
+	$(call run_spare_stage,xbar_top,$(METAL_TOP),$(TOP_SPARE_OPENROAD) flow/xbar_top/final.tcl,6_final)
+
+$(METAL_TOP)/gds.hash: $(METAL_TOP)/6_final.def $(TILE_SPARE)/6_final.gds FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) \
+		"=$(shell klayout -v)"
+
+$(METAL_TOP)/6_final.gds: $(METAL_TOP)/gds.hash
+	$(call stream_gds,xbar_top_metal,$(METAL_TOP),xbar_top,$(TOP_LEFS),$(TOP_SPARE_GDS))
+
+# layers of the metal change
+# The GDS of the spare top and of the change may differ only in metal and
+# via layers, and the report lists the masks that a re-spin of the change
+# needs. The spare stage placed cells, so its GDS against the ECO's must
+# fail the same check.
+METAL_MASKS := M1,M2,M3,M4,M5,M6,M7,M8,M9,V1,V2,V3,V4,V5,V6,V7,V8,V9
+GDS_CASES := build/checks/gds_cases
+
+.PHONY: check-gds-layers check-gds-layers-cases
+
+check-gds-layers: $(TOP_SPARE)/6_final.gds $(METAL_TOP)/6_final.gds
+	@mkdir -p $(METAL_TOP)/reports
+	$(PYTHON_EXE) scripts/gds_layers.py $(TOP_SPARE)/6_final.gds $(METAL_TOP)/6_final.gds --top xbar_top \
+		--allow $(METAL_MASKS) --report $(METAL_TOP)/reports/gds_layers.txt
+
+check-gds-layers-cases: $(ECO_TOP)/6_final.gds $(TOP_SPARE)/6_final.gds
+	@mkdir -p $(GDS_CASES)
+	@if $(PYTHON_EXE) scripts/gds_layers.py $(ECO_TOP)/6_final.gds $(TOP_SPARE)/6_final.gds --top xbar_top \
+			--allow $(METAL_MASKS) > $(GDS_CASES)/spare_cells.log 2>&1; then \
+		echo "spare_cells: passed, but it must fail"; exit 1; \
+	fi
+	@grep -qF "not allowed: well well.PIN fin P_SUB.PIN GATE" $(GDS_CASES)/spare_cells.log \
+		|| { tail -3 $(GDS_CASES)/spare_cells.log; echo "spare_cells: failed for another reason"; exit 1; }
+	@echo "spare_cells: fails as it must"; tail -2 $(GDS_CASES)/spare_cells.log
+
 # spare cell maps of both levels
 SPARE_TOOLS := scripts/spare_map.py scripts/spare_def.py
 SPARE_CASES := build/checks/spare_cases
@@ -431,7 +531,9 @@ doc/spares/xbar_tile.csv: $(TILE_SPARE)/6_final.def $(SPARE_TOOLS)
 	@mkdir -p $(@D)
 	scripts/spare_map.py $< $@
 
-doc/spares/xbar_top.csv: $(TOP_SPARE)/6_final.def $(SPARE_TOOLS)
+# The top's map is that of release 1.4, which marks the spares that the
+# metal change uses and the pins that they now drive.
+doc/spares/xbar_top.csv: $(METAL_TOP)/6_final.def $(SPARE_TOOLS)
 	@mkdir -p $(@D)
 	scripts/spare_map.py $< $@
 
@@ -497,6 +599,9 @@ ci-flow:
 # the early constraint checks of both levels, and the floorplan check
 # coverage joined at RTL freeze
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
+# The metal change alters two lines of the configuration unit, whose faults
+# the release run plants, so CI runs its bench alone.
+SIGNOFF_CI_METAL_CHECKS := lock,design,bench
 SIGNOFF_JOBS := 8
 
 .PHONY: ci ci-function ci-early test
@@ -505,12 +610,14 @@ test: ci
 
 ci: ci-function ci-flow ci-early
 
-ci-function: eco-source
+ci-function: eco-source metal-source
 	signoff run signoff/xbar_tile.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_function
 	signoff run signoff/xbar_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
 	signoff run signoff/xbar_top_eco.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_eco_function
+	signoff run signoff/xbar_top_metal.toml --only $(SIGNOFF_CI_METAL_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_metal_function
 	signoff validate signoff/xbar_tile_spare.toml
 	signoff validate signoff/xbar_top_spare.toml
+	signoff validate signoff/xbar_top_metal.toml
 
 ci-early: ci-flow synth-top
 	signoff run signoff/xbar_tile.toml --early $(TILE)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_early
@@ -519,7 +626,7 @@ ci-early: ci-flow synth-top
 # digests of the final netlist and DEF of each released level
 # Sign-off's rebuilt check compares the committed copies with fresh ones, so
 # commit-digests copies them unchanged.
-DIGEST_LEVELS := xbar_tile xbar_top xbar_top_eco xbar_tile_spare xbar_top_spare
+DIGEST_LEVELS := xbar_tile xbar_top xbar_top_eco xbar_tile_spare xbar_top_spare xbar_top_metal
 DIGESTS := $(foreach level,$(DIGEST_LEVELS),build/digests/$(level).sha256)
 
 .PHONY: digests commit-digests
@@ -534,21 +641,32 @@ commit-digests: $(DIGESTS)
 	cp $(DIGESTS) release/digests/
 
 # the project's own checks on the final netlists, run after sign-off
-# The released levels are the spare ones.
+# The released levels are the spare tile and the metal change's top.
 FINAL_TILE := $(TILE_SPARE)
-FINAL_TOP := $(TOP_SPARE)
-FINAL_TOP_SIGNOFF := build/signoff/xbar_top-spare
+FINAL_TOP := $(METAL_TOP)
+FINAL_TOP_SIGNOFF := build/signoff/xbar_top-metal
 FINAL_TILE_SIGNOFF := build/signoff/xbar_tile-spare
 FINAL_TILE_NETLIST := $(FINAL_TILE)/6_final.v
 FINAL_TOP_NETLIST := $(FINAL_TOP)/6_final.v
 
-.PHONY: own-checks check-reset check-scan check-slvt check-reset-rtl signoff
+.PHONY: own-checks check-reset check-reset-cases check-scan check-slvt check-reset-rtl signoff
 
 check-reset-rtl:
 	checks/reset_sim/run.sh
 
+# The released top is that of release 1.4, which holds cfg_in_ready low in
+# the cycle before reset acts. The spare top of release 1.3.1 must fail
+# that rule.
 check-reset:
-	checks/reset_sim/run.sh $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
+	checks/reset_sim/run.sh --early-ready $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
+
+check-reset-cases: $(TOP_SPARE)/6_final.v $(FINAL_TILE_NETLIST)
+	@if checks/reset_sim/run.sh --early-ready $^ > build/checks/reset_early_case.log 2>&1; then \
+		echo "early_ready: passed on release 1.3.1, but it must fail"; exit 1; \
+	fi
+	@grep -qE "^unknown: cfg_in_ready: .* first at edge A\+3," build/checks/reset_early_case.log \
+		|| { tail -5 build/checks/reset_early_case.log; echo "early_ready: failed for another reason"; exit 1; }
+	@echo "early_ready: fails as it must"; grep -h "cfg_in_ready" build/checks/reset_early_case.log
 
 check-scan:
 	checks/scan_shift/run.py $(FINAL_TILE_NETLIST)
@@ -619,16 +737,17 @@ signoff/xbar_tile.sources.toml: $(TOP)/6_final.odb scripts/tile_sources.tcl
 own-checks: check-reset check-scan check-slvt check-flat-timing check-ir-placements
 
 # the whole sign-off: both levels to GDS, the counter ECO on the base top,
-# the spares on the tile and the ECO's top, digests of every released
-# level, sign-off of the spare tile and then the spare top, then the own
-# checks on the spare levels
+# the spares on the tile and the ECO's top, the metal change on the spare
+# top, digests of every released level, sign-off of the spare tile and then
+# the metal change's top, then the own checks on those two levels
 # Each level's figures go into runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile gds-tile final-top gds-top signoff/xbar_top.bumps.toml \
 		signoff/xbar_tile.sources.toml final-eco gds-eco signoff/xbar_top_eco.removed.toml
-	$(MAKE) --no-print-directory final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare digests
+	$(MAKE) --no-print-directory final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare
+	$(MAKE) --no-print-directory final-metal gds-metal check-gds-layers digests
 	signoff run signoff/xbar_tile_spare.toml -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/xbar_top_spare.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/xbar_top_metal.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) --no-print-directory -k own-checks
 
 # pictures of the final layouts for the documents, drawn from the DEF
@@ -645,6 +764,8 @@ pictures: $(FINAL_TILE)/6_final.def $(FINAL_TOP)/6_final.def
 		doc/images/xbar_tile_spares.png spare_ 900
 	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt \
 		doc/images/xbar_top_spares.png spare_ 1800
+	$(PYTHON_EXE) scripts/metal_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt $(METAL_TOP)/patch.json \
+		doc/images/xbar_top_metal.png 900
 
 # hand-off views of both levels, from the folders that hold their final databases
 # The target starts no flow stage. A missing input stops it instead, so the

@@ -110,8 +110,8 @@ Release 1.2 changes the three error counters so that a read clears them (see :do
    * - C1
      - Firmware cannot tell release 1.1 from 1.2. With one refused word every 100 cycles and a read every 1,000 cycles, 1.2 returns 10, 10, 10 and 1.1 returns 10, 20, 30, and the identification register reads 0x580B in both.
      - medium
-     - No register was added, because the change keeps every other register and the identification value as they are. The interface chapter says that firmware must know the release from the chip's revision, must drop the clearing write after a read on 1.2, and that every read, a debug read too, takes its count from the statistics.
-     - not testable at the registers; the difference between the releases is covered by the directed tests below, which fail on release 1.1
+     - Closed in release 1.4. Bits 7:4 of the identification register, which read zero before, hold a revision that reads 1 (0x581B), set in metal by a spare AO22 in the input logic of the response register's bit 4. Releases 1.1 to 1.3.1 read revision 0 and cannot be told apart at the registers, as the interface chapter says. For those releases firmware must still know the release from the chip's revision and drop the clearing write after a read on 1.2.
+     - ``config``: ``config_revision`` in the bench of release 1.4, and the faults ``metal_revision_zero`` and ``metal_revision_wrong_bits``, which fail it; sign-off of ``xbar_top-metal`` proves the final netlist against the patched RTL (runs top-metal-1 and top-metal-2)
    * - C2
      - No read interval was given. At 32 events a cycle, reads loaded 2,048 cycles apart return 0xFFFF against 65,536 events, so one event is lost, and 0xFFFF cannot be told from exactly 65,535.
      - medium
@@ -125,8 +125,8 @@ Release 1.2 changes the three error counters so that a read clears them (see :do
    * - C4
      - A request handshaked exactly at the edge where reset acts (A + 4) is accepted and then lost with no response.
      - low
-     - Documented in the Reset section. An RTL fix would need reset to reach ``cfg_in_ready`` one cycle earlier, which the change does not allow. This predates release 1.2 and stays open against the rule that no port accepts a transfer while the logic behind it is in reset.
-     - ``config``: ``config_take_at_reset``
+     - Closed in release 1.4. The register that loads ``cfg_in_ready`` also takes the top's distribution register, one stage ahead of the register that acts, so ``cfg_in_ready`` is low in cycle A + 3 and no request is taken at A + 4. The change is made in metal with a spare AO22 in the input logic of that register. Releases 1.1 to 1.3.1 keep the old behaviour, which the Reset section of the interface chapter gives edge by edge.
+     - ``config``: ``config_offer_at_reset``, ``config_offer_at_release`` and ``config_ready_rule`` in the bench of release 1.4, the faults ``metal_ready_gate_on_rst`` and ``metal_ready_gate_too_early``, and the reset simulation of the final netlists with ``--early-ready``, which fails on release 1.3.1 (``make check-reset-cases``); ``config_take_at_reset`` covers releases 1.2 to 1.3.1
    * - C5
      - The Handshakes paragraph said that ``cfg_in_ready`` is high whenever the request register will be empty in the next cycle. The RTL holds it low in the cycle after a take.
      - low

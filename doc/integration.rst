@@ -3,6 +3,46 @@ Integration notes
 
 These notes are for the chip team that places the eight copies of ``xbar_top`` in the pipes of the switch ASIC. The block is a hard macro of 732.672 x 87.480 um with its own supply grid up to M9.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change of the top of release 1.3.1, and the tile is that of release 1.3.1. It closes two findings of the configuration unit (:doc:`design_review`, C1 and C4). ``cfg_in_ready`` is now low in the cycle before reset acts, so that a request can no longer be taken at the edge where reset empties the request register and be lost. The identification register now reads 0x581B, where bits 7:4 hold revision 1. Releases 1.1 to 1.3.1 read 0x580B. The rules are in :doc:`interface`, sections Configuration and Reset, and the change in :doc:`specification`, section Metal change of release 1.4.
+
+.. list-table:: What chip integration sees
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3.1
+     - Release 1.4
+   * - identification register
+     - 0x580B, revision 0
+     - 0x581B, revision 1
+   * - ``cfg_in_ready`` around reset
+     - high in cycle A + 3 when the request register is empty, so a request can be taken at A + 4 and lost
+     - low from cycle A + 3, so no request is taken at A + 4
+   * - masks of the top
+     - as handed over
+     - M1 to M5 and V1 to V4 change, every other layer is as in release 1.3.1
+   * - tile
+     - as handed over
+     - unchanged
+   * - LEF, pin order and outline of the top
+     - as handed over
+     - unchanged
+   * - GDS, netlist, SPEF and Liberty of the top
+     - as handed over
+     - written anew from the database of the change
+   * - cells
+     - spares and tie cells added to release 1.2
+     - none added, removed, moved or resized, two spares used
+   * - timing, power and IR drop
+     - see the README
+     - every limit holds, with the figures of the README's table
+
+For the chip, the change needs new masks for M1 to M5 and V1 to V4 of each copy of the block, and no other layer. M1 changes only at the landing pads of the V1 cuts where the rewired pins are reached. Firmware that must tell the releases apart reads bits 7:4 of the identification register. A value of 0 means a release up to 1.3.1, which firmware must then know from the chip's revision as before, and 1 means release 1.4. A configuration master now loses no request that the port takes as reset acts. A request that it keeps offering across reset is taken at E + 5, as before.
+
+The map ``doc/spares/xbar_top.csv`` is written from the database of release 1.4. It marks ``spare_mux2_east11`` and ``spare_mux2_east14`` as used, with the pins that they now drive, and a later change of the top starts from ``build/xbar_top_metal/6_final.def``.
+
 Release 1.3.1
 -------------
 
@@ -40,7 +80,7 @@ The netlists of both levels now hold the spare cells and their tie cells. The sp
 Spare-cell map
 ~~~~~~~~~~~~~~
 
-The map of each level, ``doc/spares/xbar_tile.csv`` and ``doc/spares/xbar_top.csv``, gives every spare's name, cell, function, cluster, centre in the level's coordinates and status. It is written by ``make spare-maps`` from the level's final DEF (``scripts/spare_map.py``). A spare is unused while each of its inputs is on its group's tie net and its output is open.
+The map of each level, ``doc/spares/xbar_tile.csv`` and ``doc/spares/xbar_top.csv``, gives every spare's name, cell, function, cluster, centre in the level's coordinates, status and, for a used spare, the pins that its output drives. It is written by ``make spare-maps`` from the level's final DEF (``scripts/spare_map.py``). A spare is unused while each of its inputs is on its group's tie net and its output is open.
 
 A metal-only change starts from the cell function and the place where it is needed:
 

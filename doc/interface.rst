@@ -300,7 +300,7 @@ Any other index returns an error.
      - staging depth
      - D
 
-The staging depth fits bits 3:0, so bits 7:4 read zero in every release before 1.4 and can hold the revision. Releases 1.1 to 1.3.1 all read revision 0 (0x580B) and cannot be told apart at the registers. Release 1.4 reads revision 1 (0x581B). Each revision bit must be driven by a tie cell of its own in the layout, so that a later metal change can step the revision by moving tie connections alone.
+The staging depth fits bits 3:0, so bits 7:4 read zero in every release before 1.4 and can hold the revision. Releases 1.1 to 1.3.1 all read revision 0 (0x580B) and cannot be told apart at the registers. Release 1.4 reads revision 1 (0x581B). In the layout of release 1.4 the revision is set by a spare AO22 cell in the input logic of bit 4 of the response register, which adds the identification read to that bit. A later metal change can step the revision by rewiring that spare or another unused one, with no change to the base layers.
 
 **Handshakes.** A request is taken at an edge at which ``cfg_in_valid`` and ``cfg_in_ready`` are both high. It is held in a request register until the first edge before which the response register was empty for a cycle. At that edge the request is executed and its response is loaded. ``cfg_out_ready`` acts only on the response register, so a response taken at edge n lets the next request execute at edge n + 1. From edge E + 4 (see Reset) until reset acts again, ``cfg_in_ready`` is high in a cycle exactly when the request register is empty in that cycle. In release 1.4 it is also low in cycle A + 3, whose closing edge resets the request register. A request taken at edge n fills the register in cycle n, so ``cfg_in_ready`` is low in that cycle and the block takes at most one request every two cycles. While a response waits with ``cfg_out_ready`` low, the block takes one more request into the request register and no further one until that request has executed. No request or response is lost under back-pressure. A response is held, unchanged, until it is taken at an edge at which ``cfg_out_valid`` and ``cfg_out_ready`` are both high.
 

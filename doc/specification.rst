@@ -9,6 +9,8 @@ The RTL is frozen at D = 11 and the outline given under Floorplan. From the free
 
 Release 1.2 is a functional ECO on the routed database of release 1.1, and it changes only the configuration unit. The error counters now clear on a read as well as on a write, and a clear keeps the increment that lands at its edge, so that successive reads count every event once. In the counters' pipeline, events are counted per group of eight ports in their own cycle and summed into a pending increment at the next edge, and the count is the base register plus that increment. A clear loads zero into the base register and leaves the pending increment to load as usual, where release 1.1 cleared both. The ECO adds no register. The behaviour at the registers is given in :doc:`interface`.
 
+Release 1.3.1 adds spare cells to both levels and changes no function. Release 1.4 is a metal-only change of the top of release 1.3.1 that uses two of its spares, and the tile is that of release 1.3.1. It holds ``cfg_in_ready`` low in the cycle before reset acts, so that no configuration request is taken at the edge where reset empties the request register, and it adds a revision field to the identification register, which reads 1. Both changes are in the configuration unit, and they are described under Metal change of release 1.4.
+
 Levels and units
 ----------------
 
@@ -507,7 +509,32 @@ Each group's site is taken from the routed database of the level. Its sites and 
 
 Each group has its own TIELOx1_ASAP7_75t_R cell between its spares, whose net holds only that group's inputs and spans a few sites on the group's M2 track, with a step to M3 where the router needs one. The logic gates and the sequential cells never share a tie cell, so that a fix on one group frees its pins without touching another net. No spare input is tied to a rail. A spare flop's clock, scan enable and scan input are tied low, so it is no clock-tree sink and stays off the 36 scan chains, and the clock gate's clock and enables are tied low. Spare outputs are left open. Spares, tie cells and tie nets are named ``spare_FUNCTION_CLUSTER``, ``spare_tie_GROUP_CLUSTER`` and ``spare_low_GROUP_CLUSTER`` (for example ``spare_nand2_core07`` and ``spare_tie_nand2_core07`` in the tile, or ``spare_flop_b_east03`` in the top), and carry dont_touch in the database so that no repair uses or resizes them. The tile has 104 tie cells and the top 184.
 
+Metal change of release 1.4
+---------------------------
+
+Release 1.4 changes the next state of two registers of the configuration unit, and each change is one AO22 spare of the top's east strip, wired in the metal and via layers alone:
+
+.. list-table:: Spares used in release 1.4
+   :header-rows: 1
+
+   * - Spare
+     - Serves
+     - Joins at
+     - Function at that pin
+   * - ``spare_mux2_east11``
+     - ``cfg_in_ready``
+     - input C of the NOR3 that feeds the register's D pin through its hold buffer
+     - the old input OR ``top_reset``, so that the register loads 0 while the top's distribution register is high
+   * - ``spare_mux2_east14``
+     - bit 4 of the response register
+     - input A of an OR5 in the input logic of that bit, which feeds nothing else
+     - the old input OR the AND of two nets of the routed netlist, so that an identification read returns revision 1 in bits 7:4
+
+The patch is found on the final netlist of release 1.3.1 by ``scripts/metal_patch.py``. The registers whose next state changed are those that Yosys cannot prove equal between the synthesis of release 1.2 and that of release 1.4. For each of them the script tries every input pin of the logic that feeds only that register, and every net of the routed netlist, for a form that one AO22 can build: the pin's old net AND a net, OR a net, or OR the AND of two nets. Random values propose the forms, with the index bits of the request register held mostly at 0, since an identification read has index 0. Of the forms that fit, the one with the most setup slack left after the spare's delay is proved by Yosys before it is taken, and the nearest unused AO22 to its cells is taken from the spare map. Each used spare's inputs leave its group's tie net, which keeps driving the group's XOR2 spare.
+
+``flow/xbar_top/metal.tcl`` rewires the spares on the final database of release 1.3.1 and routes the nine nets whose pins changed, two of them new, in a session that holds every other net as special wiring, on M2 to M5. No cell is added, removed, moved or resized, fill is unchanged, and no other net's wire changes. The masks of the change are M1 to M5 and V1 to V4 (``scripts/gds_layers.py``, which compares the GDS of both releases layer by layer), where M1 holds only the landing pads of the V1 cuts on the cells' pins.
+
 Reset
 -----
 
-``rst_n`` is synchronized in the top region by two flops. It then passes a distribution register in the top region, one for the top and one for each tile, and a local register, at each tile's boundary and in the top region, so every register of the block sees reset in the same cycle. Reset is applied synchronously. The latencies and the minimum length are given in :doc:`interface`.
+``rst_n`` is synchronized in the top region by two flops. It then passes a distribution register in the top region, one for the top and one for each tile, and a local register, at each tile's boundary and in the top region, so every register of the block sees reset in the same cycle. Reset is applied synchronously. From release 1.4 the register that loads ``cfg_in_ready`` also reads the top's distribution register, one cycle ahead of the local register. The latencies and the minimum length are given in :doc:`interface`.

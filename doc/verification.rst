@@ -146,7 +146,7 @@ The spare top's sign-off configuration (``xbar_top-spare``) plants two faults of
 
 The ``workload``, ``threshold``, ``errors`` and ``cut_wait`` runs take every response at once, so the second fault does not show in them. In the ``config`` run every directed test still passes, and the rule fails in 223 of 11,827 cycles. With the return after the checks in ``finish_run`` taken out of a copy of the bench, the eight failing runs print ``BENCH PASS`` after ``BENCH FAIL``, while the first fault still stops every run in the cycle of its first missing write.
 
-The bench of release 1.4 (``eco/metal/testbench.patch``, run by ``make metal-bench`` on the sources of ``make metal-source``) adds three directed tests to the ``config`` run. ``config_revision`` reads the identification register and checks revision 1. ``config_offer_at_reset`` offers a write at each edge from A + 2 to A + 5 after reset is asserted and checks the edge that takes it, its response and the register afterwards. ``config_offer_at_release`` offers a read at each edge from E + 2 to E + 5 and checks ``cfg_in_ready`` in every cycle from A + 2 to E + 5. ``config_ready_rule`` also requires ``cfg_in_ready`` low in cycle A + 3. The test ``config_take_at_reset`` of release 1.2, which expected a request taken at A + 4 to be lost, gives way to ``config_offer_at_reset``, because release 1.4 changes that rule. With the bench of release 1.4 the RTL and model of release 1.2 fail all three new tests and the ready rule. The four planted faults of ``make metal-faults`` (``metal_ready_gate_on_rst``, ``metal_ready_gate_too_early``, ``metal_revision_zero`` and ``metal_revision_wrong_bits``) each fail the bench. The layout, sign-off and mutants of release 1.4 have not been run.
+The bench of release 1.4 (``eco/metal/testbench.patch``, run by ``make metal-bench`` on the sources of ``make metal-source``) adds three directed tests to the ``config`` run. ``config_revision`` reads the identification register and checks revision 1. ``config_offer_at_reset`` offers a write at each edge from A + 2 to A + 5 after reset is asserted and checks the edge that takes it, its response and the register afterwards. ``config_offer_at_release`` offers a read at each edge from E + 2 to E + 5 and checks ``cfg_in_ready`` in every cycle from A + 2 to E + 5. ``config_ready_rule`` also requires ``cfg_in_ready`` low in cycle A + 3. The test ``config_take_at_reset`` of release 1.2, which expected a request taken at A + 4 to be lost, gives way to ``config_offer_at_reset``, because release 1.4 changes that rule. With the bench of release 1.4 the RTL and model of release 1.2 fail all three new tests and the ready rule. The four planted faults of ``make metal-faults`` (``metal_ready_gate_on_rst``, ``metal_ready_gate_too_early``, ``metal_revision_zero`` and ``metal_revision_wrong_bits``) each fail the bench. The sign-off configuration ``xbar_top-metal`` plants the same four faults and runs the mutants on the sources of release 1.4 (29 of 30 and 20 of 20 caught in run top-metal-2, the survivor being the refused-cell group reset listed below). The reset simulation of the final netlists takes ``--early-ready`` for release 1.4 and then also requires ``cfg_in_ready`` low at edge A + 3. On the top of release 1.3.1 that run fails, with ``cfg_in_ready`` unknown at A + 3 from both starts (``make check-reset-cases``).
 
 Known weaknesses
 ----------------

@@ -589,3 +589,36 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (sign-off DRC and routing)
      - 4,251.3 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`spare_sites`
+   * - top-metal-1
+     - working tree after 79efd97
+     - top, metal change
+     - patch at both D pins on run top-spare-8's stage with the views of tile-spare-8, routed clean in 2 rounds; stage only, stopped on timing
+     - -33.3
+     - -41.2
+     - +7.9 at FF
+     - 0
+     - 0 (router's check of the change)
+     - 4,251.3 of the top's own cells, without the tiles and taps
+     - :doc:`metal_change`
+   * - tile-spare-9
+     - working tree after 79efd97
+     - tile, spares
+     - sign-off of the development build's spare tile again, for the levels check of top-metal-2, SIGNOFF PASS
+     - +14.2
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 2,926.9
+     - :doc:`metal_change`
+   * - top-metal-2
+     - working tree after 79efd97
+     - top, metal change
+     - patch at the pins chosen by slack, routed clean in 2 rounds, final, GDS and sign-off; every check passes but record, which had no row yet; every own check passes
+     - +9.2
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,251.3 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`metal_change`

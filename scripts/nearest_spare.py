@@ -9,6 +9,16 @@ sys.dont_write_bytecode = True
 from spare_def import FUNCTIONS, LEFS, SpareError, read_level  # noqa: E402
 
 
+def nearest(level, function, x, y, count):
+    """The count unused spares of a function nearest to (x, y), nearest first."""
+    candidates = [spare for spare in level.spares if spare.function == function and spare.status == "unused"]
+    if not candidates:
+        used = sum(spare.function == function for spare in level.spares)
+        raise SpareError(f"{level.design} has no unused {function} spare ({used} used)")
+    candidates.sort(key=lambda spare: (abs(spare.x - x) + abs(spare.y - y), spare.name))
+    return candidates[:count]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", metavar="DEF")
@@ -30,17 +40,13 @@ def main():
         raise SpareError(f"point ({x:.3f}, {y:.3f}) lies outside the die of {level.design}"
                          f" ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
 
-    candidates = [spare for spare in level.spares if spare.function == options.function and spare.status == "unused"]
-    if not candidates:
-        used = sum(spare.function == options.function for spare in level.spares)
-        raise SpareError(f"{level.design} has no unused {options.function} spare ({used} used)")
-    candidates.sort(key=lambda spare: (abs(spare.x - x) + abs(spare.y - y), spare.name))
-    nearest = candidates[:options.count]
+    spares = nearest(level, options.function, x, y, options.count)
+    unused = sum(spare.function == options.function and spare.status == "unused" for spare in level.spares)
 
     print(f"{level.design}: nearest unused {options.function} spares to ({x:.3f}, {y:.3f}) um,"
-          f" {len(nearest)} of {len(candidates)}")
+          f" {len(spares)} of {unused}")
     print(f"{'name':<26} {'cell':<22} {'cluster':<8} {'x_um':>9} {'y_um':>9} {'orientation':<11} {'distance_um':>11}")
-    for spare in nearest:
+    for spare in spares:
         distance = abs(spare.x - x) + abs(spare.y - y)
         print(f"{spare.name:<26} {spare.cell:<22} {spare.cluster:<8} {spare.x:>9.3f} {spare.y:>9.3f}"
               f" {spare.orientation:<11} {distance:>11.3f}")

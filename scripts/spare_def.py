@@ -46,6 +46,7 @@ class Spare:
     y: float
     orientation: str
     status: str
+    serves: str = ""
 
 
 @dataclass
@@ -243,8 +244,10 @@ def read_level(path, lefs=LEFS):
 
     # pins on nets
     pin_nets = {}
+    net_pins = {}
     tie_nets = set()
     for net, connections in nets:
+        net_pins[net] = [(instance.replace("\\", ""), pin) for instance, pin in connections]
         for instance, pin in connections:
             if instance in components:
                 pin_nets.setdefault((instance, pin), []).append(net)
@@ -261,8 +264,13 @@ def read_level(path, lefs=LEFS):
         tied = all(net in tie_nets for pin in macro.inputs for net in pin_nets[(name, pin)])
         driving = any((name, pin) in pin_nets for pin in macro.outputs)
         width, height = (macro.height, macro.width) if orientation in ROTATED else (macro.width, macro.height)
+        # the pins that a used spare's output now drives
+        loads = []
+        for pin in macro.outputs:
+            for net in pin_nets.get((name, pin), []):
+                loads += [f"{instance}/{load}" for instance, load in net_pins[net] if instance != name]
         result.append(Spare(name, cell, function, cluster, round(x / scale + width / 2, 4), round(y / scale + height / 2, 4),
-                            orientation, "unused" if tied and not driving else "used"))
+                            orientation, "unused" if tied and not driving else "used", " ".join(sorted(loads))))
     if problems:
         raise SpareError("\n".join(problems))
 

@@ -11,7 +11,7 @@ sys.dont_write_bytecode = True
 
 from spare_def import FUNCTIONS, LEFS, SpareError, read_level  # noqa: E402
 
-COLUMNS = ("name", "cell", "function", "cluster", "x_um", "y_um", "orientation", "status")
+COLUMNS = ("name", "cell", "function", "cluster", "x_um", "y_um", "orientation", "status", "drives")
 
 
 def summary(title, keys, spares, field):
@@ -37,7 +37,7 @@ def main():
     writer.writerow(COLUMNS)
     for spare in level.spares:
         writer.writerow([spare.name, spare.cell, spare.function, spare.cluster, f"{spare.x:.3f}", f"{spare.y:.3f}",
-                         spare.orientation, spare.status])
+                         spare.orientation, spare.status, spare.serves])
     try:
         with open(options.output, "w") as handle:
             handle.write(table.getvalue())

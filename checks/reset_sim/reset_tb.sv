@@ -66,6 +66,7 @@ module xbar_reset_tb;
   always #(HALF_PERIOD) clk = ~clk;
 
   bit random_start;
+  bit early_ready;
   string names [OUTPUTS] = '{"bank_we", "bank_addr", "bank_data", "done_valid", "done_bank", "done_error",
                              "cfg_in_ready", "cfg_out_valid", "cfg_out_data"};
   int first_failure [OUTPUTS];
@@ -128,6 +129,7 @@ module xbar_reset_tb;
     string start;
 
     random_start = $test$plusargs("random");
+    early_ready = $test$plusargs("early_ready");
     start = "unknown";
     if (random_start) start = "random";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -152,6 +154,10 @@ module xbar_reset_tb;
       @(posedge clk);
       #(HALF_PERIOD / 2);
       if (cycle >= ACTS) check(cycle);
+      // From release 1.4 cfg_in_ready is also low in the cycle whose
+      // closing edge is the first at which reset acts.
+      if (early_ready && cycle == ACTS - 1)
+        record(6, cycle, $isunknown(cfg_in_ready), cfg_in_ready != 1'b0, "low before reset acts");
       @(negedge clk);
       if (cycle + 1 < RESET_CYCLES) begin
         unsettled_inputs();
@@ -177,6 +183,7 @@ module xbar_reset_tb;
     end
     $display("start %s, rst_n low at edges A to A+%0d, outputs checked from edge A+%0d to A+%0d (E+%0d)",
              start, RESET_CYCLES - 1, ACTS, LAST, RELEASE_CYCLES);
+    if (early_ready) $display("cfg_in_ready checked from edge A+%0d", ACTS - 1);
     if (failed) $display("RESET SIM FAIL");
     else $display("RESET SIM PASS");
     $finish;

@@ -1,8 +1,9 @@
 #!/bin/bash
-# Usage: checks/reset_sim/run.sh [--patch FILE] [NETLIST...]
+# Usage: checks/reset_sim/run.sh [--patch FILE] [--early-ready] [NETLIST...]
 # Without netlists the RTL of rtl/files.f is simulated, with --patch applied
 # to a copy of it. Netlists are simulated with the kit's RVT cell models and
-# models of the other flavors written from Liberty.
+# models of the other flavors written from Liberty. --early-ready checks the
+# rule of release 1.4, under which cfg_in_ready is low one cycle earlier.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -13,8 +14,13 @@ fail() {
 }
 
 patch_file=
+early=()
 while [ $# -gt 0 ]; do
   case $1 in
+    --early-ready)
+      early=(+early_ready)
+      shift
+      ;;
     --patch)
       [ $# -ge 2 ] || fail "--patch needs a file"
       patch_file=$2
@@ -91,8 +97,8 @@ echo "compiled in $((compiled - start)) s"
 # one run from unknown inputs and one from random inputs
 verdict=PASS
 for name in unknown random; do
-  plusargs=()
-  [ $name = random ] && plusargs=(+random +seed=${RESET_SIM_SEED:-1})
+  plusargs=("${early[@]}")
+  [ $name = random ] && plusargs+=(+random +seed=${RESET_SIM_SEED:-1})
   run_start=$(date +%s)
   timeout ${RESET_SIM_RUN_SECONDS:-1800} vvp -n $out/reset_tb.vvp "${plusargs[@]}" > $out/$name.log 2>&1
   status=$?

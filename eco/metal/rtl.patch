@@ -38,8 +38,8 @@
    assign is_write = opcode == OPCODE_WRITE;
    assign threshold_valid = value != 0 && value <= REGISTER_WIDTH'(STAGING_DEPTH);
  
-+  // Each revision bit is driven by a tie cell of its own in the layout, so
-+  // that a metal change can step the revision.
++  // The layout sets the revision with a spare gate on the response path,
++  // which a later metal change can rewire to step it.
 +  assign revision = 4'd1;
 +
    assign enable_low = port_enable[15:0];

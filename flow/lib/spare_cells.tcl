@@ -190,25 +190,9 @@ for {set round 1} {1} {incr round} {
     set report $tie_report
   } else {
     puts [exec grep -E {DRT-0199|held as special} $route_log]
-    set routes [read_def_routes $routed_def $tie_nets]
-    copy_routes $routes
     set copied $build_dir/5_spare.copied.def
-    write_def $copied
-    if {[read_def_routes $copied $tie_nets] ne $routes} {
-      error "the tie nets' wires in the database differ from the routed DEF"
-    }
-
-    # The checker keeps the design it first read, so each round's check is
-    # a session of its own on the DEF with the copied wires.
-    set check_log $build_dir/5_spare.check_$round.log
-    if {[catch {exec env SPARE_DEF=$copied SPARE_CHECK_REPORT=$check_report \
-          openroad -no_init -exit -threads $thread_count flow/lib/spare_check.tcl > $check_log 2>@1} message]} {
-      puts [exec tail -20 $check_log]
-      error "the design rule check of round $round failed: $message"
-    }
-    if {![file exists $check_report]} {
-      error "the design rule check of round $round wrote no report"
-    }
+    copy_def_routes $routed_def $tie_nets $copied
+    check_def_session $copied $check_report $build_dir/5_spare.check_$round.log
     file delete $copied
     file copy -force $check_report $build_dir/reports/5_spare.tie_check_$round.drc.rpt
     set report $check_report

@@ -524,3 +524,87 @@ proc copy_routes {routes} {
     $encoder end
   }
 }
+
+# Every net but the named ones is held as special wiring, shape for shape,
+# so that the detailed router routes the named nets alone and keeps every
+# other wire. The named nets must have no wire yet.
+proc hold_other_nets {names} {
+  set routed {}
+  foreach name $names {
+    dict set routed $name 1
+  }
+  set held 0
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    if {[dict exists $routed [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        error "net [$net getName] is routed already"
+      }
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      set special [odb::dbSWire_create $net ROUTED]
+      $paths begin [$net getWire]
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[$shape isVia]} {
+            if {[$shape getTechVia] eq "NULL"} {
+              error "[$net getName] has a via that is not a technology via"
+            }
+            set point [odb::dbWirePathShape_point_get $path_shape]
+            odb::dbSBox_create $special [$shape getTechVia] [$point getX] [$point getY] NONE
+          } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+          }
+        }
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setSpecial
+    incr held
+  }
+  return $held
+}
+
+# wires of the named nets from a routed DEF into the database, read back
+# from the DEF that the database then writes and compared
+proc copy_def_routes {routed_def names copied_def} {
+  set routes [read_def_routes $routed_def $names]
+  copy_routes $routes
+  write_def $copied_def
+  if {[read_def_routes $copied_def $names] ne $routes} {
+    error "the wires of the routed nets in the database differ from $routed_def"
+  }
+}
+
+# The router's checker keeps the design that it first read, so each check
+# is a session of its own on a DEF.
+proc check_def_session {def report log} {
+  global thread_count
+  file delete $report
+  if {[catch {exec env SPARE_DEF=$def SPARE_CHECK_REPORT=$report \
+        openroad -no_init -exit -threads $thread_count flow/lib/spare_check.tcl > $log 2>@1} message]} {
+    puts [exec tail -20 $log]
+    error "the design rule check of $def failed: $message"
+  }
+  if {![file exists $report]} {
+    error "the design rule check of $def wrote no report"
+  }
+}
+
+# the nets without wires routed on the given layers, in a session that holds
+# every other net; the count of violations and open nets is returned
+proc route_alone {layers drc_report} {
+  set_routing_layers -signal $layers
+  global_route -verbose
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 12 -verbose 1
+  if {![file exists $drc_report]} {
+    close [open $drc_report w]
+  }
+  return [check_routes $drc_report]
+}

@@ -4,11 +4,21 @@ Waiheke-XBAR is the 32-port shared-buffer write crossbar of one pipe of a 12.8 T
 
 ![Routed top](doc/images/xbar_top.png)
 
-The routed top of release 1.3.1 (run top-spare-8), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
+The routed top of release 1.4 (run top-metal-2), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
 
 ![Routed tile](doc/images/xbar_tile.png)
 
-The routed tile of release 1.3.1 (run tile-spare-8), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
+The routed tile of releases 1.3.1 and 1.4 (run tile-spare-9), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
+
+## Release 1.4
+
+Release 1.4 is a metal-only change of the top of release 1.3.1 on two of its spares, and the tile is that of release 1.3.1. It closes findings C1 and C4 of the design review. `cfg_in_ready` is low in the cycle before reset acts, so that no configuration request is taken at the edge where reset empties the request register, and the identification register reads 0x581B, with revision 1 in bits 7:4 (`doc/interface.rst`, sections Configuration and Reset). The RTL, model and bench patches are in `eco/metal/`, stacked on those of release 1.2.
+
+`scripts/metal_patch.py` finds the gate-level patch on the final netlist of release 1.3.1: the two registers whose next state changed are found by proof, each gets one AO22 spare at the input pin of its logic that leaves the most setup slack, every form is proved by Yosys before it is taken, and the spares are the nearest unused ones in the map. `flow/xbar_top/metal.tcl` rewires them and routes the nine nets whose pins changed in the metal layers alone, with every other net held. No cell was added, removed, moved or resized, and the masks that changed are M1 to M5 and V1 to V4 (`make check-gds-layers`). The record is `runs/metal_change.rst`, and the picture below shows the two spares (red) and the nine rerouted nets (blue) in the east strip.
+
+![Metal change of release 1.4](doc/images/xbar_top_metal.png)
+
+On the development build the spare tile (run tile-spare-9) and the top of release 1.4 (run top-metal-2) passed every sign-off check but the record of figures, which `make signoff` writes with `--record`, and every own check passed. The release run from a clean checkout is recorded in `runs/metal_change.rst` once it has been made.
 
 ## Release 1.3.1
 
@@ -32,35 +42,39 @@ The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-spare-8 |
-| | | top: setup +9.2 ps at SS, hold +7.9 ps at FF | top-spare-8 |
+| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-spare-9 |
+| | | top: setup +9.2 ps at SS, hold +7.9 ps at FF | top-metal-2 |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | constraints/ |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | early check, ci |
 | bank_write_pct at full load | 100 | 100.0 | bench run workload |
 | First word to its bank | within 6 cycles of the start decision | 5 cycles, asserted in every run | bench |
 | Tile size (estimate) | 21,500 cells | 15,832 cells at D = 11 | first synthesis |
-| Top size (estimate) | 12,500 cells | 20,711 cells (20,565 in release 1.1) | top-spare-8 |
-| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | top-spare-8, tile-spare-8 |
+| Top size (estimate) | 12,500 cells | 20,531 cells synthesized from the RTL of release 1.4 (20,565 in release 1.1) | top-metal-2 |
+| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | top-metal-2, tile-spare-9 |
 | Tile utilization | 52% | 50.8% at floorplan, 51.2% placed, 73.44 um square | tile-5 |
-| Channels between tiles | at most 12 um | 10.368 um | top-spare-8 |
-| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-spare-8 |
-| Tile static IR drop | 0.8% | 0.727% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-spare-8 |
-| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | top-spare-8 |
-| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.521% at 1.25 times), tile 5 on VSS | top-spare-8, tile-spare-8, own check |
-| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | top-spare-8 |
-| Insertion and skew, flat | 600 ps, 100 ps | 499.0 ps and 48.7 ps at SS func, 551.3 ps at SS shift | top-spare-8, flat timing |
-| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | top-spare-8, flat timing |
-| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | top-spare-8, sign-off |
-| SLVT share | 28% a level | top 4.7%, tile 1.2% | top-spare-8, tile-spare-8 |
-| Reset on the final netlists | no unknown control output | RESET SIM PASS | top-spare-8 |
+| Channels between tiles | at most 12 um | 10.368 um | top-metal-2 |
+| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-metal-2 |
+| Tile static IR drop | 0.8% | 0.727% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-spare-9 |
+| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | top-metal-2 |
+| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.521% at 1.25 times), tile 5 on VSS | top-metal-2, tile-spare-9, own check |
+| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | top-metal-2 |
+| Insertion and skew, flat | 600 ps, 100 ps | 499.0 ps and 48.7 ps at SS func, 551.3 ps at SS shift | top-metal-2, flat timing |
+| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | top-metal-2, flat timing |
+| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | top-metal-2, sign-off |
+| SLVT share | 28% a level | top 4.7%, tile 1.2% | top-metal-2, tile-spare-9 |
+| Reset on the final netlists | no unknown control output, and `cfg_in_ready` low from A + 3 | RESET SIM PASS with `--early-ready` | top-metal-2 |
 | Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins, from the spare databases | top-spare-8, tile-spare-8 |
 | ECO size | goals set from the first patch | 170 cells added, 96 removed, 0 moved, 472 nets routed again | eco-4, frozen check |
 | Counter reads | every event counted once | twelve directed tests and eight planted faults of the changed lines, all caught | bench of release 1.2 |
 | Spare cells | about 1% of each level's placed cells | 169 spares and 104 tie cells in the tile, 299 and 184 in the top | tile-spare-8, top-spare-8 |
 | Spare insertion | goals set from the plan: spares and ties added, none removed, moved or resized, only the new tie nets routed | 273 and 483 cells added, 0 removed, 0 moved, 0 resized; 104 nets routed in the tile and 184 in the top, all of them tie nets | tile-spare-8, top-spare-8, frozen check |
+| Metal change | goals set from the patch: no cell added, removed, moved or resized, base layers kept, at most 9 nets routed again | 0, 0, 0, 0; base layers 0 changes; 9 nets; masks M1 to M5 and V1 to V4 | top-metal-2, frozen check, GDS layer check |
+| Revision and reset rule | identification reads revision 1; no request taken as reset acts | `config_revision`, `config_offer_at_reset`, `config_offer_at_release` pass, and four planted faults of the changed lines fail the bench | bench of release 1.4, top-metal-2 |
+| `cfg_in_ready` output budget | 500 ps | 236.8 ps of setup slack at SS, the path does not pass the spare | top-metal-2, stage report |
 
 ### Closed
 
+- Revision and reset (release 1.4): the identification register reads revision 1, and `cfg_in_ready` is low in the cycle before reset acts, so no request is lost at that edge (findings C1 and C4). The change is made in metal with two spares of release 1.3.1, and every limit holds with the same figures as release 1.3.1.
 - Spare cells (release 1.3.1): both levels carry spares in sites of their released databases that the base's wiring leaves clear, tied low through a tie cell of their own group, off the clock tree and the scan chains. No cell and no wire of release 1.2 moved, and both spare levels are signed off.
 - Counter reads (release 1.2): a read clears the counter and keeps the increment of its edge, so reads add up to every event. The gate-level patch is proved register by register before layout, and sign-off proves the final netlist against the patched RTL.
 - Flat timing: the tile's views held its input checks at nominal delay, so the top saw 6.4 ps more hold at a tile's pin than flat timing did. With the derates in the views, flat hold went from -0.3 ps (release 1.0) to +6.3 ps.
@@ -70,11 +84,9 @@ The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (
 
 ### Open
 
-`signoff/pending` is empty. No fix has yet been made with a spare.
+`signoff/pending` is empty.
 
-Release 1.4, a metal-only change of the top on the spares of release 1.3.1, is in preparation. Its RTL, model and bench patches are in `eco/metal/`, and `make metal-bench` and `make metal-faults` run its bench and planted faults (`doc/interface.rst`, sections Configuration and Reset). The gate-level patch, the layout and its sign-off have not been made, so findings C1 and C4 stay open in every released block.
-
-Firmware cannot read the release from the block, since the changes keep the identification register as it was, and a configuration request taken at the very edge where reset acts is lost with no response in every release (`doc/design_review.rst`, findings C1 and C4). The mean clock arrival over every register of the block, the tiles' included, lies 11.2 ps before the mean over the top's own registers at FF (304.7 ps in flat timing against 315.9 ps in sign-off, both midway between early and late). The ECO covers that for input hold with a fixed lead of 15 ps on the reference that sign-off uses, and `doc/integration.rst` gives both figures to chip integration.
+Releases 1.1 to 1.3.1 all read revision 0 and cannot be told apart at the registers, and in them a configuration request taken at the edge where reset acts is lost with no response (`doc/design_review.rst`, findings C1 and C4). The mean clock arrival over every register of the block, the tiles' included, lies 11.2 ps before the mean over the top's own registers at FF (304.7 ps in flat timing against 315.9 ps in sign-off, both midway between early and late). The ECO covers that for input hold with a fixed lead of 15 ps on the reference that sign-off uses, and `doc/integration.rst` gives both figures to chip integration. The search for a metal patch tries one AO22 spare for each changed register and stops where none fits (`runs/metal_change.rst`).
 
 Run names refer to `runs/index.rst`.
 
@@ -84,11 +96,11 @@ Run names refer to `runs/index.rst`.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review (reStructuredText), and the spare-cell maps in `doc/spares/` |
 | `rtl/` | SystemVerilog of both levels, one module per file, listed in `rtl/files.f` (release 1.1) |
-| `eco/` | patches of the RTL, model and testbench for release 1.2, applied to a copy in `build/eco` |
+| `eco/` | patches of the RTL, model and testbench for release 1.2, applied to a copy in `build/eco`, and in `eco/metal` those of release 1.4, applied after them to a copy in `build/metal` |
 | `release/` | digests of the final netlist and DEF of every released level |
 | `model/`, `tb/` | cycle-level reference model and the self-checking testbench |
 | `constraints/` | SDC by level and mode (func, shift) |
-| `flow/` | Tcl flow on Yosys and OpenROAD: shared steps in `flow/lib`, setup, floorplan, clock, routing, ECO and spare-cell files per block |
+| `flow/` | Tcl flow on Yosys and OpenROAD: shared steps in `flow/lib`, setup, floorplan, clock, routing, ECO, spare-cell and metal-change files per block |
 | `checks/` | the project's own checks: four-state reset simulation, scan shift, SLVT share, flat timing, IR of each placement |
 | `signoff/` | sign-off configuration of each level and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -103,8 +115,10 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks at both levels and on the patched copy of release 1.2 (`xbar_top-eco`), validates the configurations of the spare levels, takes the tile through placement and holds it to the floorplan and scan targets, and runs sign-off's early constraint check on the placed tile and the synthesized top. `make` builds both levels through placement, and each stage reruns when the content of its inputs changes.
+It runs sign-off's lock, design, bench, coverage and mutant checks at both levels and on the patched copy of release 1.2 (`xbar_top-eco`), the lock, design and bench checks on the patched copy of release 1.4 (`xbar_top-metal`), validates the configurations of the spare levels, takes the tile through placement and holds it to the floorplan and scan targets, and runs sign-off's early constraint check on the placed tile and the synthesized top. `make` builds both levels through placement, and each stage reruns when the content of its inputs changes.
 
-`make signoff` rebuilds both levels of release 1.1 to GDS from the committed files, applies the ECO of release 1.2 to the top's final database (`make final-eco gds-eco`), adds the spares to the tile and to the ECO's top (`make final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`), writes the digests of every released level (`make digests`), runs `signoff run --record` on the spare tile and then on the spare top (`signoff/xbar_tile_spare.toml`, `signoff/xbar_top_spare.toml`), and then the project's own checks on the spare top with the spare tiles (`make own-checks`: reset simulation, scan shift, SLVT share, flat timing and the IR figure of each placement). Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh digests there after a change that is meant to alter a level. `make pictures` redraws the layout pictures and `make spare-maps` the spare-cell maps. `make handoff` writes the hand-off views of the spare tile and the spare top (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) from their final databases into `build/handoff/` and checks that their pins agree. It starts no flow stage, so the final stages must have been built first.
+`make signoff` rebuilds both levels of release 1.1 to GDS from the committed files, applies the ECO of release 1.2 to the top's final database (`make final-eco gds-eco`), adds the spares to the tile and to the ECO's top (`make final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`), makes the metal change of release 1.4 on the spare top (`make final-metal gds-metal`) and compares its GDS with the spare top's layer by layer (`make check-gds-layers`), writes the digests of every released level (`make digests`), runs `signoff run --record` on the spare tile and then on the top of release 1.4 (`signoff/xbar_tile_spare.toml`, `signoff/xbar_top_metal.toml`), and then the project's own checks on that top with the spare tiles (`make own-checks`: reset simulation with the rule of release 1.4, scan shift, SLVT share, flat timing and the IR figure of each placement). Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh digests there after a change that is meant to alter a level. `make pictures` redraws the layout pictures and `make spare-maps` the spare-cell maps. `make handoff` writes the hand-off views of the spare tile and the top of release 1.4 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) from their final databases into `build/handoff/` and checks that their pins agree. It starts no flow stage, so the final stages must have been built first.
 
-`scripts/nearest_spare.py DEF FUNCTION X Y` lists the nearest unused spares of a function to a point of a level, for a metal-only fix.
+`make metal-bench` and `make metal-faults` run the bench of release 1.4 and its planted faults on the patched sources. `make check-reset-cases` and `make check-gds-layers-cases` show the reset simulation and the GDS layer check failing on release 1.3.1 and on the spare stage's GDS, as they must.
+
+`scripts/nearest_spare.py DEF FUNCTION X Y` lists the nearest unused spares of a function to a point of a level, for a metal-only fix, and `scripts/metal_patch.py` finds a metal patch on the spares from two syntheses and the routed level (`make patch-metal`).

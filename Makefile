@@ -430,7 +430,7 @@ $(TOP_SPARE)/6_final.gds: $(TOP_SPARE)/gds.hash
 METAL_TOP := build/xbar_top_metal
 METAL_BIAS := u_config.request[23:16]=0:0.92
 
-.PHONY: synth-metal patch-metal final-metal gds-metal
+.PHONY: synth-metal patch-metal final-metal gds-metal check-metal-patch-cases
 
 synth-metal: $(METAL_TOP)/1_synth.v
 patch-metal: $(METAL_TOP)/patch.json
@@ -493,6 +493,20 @@ $(METAL_TOP)/gds.hash: $(METAL_TOP)/6_final.def $(TILE_SPARE)/6_final.gds FORCE
 
 $(METAL_TOP)/6_final.gds: $(METAL_TOP)/gds.hash
 	$(call stream_gds,xbar_top_metal,$(METAL_TOP),xbar_top,$(TOP_LEFS),$(TOP_SPARE_GDS))
+
+# Without the bias few random patterns read the identification register, so
+# the search proposes forms for bit 4 that the proof rejects, and it must
+# stop with none taken.
+check-metal-patch-cases: $(ECO_TOP)/1_synth.v $(METAL_TOP)/1_synth.v $(TOP_SPARE)/6_final.v $(TOP_SPARE)/6_final.def \
+		$(METAL_TOP)/metal_timing.txt
+	@mkdir -p $(METAL_TOP)/cases
+	@if scripts/metal_patch.py $(ECO_TOP)/1_synth.v $(METAL_TOP)/1_synth.v $(TOP_SPARE)/6_final.v $(TOP_SPARE)/6_final.def \
+			$(METAL_TOP)/metal_timing.txt $(METAL_TOP)/cases/no_bias.json > $(METAL_TOP)/cases/no_bias.log 2>&1; then \
+		echo "no_bias: passed, but it must fail"; exit 1; \
+	fi
+	@grep -qF "u_config.cfg_out_data[4]: none of 12 proposed forms was proved" $(METAL_TOP)/cases/no_bias.log \
+		|| { tail -3 $(METAL_TOP)/cases/no_bias.log; echo "no_bias: failed for another reason"; exit 1; }
+	@echo "no_bias: fails as it must"; grep -h "^error" $(METAL_TOP)/cases/no_bias.log
 
 # layers of the metal change
 # The GDS of the spare top and of the change may differ only in metal and

@@ -408,6 +408,6 @@ Each Liberty corner is written by ``write_timing_model`` in an OpenROAD session 
 Open items
 ----------
 
-Release 1.3.1 is signed off at both levels, and flat timing of the spare tiles and the spare top together passes (setup +3.1 ps at SS, hold +6.3 ps at FF). The clock reference figures in the table count the top's own registers, as sign-off does. A neighbour that is aligned to them sees the tiles' registers 11.2 ps earlier at FF, as above, and the block's inputs are repaired for hold with 15 ps of lead on that reference to cover it.
+Flat timing of the spare tiles and the top of release 1.4 together passes (setup +3.1 ps at SS, hold +6.3 ps at FF), as it did for release 1.3.1. The clock reference figures in the table count the top's own registers, as sign-off does. A neighbour that is aligned to them sees the tiles' registers 11.2 ps earlier at FF, as above, and the block's inputs are repaired for hold with 15 ps of lead on that reference to cover it.
 
-A request taken at the very edge where reset acts is lost with no response (:doc:`interface`, section Reset). This holds in both releases and is open against the rule that no port accepts a transfer while the logic behind it is in reset. It was not changed, because the ECO changes only the counters. The ECO's own figures are in the run record *Counters that clear on read*, and the review of the change is in :doc:`design_review`.
+In releases 1.1 to 1.3.1 a request taken at the very edge where reset acts is lost with no response (:doc:`interface`, section Reset), and the identification register reads the same value. Release 1.4 closes both, so a chip that needs either must take the top of release 1.4. The change's own figures are in the run record *Metal change of release 1.4*, and the review findings in :doc:`design_review`.

@@ -6,7 +6,7 @@ Release 1.4 changes two registers of the configuration unit of the top of releas
 Patch
 -----
 
-Yosys cannot prove the next state of two registers equal between the synthesis of release 1.2 and that of release 1.4: ``u_config.cfg_in_ready`` and ``u_config.cfg_out_data[4]``. For each of them the script looks at every input pin of the logic that feeds only that register, and at the D pin itself, and asks which value the pin must take for the new next state. It then looks for a net of the routed netlist, or a pair of them, that gives that value through one AO22: the pin's old net AND a net, OR a net, or OR the AND of two nets. Random values of the registers and ports propose the nets. An identification read needs index 0, which uniform values give in one pattern of 256, so a second set of values holds the index bits of the request register at 0 in 92% of the patterns. A proposal must fit both sets.
+Yosys cannot prove the next state of two registers equal between the synthesis of release 1.2 and that of release 1.4: ``u_config.cfg_in_ready`` and ``u_config.cfg_out_data[4]``. For each of them the script looks at every input pin of the logic that feeds only that register, and at the D pin itself, and asks which value the pin must take for the new next state. It then looks for a net of the routed netlist, or a pair of them, that gives that value through one AO22: the pin's old net AND a net, OR a net, or OR the AND of two nets. Random values of the registers and ports propose the nets. An identification read needs index 0, which uniform values give in one pattern of 256, so a second set of values holds the index bits of the request register at 0 in 92% of the patterns. A proposal must fit both sets. Without the second set only a few patterns read the identification register. The search then proposed twelve forms for ``cfg_out_data[4]`` that fit those patterns, Yosys proved none of them, and the script stopped with an error (``make check-metal-patch-cases``).
 
 The proposals are ranked by the setup slack that they would leave, from the slack and arrival of every pin of the spare top at SS (``flow/xbar_top/metal_timing.tcl``), less 55 ps for the spare and 0.5 ps a micron for its wires. The best one is proved by Yosys, with the registers and ports as free inputs, against the patched synthesis, and then the whole patch is proved again.
 
@@ -132,3 +132,5 @@ Not done
 --------
 
 The search tries one AO22 per register and the forms above, and stops with an error where none fits. A change that needs two spares in series, or a spare flop, is not searched. The delay of the spare in the ranking is a fixed estimate, and the result was judged by the stage's timing report and by sign-off. The keep-out rounds were needed at both tries, and the four-round limit was not reached.
+
+The layer comparison found that every top GDS of the project holds the shapes of each standard cell that the tile also uses twice: the stream reads the kit's GDS and then the tile's, and KLayout adds the second copy's shapes to the cell of the same name (48 such cells in the GDS of release 1.2, 51 in that of release 1.3.1). The copies lie on each other and change no mask, so the comparison takes each cell's shapes as a set. The stream rule was not changed.

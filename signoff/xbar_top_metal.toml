@@ -21,12 +21,13 @@ lib = { slow = "build/xbar_tile_spare/xbar_tile_SS.lib", typical = "build/xbar_t
 start = "build/xbar_top_spare/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
-# size of the change, from the patch: two AO22 spares, one in front of the D
-# pin of cfg_in_ready and one in front of bit 4 of the response register.
+# size of the change, from the patch: two AO22 spares, one in the input
+# logic of cfg_in_ready and one in that of bit 4 of the response register.
 # Their two output nets are new, five nets of the function gain a spare input
-# or lose a D pin, and the two tie nets of the spares' groups lose the inputs
-# that join the function. Every other net is held as special wiring while
-# these are routed, so the router is expected to move none.
+# or give up the pin where a spare joins, and the two tie nets of the spares'
+# groups lose the inputs that join the function. Every other net is held as
+# special wiring while these are routed, so the router is expected to move
+# none.
 [[goal]]
 figure = "cells_added"
 max = 0

@@ -119,6 +119,6 @@ It runs sign-off's lock, design, bench, coverage and mutant checks at both level
 
 `make signoff` rebuilds both levels of release 1.1 to GDS from the committed files, applies the ECO of release 1.2 to the top's final database (`make final-eco gds-eco`), adds the spares to the tile and to the ECO's top (`make final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`), makes the metal change of release 1.4 on the spare top (`make final-metal gds-metal`) and compares its GDS with the spare top's layer by layer (`make check-gds-layers`), writes the digests of every released level (`make digests`), runs `signoff run --record` on the spare tile and then on the top of release 1.4 (`signoff/xbar_tile_spare.toml`, `signoff/xbar_top_metal.toml`), and then the project's own checks on that top with the spare tiles (`make own-checks`: reset simulation with the rule of release 1.4, scan shift, SLVT share, flat timing and the IR figure of each placement). Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh digests there after a change that is meant to alter a level. `make pictures` redraws the layout pictures and `make spare-maps` the spare-cell maps. `make handoff` writes the hand-off views of the spare tile and the top of release 1.4 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) from their final databases into `build/handoff/` and checks that their pins agree. It starts no flow stage, so the final stages must have been built first.
 
-`make metal-bench` and `make metal-faults` run the bench of release 1.4 and its planted faults on the patched sources. `make check-reset-cases` and `make check-gds-layers-cases` show the reset simulation and the GDS layer check failing on release 1.3.1 and on the spare stage's GDS, as they must.
+`make metal-bench` and `make metal-faults` run the bench of release 1.4 and its planted faults on the patched sources. `make check-reset-cases` and `make check-gds-layers-cases` show the reset simulation and the GDS layer check failing on release 1.3.1 and on the spare stage's GDS, as they must, and `make check-metal-patch-cases` shows the proof rejecting every form that the patch search proposes without its bias.
 
 `scripts/nearest_spare.py DEF FUNCTION X Y` lists the nearest unused spares of a function to a point of a level, for a metal-only fix, and `scripts/metal_patch.py` finds a metal patch on the spares from two syntheses and the routed level (`make patch-metal`).

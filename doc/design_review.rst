@@ -111,7 +111,7 @@ Release 1.2 changes the three error counters so that a read clears them (see :do
      - Firmware cannot tell release 1.1 from 1.2. With one refused word every 100 cycles and a read every 1,000 cycles, 1.2 returns 10, 10, 10 and 1.1 returns 10, 20, 30, and the identification register reads 0x580B in both.
      - medium
      - Closed in release 1.4. Bits 7:4 of the identification register, which read zero before, hold a revision that reads 1 (0x581B), set in metal by a spare AO22 in the input logic of the response register's bit 4. Releases 1.1 to 1.3.1 read revision 0 and cannot be told apart at the registers, as the interface chapter says. For those releases firmware must still know the release from the chip's revision and drop the clearing write after a read on 1.2.
-     - ``config``: ``config_revision`` in the bench of release 1.4, and the faults ``metal_revision_zero`` and ``metal_revision_wrong_bits``, which fail it; sign-off of ``xbar_top-metal`` proves the final netlist against the patched RTL (runs top-metal-1 and top-metal-2)
+     - ``config``: ``config_revision`` in the bench of release 1.4, and the faults ``metal_revision_zero`` and ``metal_revision_wrong_bits``, which fail it; sign-off of ``xbar_top-metal`` proves the final netlist against the patched RTL (runs top-metal-2 and top-metal-3)
    * - C2
      - No read interval was given. At 32 events a cycle, reads loaded 2,048 cycles apart return 0xFFFF against 65,536 events, so one event is lost, and 0xFFFF cannot be told from exactly 65,535.
      - medium

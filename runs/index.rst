@@ -622,3 +622,25 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (sign-off DRC and routing)
      - 4,251.3 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`metal_change`
+   * - tile-spare-10
+     - d051825 (release 1.4, clean checkout)
+     - tile, spares
+     - release 1.3.1's spare tile rebuilt from the chain, final, views, GDS and sign-off, SIGNOFF PASS; --release SIGNOFF PASS; netlist and DEF equal to the committed digests
+     - +14.2
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 2,926.9
+     - :doc:`metal_change`
+   * - top-metal-3
+     - d051825 (release 1.4, clean checkout)
+     - top, metal change
+     - metal change on the rebuilt spare top (2 rounds), final, GDS, layer check and sign-off, SIGNOFF PASS; --release SIGNOFF PASS; every own check passes; netlist and DEF equal to the committed digest
+     - +9.2
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,251.3 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`metal_change`

@@ -128,6 +128,38 @@ Equivalence proves all 4,459 registers' next states and 2,786 outputs of the fin
 
 The sign-off deck ran on 134 of the die's 666 windows. Their M2 extents cover the east strip from x = 670.9 um over the whole height, where every wire of the change lies, and the router's checker on the whole die found no marker of the change in round 2.
 
+Release run
+-----------
+
+From a clean clone of commit d051825 into an empty build folder, ``make -j2 signoff SIGNOFF_JOBS=14`` ended with status 0 in 9,562 s, with runs of the development build alongside it for part of that time. It rebuilt releases 1.1 to 1.3.1, made the metal change in 2 rounds with the same patch, spares and wires as run top-metal-2, and passed the layer check with the same nine layers. All six levels, ``xbar_top_metal`` among them, equal the digests committed with the release.
+
+.. list-table:: Release run of release 1.4
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``signoff run signoff/xbar_tile_spare.toml --record`` (tile-spare-10)
+     - SIGNOFF PASS, 29 checks
+     - within make signoff
+   * - ``signoff run signoff/xbar_top_metal.toml --record`` (top-metal-3)
+     - SIGNOFF PASS, 32 checks; frozen 0 changes in each of the seven kept items, cells added, removed, moved and resized 0, nets routed again 9
+     - within make signoff
+   * - own checks
+     - RESET SIM PASS (``--early-ready``, ``cfg_in_ready`` checked from A + 3), SCAN SHIFT PASS (36 chains), SLVT SHARE PASS (4.7% and 1.2%), FLAT TIMING PASS (+3.1 ps at SS, +6.3 ps at FF, insertion 499.0 ps, skew 48.7 ps, shift 551.3 ps), IR PLACEMENTS PASS (worst 2.017%, 2.521% at 1.25 times)
+     - within make signoff
+   * - ``signoff run signoff/xbar_tile_spare.toml --release``
+     - SIGNOFF PASS, 30 checks
+     - 1,080 s
+   * - ``signoff run signoff/xbar_top_metal.toml --release``
+     - SIGNOFF PASS, 33 checks, record within 2% of the committed figures, levels 1 of 1, faults 4 of 4
+     - 2,034 s
+   * - ``make handoff``
+     - HANDOFF CHECK PASS for the spare tile (592 pins) and the top of release 1.4 (5,457 pins)
+     - 513 s
+
+The sign-off figures of run top-metal-3 equal those of run top-metal-2 to the last digit given: setup +9.150 ps at SS, hold +7.919 ps at FF, IR drop 1.337% and 1.335%, 128.2 mW, leakage 85.68 uW, wire length 353,193.2 um, and 29 of 30 and 20 of 20 mutants caught.
+
 Not done
 --------
 

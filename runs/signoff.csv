@@ -65,6 +65,23 @@ xbar_top-eco,setup_slack_ns,0.009187
 xbar_top-eco,synth_cells,20711
 xbar_top-eco,timed_endpoints,28746
 xbar_top-eco,wire_length_um,352842
+xbar_top-metal,bench_bank_write_pct,100
+xbar_top-metal,bench_cycles,4074
+xbar_top-metal,bench_steady_end_ns,3626.1
+xbar_top-metal,bench_steady_start_ns,30.6
+xbar_top-metal,cell_area_um2,4251.31
+xbar_top-metal,core_area_um2,63265.5
+xbar_top-metal,die_area_um2,64094.1
+xbar_top-metal,excepted_endpoints,4
+xbar_top-metal,exceptions,8
+xbar_top-metal,hold_slack_ns,0.007919
+xbar_top-metal,max_delays_ns,2.941
+xbar_top-metal,period_ns,0.941
+xbar_top-metal,power_mw,128.236
+xbar_top-metal,setup_slack_ns,0.00915
+xbar_top-metal,synth_cells,20531
+xbar_top-metal,timed_endpoints,28746
+xbar_top-metal,wire_length_um,353193
 xbar_top-spare,bench_bank_write_pct,100
 xbar_top-spare,bench_cycles,4074
 xbar_top-spare,bench_steady_end_ns,3626.1

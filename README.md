@@ -4,21 +4,21 @@ Waiheke-XBAR is the 32-port shared-buffer write crossbar of one pipe of a 12.8 T
 
 ![Routed top](doc/images/xbar_top.png)
 
-The routed top of release 1.4 (run top-metal-2), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
+The routed top of release 1.4 (run top-metal-3), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
 
 ![Routed tile](doc/images/xbar_tile.png)
 
-The routed tile of releases 1.3.1 and 1.4 (run tile-spare-9), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
+The routed tile of releases 1.3.1 and 1.4 (run tile-spare-10), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
 
 ## Release 1.4
 
-Release 1.4 is a metal-only change of the top of release 1.3.1 on two of its spares, and the tile is that of release 1.3.1. It closes findings C1 and C4 of the design review. `cfg_in_ready` is low in the cycle before reset acts, so that no configuration request is taken at the edge where reset empties the request register, and the identification register reads 0x581B, with revision 1 in bits 7:4 (`doc/interface.rst`, sections Configuration and Reset). The RTL, model and bench patches are in `eco/metal/`, stacked on those of release 1.2.
+Release 1.4 is commit d051825. It is a metal-only change of the top of release 1.3.1 on two of its spares, and the tile is that of release 1.3.1. It closes findings C1 and C4 of the design review. `cfg_in_ready` is low in the cycle before reset acts, so that no configuration request is taken at the edge where reset empties the request register, and the identification register reads 0x581B, with revision 1 in bits 7:4 (`doc/interface.rst`, sections Configuration and Reset). The RTL, model and bench patches are in `eco/metal/`, stacked on those of release 1.2.
 
 `scripts/metal_patch.py` finds the gate-level patch on the final netlist of release 1.3.1: the two registers whose next state changed are found by proof, each gets one AO22 spare at the input pin of its logic that leaves the most setup slack, every form is proved by Yosys before it is taken, and the spares are the nearest unused ones in the map. `flow/xbar_top/metal.tcl` rewires them and routes the nine nets whose pins changed in the metal layers alone, with every other net held. No cell was added, removed, moved or resized, and the masks that changed are M1 to M5 and V1 to V4 (`make check-gds-layers`). The record is `runs/metal_change.rst`, and the picture below shows the two spares (red) and the nine rerouted nets (blue) in the east strip.
 
 ![Metal change of release 1.4](doc/images/xbar_top_metal.png)
 
-On the development build the spare tile (run tile-spare-9) and the top of release 1.4 (run top-metal-2) passed every sign-off check but the record of figures, which `make signoff` writes with `--record`, and every own check passed. The release run from a clean checkout is recorded in `runs/metal_change.rst` once it has been made.
+From a clean checkout of that commit, `make signoff` rebuilt releases 1.1 to 1.3.1, made the metal change and gave **SIGNOFF PASS** for the spare tile (run tile-spare-10) and the top of release 1.4, `xbar_top-metal` (run top-metal-3), and every own check passed. `signoff run --release` passed both, and `make handoff` wrote the views from the spare tile and the top of release 1.4. Every rebuilt level, the new top among them, equals its committed digest in `release/digests/`. `signoff/pending` is empty. The table below names the run of each figure, and those of release 1.4 are from this release run.
 
 ## Release 1.3.1
 
@@ -42,35 +42,35 @@ The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-spare-9 |
-| | | top: setup +9.2 ps at SS, hold +7.9 ps at FF | top-metal-2 |
+| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-spare-10 |
+| | | top: setup +9.2 ps at SS, hold +7.9 ps at FF | top-metal-3 |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | constraints/ |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | early check, ci |
 | bank_write_pct at full load | 100 | 100.0 | bench run workload |
 | First word to its bank | within 6 cycles of the start decision | 5 cycles, asserted in every run | bench |
 | Tile size (estimate) | 21,500 cells | 15,832 cells at D = 11 | first synthesis |
-| Top size (estimate) | 12,500 cells | 20,531 cells synthesized from the RTL of release 1.4 (20,565 in release 1.1) | top-metal-2 |
-| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | top-metal-2, tile-spare-9 |
+| Top size (estimate) | 12,500 cells | 20,531 cells synthesized from the RTL of release 1.4 (20,565 in release 1.1) | top-metal-3 |
+| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | top-metal-3, tile-spare-10 |
 | Tile utilization | 52% | 50.8% at floorplan, 51.2% placed, 73.44 um square | tile-5 |
-| Channels between tiles | at most 12 um | 10.368 um | top-metal-2 |
-| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-metal-2 |
-| Tile static IR drop | 0.8% | 0.727% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-spare-9 |
-| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | top-metal-2 |
-| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.521% at 1.25 times), tile 5 on VSS | top-metal-2, tile-spare-9, own check |
-| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | top-metal-2 |
-| Insertion and skew, flat | 600 ps, 100 ps | 499.0 ps and 48.7 ps at SS func, 551.3 ps at SS shift | top-metal-2, flat timing |
-| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | top-metal-2, flat timing |
-| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | top-metal-2, sign-off |
-| SLVT share | 28% a level | top 4.7%, tile 1.2% | top-metal-2, tile-spare-9 |
-| Reset on the final netlists | no unknown control output, and `cfg_in_ready` low from A + 3 | RESET SIM PASS with `--early-ready` | top-metal-2 |
-| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins, from the spare databases | top-spare-8, tile-spare-8 |
+| Channels between tiles | at most 12 um | 10.368 um | top-metal-3 |
+| Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-metal-3 |
+| Tile static IR drop | 0.8% | 0.727% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-spare-10 |
+| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | top-metal-3 |
+| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.521% at 1.25 times), tile 5 on VSS | top-metal-3, tile-spare-10, own check |
+| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | top-metal-3 |
+| Insertion and skew, flat | 600 ps, 100 ps | 499.0 ps and 48.7 ps at SS func, 551.3 ps at SS shift | top-metal-3, flat timing |
+| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | top-metal-3, flat timing |
+| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | top-metal-3, sign-off |
+| SLVT share | 28% a level | top 4.7%, tile 1.2% | top-metal-3, tile-spare-10 |
+| Reset on the final netlists | no unknown control output, and `cfg_in_ready` low from A + 3 | RESET SIM PASS with `--early-ready` | top-metal-3 |
+| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins, from the spare tile and the top of release 1.4 | top-metal-3, tile-spare-10 |
 | ECO size | goals set from the first patch | 170 cells added, 96 removed, 0 moved, 472 nets routed again | eco-4, frozen check |
 | Counter reads | every event counted once | twelve directed tests and eight planted faults of the changed lines, all caught | bench of release 1.2 |
 | Spare cells | about 1% of each level's placed cells | 169 spares and 104 tie cells in the tile, 299 and 184 in the top | tile-spare-8, top-spare-8 |
 | Spare insertion | goals set from the plan: spares and ties added, none removed, moved or resized, only the new tie nets routed | 273 and 483 cells added, 0 removed, 0 moved, 0 resized; 104 nets routed in the tile and 184 in the top, all of them tie nets | tile-spare-8, top-spare-8, frozen check |
-| Metal change | goals set from the patch: no cell added, removed, moved or resized, base layers kept, at most 9 nets routed again | 0, 0, 0, 0; base layers 0 changes; 9 nets; masks M1 to M5 and V1 to V4 | top-metal-2, frozen check, GDS layer check |
-| Revision and reset rule | identification reads revision 1; no request taken as reset acts | `config_revision`, `config_offer_at_reset`, `config_offer_at_release` pass, and four planted faults of the changed lines fail the bench | bench of release 1.4, top-metal-2 |
-| `cfg_in_ready` output budget | 500 ps | 236.8 ps of setup slack at SS, the path does not pass the spare | top-metal-2, stage report |
+| Metal change | goals set from the patch: no cell added, removed, moved or resized, base layers kept, at most 9 nets routed again | 0, 0, 0, 0; base layers 0 changes; 9 nets; masks M1 to M5 and V1 to V4 | top-metal-3, frozen check, GDS layer check |
+| Revision and reset rule | identification reads revision 1; no request taken as reset acts | `config_revision`, `config_offer_at_reset`, `config_offer_at_release` pass, and four planted faults of the changed lines fail the bench | bench of release 1.4, top-metal-3 |
+| `cfg_in_ready` output budget | 500 ps | 236.8 ps of setup slack at SS, the path does not pass the spare | top-metal-3, stage report |
 
 ### Closed
 

@@ -1,7 +1,7 @@
 Metal change of release 1.4
 ===========================
 
-Release 1.4 changes two registers of the configuration unit of the top of release 1.3.1 with two of its spares, in the metal and via layers alone. ``cfg_in_ready`` is held low in the cycle before reset acts (finding C4), and bits 7:4 of the identification register read revision 1 (finding C1). The RTL, model and bench patches are in ``eco/metal``. The patch is found by ``scripts/metal_patch.py`` and made by ``flow/xbar_top/metal.tcl`` on the final database of run top-spare-8's stage, and the tile is that of release 1.3.1.
+Release 1.4 changes two registers of the configuration unit of the top of release 1.3.1 with two of its spares, in the metal and via layers alone. ``cfg_in_ready`` is held low in the cycle before reset acts (finding C4), and bits 7:4 of the identification register read revision 1 (finding C1). The RTL, model and bench patches are in ``eco/metal``. The patch is found by ``scripts/metal_patch.py`` and made by ``flow/xbar_top/metal.tcl`` on the final database of the spare top of release 1.3.1, and the tile is that of release 1.3.1.
 
 Patch
 -----
@@ -29,7 +29,7 @@ The proposals are ranked by the setup slack that they would leave, from the slac
      - ``spare_mux2_east14`` at (725.841, 79.515)
      - OR5 18.5, drivers of the three nets 1.4, 8.6 and 10.4
 
-Each spare is the unused AO22 of the spare map nearest to the median of its cells. The nine nets whose pins change are routed again: the two spare outputs, which are new, the five function nets that gain a spare input or lose a pin, and the tie nets ``spare_low_xor2_east11`` and ``spare_low_xor2_east14``, which lose the spare's inputs and keep the XOR2 spare of their group. ``doc/spares/xbar_top.csv`` marks both spares as used, with the pin that each drives.
+The spares are unused AO22 cells that the nearest-spare finder lists at the median of each one's cells, shared out so that the sum of their distances is least. The nine nets whose pins change are routed again: the two spare outputs, which are new, the five function nets that gain a spare input or lose a pin, and the tie nets ``spare_low_xor2_east11`` and ``spare_low_xor2_east14``, which lose the spare's inputs and keep the XOR2 spare of their group. ``doc/spares/xbar_top.csv`` marks both spares as used, with the pin that each drives.
 
 Layout
 ------

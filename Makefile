@@ -14,6 +14,9 @@ LIBRARY := flow/lib/platform.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/
 
 TILE := build/xbar_tile
 TOP := build/xbar_top
+# levels of release 1.5
+TILE_POWER := build/xbar_tile_power
+TOP_POWER := build/xbar_top_power
 
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile views-tile synth-top floorplan-top place-top \
 	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-cases ci-flow clean-flow FORCE
@@ -204,14 +207,34 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP
 
 # The tile is streamed in from its own GDS, in place of its abstract.
 TOP_LEFS := $(TILE_LEFS) $(TILE)/xbar_tile.lef
-TOP_GDS := $(TILE_GDS) $(TILE)/6_final.gds
+TOP_GDS := $(TILE)/6_final.gds
+
+# GDS stream of a top: label, folder and the tile's GDS
+# The top is streamed with the kit's cells alone, which leaves its tile cell
+# empty, and gds_tile.py then fills that cell from the tile's GDS. Read after
+# the kit's files, the tile's GDS would add its own copy of each kit cell and
+# via that it uses to the cell of that name, which would then hold every
+# shape twice.
+define stream_top_gds
+	@echo "$(1): 6_final.gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(2)/6_final.lyt --reference-dir $(2) --lef-files $(TOP_LEFS)
+	@GDS_ALLOW_EMPTY='xbar_tile$$' klayout -zz -rd design_name=xbar_top -rd in_def=$(2)/6_final.def \
+		-rd in_files="$(TILE_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(2)/6_final.lyt \
+		-rd out_file=$(2)/6_final.kit.gds -r $(FLOW_HOME)/util/def2stream.py > $(2)/6_gds.log 2>&1 \
+		|| { tail -25 $(2)/6_gds.log; echo "$(1): 6_final.gds failed, see $(2)/6_gds.log"; exit 1; }
+	@$(PYTHON_EXE) scripts/gds_tile.py $(2)/6_final.kit.gds $(3) $(2)/6_final.tmp.gds >> $(2)/6_gds.log 2>&1 \
+		|| { tail -25 $(2)/6_gds.log; echo "$(1): 6_final.gds failed, see $(2)/6_gds.log"; exit 1; }
+	@rm $(2)/6_final.kit.gds
+	@mv $(2)/6_final.tmp.gds $(2)/6_final.gds
+endef
 
 $(TOP)/gds.hash: $(TOP)/6_final.def $(TILE)/6_final.gds FORCE
-	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) \
-		"=$(shell klayout -v)"
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt \
+		scripts/gds_tile.py $(TOOLS) "=$(shell klayout -v)"
 
 $(TOP)/6_final.gds: $(TOP)/gds.hash
-	$(call stream_gds,xbar_top,$(TOP),xbar_top,$(TOP_LEFS),$(TOP_GDS))
+	$(call stream_top_gds,xbar_top,$(TOP),$(TOP_GDS))
 
 # ECO of the top on its routed database
 # The patched RTL, model and testbench are a copy under build/eco. The ECO's
@@ -284,11 +307,11 @@ $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_
 	$(call run_eco_stage,$(ECO_OPENROAD) flow/xbar_top/final.tcl,6_final)
 
 $(ECO_TOP)/gds.hash: $(ECO_TOP)/6_final.def $(TILE)/6_final.gds FORCE
-	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) \
-		"=$(shell klayout -v)"
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt \
+		scripts/gds_tile.py $(TOOLS) "=$(shell klayout -v)"
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/gds.hash
-	$(call stream_gds,xbar_top_eco,$(ECO_TOP),xbar_top,$(TOP_LEFS),$(TOP_GDS))
+	$(call stream_top_gds,xbar_top_eco,$(ECO_TOP),$(TOP_GDS))
 
 # function of the metal ECO of release 1.4 on the top
 # The patches in eco/metal are applied after those of release 1.2 to a copy
@@ -412,14 +435,14 @@ $(TOP_SPARE)/6_final.odb $(TOP_SPARE)/6_final.def $(TOP_SPARE)/6_final.v $(TOP_S
 		$(TOP_SPARE)/6_final.sdc &: $(TOP_SPARE)/6_final.hash
 	$(call run_spare_stage,xbar_top,$(TOP_SPARE),$(TOP_SPARE_OPENROAD) flow/xbar_top/final.tcl,6_final)
 
-TOP_SPARE_GDS := $(TILE_GDS) $(TILE_SPARE)/6_final.gds
+TOP_SPARE_GDS := $(TILE_SPARE)/6_final.gds
 
 $(TOP_SPARE)/gds.hash: $(TOP_SPARE)/6_final.def $(TILE_SPARE)/6_final.gds FORCE
-	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) \
-		"=$(shell klayout -v)"
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt \
+		scripts/gds_tile.py $(TOOLS) "=$(shell klayout -v)"
 
 $(TOP_SPARE)/6_final.gds: $(TOP_SPARE)/gds.hash
-	$(call stream_gds,xbar_top_spare,$(TOP_SPARE),xbar_top,$(TOP_LEFS),$(TOP_SPARE_GDS))
+	$(call stream_top_gds,xbar_top_spare,$(TOP_SPARE),$(TOP_SPARE_GDS))
 
 # metal change of release 1.4 on the spare top
 # The patched sources of build/metal are synthesized, the patch is found on
@@ -488,11 +511,11 @@ $(METAL_TOP)/6_final.odb $(METAL_TOP)/6_final.def $(METAL_TOP)/6_final.v $(METAL
 	$(call run_spare_stage,xbar_top,$(METAL_TOP),$(TOP_SPARE_OPENROAD) flow/xbar_top/final.tcl,6_final)
 
 $(METAL_TOP)/gds.hash: $(METAL_TOP)/6_final.def $(TILE_SPARE)/6_final.gds FORCE
-	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) \
-		"=$(shell klayout -v)"
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt \
+		scripts/gds_tile.py $(TOOLS) "=$(shell klayout -v)"
 
 $(METAL_TOP)/6_final.gds: $(METAL_TOP)/gds.hash
-	$(call stream_gds,xbar_top_metal,$(METAL_TOP),xbar_top,$(TOP_LEFS),$(TOP_SPARE_GDS))
+	$(call stream_top_gds,xbar_top_metal,$(METAL_TOP),$(TOP_SPARE_GDS))
 
 # Without the bias few random patterns read the identification register, so
 # the search proposes forms for bit 4 that the proof rejects, and it must
@@ -533,6 +556,177 @@ check-gds-layers-cases: $(ECO_TOP)/6_final.gds $(TOP_SPARE)/6_final.gds
 		|| { tail -3 $(GDS_CASES)/spare_cells.log; echo "spare_cells: failed for another reason"; exit 1; }
 	@echo "spare_cells: fails as it must"; tail -2 $(GDS_CASES)/spare_cells.log
 
+# cells of the final top's GDS against the kit
+# Every cell of the kit must hold the kit's shapes, each as often as the kit
+# does, and no other cell may hold its content more than once. Release 1.4's
+# top, streamed again the way it was, with the tile's GDS read after the
+# kit's, must fail.
+GDS_CELLS_TOP ?= $(TOP_POWER)
+GDS_CELLS_CASE := $(GDS_CASES)/tile_twice
+
+.PHONY: check-gds-cells check-gds-cells-cases
+
+check-gds-cells: $(GDS_CELLS_TOP)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_cells.py $< $(TILE_GDS)
+
+check-gds-cells-cases: $(METAL_TOP)/6_final.def $(TILE_SPARE)/6_final.gds
+	@mkdir -p $(GDS_CELLS_CASE)
+	@ln -sf $(abspath $(METAL_TOP)/6_final.def) $(GDS_CELLS_CASE)/6_final.def
+	$(call stream_gds,tile_twice,$(GDS_CELLS_CASE),xbar_top,$(TOP_LEFS),$(TILE_GDS) $(TOP_SPARE_GDS))
+	@if $(PYTHON_EXE) scripts/gds_cells.py $(GDS_CELLS_CASE)/6_final.gds $(TILE_GDS) > $(GDS_CASES)/tile_twice.log 2>&1; then \
+		echo "tile_twice: passed, but it must fail"; exit 1; \
+	fi
+	@grep -qF "holds the kit's shapes 2 times" $(GDS_CASES)/tile_twice.log \
+		|| { tail -3 $(GDS_CASES)/tile_twice.log; echo "tile_twice: failed for another reason"; exit 1; }
+	@echo "tile_twice: fails as it must"; tail -2 $(GDS_CASES)/tile_twice.log
+
+# power recovery of release 1.5 on both levels
+# Each level's changes are chosen on its released final database, in mode
+# func and then again in mode shift, against its own timing and against
+# flat timing of release 1.4, whose slack at each pin gives the change its
+# real clock arrivals. The top's changes are chosen with the new tile, from
+# flat timing of the top of release 1.4 with the new tile.
+POWER_DECIDE := flow/lib/power_changes.tcl flow/lib/power_decide.tcl
+POWER_ECO := flow/lib/power_changes.tcl flow/lib/power_eco.tcl flow/lib/power_route.tcl flow/lib/spare_sites.tcl \
+	flow/lib/spare_check.tcl
+FLAT_PINS := scripts/flat_pin_slacks.sh checks/flat_timing/flat_timing.tcl flow/lib/platform.tcl \
+	constraints/xbar_top.func.sdc constraints/xbar_top.shift.sdc
+
+.PHONY: final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power
+
+final-tile-power: $(TILE_POWER)/6_final.odb
+views-tile-power: $(TILE_POWER)/xbar_tile_SS.lib
+gds-tile-power: $(TILE_POWER)/6_final.gds
+final-top-power: $(TOP_POWER)/6_final.odb
+gds-top-power: $(TOP_POWER)/6_final.gds
+
+# flat slacks of release 1.4
+$(TILE_POWER)/flat.hash: $(METAL_TOP)/6_final.v $(TILE_SPARE)/6_final.v $(METAL_TOP)/6_final.spef \
+		$(TILE_SPARE)/6_final.spef FORCE
+	@mkdir -p $(TILE_POWER)
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(FLAT_PINS) "=$(shell sta -version)"
+
+$(TILE_POWER)/flat/SS_func.pins: $(TILE_POWER)/flat.hash
+	@echo "$(TILE_POWER): flat pin slacks"
+	@scripts/flat_pin_slacks.sh $(TILE_POWER)/flat $(METAL_TOP)/6_final.v $(TILE_SPARE)/6_final.v \
+		$(METAL_TOP)/6_final.spef $(TILE_SPARE)/6_final.spef
+
+$(TILE_POWER)/changes.hash: $(TILE_SPARE)/6_final.odb $(TILE_SPARE)/6_final.spef $(TILE_POWER)/flat/SS_func.pins FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TILE_POWER)/flat/*.pins $(POWER_DECIDE) flow/xbar_tile/power.tcl \
+		$(TILE_BACK_END)
+
+$(TILE_POWER)/changes.txt: $(TILE_POWER)/changes.hash
+	$(call run_spare_stage,xbar_tile,$(TILE_POWER),BASE_DIR=$(TILE_SPARE) POWER_MODE=func POWER_FLAT=$(TILE_POWER)/flat \
+		POWER_OUTPUT=$(TILE_POWER)/changes_func.txt $(TILE_OPENROAD) flow/lib/power_decide.tcl,5_power_func)
+	$(call run_spare_stage,xbar_tile,$(TILE_POWER),BASE_DIR=$(TILE_SPARE) POWER_MODE=shift POWER_FLAT=$(TILE_POWER)/flat \
+		POWER_CHANGES=$(TILE_POWER)/changes_func.txt POWER_OUTPUT=$@ $(TILE_OPENROAD) flow/lib/power_decide.tcl,5_power_shift)
+
+$(TILE_POWER)/5_power.hash: $(TILE_POWER)/changes.txt $(TILE_SPARE)/6_final.odb $(TILE_SPARE)/6_final.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(POWER_ECO) flow/xbar_tile/power.tcl $(TILE_BACK_END) $(TILE_LEFS)
+
+$(TILE_POWER)/5_power.odb $(TILE_POWER)/5_power.spef &: $(TILE_POWER)/5_power.hash
+	$(call run_spare_stage,xbar_tile,$(TILE_POWER),BASE_DIR=$(TILE_SPARE) POWER_CHANGES=$(TILE_POWER)/changes.txt \
+		POWER_LEFS="$(TILE_LEFS)" SPARE_LEFS="$(TILE_LEFS)" $(TILE_OPENROAD) flow/lib/power_eco.tcl,5_power)
+
+# No repair step follows, so the stage's database goes on to the final stage.
+$(TILE_POWER)/5_route.odb: $(TILE_POWER)/5_power.odb
+	cp $< $@
+
+$(TILE_POWER)/6_final.hash: $(TILE_POWER)/5_route.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/lib/final.tcl $(TILE_BACK_END)
+
+$(TILE_POWER)/6_final.odb $(TILE_POWER)/6_final.def $(TILE_POWER)/6_final.v $(TILE_POWER)/6_final.spef \
+		$(TILE_POWER)/6_final.sdc &: $(TILE_POWER)/6_final.hash
+	$(call run_spare_stage,xbar_tile,$(TILE_POWER),$(TILE_OPENROAD) flow/lib/final.tcl,6_final)
+
+$(TILE_POWER)/views.hash: $(TILE_POWER)/6_final.odb $(TILE_POWER)/6_final.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/lib/views.tcl flow/lib/timing_model.tcl $(TILE_BACK_END)
+
+$(TILE_POWER)/xbar_tile_final.lef.txt $(TILE_POWER)/xbar_tile_SS.lib $(TILE_POWER)/xbar_tile_TT.lib \
+		$(TILE_POWER)/xbar_tile_FF.lib &: $(TILE_POWER)/views.hash
+	$(call run_spare_stage,xbar_tile,$(TILE_POWER),VIEW_STAGE=final VIEW_CORNER=SS $(TILE_OPENROAD) flow/lib/views.tcl,views_SS)
+	$(call run_spare_stage,xbar_tile,$(TILE_POWER),VIEW_STAGE=final VIEW_CORNER=TT $(TILE_OPENROAD) flow/lib/views.tcl,views_TT)
+	$(call run_spare_stage,xbar_tile,$(TILE_POWER),VIEW_STAGE=final VIEW_CORNER=FF $(TILE_OPENROAD) flow/lib/views.tcl,views_FF)
+
+$(TILE_POWER)/gds.hash: $(TILE_POWER)/6_final.def FORCE
+	@scripts/stage_hash.sh $@ $< $(TILE_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) "=$(shell klayout -v)"
+
+$(TILE_POWER)/6_final.gds: $(TILE_POWER)/gds.hash
+	$(call stream_gds,xbar_tile_power,$(TILE_POWER),xbar_tile,$(TILE_LEFS),$(TILE_GDS))
+
+# The top reads the new tile's views, and keeps the tile's abstract, whose
+# pins and outline the recovery leaves.
+TOP_POWER_OPENROAD := TILE_VIEWS=$(TILE_POWER) $(TOP_OPENROAD)
+TOP_POWER_BACK_END := $(filter-out $(TILE)/%.lib,$(TOP_BACK_END)) $(TILE_POWER)/xbar_tile_SS.lib $(TILE_POWER)/xbar_tile_FF.lib
+
+$(TOP_POWER)/flat.hash: $(METAL_TOP)/6_final.v $(TILE_POWER)/6_final.v $(METAL_TOP)/6_final.spef \
+		$(TILE_POWER)/6_final.spef FORCE
+	@mkdir -p $(TOP_POWER)
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(FLAT_PINS) "=$(shell sta -version)"
+
+$(TOP_POWER)/flat/SS_func.pins: $(TOP_POWER)/flat.hash
+	@echo "$(TOP_POWER): flat pin slacks"
+	@scripts/flat_pin_slacks.sh $(TOP_POWER)/flat $(METAL_TOP)/6_final.v $(TILE_POWER)/6_final.v \
+		$(METAL_TOP)/6_final.spef $(TILE_POWER)/6_final.spef
+
+$(TOP_POWER)/changes.hash: $(METAL_TOP)/6_final.odb $(METAL_TOP)/6_final.spef $(TOP_POWER)/flat/SS_func.pins \
+		$(TILE_POWER)/xbar_tile_SS.lib $(TILE_POWER)/xbar_tile_FF.lib FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_POWER)/flat/*.pins $(POWER_DECIDE) flow/xbar_top/power.tcl \
+		$(TOP_POWER_BACK_END)
+
+$(TOP_POWER)/changes.txt: $(TOP_POWER)/changes.hash
+	$(call run_spare_stage,xbar_top,$(TOP_POWER),BASE_DIR=$(METAL_TOP) POWER_MODE=func POWER_FLAT=$(TOP_POWER)/flat \
+		POWER_OUTPUT=$(TOP_POWER)/changes_func.txt $(TOP_POWER_OPENROAD) flow/lib/power_decide.tcl,5_power_func)
+	$(call run_spare_stage,xbar_top,$(TOP_POWER),BASE_DIR=$(METAL_TOP) POWER_MODE=shift POWER_FLAT=$(TOP_POWER)/flat \
+		POWER_CHANGES=$(TOP_POWER)/changes_func.txt POWER_OUTPUT=$@ $(TOP_POWER_OPENROAD) flow/lib/power_decide.tcl,5_power_shift)
+
+$(TOP_POWER)/5_power.hash: $(TOP_POWER)/changes.txt $(METAL_TOP)/6_final.odb $(METAL_TOP)/6_final.spef \
+		$(TILE_POWER)/xbar_tile_SS.lib $(TILE_POWER)/xbar_tile_FF.lib FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(POWER_ECO) flow/xbar_top/power.tcl $(TOP_POWER_BACK_END) $(TOP_LEFS)
+
+$(TOP_POWER)/5_power.odb $(TOP_POWER)/5_power.spef &: $(TOP_POWER)/5_power.hash
+	$(call run_spare_stage,xbar_top,$(TOP_POWER),BASE_DIR=$(METAL_TOP) POWER_CHANGES=$(TOP_POWER)/changes.txt \
+		POWER_LEFS="$(TOP_LEFS)" SPARE_LEFS="$(TOP_LEFS)" $(TOP_POWER_OPENROAD) flow/lib/power_eco.tcl,5_power)
+
+$(TOP_POWER)/5_eco.odb: $(TOP_POWER)/5_power.odb
+	cp $< $@
+
+$(TOP_POWER)/6_final.hash: $(TOP_POWER)/5_eco.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/final.tcl $(TOP_POWER_BACK_END)
+
+$(TOP_POWER)/6_final.odb $(TOP_POWER)/6_final.def $(TOP_POWER)/6_final.v $(TOP_POWER)/6_final.spef \
+		$(TOP_POWER)/6_final.sdc &: $(TOP_POWER)/6_final.hash
+	$(call run_spare_stage,xbar_top,$(TOP_POWER),$(TOP_POWER_OPENROAD) flow/xbar_top/final.tcl,6_final)
+
+TOP_POWER_GDS := $(TILE_POWER)/6_final.gds
+
+$(TOP_POWER)/gds.hash: $(TOP_POWER)/6_final.def $(TILE_POWER)/6_final.gds FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt \
+		scripts/gds_tile.py $(TOOLS) "=$(shell klayout -v)"
+
+$(TOP_POWER)/6_final.gds: $(TOP_POWER)/gds.hash
+	$(call stream_top_gds,xbar_top_power,$(TOP_POWER),$(TOP_POWER_GDS))
+
+# power split of a sign-off run by unit and cell class, for the record
+# The case cuts one line of the tile's per-instance power short, and the
+# split must stop on it.
+POWER_CASES := build/checks/power_cases
+
+.PHONY: check-power-breakdown-cases
+
+check-power-breakdown-cases: $(TILE_POWER)/6_final.v
+	@mkdir -p $(POWER_CASES)
+	@sed -f tests/cases/power_breakdown_short_line.sed $(FINAL_TILE_SIGNOFF)/power/instances.tsv \
+		> $(POWER_CASES)/short_line.tsv
+	@! cmp -s $(FINAL_TILE_SIGNOFF)/power/instances.tsv $(POWER_CASES)/short_line.tsv
+	@if scripts/power_breakdown.py $(POWER_CASES)/short_line.tsv $(FINAL_TILE)/6_final.v \
+			$(FINAL_TILE_SIGNOFF)/report.json tile $(POWER_CASES)/short_line > $(POWER_CASES)/short_line.log 2>&1; then \
+		echo "short_line: passed, but it must fail"; exit 1; \
+	fi
+	@grep -qF "4 fields instead of 6" $(POWER_CASES)/short_line.log \
+		|| { tail -3 $(POWER_CASES)/short_line.log; echo "short_line: failed for another reason"; exit 1; }
+	@echo "short_line: fails as it must"; grep -h "^error" $(POWER_CASES)/short_line.log | cut -c1-160
+
 # spare cell maps of both levels
 SPARE_TOOLS := scripts/spare_map.py scripts/spare_def.py
 SPARE_CASES := build/checks/spare_cases
@@ -541,13 +735,13 @@ SPARE_CASES := build/checks/spare_cases
 
 spare-maps: doc/spares/xbar_tile.csv doc/spares/xbar_top.csv
 
-doc/spares/xbar_tile.csv: $(TILE_SPARE)/6_final.def $(SPARE_TOOLS)
+doc/spares/xbar_tile.csv: $(TILE_POWER)/6_final.def $(SPARE_TOOLS)
 	@mkdir -p $(@D)
 	scripts/spare_map.py $< $@
 
-# The top's map is that of release 1.4, which marks the spares that the
-# metal change uses and the pins that they now drive.
-doc/spares/xbar_top.csv: $(METAL_TOP)/6_final.def $(SPARE_TOOLS)
+# The top's map marks the spares that the metal change of release 1.4 uses
+# and the pins that they now drive. The power recovery leaves every spare.
+doc/spares/xbar_top.csv: $(TOP_POWER)/6_final.def $(SPARE_TOOLS)
 	@mkdir -p $(@D)
 	scripts/spare_map.py $< $@
 
@@ -632,6 +826,8 @@ ci-function: eco-source metal-source
 	signoff validate signoff/xbar_tile_spare.toml
 	signoff validate signoff/xbar_top_spare.toml
 	signoff validate signoff/xbar_top_metal.toml
+	signoff validate signoff/xbar_tile_power.toml
+	signoff validate signoff/xbar_top_power.toml
 
 ci-early: ci-flow synth-top
 	signoff run signoff/xbar_tile.toml --early $(TILE)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_early
@@ -640,7 +836,8 @@ ci-early: ci-flow synth-top
 # digests of the final netlist and DEF of each released level
 # Sign-off's rebuilt check compares the committed copies with fresh ones, so
 # commit-digests copies them unchanged.
-DIGEST_LEVELS := xbar_tile xbar_top xbar_top_eco xbar_tile_spare xbar_top_spare xbar_top_metal
+DIGEST_LEVELS := xbar_tile xbar_top xbar_top_eco xbar_tile_spare xbar_top_spare xbar_top_metal xbar_tile_power \
+	xbar_top_power
 DIGESTS := $(foreach level,$(DIGEST_LEVELS),build/digests/$(level).sha256)
 
 .PHONY: digests commit-digests
@@ -655,11 +852,11 @@ commit-digests: $(DIGESTS)
 	cp $(DIGESTS) release/digests/
 
 # the project's own checks on the final netlists, run after sign-off
-# The released levels are the spare tile and the metal change's top.
-FINAL_TILE := $(TILE_SPARE)
-FINAL_TOP := $(METAL_TOP)
-FINAL_TOP_SIGNOFF := build/signoff/xbar_top-metal
-FINAL_TILE_SIGNOFF := build/signoff/xbar_tile-spare
+# The released levels are those of the power recovery of release 1.5.
+FINAL_TILE := $(TILE_POWER)
+FINAL_TOP := $(TOP_POWER)
+FINAL_TOP_SIGNOFF := build/signoff/xbar_top-power
+FINAL_TILE_SIGNOFF := build/signoff/xbar_tile-power
 FINAL_TILE_NETLIST := $(FINAL_TILE)/6_final.v
 FINAL_TOP_NETLIST := $(FINAL_TOP)/6_final.v
 
@@ -668,9 +865,9 @@ FINAL_TOP_NETLIST := $(FINAL_TOP)/6_final.v
 check-reset-rtl:
 	checks/reset_sim/run.sh
 
-# The released top is that of release 1.4, which holds cfg_in_ready low in
-# the cycle before reset acts. The spare top of release 1.3.1 must fail
-# that rule.
+# The released top keeps the rule of release 1.4, which holds cfg_in_ready
+# low in the cycle before reset acts. The spare top of release 1.3.1 must
+# fail that rule.
 check-reset:
 	checks/reset_sim/run.sh --early-ready $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
 
@@ -739,6 +936,23 @@ signoff/xbar_top_eco.removed.toml: $(ECO_TOP)/5_patch.odb
 		echo 'reason = "cells of the old counter cones that drive nothing once the patch has rewired the counters"'; \
 	} > $@
 
+# the cells that the power recovery takes out, which the frozen check lets go
+define removed_cells
+	@{ echo "# written by make from the power stage's report"; \
+		echo "[frozen]"; \
+		echo "except = ["; \
+		awk '/^removed /{ printf "  \"%s\",\n", $$2 }' $(1); \
+		echo "]"; \
+		echo 'reason = "buffers that the power recovery takes out, whose loads their input nets now drive"'; \
+	} > $@
+endef
+
+signoff/xbar_tile_power.removed.toml: $(TILE_POWER)/5_power.odb
+	$(call removed_cells,$(TILE_POWER)/reports/5_power.eco.txt)
+
+signoff/xbar_top_power.removed.toml: $(TOP_POWER)/5_power.odb
+	$(call removed_cells,$(TOP_POWER)/reports/5_power.eco.txt)
+
 # the IR feed points on the bump landings, from the final outline
 signoff/xbar_top.bumps.toml: $(TOP)/6_final.def scripts/bump_sources.py
 	scripts/bump_sources.py $<
@@ -752,16 +966,19 @@ own-checks: check-reset check-scan check-slvt check-flat-timing check-ir-placeme
 
 # the whole sign-off: both levels to GDS, the counter ECO on the base top,
 # the spares on the tile and the ECO's top, the metal change on the spare
-# top, digests of every released level, sign-off of the spare tile and then
-# the metal change's top, then the own checks on those two levels
+# top, the power recovery of both levels, digests of every released level,
+# sign-off of the new tile and then the new top, then the own checks on
+# those two levels
 # Each level's figures go into runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory final-tile views-tile gds-tile final-top gds-top signoff/xbar_top.bumps.toml \
 		signoff/xbar_tile.sources.toml final-eco gds-eco signoff/xbar_top_eco.removed.toml
 	$(MAKE) --no-print-directory final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare
-	$(MAKE) --no-print-directory final-metal gds-metal check-gds-layers digests
-	signoff run signoff/xbar_tile_spare.toml -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/xbar_top_metal.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) --no-print-directory final-metal gds-metal check-gds-layers
+	$(MAKE) --no-print-directory final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power \
+		signoff/xbar_tile_power.removed.toml signoff/xbar_top_power.removed.toml check-gds-cells digests
+	signoff run signoff/xbar_tile_power.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/xbar_top_power.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) --no-print-directory -k own-checks
 
 # pictures of the final layouts for the documents, drawn from the DEF
@@ -780,6 +997,10 @@ pictures: $(FINAL_TILE)/6_final.def $(FINAL_TOP)/6_final.def
 		doc/images/xbar_top_spares.png spare_ 1800
 	$(PYTHON_EXE) scripts/metal_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt $(METAL_TOP)/patch.json \
 		doc/images/xbar_top_metal.png 900
+	$(PYTHON_EXE) scripts/power_picture.py $(TILE_POWER)/6_final.def $(FINAL_TILE)/picture_lefs.txt \
+		$(TILE_POWER)/reports/5_power.eco.txt doc/images/xbar_tile_power.png 900
+	$(PYTHON_EXE) scripts/power_picture.py $(TOP_POWER)/6_final.def $(FINAL_TOP)/picture_lefs.txt \
+		$(TOP_POWER)/reports/5_power.eco.txt doc/images/xbar_top_power.png 1800
 
 # hand-off views of both levels, from the folders that hold their final databases
 # The target starts no flow stage. A missing input stops it instead, so the

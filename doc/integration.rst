@@ -3,6 +3,44 @@ Integration notes
 
 These notes are for the chip team that places the eight copies of ``xbar_top`` in the pipes of the switch ASIC. The block is a hard macro of 732.672 x 87.480 um with its own supply grid up to M9.
 
+Release 1.5
+-----------
+
+Release 1.5 gives back power at both levels and changes no function, register, port, pin, outline or clock tree. The tile is that of release 1.3.1 with 3,319 cells moved to a higher threshold, and the top is that of release 1.4 with 2,423 cells moved to a higher threshold and 61 hold buffers taken out. No cell moved. The identification register still reads 0x581B (revision 1), since the change touches no register, so firmware cannot tell release 1.5 from release 1.4, which behave alike. The change is described in :doc:`specification`, section Power recovery of release 1.5.
+
+.. list-table:: What chip integration sees
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - function, registers, identification
+     - as handed over
+     - unchanged
+   * - LEF, pin order and outline of both levels
+     - as handed over
+     - unchanged
+   * - power at the workload, one tile
+     - 13.74 mW (run tile-spare-10)
+     - 13.644 mW (run tile-power-2)
+   * - power at the workload, the block
+     - 128.2 mW (run top-metal-3)
+     - 127.4 mW (run top-power-3)
+   * - worst IR drop of a placement
+     - 2.017% (2.521% at 1.25 times)
+     - 2.006% (2.507% at 1.25 times)
+   * - GDS, netlist, SPEF and Liberty of both levels
+     - as handed over
+     - written anew from the databases of the change; the top's GDS holds each kit cell once
+   * - masks
+     - as handed over
+     - the threshold implant layers of every changed cell, and at the top the layers of the 61 cells taken out, their fill and the metal and via layers of the 61 nets routed again
+   * - timing
+     - see the README
+     - every limit holds; worst slacks within 0.5 ps of release 1.4 or better
+
+Unlike release 1.4, this release needs new masks below M1 as well, because a cell's threshold is set by its implant layers. The power goal of 121.8 mW, 5% under release 1.4, is missed and stays open in the project's list; the cause is in the run record *Power recovery of release 1.5*. The spare maps are unchanged, and every spare is still unused but the two that release 1.4 uses.
+
 Release 1.4
 -----------
 
@@ -73,7 +111,7 @@ Release 1.3.1 adds spare cells to both levels of release 1.2 and changes no func
      - see release 1.2
      - every limit holds, with the figures of the README's table
 
-The figures in the sections below are those of release 1.2 (runs eco-4 and tile-9). On the spare levels of release 1.3.1 they are the same except for the small shifts that the README's table gives.
+The figures in the sections below are those of release 1.2 (runs eco-4 and tile-9), except under Power, which gives those of release 1.5. On the later levels they are the same except for the small shifts that the README's table gives.
 
 The netlists of both levels now hold the spare cells and their tie cells. The spare outputs are open, and a netlist reader that flags floating outputs will list them. The spares carry no function, so no simulation of the chip is changed by them.
 
@@ -256,21 +294,28 @@ The block expects package bumps on a 50 um grid over its outline, in two rows at
 
 Sign-off solves the static drop of the top with the bump landings as its feed points, and of the tile with its feed at the 77 points of each net where the top's M7 straps cut down onto its M6 pins, the same in every placement. The power is that of the bench's workload, all 32 ports sending back-to-back cells of random data, at TT.
 
-.. list-table:: Power at the workload, run eco-4
+.. list-table:: Power at the workload, release 1.5 (runs top-power-3 and tile-power-2) and release 1.4 (runs top-metal-3 and tile-spare-10)
    :header-rows: 1
 
    * - Part
-     - Power
-   * - eight tiles, 13.74 mW each (run tile-9)
-     - 109.9 mW
+     - Release 1.5
+     - Release 1.4
+   * - eight tiles
+     - 109.2 mW, 13.64 mW each
+     - 109.9 mW, 13.74 mW each
    * - the top's own cells
      - 18.3 mW, of which the clock takes 4.8 mW
+     - 18.3 mW, of which the clock takes 4.8 mW
+   * - leakage of the top's own cells
+     - 0.073 mW
+     - 0.086 mW
    * - block
+     - 127.4 mW
      - 128.2 mW
 
 The IR check of each placement adds, for each tile and each net, the top's drop at that tile's pins to the tile's own drop as fed at that placement's cuts. Its limit is 3% at 1.25 times the workload's power, and since static drop scales with current that is 2.4% at the workload's power.
 
-.. list-table:: Static drop of each placement, runs eco-4 and tile-9
+.. list-table:: Static drop of each placement, runs top-power-3 and tile-power-2
    :header-rows: 1
 
    * - Tile
@@ -281,102 +326,102 @@ The IR check of each placement adds, for each tile and each net, the top's drop 
      - At 1.25 times
    * - 0
      - VDD
-     - 1.218%
-     - 0.726%
-     - 1.944%
-     - 2.430%
+     - 1.209%
+     - 0.725%
+     - 1.934%
+     - 2.418%
    * - 0
      - VSS
-     - 1.279%
-     - 0.681%
+     - 1.270%
+     - 0.680%
+     - 1.950%
+     - 2.438%
+   * - 1
+     - VDD
+     - 1.073%
+     - 0.725%
+     - 1.798%
+     - 2.247%
+   * - 1
+     - VSS
+     - 1.206%
+     - 0.680%
+     - 1.886%
+     - 2.358%
+   * - 2
+     - VDD
+     - 1.185%
+     - 0.725%
+     - 1.910%
+     - 2.388%
+   * - 2
+     - VSS
+     - 1.296%
+     - 0.680%
+     - 1.976%
+     - 2.469%
+   * - 3
+     - VDD
+     - 1.108%
+     - 0.725%
+     - 1.833%
+     - 2.291%
+   * - 3
+     - VSS
+     - 1.281%
+     - 0.680%
      - 1.961%
      - 2.451%
-   * - 1
-     - VDD
-     - 1.081%
-     - 0.726%
-     - 1.807%
-     - 2.259%
-   * - 1
-     - VSS
-     - 1.215%
-     - 0.681%
-     - 1.896%
-     - 2.371%
-   * - 2
-     - VDD
-     - 1.194%
-     - 0.726%
-     - 1.920%
-     - 2.400%
-   * - 2
-     - VSS
-     - 1.305%
-     - 0.681%
-     - 1.986%
-     - 2.483%
-   * - 3
-     - VDD
-     - 1.115%
-     - 0.726%
-     - 1.842%
-     - 2.302%
-   * - 3
-     - VSS
-     - 1.290%
-     - 0.681%
-     - 1.971%
-     - 2.464%
    * - 4
      - VDD
-     - 1.009%
-     - 0.726%
-     - 1.735%
-     - 2.169%
+     - 1.002%
+     - 0.725%
+     - 1.727%
+     - 2.159%
    * - 4
      - VSS
-     - 1.210%
-     - 0.681%
-     - 1.892%
-     - 2.365%
+     - 1.202%
+     - 0.680%
+     - 1.882%
+     - 2.352%
    * - 5
      - VDD
-     - 1.159%
-     - 0.726%
-     - 1.885%
-     - 2.356%
+     - 1.151%
+     - 0.725%
+     - 1.876%
+     - 2.345%
    * - 5
      - VSS
-     - 1.335%
-     - 0.681%
-     - 2.017%
-     - 2.521%
+     - 1.326%
+     - 0.680%
+     - 2.006%
+     - 2.507%
    * - 6
      - VDD
-     - 1.135%
-     - 0.726%
-     - 1.861%
-     - 2.326%
+     - 1.127%
+     - 0.725%
+     - 1.852%
+     - 2.315%
    * - 6
      - VSS
-     - 1.295%
-     - 0.681%
-     - 1.976%
-     - 2.471%
+     - 1.286%
+     - 0.680%
+     - 1.966%
+     - 2.457%
    * - 7
      - VDD
-     - 1.102%
-     - 0.726%
-     - 1.829%
-     - 2.286%
+     - 1.095%
+     - 0.725%
+     - 1.820%
+     - 2.275%
    * - 7
      - VSS
-     - 1.227%
-     - 0.681%
-     - 1.908%
-     - 2.385%
+     - 1.218%
+     - 0.680%
+     - 1.898%
+     - 2.372%
 
-The top's figures come from the sign-off of run eco-4, fed at the 30 bump landings. The tile's come from the sign-off of run tile-9, fed at the 77 cuts of each net, which every placement meets alike. Every placement stays within 2.4% (3% at 1.25 times), and the worst is tile 5 on VSS.
+The top's figures come from the sign-off of run top-power-3, fed at the 30 bump landings. The tile's come from the sign-off of run tile-power-2, fed at the 77 cuts of each net, which every placement meets alike. Every placement stays within 2.4% (3% at 1.25 times), and the worst is tile 5 on VSS at 2.006% (2.507% at 1.25 times), against 2.017% in release 1.4.
 
 Hand-off views
 --------------
@@ -408,6 +453,6 @@ Each Liberty corner is written by ``write_timing_model`` in an OpenROAD session 
 Open items
 ----------
 
-Flat timing of the spare tiles and the top of release 1.4 together passes (setup +3.1 ps at SS, hold +6.3 ps at FF), as it did for release 1.3.1. The clock reference figures in the table count the top's own registers, as sign-off does. A neighbour that is aligned to them sees the tiles' registers 11.2 ps earlier at FF, as above, and the block's inputs are repaired for hold with 15 ps of lead on that reference to cover it.
+Flat timing of the tiles and the top of release 1.5 together passes (setup +3.1 ps at SS, hold +6.3 ps at FF), as it did for releases 1.3.1 and 1.4. The clock reference figures in the table count the top's own registers, as sign-off does. A neighbour that is aligned to them sees the tiles' registers 11.2 ps earlier at FF, as above, and the block's inputs are repaired for hold with 15 ps of lead on that reference to cover it.
 
 In releases 1.1 to 1.3.1 a request taken at the very edge where reset acts is lost with no response (:doc:`interface`, section Reset), and the identification register reads the same value. Release 1.4 closes both, so a chip that needs either must take the top of release 1.4. The change's own figures are in the run record *Metal change of release 1.4*, and the review findings in :doc:`design_review`.

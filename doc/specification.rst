@@ -9,7 +9,7 @@ The RTL is frozen at D = 11 and the outline given under Floorplan. From the free
 
 Release 1.2 is a functional ECO on the routed database of release 1.1, and it changes only the configuration unit. The error counters now clear on a read as well as on a write, and a clear keeps the increment that lands at its edge, so that successive reads count every event once. In the counters' pipeline, events are counted per group of eight ports in their own cycle and summed into a pending increment at the next edge, and the count is the base register plus that increment. A clear loads zero into the base register and leaves the pending increment to load as usual, where release 1.1 cleared both. The ECO adds no register. The behaviour at the registers is given in :doc:`interface`.
 
-Release 1.3.1 adds spare cells to both levels and changes no function. Release 1.4 is a metal-only change of the top of release 1.3.1 that uses two of its spares, and the tile is that of release 1.3.1. It holds ``cfg_in_ready`` low in the cycle before reset acts, so that no configuration request is taken at the edge where reset empties the request register, and it adds a revision field to the identification register, which reads 1. Both changes are in the configuration unit, and they are described under Metal change of release 1.4.
+Release 1.3.1 adds spare cells to both levels and changes no function. Release 1.4 is a metal-only change of the top of release 1.3.1 that uses two of its spares, and the tile is that of release 1.3.1. It holds ``cfg_in_ready`` low in the cycle before reset acts, so that no configuration request is taken at the edge where reset empties the request register, and it adds a revision field to the identification register, which reads 1. Both changes are in the configuration unit, and they are described under Metal change of release 1.4. Release 1.5 gives back power at both levels by smaller and higher-threshold cells and fewer hold buffers, as described under Power recovery of release 1.5.
 
 Levels and units
 ----------------
@@ -533,6 +533,15 @@ Release 1.4 changes the next state of two registers of the configuration unit, a
 The patch is found on the final netlist of release 1.3.1 by ``scripts/metal_patch.py``. The registers whose next state changed are those that Yosys cannot prove equal between the synthesis of release 1.2 and that of release 1.4. For each of them the script tries every input pin of the logic that feeds only that register, and every net of the routed netlist, for a form that one AO22 can build: the pin's old net AND a net, OR a net, or OR the AND of two nets. Random values propose the forms, with the index bits of the request register held mostly at 0, since an identification read has index 0. Of the forms that fit, the one with the most setup slack left after the spare's delay is proved by Yosys before it is taken, and the nearest unused AO22 to its cells is taken from the spare map. Each used spare's inputs leave its group's tie net, which keeps driving the group's XOR2 spare.
 
 ``flow/xbar_top/metal.tcl`` rewires the spares on the final database of release 1.3.1 and routes the nine nets whose pins changed, two of them new, in a session that holds every other net as special wiring, on M2 to M5. No cell is added, removed, moved or resized, fill is unchanged, and no other net's wire changes. The masks of the change are M1 to M5 and V1 to V4 (``scripts/gds_layers.py``, which compares the GDS of both releases layer by layer), where M1 holds only the landing pads of the V1 cuts on the cells' pins.
+
+Power recovery of release 1.5
+-----------------------------
+
+Release 1.5 gives back power on the final databases of the tile of release 1.3.1 and the top of release 1.4, and changes no function, register, port, pin or clock tree. A cell may only get a smaller drive of the same function, a higher threshold (SLVT or LVT to LVT or RVT), or, for a hold buffer, be taken out, and it keeps its origin and orientation. Registers, clock gates, every cell on a clock net, spares, tie cells, taps and the tiles' abstracts are never changed. The sites that a narrower cell frees take new fill cells.
+
+The changes are chosen by ``flow/lib/power_decide.tcl`` on each level alone, with the level's extracted parasitics, in mode func and then again in mode shift. A change is kept when, at the outputs of the cell and of the drivers of its input nets, setup slack at SS stays at least 25 ps or its base figure if that is lower, hold slack at FF stays at least the level's hold margin (7 ps in the tile, 8 ps at the top) or its base figure, and slew stays under 256 ps or its base figure. The same pins keep 25 ps of setup and 8 ps of hold in flat timing of the whole block, estimated from each pin's slack in flat timing of the base plus the change at the level (``scripts/flat_pin_slacks.sh``). The flat figure gives each pin the real clock arrivals of the tiles and the top, which replaces the fixed lead of 15 ps that the top's input-hold repair took. Taking out a hold buffer drops its nets' extracted parasitics from the timing graph, so it is judged by the hold slack at each endpoint of its fan-out less its own delay at FF and 2 ps, and each endpoint's budget is shared by every buffer taken out in front of it.
+
+A cell whose new pins the router cannot reach without touching a held wire goes back to its old master with its old wires, and the rest are routed again. The nets whose pins changed are routed on the level's signal layers with every other net held as special wiring, so no other wire moves, as in releases 1.3.1 and 1.4. A cell that changes its threshold alone keeps its pins and its wires. The tile's new timing views are written from its final database, and the top's changes are chosen with them.
 
 Reset
 -----

@@ -148,6 +148,8 @@ The ``workload``, ``threshold``, ``errors`` and ``cut_wait`` runs take every res
 
 The bench of release 1.4 (``eco/metal/testbench.patch``, run by ``make metal-bench`` on the sources of ``make metal-source``) adds three directed tests to the ``config`` run. ``config_revision`` reads the identification register and checks revision 1. ``config_offer_at_reset`` offers a write at each edge from A + 2 to A + 5 after reset is asserted and checks the edge that takes it, its response and the register afterwards. ``config_offer_at_release`` offers a read at each edge from E + 2 to E + 5 and checks ``cfg_in_ready`` in every cycle from A + 2 to E + 5. ``config_ready_rule`` also requires ``cfg_in_ready`` low in cycle A + 3. The test ``config_take_at_reset`` of release 1.2, which expected a request taken at A + 4 to be lost, gives way to ``config_offer_at_reset``, because release 1.4 changes that rule. With the bench of release 1.4 the RTL and model of release 1.2 fail all three new tests and the ready rule. The four planted faults of ``make metal-faults`` (``metal_ready_gate_on_rst``, ``metal_ready_gate_too_early``, ``metal_revision_zero`` and ``metal_revision_wrong_bits``) each fail the bench. The sign-off configuration ``xbar_top-metal`` plants the same four faults and runs the mutants on the sources of release 1.4 (29 of 30 and 20 of 20 caught in run top-metal-2, the survivor being the refused-cell group reset listed below). The reset simulation of the final netlists takes ``--early-ready`` for release 1.4 and then also requires ``cfg_in_ready`` low at edge A + 3. On the top of release 1.3.1 that run fails, with ``cfg_in_ready`` unknown at A + 3 from both starts (``make check-reset-cases``).
 
+Release 1.5 changes no function, and its bench, model and patches are those of release 1.4, which the lock now holds (``tb/xbar_tb.sv``, ``model/xbar_model.sv`` and the model and testbench patches in ``eco/`` and ``eco/metal/``). Its sign-off configurations ``xbar_tile-power`` and ``xbar_top-power`` run the bench on the RTL and on the new final netlists, prove the netlists against the syntheses and the RTL of release 1.4, and plant the four faults of release 1.4 in the top's sources. The power recovery changes only drives, thresholds and hold buffers, so the frozen check also keeps the logic: only sizes and buffers may differ from the start database.
+
 Known weaknesses
 ----------------
 

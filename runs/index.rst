@@ -644,3 +644,58 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (sign-off DRC and routing)
      - 4,251.3 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`metal_change`
+   * - tile-power-1
+     - working tree after 3d94548
+     - tile, power recovery
+     - first attempt: 3,896 changes, 1,052 of them smaller drives, 1,875 nets to route with every other net held; round 1 left 6 shorts (18 cells given back), the whole-die check of round 2 found 658 corner-spacing and end-of-line markers against held wires, round 3 ended with 231 router violations; stopped in round 4
+     - -
+     - -
+     - -
+     - 0
+     - 272 (router, round 4, stopped)
+     - 2,926.9 at the start
+     - :doc:`power_recovery`
+   * - tile-power-2
+     - working tree after 3d94548
+     - tile, power recovery
+     - 3,319 cells to a higher threshold with the same pins, no net routed again, final, views, GDS and sign-off, SIGNOFF PASS at 13.644 mW
+     - +14.2
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 2,926.9
+     - :doc:`power_recovery`
+   * - top-power-1
+     - working tree after 3d94548
+     - top, power recovery
+     - first plan on the views of tile-spare-10: 5,314 changes, 5,469 nets to route again, 0.117 mW of the top's own by the plan; not routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,251.3 at the start, without the tiles and taps
+     - :doc:`power_recovery`
+   * - top-power-2
+     - working tree after 3d94548
+     - top, power recovery
+     - the rule of the same pins on the views of tile-spare-10: 2,423 threshold swaps and 61 hold cells taken out, 61 nets routed clean in 2 rounds; stage only
+     - +10.2 (stage)
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (router's check of the change)
+     - -
+     - :doc:`power_recovery`
+   * - top-power-3
+     - working tree after 3d94548
+     - top, power recovery
+     - the same changes with the views of tile-power-2, final, GDS and sign-off: every check passes but goals, power 127.42 mW against the aim of 121.8 mW and 122 nets routed again against a goal of 61 that had counted only the joined nets; every own check passes
+     - +10.2
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,245.2 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`power_recovery`

@@ -126,7 +126,114 @@ Sign-off
 
 Equivalence proves all 4,459 registers' next states and 2,786 outputs of the final netlist equal to the patched synthesis, and the RTL check proves them against the patched RTL. The unused spares need no entry. Mutants caught 29 of 30 and 20 of 20, and the one survivor is the known reset of the refused-cell group register. The own checks on the new top with the spare tiles all pass: reset simulation with ``--early-ready`` (``cfg_in_ready`` low from edge A + 3), scan shift through all 36 chains, SLVT share 4.7% and 1.2%, flat timing (+3.1 ps setup at SS, +6.3 ps hold at FF, insertion 499.0 ps and skew 48.7 ps at SS, 551.3 ps in shift) and IR of each placement (worst 2.017%, 2.521% at 1.25 times). The reset simulation with ``--early-ready`` fails on the top of release 1.3.1, whose ``cfg_in_ready`` is unknown at A + 3 from an unknown start (``make check-reset-cases``).
 
-The sign-off deck ran on 134 of the die's 666 windows. Their M2 extents cover the east strip from x = 670.9 um over the whole height, where every wire of the change lies, and the router's checker on the whole die found no marker of the change in round 2.
+The sign-off deck ran on 134 of the die's 666 windows of about 10 um: 53 of the 54 windows east of x = 673.3 um and 81 of the other 612. An earlier version of this record took the windows' M2 extents as their coverage, but the M2 rails run the whole width of every window, so that says nothing. By the via layers, the window at x = 673.3 to 683.2 um, y = 77.8 to 87.5 um is not checked, and x = 670.9 to 673.3 um only below y = 38.9 um. Beside the deck, sign-off's routing check ran the router's checker over the whole die with no violation, and the stage's own check of the whole die found no marker of the change in round 2.
+
+Markers of the base
+-------------------
+
+The metal stage checks the whole top with the router's checker in a session of its own (``flow/lib/spare_check.tcl``). The checker cuts the die into tiles of 7 by 7 cells of the DEF's gcell grid, which at 0.57 um makes them 3.99 um square, and checks each tile against the shapes within 2.0 um of it. Round 2 of the stage gives 116 markers in run top-metal-3 and on the development build alike. None of them names a changed net, a used spare, a supply net or an instance. Every one lies within 0.028 um of a line x or y = 3.99 k ± 2.0 um, the edge of a tile's extended box, and half of them within 0.004 um. They are width, spacing, end-of-line and corner markers of wire ends and via landings that cross such a line. The ten metal-spacing markers name one net each and are gaps of a few nanometres, across which the database holds one continuous wire of that net.
+
+The top region holds 99 of the markers, the spine region 11 and the east strip 3, most of them along the lines x = 688.27 um (29), x = 712.21 um (22), y = 37.90 um (12) and y = 9.98 um (9). Fifteen are on the top's own clock tree below the trunk (``clknet_0_clock_top_branch3_net5526`` and two of its leaf nets), and none is on the 23 nets of the ``clock_trunk`` rule. Five are on the nets of the spine heads ``spine_scan_in_28_head`` and ``spine_scan_out_20_head``, and two are at the input buffers ``input1324`` and ``input1325``, 0.1 um above the north edge of tile 6. Only the group of five on M4 at (682.2, 69.8) um lies within 0.1 um of one of the grid's stacked vias to an M5 strap.
+
+The same 116 markers, with the same rule, nets and box, were already in the base. The spare stage's last round gave them on the top of release 1.3.1 before fill, and the same check of that top's final DEF, fill included, gives them again (1 min 55 s at 2 threads). The final DEF of release 1.2 gives the same 116, and that of release 1.1 gives 113 of them. The other three, on ``_17128_`` and ``counter_clear_net_218`` at (730.0, 73.8) um in the east strip, came with the counter ECO of release 1.2. The route stages of those releases ended with no router marker. Round 1 of the metal stage found two more, the corner-spacing markers of ``top_reset`` on M3, which lie 0.43 and 0.88 um from the nearest tile line and were cleared in round 2.
+
+Sign-off's routing check never sees these markers. It loads the final database, reads the routed nets back from a DEF of its own and runs the same checker over the whole die, in a west and an east strip split at x = 571.709 um, once on a gcell grid of 2.428 um and once on one of 3.042 um, so that its tiles are 17.0 and 21.3 um square. The first pass gives 50 markers and the second 4, each within 0.032 um of the edges of its own tiles, and no marker appears in both. None of them is one of the 116. The command's help says that a bare check reports false markers at its tiles' edges and that the check leaves them out, and the check's rules item reads 0 violations. The command's code was not read, so the rule by which it drops a marker is inferred from its help and its run folder. The KLayout deck of the drc check, whose 134 windows hold 114 of the 116 markers, finds no M2 or M3 violation, so it finds none at the 66 markers on those layers either. Near the markers on M4 and M5 it reports only rules that stock blocks break too (M4.S.5 and V5.M6.AUX.2 among them), which it does not judge.
+
+.. list-table:: Markers of the base in the router's checker, round 2
+   :header-rows: 1
+
+   * - Rule
+     - Layer
+     - Markers
+     - Place
+     - Why sign-off does not count it
+   * - Corner Spacing
+     - M2
+     - 5
+     - pairs of rotator, start-control and other logic nets in the top region
+     - on the tile lines y = 17.96 um (2) and y = 53.87 um (3)
+   * - Corner Spacing
+     - M3
+     - 6
+     - pairs of rotator, address-diagonal, start-control and other logic nets in the top region
+     - on the tile lines x = 684.28, 688.28 (2), 692.27, 712.22 and 716.21 um
+   * - Corner Spacing
+     - M4
+     - 8
+     - logic and buffer nets along the north edge of the spine region (5), the spine head ``spine_scan_in_28`` east of tile 7, ``_05718_`` beside a grid via stack at (682.2, 69.8) um, ``counter_clear_net_218`` in the east strip
+     - on the tile lines y = 9.98 um (5), y = 5.99, 69.83 and 73.82 um
+   * - Lef58EolKeepOut
+     - M2
+     - 4
+     - ends of ``_14251_`` (3) and ``_11331_`` in the top region
+     - on the tile lines y = 17.95 um (3) and x = 716.21 um
+   * - Lef58EolKeepOut
+     - M3
+     - 32
+     - wire ends and via landings of rotator nets, of the clock root and the leaf ``clknet_4_1__leaf_clock_top_branch3_net5526``, and of logic nets, one in the east strip
+     - on the tile lines x = 688.27 um (19), x = 712.21 um (10), y = 33.92 um (2) and y = 73.81 um
+   * - Lef58EolKeepOut
+     - M4
+     - 21
+     - ``_10821_`` and ``_06494_`` (9), ``_05718_`` beside a grid via stack (3), ``_04431_`` in the spine region and ``_16658_`` at the south edge of the top region (6), ``_03007_`` with ``bank_addr[77]`` (2), ``net1325`` above tile 6
+     - on the tile lines y = 37.90 um (9), y = 9.98 and 5.98 um (6), y = 69.82 um (3), x = 680.29 um (2) and x = 568.58 um
+   * - Lef58EolKeepOut
+     - M5
+     - 9
+     - the leaf ``clknet_4_4__leaf_clock_top_branch3_net5526`` and the spine head's output ``net5382`` (6), ``_11277_`` (3)
+     - on the tile lines x = 708.22 um (6) and x = 712.22 um (3)
+   * - Lef58SpacingEndOfLine
+     - M3
+     - 7
+     - the M3 ends above, of the clock leaf, rotator and logic nets
+     - on the tile lines x = 688.27 um (4) and x = 712.21 um (3)
+   * - Lef58SpacingEndOfLine
+     - M4
+     - 5
+     - ``_04431_``, ``_05718_``, ``_06494_``, ``_10821_`` and ``_16658_``
+     - on the tile lines y = 37.90 um (2), y = 5.98, 9.98 and 69.82 um
+   * - Lef58SpacingEndOfLine
+     - M5
+     - 3
+     - the clock leaf, ``net5382`` and ``_11277_``
+     - on the tile lines x = 708.22 um (2) and x = 712.22 um
+   * - Metal Spacing
+     - M2
+     - 1
+     - a gap inside the wire of ``_14251_``
+     - on the tile line y = 17.95 um
+   * - Metal Spacing
+     - M3
+     - 7
+     - gaps inside the wires of the clock root and leaf, a rotator net and four logic nets
+     - on the tile lines x = 688.27 um (4) and x = 712.21 um (3)
+   * - Metal Spacing
+     - M4
+     - 1
+     - a gap inside the wire of ``_10821_``
+     - on the tile line y = 37.90 um
+   * - Metal Spacing
+     - M5
+     - 1
+     - a gap inside the wire of ``_11277_``
+     - on the tile line x = 712.22 um
+   * - Min Width
+     - M2
+     - 1
+     - ``_11331_`` in the top region
+     - on the tile line x = 716.21 um
+   * - Min Width
+     - M3
+     - 3
+     - the rotator nets ``by_4[408]`` and ``_04275_``, ``_17128_`` in the east strip
+     - on the tile lines y = 33.92 um (2) and y = 73.81 um
+   * - Min Width
+     - M4
+     - 2
+     - ``net1325`` above tile 6, ``_03007_`` in the spine region
+     - on the tile lines x = 568.58 um and x = 680.29 um
+
+The deck's tip-to-tip and run-length rules on M4 and M5 are among those that it does not judge, so the case for the 50 markers on those layers rests on where they lie, and the two above tile 6 lie outside its windows. Only sign-off ran the checker with other tiles, on the database of the change, whose base wires are those checked here.
 
 Release run
 -----------
@@ -165,4 +272,4 @@ Not done
 
 The search tries one AO22 per register and the forms above, and stops with an error where none fits. A change that needs two spares in series, or a spare flop, is not searched. The delay of the spare in the ranking is a fixed estimate, and the result was judged by the stage's timing report and by sign-off. The keep-out rounds were needed at both tries, and the four-round limit was not reached.
 
-The layer comparison found that every top GDS of the project holds the shapes of each standard cell that the tile also uses twice: the stream reads the kit's GDS and then the tile's, and KLayout adds the second copy's shapes to the cell of the same name (48 such cells in the GDS of release 1.2, 51 in that of release 1.3.1). The copies lie on each other and change no mask, so the comparison takes each cell's shapes as a set. The stream rule was not changed.
+The layer comparison found that every top GDS of releases 1.1 to 1.4 holds the shapes of each standard cell that the tile also uses twice: the stream reads the kit's GDS and then the tile's, and KLayout adds the second copy's shapes to the cell of the same name. In the GDS of release 1.4 that is 112 of its 159 kit cells and 9 via cells, 13,071 shapes in the cell definitions. The copies lie on each other and change no mask, and the comparison of this record took each cell's shapes as a set. From release 1.5 the top is streamed with the kit's cells alone and the tile's cell is filled from the tile's GDS (``scripts/gds_tile.py``), ``make check-gds-cells`` checks that each kit cell holds the kit's shapes exactly as often as the kit does, and the layer comparison counts every shape. The check fails on the top of release 1.4 streamed the old way (``make check-gds-cells-cases``). Streamed the new way, the spare top and the metal top give the same layer table as above.

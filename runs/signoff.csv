@@ -15,6 +15,22 @@ xbar_tile,setup_slack_ns,0.014192
 xbar_tile,synth_cells,15832
 xbar_tile,timed_endpoints,18940
 xbar_tile,wire_length_um,123210
+xbar_tile-power,bench_bank_write_pct,100
+xbar_tile-power,bench_cycles,4076
+xbar_tile-power,bench_steady_end_ns,3626.1
+xbar_tile-power,bench_steady_start_ns,30.6
+xbar_tile-power,cell_area_um2,2926.91
+xbar_tile-power,core_area_um2,5282.86
+xbar_tile-power,die_area_um2,5393.43
+xbar_tile-power,excepted_endpoints,0
+xbar_tile-power,exceptions,2
+xbar_tile-power,hold_slack_ns,0.005435
+xbar_tile-power,period_ns,0.941
+xbar_tile-power,power_mw,13.6442
+xbar_tile-power,setup_slack_ns,0.014184
+xbar_tile-power,synth_cells,15832
+xbar_tile-power,timed_endpoints,18940
+xbar_tile-power,wire_length_um,123335
 xbar_tile-spare,bench_bank_write_pct,100
 xbar_tile-spare,bench_cycles,4076
 xbar_tile-spare,bench_steady_end_ns,3626.1
@@ -82,6 +98,23 @@ xbar_top-metal,setup_slack_ns,0.00915
 xbar_top-metal,synth_cells,20531
 xbar_top-metal,timed_endpoints,28746
 xbar_top-metal,wire_length_um,353193
+xbar_top-power,bench_bank_write_pct,100
+xbar_top-power,bench_cycles,4074
+xbar_top-power,bench_steady_end_ns,3626.1
+xbar_top-power,bench_steady_start_ns,30.6
+xbar_top-power,cell_area_um2,4245.21
+xbar_top-power,core_area_um2,63265.5
+xbar_top-power,die_area_um2,64094.1
+xbar_top-power,excepted_endpoints,4
+xbar_top-power,exceptions,8
+xbar_top-power,hold_slack_ns,0.007919
+xbar_top-power,max_delays_ns,2.941
+xbar_top-power,period_ns,0.941
+xbar_top-power,power_mw,127.42
+xbar_top-power,setup_slack_ns,0.010169
+xbar_top-power,synth_cells,20531
+xbar_top-power,timed_endpoints,28746
+xbar_top-power,wire_length_um,353056
 xbar_top-spare,bench_bank_write_pct,100
 xbar_top-spare,bench_cycles,4074
 xbar_top-spare,bench_steady_end_ns,3626.1

@@ -84,30 +84,28 @@ def digest(path, top_name):
         cell = layout.cell(index)
         shapes, placed = {}, Counter()
 
-        # Shapes and placements are kept as sets, because the streamer reads
-        # the kit's cells and the tile's GDS into one layout, so that every
-        # cell of the tile holds each of its shapes twice. A repeated shape
-        # changes no mask.
+        # Shapes and placements are counted, so that one held twice in one
+        # file and once in the other is a difference.
         for layer, key in layers.items():
             container = cell.shapes(layer)
             if not container.is_empty():
-                shapes[key] = {shape_key(shape) for shape in container.each()}
-                placed[key] += len(shapes[key])
+                shapes[key] = Counter(shape_key(shape) for shape in container.each())
+                placed[key] += container.size()
 
         # placements by child, arrays weighted by their size
-        placements, weights = defaultdict(set), {}
+        placements, weights = defaultdict(Counter), {}
         for instance in cell.each_inst():
             transformation = str(instance.cplx_trans) if instance.is_complex() else str(instance.trans)
             key = hash((transformation, str(instance.a), str(instance.b), instance.na, instance.nb)
                        if instance.is_regular_array() else transformation)
-            placements[instance.cell_index].add(key)
+            placements[instance.cell_index][key] += 1
             if instance.is_regular_array():
                 weights[key] = instance.na * instance.nb
         children = {}
         for child, keys in placements.items():
             name = layout.cell_name(child)
             children[name] = keys
-            count = sum(weights.get(key, 1) for key in keys)
+            count = sum(weights.get(key, 1) * repeats for key, repeats in keys.items())
             for key, number in cells[name]["placed"].items():
                 placed[key] += count * number
         cells[cell.name] = {"shapes": shapes, "children": children, "weights": weights, "placed": +placed}
@@ -125,8 +123,8 @@ def compare(base, change):
 
         # own shapes
         for key in old["shapes"].keys() | new["shapes"].keys():
-            before, after = old["shapes"].get(key, set()), new["shapes"].get(key, set())
-            removed, added = len(before - after), len(after - before)
+            before, after = old["shapes"].get(key, Counter()), new["shapes"].get(key, Counter())
+            removed, added = sum((before - after).values()), sum((after - before).values())
             if removed or added:
                 rows[key][0] += removed
                 rows[key][1] += added
@@ -134,9 +132,9 @@ def compare(base, change):
 
         # placements, charged to every layer the child holds
         for child in old["children"].keys() | new["children"].keys():
-            before, after = old["children"].get(child, set()), new["children"].get(child, set())
+            before, after = old["children"].get(child, Counter()), new["children"].get(child, Counter())
             for side, (cell, difference) in enumerate(((old, before - after), (new, after - before))):
-                count = sum(cell["weights"].get(key, 1) for key in difference)
+                count = sum(cell["weights"].get(key, 1) * repeats for key, repeats in difference.items())
                 if not count:
                     continue
                 for key, number in (base if side == 0 else change)[child]["placed"].items():

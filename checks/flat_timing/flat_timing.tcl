@@ -277,3 +277,30 @@ puts $handle $line
 close $handle
 file rename -force $report_file.tmp $report_file
 puts $line
+
+# slack at every cell output pin, for the power recovery's limits
+# A tile's pins are named as in the tile alone, with the worst of the eight
+# copies, and the top's as they stand. A pin without a path is left out.
+if {[info exists ::env(FLAT_PIN_SLACKS)]} {
+  set property [expr {$corner eq "FF" ? "slack_min" : "slack_max"}]
+  set slacks {}
+  foreach inst [sta::network_leaf_instances] {
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $pin $property]
+      if {![string is double -strict $slack] || $slack > 1e6} continue
+      set name [get_full_name $pin]
+      regsub {^u_tile\d+/} $name {tile:} name
+      if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+        dict set slacks $name $slack
+      }
+    }
+  }
+  set handle [open $::env(FLAT_PIN_SLACKS).tmp w]
+  puts $handle "# $property at $corner in mode $mode, ps"
+  dict for {name slack} $slacks {
+    puts $handle [format "%s %.2f" $name $slack]
+  }
+  close $handle
+  file rename -force $::env(FLAT_PIN_SLACKS).tmp $::env(FLAT_PIN_SLACKS)
+  puts "pin slacks [dict size $slacks]"
+}

@@ -10,6 +10,16 @@ The routed top of release 1.4 (run top-metal-3), 732.672 x 87.480 um: eight tile
 
 The routed tile of releases 1.3.1 and 1.4 (run tile-spare-10), 73.44 um square, drawn by `scripts/layout_picture.py` from its DEF (M3 to M6 and the straps; cells, implants and rails hidden).
 
+## Release 1.5
+
+Release 1.5 gives back power at both levels by an ECO on the released databases, and changes no function, register, port, pin, outline or clock tree. In the tile of release 1.3.1, 3,319 cells move to a higher threshold (LVT to RVT where the slack allows), and in the top of release 1.4, 2,423 cells do, among them 133 SLVT spine repeaters, and 61 hold buffers whose delay the hold slack no longer needs are taken out. Every changed cell keeps its place and pins, so only the 61 nets of the buffers taken out are routed again, with every other net held, and no cell moved. `flow/lib/power_decide.tcl` chooses the changes on each level's timing in both modes, against the level's slack and the pins' slack in flat timing of the whole block, which gives each pin its real clock arrivals in place of the top's fixed 15 ps input lead, and `flow/lib/power_eco.tcl` makes them. The record, with the breakdown of where the power goes, the attempts and their figures, is `runs/power_recovery.rst`, and the picture below marks the changed cells of the top (red) and the hold buffers taken out (blue).
+
+![Power recovery of release 1.5](doc/images/xbar_top_power.png)
+
+The aim was 5% of the block's power, 121.8 mW. Release 1.5 reaches 127.4 mW, 0.64% less than release 1.4, and misses the aim, which stays in `signoff/pending`. The clock tree and the flops' clock pins take 62% of a tile's power and the top's flops, clock tree and BUFx2 port buffers 83% of its own, and the release may not change the clock tree. Smaller drives in the tile would have given 0.22 mW a tile more, but their 1,875 nets could not be routed clean with every other net held: the router checks no corner spacing against held wiring, and the rounds of keep-outs did not converge. A later clock-tree job with regular-threshold buffers would give about 6.0 mW by the plan's sums (4.7%).
+
+The tile and top of release 1.5 were signed off on the development build: `xbar_tile-power` gives **SIGNOFF PASS** (run tile-power-2, 13.644 mW a tile) and `xbar_top-power` passes every check but its goals (run top-power-3): the power aim, and a count of nets routed again whose goal the plan had miscounted, corrected for run top-power-4 (`runs/power_recovery.rst`). Every own check passes on the new top with its tiles. The clean-checkout release run of `make signoff`, `make handoff` and `signoff run --release` has not been made yet, so the figures of release 1.5 in the table below are from the development runs.
+
 ## Release 1.4
 
 Release 1.4 is commit d051825. It is a metal-only change of the top of release 1.3.1 on two of its spares, and the tile is that of release 1.3.1. It closes findings C1 and C4 of the design review. `cfg_in_ready` is low in the cycle before reset acts, so that no configuration request is taken at the edge where reset empties the request register, and the identification register reads 0x581B, with revision 1 in bits 7:4 (`doc/interface.rst`, sections Configuration and Reset). The RTL, model and bench patches are in `eco/metal/`, stacked on those of release 1.2.
@@ -42,27 +52,27 @@ The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-spare-10 |
-| | | top: setup +9.2 ps at SS, hold +7.9 ps at FF | top-metal-3 |
+| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-power-2 |
+| | | top: setup +10.2 ps at SS, hold +7.9 ps at FF | top-power-3 |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | constraints/ |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | early check, ci |
 | bank_write_pct at full load | 100 | 100.0 | bench run workload |
 | First word to its bank | within 6 cycles of the start decision | 5 cycles, asserted in every run | bench |
 | Tile size (estimate) | 21,500 cells | 15,832 cells at D = 11 | first synthesis |
-| Top size (estimate) | 12,500 cells | 20,531 cells synthesized from the RTL of release 1.4 (20,565 in release 1.1) | top-metal-3 |
-| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | top-metal-3, tile-spare-10 |
+| Top size (estimate) | 12,500 cells | 20,531 cells synthesized from the RTL of release 1.4 (20,565 in release 1.1) | top-power-3 |
+| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | top-power-3, tile-power-2 |
 | Tile utilization | 52% | 50.8% at floorplan, 51.2% placed, 73.44 um square | tile-5 |
 | Channels between tiles | at most 12 um | 10.368 um | top-metal-3 |
 | Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-metal-3 |
-| Tile static IR drop | 0.8% | 0.727% VDD, 0.681% VSS, fed at the 77 M7 cuts of each net | tile-spare-10 |
-| Top static IR drop | 1.6% | 1.337% VDD, 1.335% VSS | top-metal-3 |
-| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.017% (2.521% at 1.25 times), tile 5 on VSS | top-metal-3, tile-spare-10, own check |
-| Power at the workload | | 128.2 mW at TT, of which the tiles 109.9 mW | top-metal-3 |
-| Insertion and skew, flat | 600 ps, 100 ps | 499.0 ps and 48.7 ps at SS func, 551.3 ps at SS shift | top-metal-3, flat timing |
-| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | top-metal-3, flat timing |
-| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | top-metal-3, sign-off |
-| SLVT share | 28% a level | top 4.7%, tile 1.2% | top-metal-3, tile-spare-10 |
-| Reset on the final netlists | no unknown control output, and `cfg_in_ready` low from A + 3 | RESET SIM PASS with `--early-ready` | top-metal-3 |
+| Tile static IR drop | 0.8% | 0.725% VDD, 0.680% VSS, fed at the 77 M7 cuts of each net | tile-power-2 |
+| Top static IR drop | 1.6% | 1.333% VDD, 1.326% VSS | top-power-3 |
+| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.006% (2.507% at 1.25 times), tile 5 on VSS | top-power-3, tile-power-2, own check |
+| Power at the workload | release 1.5: 121.8 mW, 5% under release 1.4 | 127.4 mW at TT, of which the tiles 109.2 mW (13.64 mW each); 128.2 mW in release 1.4; **aim missed** | top-power-3, tile-power-2 |
+| Insertion and skew, flat | 600 ps, 100 ps | 499.0 ps and 48.7 ps at SS func, 551.3 ps at SS shift | top-power-3, flat timing |
+| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | top-power-3, flat timing |
+| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | top-power-3, sign-off |
+| SLVT share | 28% a level | top 3.7%, tile 1.2% | top-power-3, tile-power-2 |
+| Reset on the final netlists | no unknown control output, and `cfg_in_ready` low from A + 3 | RESET SIM PASS with `--early-ready` | top-power-3 |
 | Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins, from the spare tile and the top of release 1.4 | top-metal-3, tile-spare-10 |
 | ECO size | goals set from the first patch | 170 cells added, 96 removed, 0 moved, 472 nets routed again | eco-4, frozen check |
 | Counter reads | every event counted once | twelve directed tests and eight planted faults of the changed lines, all caught | bench of release 1.2 |
@@ -71,8 +81,12 @@ The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (
 | Metal change | goals set from the patch: no cell added, removed, moved or resized, base layers kept, at most 9 nets routed again | 0, 0, 0, 0; base layers 0 changes; 9 nets; masks M1 to M5 and V1 to V4 | top-metal-3, frozen check, GDS layer check |
 | Revision and reset rule | identification reads revision 1; no request taken as reset acts | `config_revision`, `config_offer_at_reset`, `config_offer_at_release` pass, and four planted faults of the changed lines fail the bench | bench of release 1.4, top-metal-3 |
 | `cfg_in_ready` output budget | 500 ps | 236.8 ps of setup slack at SS, the path does not pass the spare | top-metal-3, stage report |
+| Power recovery | goals set from the plan: no cell moved, at most the plan's cells resized and taken out and nets routed again | tile: 3,319 resized, 0 added, removed, moved or routed; top: 2,423 resized, 61 hold cells taken out, 235 fill cells added, 0 moved, 122 nets routed again or gone | tile-power-2, top-power-3, frozen check |
+| Top GDS | each kit cell once | GDS CELLS PASS, 134 kit cells as in the kit | top-power-3, `make check-gds-cells` |
 
 ### Closed
+
+- Top GDS (release 1.5): every top GDS up to release 1.4 held the shapes of each kit cell that the tile also uses twice, because the stream read the tile's GDS after the kit's. The top is now streamed with the kit's cells alone and the tile's cell filled from its own GDS, and `make check-gds-cells` shows each kit cell held once (it fails on the top of release 1.4, `make check-gds-cells-cases`).
 
 - Revision and reset (release 1.4): the identification register reads revision 1, and `cfg_in_ready` is low in the cycle before reset acts, so no request is lost at that edge (findings C1 and C4). The change is made in metal with two spares of release 1.3.1, and every limit holds with the same figures as release 1.3.1.
 - Spare cells (release 1.3.1): both levels carry spares in sites of their released databases that the base's wiring leaves clear, tied low through a tie cell of their own group, off the clock tree and the scan chains. No cell and no wire of release 1.2 moved, and both spare levels are signed off.
@@ -84,7 +98,9 @@ The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (
 
 ### Open
 
-`signoff/pending` is empty.
+`signoff/pending` holds one row: the power of release 1.5, 127.4 mW against the aim of 121.8 mW, with its cause (`runs/power_recovery.rst`). The top of release 1.5 is therefore not signed off on that goal, and every other check of both levels passes. The clean-checkout release run of release 1.5 has not been made.
+
+Sign-off's DRC deck checks 134 of the top die's 666 windows of about 10 um: 53 of the 54 windows east of x = 673.3 um, which hold nearly all of the top region, and 81 of the other 612 (runs top-metal-3 and top-power-3). Beside it, sign-off's routing check runs the router's checker over the whole die and finds no violation. The metal and power stages' own check of the whole die lists 116 markers of the base, which were all in the top of release 1.2 already, lie on the edges of that check's 3.99 um tiles and name no net of a change (`runs/metal_change.rst`, section Markers of the base).
 
 Releases 1.1 to 1.3.1 all read revision 0 and cannot be told apart at the registers, and in them a configuration request taken at the edge where reset acts is lost with no response (`doc/design_review.rst`, findings C1 and C4). The mean clock arrival over every register of the block, the tiles' included, lies 11.2 ps before the mean over the top's own registers at FF (304.7 ps in flat timing against 315.9 ps in sign-off, both midway between early and late). The ECO covers that for input hold with a fixed lead of 15 ps on the reference that sign-off uses, and `doc/integration.rst` gives both figures to chip integration. The search for a metal patch tries one AO22 spare for each changed register and stops where none fits (`runs/metal_change.rst`).
 
@@ -117,8 +133,8 @@ The test command, which CI runs, is
 
 It runs sign-off's lock, design, bench, coverage and mutant checks at both levels and on the patched copy of release 1.2 (`xbar_top-eco`), the lock, design and bench checks on the patched copy of release 1.4 (`xbar_top-metal`), validates the configurations of the spare levels, takes the tile through placement and holds it to the floorplan and scan targets, and runs sign-off's early constraint check on the placed tile and the synthesized top. `make` builds both levels through placement, and each stage reruns when the content of its inputs changes.
 
-`make signoff` rebuilds both levels of release 1.1 to GDS from the committed files, applies the ECO of release 1.2 to the top's final database (`make final-eco gds-eco`), adds the spares to the tile and to the ECO's top (`make final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`), makes the metal change of release 1.4 on the spare top (`make final-metal gds-metal`) and compares its GDS with the spare top's layer by layer (`make check-gds-layers`), writes the digests of every released level (`make digests`), runs `signoff run --record` on the spare tile and then on the top of release 1.4 (`signoff/xbar_tile_spare.toml`, `signoff/xbar_top_metal.toml`), and then the project's own checks on that top with the spare tiles (`make own-checks`: reset simulation with the rule of release 1.4, scan shift, SLVT share, flat timing and the IR figure of each placement). Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh digests there after a change that is meant to alter a level. `make pictures` redraws the layout pictures and `make spare-maps` the spare-cell maps. `make handoff` writes the hand-off views of the spare tile and the top of release 1.4 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) from their final databases into `build/handoff/` and checks that their pins agree. It starts no flow stage, so the final stages must have been built first.
+`make signoff` rebuilds both levels of release 1.1 to GDS from the committed files, applies the ECO of release 1.2 to the top's final database (`make final-eco gds-eco`), adds the spares to the tile and to the ECO's top (`make final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`), makes the metal change of release 1.4 on the spare top (`make final-metal gds-metal`) and compares its GDS with the spare top's layer by layer (`make check-gds-layers`), makes the power recovery of release 1.5 on the spare tile and then on the top of release 1.4 (`make final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power`), checks that the top's GDS holds each kit cell's shapes once (`make check-gds-cells`), writes the digests of every released level (`make digests`), runs `signoff run --record` on the tile and then on the top of release 1.5 (`signoff/xbar_tile_power.toml`, `signoff/xbar_top_power.toml`), and then the project's own checks on that top with its tiles (`make own-checks`: reset simulation with the rule of release 1.4, scan shift, SLVT share, flat timing and the IR figure of each placement). Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh digests there after a change that is meant to alter a level. `make pictures` redraws the layout pictures and `make spare-maps` the spare-cell maps. `make handoff` writes the hand-off views of the tile and the top of release 1.5 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode and the pin order) from their final databases into `build/handoff/` and checks that their pins agree. It starts no flow stage, so the final stages must have been built first.
 
-`make metal-bench` and `make metal-faults` run the bench of release 1.4 and its planted faults on the patched sources. `make check-reset-cases` and `make check-gds-layers-cases` show the reset simulation and the GDS layer check failing on release 1.3.1 and on the spare stage's GDS, as they must, and `make check-metal-patch-cases` shows the proof rejecting every form that the patch search proposes without its bias.
+`make metal-bench` and `make metal-faults` run the bench of release 1.4 and its planted faults on the patched sources. `make check-reset-cases` and `make check-gds-layers-cases` show the reset simulation and the GDS layer check failing on release 1.3.1 and on the spare stage's GDS, as they must, `make check-metal-patch-cases` shows the proof rejecting every form that the patch search proposes without its bias, and `make check-gds-cells-cases` shows the GDS cell check failing on the top of release 1.4 streamed the old way.
 
 `scripts/nearest_spare.py DEF FUNCTION X Y` lists the nearest unused spares of a function to a point of a level, for a metal-only fix, and `scripts/metal_patch.py` finds a metal patch on the spares from two syntheses and the routed level (`make patch-metal`).

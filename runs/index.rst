@@ -699,3 +699,14 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (sign-off DRC and routing)
      - 4,245.2 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`power_recovery`
+   * - top-power-4
+     - working tree after 3d94548
+     - top, power recovery
+     - sign-off of top-power-3's database again with the goal of nets routed again counted from the corrected plan (122), SIGNOFF OPEN: every check passes but the power goal, 127.42 mW against 121.8 mW, listed in signoff/pending; figures equal to top-power-3's
+     - +10.2
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,245.2 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`power_recovery`

@@ -153,7 +153,7 @@ Sign-off
      - PASS
      - PASS
      - PASS
-     - goals missed: power and, with a miscounted plan, nets routed again
+     - OPEN on the power goal (top-power-4)
    * - power at the workload
      - 13.740 mW
      - 13.644 mW
@@ -212,7 +212,7 @@ Sign-off
 
 The worst paths are those of release 1.4 at both levels. At the top, setup at SS on the same path, from ``u_config.threshold[0]`` into the start control's ``continue_ready``, grew from +9.150 to +10.169 ps. The cause of that gain was not traced. Hold at FF is +7.919 ps on the same path as before, from the address rotator's ``lanes_out[100]`` into the SI pin of ``middle_lanes[7]``. The clock tree is unchanged, and the clock reference, insertion and skew are those of release 1.4. The SLVT share of the top fell from 4.7% to 3.7%.
 
-The top's first sign-off (run top-power-3) missed two goals. Power is the aim, below. Nets routed again read 122 against a goal of 61: the plan had counted the 61 nets that the buffers' loads join, and sign-off also counts the 61 output nets that go with the buffers. ``scripts/power_plan.tcl`` now counts both, the goal is 122, and sign-off ran again (run top-power-4).
+The top's first sign-off (run top-power-3) missed two goals. Power is the aim, below. Nets routed again read 122 against a goal of 61: the plan had counted the 61 nets that the buffers' loads join, and sign-off also counts the 61 output nets that go with the buffers. ``scripts/power_plan.tcl`` now counts both, the goal is 122, and sign-off ran again on the same database (run top-power-4), with the same figures. It gives SIGNOFF OPEN: every check passes but the power goal, which ``signoff/pending`` lists with its figure and cause.
 
 .. list-table:: Power by class, release 1.4 and 1.5 (runs tile-spare-10, top-metal-3, tile-power-2, top-power-3)
    :header-rows: 1

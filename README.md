@@ -18,7 +18,7 @@ Release 1.5 gives back power at both levels by an ECO on the released databases,
 
 The aim was 5% of the block's power, 121.8 mW. Release 1.5 reaches 127.4 mW, 0.64% less than release 1.4, and misses the aim, which stays in `signoff/pending`. The clock tree and the flops' clock pins take 62% of a tile's power and the top's flops, clock tree and BUFx2 port buffers 83% of its own, and the release may not change the clock tree. Smaller drives in the tile would have given 0.22 mW a tile more, but their 1,875 nets could not be routed clean with every other net held: the router checks no corner spacing against held wiring, and the rounds of keep-outs did not converge. A later clock-tree job with regular-threshold buffers would give about 6.0 mW by the plan's sums (4.7%).
 
-The tile and top of release 1.5 were signed off on the development build: `xbar_tile-power` gives **SIGNOFF PASS** (run tile-power-2, 13.644 mW a tile) and `xbar_top-power` passes every check but its goals (run top-power-3): the power aim, and a count of nets routed again whose goal the plan had miscounted, corrected for run top-power-4 (`runs/power_recovery.rst`). Every own check passes on the new top with its tiles. The clean-checkout release run of `make signoff`, `make handoff` and `signoff run --release` has not been made yet, so the figures of release 1.5 in the table below are from the development runs.
+The tile and top of release 1.5 were signed off on the development build: `xbar_tile-power` gives **SIGNOFF PASS** (run tile-power-2, 13.644 mW a tile) and `xbar_top-power` gives **SIGNOFF OPEN** (run top-power-4): every check passes but the power goal, which `signoff/pending` lists. A first run (top-power-3) had also missed a goal of nets routed again that the plan had miscounted (`runs/power_recovery.rst`). Every own check passes on the new top with its tiles. The clean-checkout release run of `make signoff`, `make handoff` and `signoff run --release` has not been made yet, so the figures of release 1.5 in the table below are from the development runs.
 
 ## Release 1.4
 

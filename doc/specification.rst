@@ -541,7 +541,7 @@ Release 1.5 gives back power on the final databases of the tile of release 1.3.1
 
 The changes are chosen by ``flow/lib/power_decide.tcl`` on each level alone, with the level's extracted parasitics, in mode func and then again in mode shift. A change is kept when, at the outputs of the cell and of the drivers of its input nets, setup slack at SS stays at least 25 ps or its base figure if that is lower, hold slack at FF stays at least the level's hold margin (7 ps in the tile, 8 ps at the top) or its base figure, and slew stays under 256 ps or its base figure. The same pins keep 25 ps of setup and 8 ps of hold in flat timing of the whole block, estimated from each pin's slack in flat timing of the base plus the change at the level (``scripts/flat_pin_slacks.sh``). The flat figure gives each pin the real clock arrivals of the tiles and the top, which replaces the fixed lead of 15 ps that the top's input-hold repair took. Taking out a hold buffer drops its nets' extracted parasitics from the timing graph, so it is judged by the hold slack at each endpoint of its fan-out less its own delay at FF and 2 ps, and each endpoint's budget is shared by every buffer taken out in front of it.
 
-A cell whose new pins the router cannot reach without touching a held wire goes back to its old master with its old wires, and the rest are routed again. The nets whose pins changed are routed on the level's signal layers with every other net held as special wiring, so no other wire moves, as in releases 1.3.1 and 1.4. A cell that changes its threshold alone keeps its pins and its wires. The tile's new timing views are written from its final database, and the top's changes are chosen with them.
+In release 1.5 both levels keep every pin where it is: a cell may only move to a higher threshold, whose cell has the same size and pins, and a hold buffer may be taken out. The flow also takes smaller drives, whose pins move, and then a cell whose new pins the router cannot reach without touching a held wire goes back to its old master, and the rest are routed again, but the tile's 1,875 such nets could not be routed clean against held wiring (run record *Power recovery of release 1.5*). The nets whose pins changed are routed on the level's signal layers with every other net held as special wiring, so no other wire moves, as in releases 1.3.1 and 1.4. A cell that changes its threshold alone keeps its pins and its wires. The tile's new timing views are written from its final database, and the top's changes are chosen with them.
 
 Reset
 -----

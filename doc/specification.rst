@@ -115,7 +115,7 @@ The write path (W0 to W2) and the read path (S0 to S2) have the same length. At 
 Control bus
 -----------
 
-The control bus is the only logic signal from the top into the tiles. ``ctl_write`` comes from the front end's decision on its input registers, ``ctl_read`` from the start control's active-cell registers through a few gates, and ``ctl_phase`` straight from the phase counter. The bus crosses the spine in one cycle with repeaters and no register, and every tile registers it at its boundary. Each bit's head repeater has its own SLVT copy of the gates between it and the launching registers, so that the bus never waits on the fanout of the start control's or the front end's own logic.
+The control bus is the only logic signal from the top into the tiles. ``ctl_write`` comes from the front end's decision on its input registers, ``ctl_read`` from the start control's active-cell registers through a few gates, and ``ctl_phase`` straight from the phase counter. The bus crosses the spine in one cycle with repeaters and no register, and every tile registers it at its boundary. Each bit's head repeater has its own SLVT copy of the gates between it and the launching registers (from release 1.5, RVT where the bus's slack allows), so that the bus never waits on the fanout of the start control's or the front end's own logic.
 
 Each tile keeps a write and a read pointer for every port and advances them only on these strobes, exactly as the top's occupancy does. No signal can realign them, so the top keeps one invariant in every case, errors included: over each cell, port p gets exactly as many ``ctl_read`` strobes as ``ctl_write`` strobes. The rules in :doc:`interface` keep it.
 
@@ -541,7 +541,7 @@ Release 1.5 gives back power on the final databases of the tile of release 1.3.1
 
 The changes are chosen by ``flow/lib/power_decide.tcl`` on each level alone, with the level's extracted parasitics, in mode func and then again in mode shift. A change is kept when, at the outputs of the cell and of the drivers of its input nets, setup slack at SS stays at least 25 ps or its base figure if that is lower, hold slack at FF stays at least the level's hold margin (7 ps in the tile, 8 ps at the top) or its base figure, and slew stays under 256 ps or its base figure. The same pins keep 25 ps of setup and 8 ps of hold in flat timing of the whole block, estimated from each pin's slack in flat timing of the base plus the change at the level (``scripts/flat_pin_slacks.sh``). The flat figure gives each pin the real clock arrivals of the tiles and the top, which replaces the fixed lead of 15 ps that the top's input-hold repair took. Taking out a hold buffer drops its nets' extracted parasitics from the timing graph, so it is judged by the hold slack at each endpoint of its fan-out less its own delay at FF and 2 ps, and each endpoint's budget is shared by every buffer taken out in front of it.
 
-In release 1.5 both levels keep every pin where it is: a cell may only move to a higher threshold, whose cell has the same size and pins, and a hold buffer may be taken out. The flow also takes smaller drives, whose pins move, and then a cell whose new pins the router cannot reach without touching a held wire goes back to its old master, and the rest are routed again, but the tile's 1,875 such nets could not be routed clean against held wiring (run record *Power recovery of release 1.5*). The nets whose pins changed are routed on the level's signal layers with every other net held as special wiring, so no other wire moves, as in releases 1.3.1 and 1.4. A cell that changes its threshold alone keeps its pins and its wires. The tile's new timing views are written from its final database, and the top's changes are chosen with them.
+At the top this moves 320 SLVT cells to RVT or LVT, among them 147 of the SLVT launch gates of the control bus, 69 of its spine repeaters and 32 repeaters of the scan spine, where their slack allows. In release 1.5 both levels keep every pin where it is: a cell may only move to a higher threshold, whose cell has the same size and pins, and a hold buffer may be taken out. The flow also takes smaller drives, whose pins move, and then a cell whose new pins the router cannot reach without touching a held wire goes back to its old master, and the rest are routed again, but the tile's 1,875 such nets could not be routed clean against held wiring (run record *Power recovery of release 1.5*). The nets whose pins changed are routed on the level's signal layers with every other net held as special wiring, so no other wire moves, as in releases 1.3.1 and 1.4. A cell that changes its threshold alone keeps its pins and its wires. The tile's new timing views are written from its final database, and the top's changes are chosen with them.
 
 Reset
 -----

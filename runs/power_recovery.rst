@@ -127,7 +127,7 @@ Changes made
      - 0
      - tile-power-2
    * - top
-     - 2,423, among them 133 SLVT BUFx12f spine repeaters
+     - 2,423: 2,103 LVT to RVT and 320 SLVT to RVT or LVT, among them 147 launch gates and 69 repeaters of the control bus and 32 repeaters of the scan spine
      - 0
      - 61 of 2,837 hold cells (HB4xp67)
      - 235

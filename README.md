@@ -12,7 +12,7 @@ The routed tile of releases 1.3.1 and 1.4 (run tile-spare-10), 73.44 um square, 
 
 ## Release 1.5
 
-Release 1.5 gives back power at both levels by an ECO on the released databases, and changes no function, register, port, pin, outline or clock tree. In the tile of release 1.3.1, 3,319 cells move to a higher threshold (LVT to RVT where the slack allows), and in the top of release 1.4, 2,423 cells do, among them 133 SLVT spine repeaters, and 61 hold buffers whose delay the hold slack no longer needs are taken out. Every changed cell keeps its place and pins, so only the 61 nets of the buffers taken out are routed again, with every other net held, and no cell moved. `flow/lib/power_decide.tcl` chooses the changes on each level's timing in both modes, against the level's slack and the pins' slack in flat timing of the whole block, which gives each pin its real clock arrivals in place of the top's fixed 15 ps input lead, and `flow/lib/power_eco.tcl` makes them. The record, with the breakdown of where the power goes, the attempts and their figures, is `runs/power_recovery.rst`, and the picture below marks the changed cells of the top (red) and the hold buffers taken out (blue).
+Release 1.5 gives back power at both levels by an ECO on the released databases, and changes no function, register, port, pin, outline or clock tree. In the tile of release 1.3.1, 3,319 cells move to a higher threshold (LVT to RVT where the slack allows), and in the top of release 1.4, 2,423 cells do, among them 320 SLVT cells of the control bus's launch gates, spine repeaters and port buffers, and 61 hold buffers whose delay the hold slack no longer needs are taken out. Every changed cell keeps its place and pins, so only the 61 nets of the buffers taken out are routed again, with every other net held, and no cell moved. `flow/lib/power_decide.tcl` chooses the changes on each level's timing in both modes, against the level's slack and the pins' slack in flat timing of the whole block, which gives each pin its real clock arrivals in place of the top's fixed 15 ps input lead, and `flow/lib/power_eco.tcl` makes them. The record, with the breakdown of where the power goes, the attempts and their figures, is `runs/power_recovery.rst`, and the picture below marks the changed cells of the top (red) and the hold buffers taken out (blue).
 
 ![Power recovery of release 1.5](doc/images/xbar_top_power.png)
 

@@ -283,6 +283,8 @@ The aim
 
 Release 1.5 reaches 127.42 mW against the aim of 121.8 mW. What limits it: the clock tree and the flops' clock pins, 8.54 mW of a tile's 13.64 mW and 11.29 mW of the top's own 18.27 mW, which this release may not change; the top's BUFx2 port buffers (3.86 mW), which are the smallest buffers of the kit and drive the block's pins; and the tile's smaller drives, 0.22 mW a tile by the plan, whose 1,875 nets did not route clean with every other net held. The miss stays in ``signoff/pending`` with the best figure. The two attempts above are the ones made; a third would need a way to route the tile's resized cells against held wiring with corner spacing and end-of-line rules, or the clock tree, which a later job could give about 6.0 mW.
 
+On the development build, ``make handoff`` wrote the views of the tile and the top of release 1.5 and passed its pin check (HANDOFF CHECK PASS, 592 and 5,457 pins, 275 s), and ``.ci/run`` on a clean clone of commit 3a30066 with an empty HOME ended with status 0 in 638 s.
+
 Not done
 --------
 

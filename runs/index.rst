@@ -710,3 +710,14 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (sign-off DRC and routing)
      - 4,245.2 of the top's own cells in sign-off, without the tiles and taps
      - :doc:`power_recovery`
+   * - tile-power-3
+     - working tree after 3269c38
+     - tile, power recovery
+     - probe: the threshold swaps of tile-power-2 and the 541 port buffers to BUFx2, 1,082 nets; round 1 gave 3 cells back, round 2's check found 322 markers of the change, round 3 ended with 12 router violations and gave 7 cells back, round 4 could not route 7 nets of given-back cells and the stage stopped
+     - -
+     - -
+     - -
+     - 0
+     - 7 nets (router, round 4)
+     - 2,926.9 at the start
+     - :doc:`power_recovery`

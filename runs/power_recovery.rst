@@ -285,7 +285,9 @@ Release 1.5 reaches 127.42 mW against the aim of 121.8 mW. What limits it: the c
 
 On the development build, ``make handoff`` wrote the views of the tile and the top of release 1.5 and passed its pin check (HANDOFF CHECK PASS, 592 and 5,457 pins, 275 s), and ``.ci/run`` on a clean clone of commit 3a30066 with an empty HOME ended with status 0 in 638 s.
 
+A probe of a possible third attempt (run tile-power-3) took the threshold swaps of the second and the 541 port buffers of the first plan's smaller drives, 0.097 mW a tile by the plan, with their 1,082 nets. Round 1 left 3 shorts and gave 3 cells back, the check of round 2 found 322 markers of the change, round 3 routed 210 nets around the keep-outs down to 12 router violations and gave 7 more cells back, and in round 4 the router could not reach 7 nets of those given-back cells among the new wires and keep-outs, where the stage stops (``no resized cell stands on the failed nets``). A cell given back would need its old wires back too, which the first version of the stage did and which then shorted against new wires laid where the old ones had been.
+
 Not done
 --------
 
-The clean-checkout release run (``make signoff``, ``make handoff`` and ``signoff run --release`` on both levels) has not been made for release 1.5, so every figure here is from the development build. The top's smaller delay cells and smaller drives, about 0.05 mW by the first plan, were not made, because they would route about 5,000 nets again.
+The clean-checkout release run (``make signoff``, ``make handoff`` and ``signoff run --release`` on both levels) has not been made for release 1.5, so every figure here is from the development build. The top's smaller delay cells and smaller drives, about 0.05 mW by the first plan, were not made, because they would route about 5,000 nets again. The tile's smaller drives wait for a way to route new pins against held wiring under the corner-spacing and end-of-line rules.

@@ -28,7 +28,7 @@ The figures below are from the power check of release 1.4's sign-off runs, tile-
      - 4.764
      - 4,459
      - 6.449
-     - nothing: every flop but two is the smallest scan flop, SDFHx1, and the 165 SDFHx2_SL of the top are clock-tree sinks
+     - nothing: every flop of the tile and all but 167 of the top's are SDFHx1, the smallest scan flop; the top's 165 SDFHx2_SL are clock sinks whose swap would move the tree's arrivals, and the other two are the reset synchronizer
    * - hold and delay cells
      - 542
      - 0.129

@@ -167,3 +167,33 @@ Three findings came from reading the records, configuration and bench of release
      - medium
      - The SHA-256 digests of the final netlist and DEF of each released level (tile and top of release 1.1, the ECO's top of release 1.2, both spare levels of release 1.3) are committed in ``release/digests/``, made by ``scripts/level_digest.sh``. ``make signoff`` writes fresh digests, and sign-off's rebuilt check of both spare levels fails when one differs.
      - sign-off's rebuilt check, seen to fail on a digest with one changed character
+
+Release 1.4 GDS and records
+---------------------------
+
+Three findings came from reading the GDS, the metal record and the README of release 1.4 before the power recovery of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Every top GDS of releases 1.1 to 1.4 held the shapes of each kit cell that the tile also uses twice: the stream read the kit's GDS and then the tile's, and the second copy's shapes joined the cell of the same name. The copies lie on each other and change no mask, but a hand-off GDS holds each cell once.
+     - medium
+     - From release 1.5 the top is streamed with the kit's cells alone and the tile's cell is filled from the tile's GDS (``scripts/gds_tile.py``), and the layer comparison (``scripts/gds_layers.py``) counts every shape instead of folding duplicates.
+     - ``make check-gds-cells`` on the top of release 1.5 (each kit cell holds the kit's shapes exactly as often as the kit does), and ``make check-gds-cells-cases``, where the same check fails on the top of release 1.4 streamed the old way
+   * - E2
+     - The metal record said that the router's checker finds 116 markers of the base that sign-off's routing check does not count, without saying what they are.
+     - low
+     - The record *Metal change of release 1.4*, section Markers of the base, lists them by rule, layer and place: they lie on the edges of the checker's own 3.99 um tiles, 113 of them are in the top of release 1.1 and the other three came with the counter ECO of release 1.2, and it says why sign-off's routing check, which cuts the die into larger tiles of its own, never sees them.
+     - document only; the markers were read from the router checker's report of the base
+   * - E3
+     - Sign-off's DRC deck runs on 134 of the 666 windows of the top, and the README did not say so.
+     - low
+     - The README says so plainly, with which windows are checked and what stands beside the deck: sign-off's routing check, which runs the router's checker over the whole die, and the metal and power stages' own whole-die check.
+     - document only

@@ -210,7 +210,41 @@ Sign-off
      - pass
      - pass
 
-The worst paths are those of release 1.4 at both levels. At the top, setup at SS on the same path, from ``u_config.threshold[0]`` into the start control's ``continue_ready``, grew from +9.150 to +10.169 ps. The cause of that gain was not traced. Hold at FF is +7.919 ps on the same path as before, from the address rotator's ``lanes_out[100]`` into the SI pin of ``middle_lanes[7]``. The clock tree is unchanged, and the clock reference, insertion and skew are those of release 1.4. The SLVT share of the top fell from 4.7% to 3.7%.
+The worst paths are those of release 1.4 at both levels and in flat timing:
+
+.. list-table:: Worst paths before and after (sign-off reports ``timing/<mode>/<corner>``, runs tile-spare-10, tile-power-2, top-metal-3, top-power-4; flat timing from ``make check-flat-timing``)
+   :header-rows: 1
+
+   * - Check
+     - Path
+     - Release 1.4
+     - Release 1.5
+   * - tile setup, func, SS
+     - ``ctl_write[6]`` into ``u_tile_control.write_strobe[6]``
+     - +14.2 ps
+     - +14.2 ps
+   * - tile hold, func and shift, FF
+     - ``u_lane_input.aligned_data[56]`` into ``u_staging.g_port[4].g_word[6].stored[4]``
+     - +5.4 ps
+     - +5.4 ps
+   * - top setup, func, SS
+     - ``u_config.threshold[0]`` into ``u_start_control.g_port[19].u_port_control.continue_ready``
+     - +9.150 ps
+     - +10.169 ps
+   * - top hold, func and shift, FF
+     - ``u_address_diagonal.u_rotator.lanes_out[100]`` into the SI pin of ``middle_lanes[7]``
+     - +7.919 ps
+     - +7.919 ps
+   * - flat setup, func, SS
+     - ``g_tile_reset[0].distribution`` into ``u_tile0/u_tile_control.reset``
+     - +3.1 ps
+     - +3.1 ps
+   * - flat hold, func and shift, FF
+     - ``u_tile4/u_staging.g_port[27].g_word[9].stored[2]`` into ``u_tile4/u_tile_control.write_strobe[22]``
+     - +6.3 ps
+     - +6.3 ps
+
+No cell on the top's worst setup path changed. Its 1.0 ps of arrival came from the loads: cells in the fan-out of the path's drivers moved from LVT to RVT, whose input pins have a little less capacitance, so the load of ``_23934_`` fell from 2.418 to 2.398 fF, that of ``_23943_`` from 12.185 to 12.131 fF and so on along the path, and the data arrive at 1.3488 ns instead of 1.3498 ns with the same clock arrivals. The clock tree is unchanged, and the clock reference, insertion and skew are those of release 1.4. The SLVT share of the top fell from 4.7% to 3.7%.
 
 The top's first sign-off (run top-power-3) missed two goals. Power is the aim, below. Nets routed again read 122 against a goal of 61: the plan had counted the 61 nets that the buffers' loads join, and sign-off also counts the 61 output nets that go with the buffers. ``scripts/power_plan.tcl`` now counts both, the goal is 122, and sign-off ran again on the same database (run top-power-4), with the same figures. It gives SIGNOFF OPEN: every check passes but the power goal, which ``signoff/pending`` lists with its figure and cause.
 

@@ -22,10 +22,10 @@ Release 1.5 gives back power at both levels and changes no function, register, p
      - unchanged
    * - power at the workload, one tile
      - 13.74 mW (run tile-spare-10)
-     - 13.644 mW (run tile-power-2)
+     - 13.644 mW (release run tile-power-4)
    * - power at the workload, the block
      - 128.2 mW (run top-metal-3)
-     - 127.4 mW (run top-power-3)
+     - 127.4 mW (release run top-power-5)
    * - worst IR drop of a placement
      - 2.017% (2.521% at 1.25 times)
      - 2.006% (2.507% at 1.25 times)
@@ -294,7 +294,7 @@ The block expects package bumps on a 50 um grid over its outline, in two rows at
 
 Sign-off solves the static drop of the top with the bump landings as its feed points, and of the tile with its feed at the 77 points of each net where the top's M7 straps cut down onto its M6 pins, the same in every placement. The power is that of the bench's workload, all 32 ports sending back-to-back cells of random data, at TT.
 
-.. list-table:: Power at the workload, release 1.5 (runs top-power-3 and tile-power-2) and release 1.4 (runs top-metal-3 and tile-spare-10)
+.. list-table:: Power at the workload, release 1.5 (release runs top-power-5 and tile-power-4) and release 1.4 (runs top-metal-3 and tile-spare-10)
    :header-rows: 1
 
    * - Part
@@ -315,7 +315,7 @@ Sign-off solves the static drop of the top with the bump landings as its feed po
 
 The IR check of each placement adds, for each tile and each net, the top's drop at that tile's pins to the tile's own drop as fed at that placement's cuts. Its limit is 3% at 1.25 times the workload's power, and since static drop scales with current that is 2.4% at the workload's power.
 
-.. list-table:: Static drop of each placement, runs top-power-3 and tile-power-2
+.. list-table:: Static drop of each placement, release runs top-power-5 and tile-power-4
    :header-rows: 1
 
    * - Tile
@@ -421,7 +421,7 @@ The IR check of each placement adds, for each tile and each net, the top's drop 
      - 1.898%
      - 2.372%
 
-The top's figures come from the sign-off of run top-power-3, fed at the 30 bump landings. The tile's come from the sign-off of run tile-power-2, fed at the 77 cuts of each net, which every placement meets alike. Every placement stays within 2.4% (3% at 1.25 times), and the worst is tile 5 on VSS at 2.006% (2.507% at 1.25 times), against 2.017% in release 1.4.
+The top's figures come from the sign-off of release run top-power-5, fed at the 30 bump landings. The tile's come from the sign-off of release run tile-power-4, fed at the 77 cuts of each net, which every placement meets alike. Every placement stays within 2.4% (3% at 1.25 times), and the worst is tile 5 on VSS at 2.006% (2.507% at 1.25 times), against 2.017% in release 1.4.
 
 Hand-off views
 --------------

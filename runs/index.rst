@@ -721,3 +721,25 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 7 nets (router, round 4)
      - 2,926.9 at the start
      - :doc:`power_recovery`
+   * - tile-power-4
+     - 08e136a (release 1.5, clean checkout)
+     - tile, power recovery
+     - release 1.3.1's spare tile rebuilt from the chain, power recovery (3,319 threshold swaps), final, views, GDS and sign-off, SIGNOFF PASS; --release SIGNOFF PASS; netlist and DEF equal to the committed digests; figures equal to tile-power-2's
+     - +14.2
+     - 0.0
+     - +5.4
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 2,926.9
+     - :doc:`power_recovery`
+   * - top-power-5
+     - 08e136a (release 1.5, clean checkout)
+     - top, power recovery
+     - release 1.4's top rebuilt from the chain, power recovery (2,423 threshold swaps, 61 hold cells taken out, 61 nets routed clean in 2 rounds), final, GDS, kit-cell check and sign-off, SIGNOFF OPEN on the power goal (127.42 mW against 121.8 mW, listed in signoff/pending); --release SIGNOFF FAIL on that goal alone (32 passed); every own check passes; netlist and DEF equal to the committed digest; figures equal to top-power-4's
+     - +10.2
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,245.2 of the top's own cells in sign-off, without the tiles and taps
+     - :doc:`power_recovery`

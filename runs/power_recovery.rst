@@ -317,11 +317,41 @@ The aim
 
 Release 1.5 reaches 127.42 mW against the aim of 121.8 mW. What limits it: the clock tree and the flops' clock pins, 8.54 mW of a tile's 13.64 mW and 11.29 mW of the top's own 18.27 mW, which this release may not change; the top's BUFx2 port buffers (3.86 mW), which are the smallest buffers of the kit and drive the block's pins; and the tile's smaller drives, 0.22 mW a tile by the plan, whose 1,875 nets did not route clean with every other net held. The miss stays in ``signoff/pending`` with the best figure. The two attempts above are the ones made; a third would need a way to route the tile's resized cells against held wiring with corner spacing and end-of-line rules, or the clock tree, which a later job could give about 6.0 mW.
 
-On the development build, ``make handoff`` wrote the views of the tile and the top of release 1.5 and passed its pin check (HANDOFF CHECK PASS, 592 and 5,457 pins, 275 s), and ``.ci/run`` on a clean clone of commit 3a30066 with an empty HOME ended with status 0 in 638 s.
-
 A probe of a possible third attempt (run tile-power-3) took the threshold swaps of the second and the 541 port buffers of the first plan's smaller drives, 0.097 mW a tile by the plan, with their 1,082 nets. Round 1 left 3 shorts and gave 3 cells back, the check of round 2 found 322 markers of the change, round 3 routed 210 nets around the keep-outs down to 12 router violations and gave 7 more cells back, and in round 4 the router could not reach 7 nets of those given-back cells among the new wires and keep-outs, where the stage stops (``no resized cell stands on the failed nets``). A cell given back would need its old wires back too, which the first version of the stage did and which then shorted against new wires laid where the old ones had been.
+
+Release run
+-----------
+
+From a clean clone of commit 08e136a into an empty build folder, ``make -j2 signoff SIGNOFF_JOBS=14`` ended with status 0 in 9,984 s, with nothing else running. It rebuilt releases 1.1 to 1.4, made the power recovery of both levels with the same changes as the development build (3,319 resized cells in the tile; 2,423 resized, 61 taken out, 235 fill cells and 61 nets routed in the top), passed the layer check of the metal change and the kit-cell check of the new top (GDS CELLS PASS, 134 kit cells as in the kit), and every one of the eight levels, both of release 1.5 among them, equals the digest committed with the release (sign-off's rebuilt check, and ``cmp`` of ``build/digests`` with ``release/digests``). Then ``signoff run --release`` ran on both levels of release 1.5 side by side, with ``make handoff`` beside them.
+
+.. list-table:: Release run of release 1.5
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``signoff run signoff/xbar_tile_power.toml --record`` (tile-power-4)
+     - SIGNOFF PASS, 29 checks: 13.644 mW, setup +14.184 ps, hold +5.435 ps, IR 0.725%; frozen 0 changes in each of the seven kept items, 3,319 resized, 0 added, removed or moved, 0 nets
+     - within make signoff
+   * - ``signoff run signoff/xbar_top_power.toml --record`` (top-power-5)
+     - SIGNOFF OPEN, 31 passed, open: goals (power_mw 127.42 against 121.8, listed in ``signoff/pending``); setup +10.169 ps, hold +7.919 ps, IR 1.333%, leakage 72.9 uW; frozen 0 changes in each of the seven kept items, the 61 removed cells excepted and every excepted name matching a change, 0 added in sign-off's count (the stage report counts the 235 fill cells), 61 removed, 2,423 resized, 0 moved, 122 nets; faults 4 of 4, mutants 29 of 30 and 20 of 20
+     - within make signoff
+   * - own checks
+     - RESET SIM PASS (``--early-ready``, ``cfg_in_ready`` checked from A + 3), SCAN SHIFT PASS (36 chains), SLVT SHARE PASS (3.7% and 1.2%), FLAT TIMING PASS (+3.1 ps at SS, +6.3 ps at FF, insertion 499.0 ps, skew 48.7 ps, shift 551.3 ps), IR PLACEMENTS PASS (worst 2.006%, 2.507% at 1.25 times)
+     - within make signoff
+   * - ``signoff run signoff/xbar_tile_power.toml --release``
+     - SIGNOFF PASS, 30 checks
+     - 622 s at 5 cores
+   * - ``signoff run signoff/xbar_top_power.toml --release``
+     - SIGNOFF FAIL (exit 1), 32 passed, failed: goals. The release bars fail an open item, and the power goal is the only one: power_mw 127.42 against 121.8. Every other check passes, the record within 2% of the committed figures (19 of 19), levels 1 of 1, faults 4 of 4
+     - 1,651 s at 7 cores
+   * - ``make handoff``
+     - HANDOFF CHECK PASS for the tile (592 pins) and the top (5,457 pins) of release 1.5
+     - 400 s
+
+Every figure of runs tile-power-4 and top-power-5 equals that of runs tile-power-2 and top-power-4 of the development build to the last digit given, and their figures in ``runs/signoff.csv`` did not change. ``make pictures`` on the release build redrew the top's pictures from its final database, which is now that of release 1.5.
 
 Not done
 --------
 
-The clean-checkout release run (``make signoff``, ``make handoff`` and ``signoff run --release`` on both levels) has not been made for release 1.5, so every figure here is from the development build. The top's smaller delay cells and smaller drives, about 0.05 mW by the first plan, were not made, because they would route about 5,000 nets again. The tile's smaller drives wait for a way to route new pins against held wiring under the corner-spacing and end-of-line rules.
+The top's smaller delay cells and smaller drives, about 0.05 mW by the first plan, were not made, because they would route about 5,000 nets again. The tile's smaller drives wait for a way to route new pins against held wiring under the corner-spacing and end-of-line rules.

@@ -4,7 +4,7 @@ Waiheke-XBAR is the 32-port shared-buffer write crossbar of one pipe of a 12.8 T
 
 ![Routed top](doc/images/xbar_top.png)
 
-The routed top of release 1.4 (run top-metal-3), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
+The routed top of release 1.5 (run top-power-5), 732.672 x 87.480 um: eight tiles as abstracts (their M6 supply pins), the M7 straps, the spine along the south edge and the top region at the east end (M8 and M9 hidden).
 
 ![Routed tile](doc/images/xbar_tile.png)
 
@@ -18,7 +18,7 @@ Release 1.5 gives back power at both levels by an ECO on the released databases,
 
 The aim was 5% of the block's power, 121.8 mW. Release 1.5 reaches 127.4 mW, 0.64% less than release 1.4, and misses the aim, which stays in `signoff/pending`. The clock tree and the flops' clock pins take 62% of a tile's power and the top's flops, clock tree and BUFx2 port buffers 83% of its own, and the release may not change the clock tree. Smaller drives in the tile would have given 0.22 mW a tile more, but their 1,875 nets could not be routed clean with every other net held: the router checks no corner spacing against held wiring, and the rounds of keep-outs did not converge. A later clock-tree job with regular-threshold buffers would give about 6.0 mW by the plan's sums (4.7%).
 
-The tile and top of release 1.5 were signed off on the development build: `xbar_tile-power` gives **SIGNOFF PASS** (run tile-power-2, 13.644 mW a tile) and `xbar_top-power` gives **SIGNOFF OPEN** (run top-power-4): every check passes but the power goal, which `signoff/pending` lists. A first run (top-power-3) had also missed a goal of nets routed again that the plan had miscounted (`runs/power_recovery.rst`). Every own check passes on the new top with its tiles. The clean-checkout release run of `make signoff`, `make handoff` and `signoff run --release` has not been made yet, so the figures of release 1.5 in the table below are from the development runs.
+Release 1.5 is commit 08e136a. From a clean checkout of it, `make signoff` rebuilt releases 1.1 to 1.4, made the power recovery of both levels and gave **SIGNOFF PASS** for the tile, `xbar_tile-power` (run tile-power-4, 13.644 mW a tile), and **SIGNOFF OPEN** for the top, `xbar_top-power` (run top-power-5): every check passes but the power goal, which `signoff/pending` lists. Every own check passed on the new top with its tiles. `signoff run --release` gives **SIGNOFF PASS** for the tile and **SIGNOFF FAIL** for the top, whose release bars fail that open goal alone. `make handoff` wrote the views from the tile and the top of release 1.5 and passed its pin check. Every rebuilt level, both new ones among them, equals its committed digest in `release/digests/`. The release run's figures equal those of the development runs (tile-power-2, top-power-4) to the last digit given, and the table below names the release run's.
 
 ## Release 1.4
 
@@ -52,28 +52,28 @@ The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-power-2 |
-| | | top: setup +10.2 ps at SS, hold +7.9 ps at FF | top-power-3 |
+| Clock | 941 ps at SS, 0.63 V, 100 C | tile: setup +14.2 ps, hold +5.4 ps | tile-power-4 |
+| | | top: setup +10.2 ps at SS, hold +7.9 ps at FF | top-power-5 |
 | Setup and hold uncertainty | 30 ps, 10 ps | in the SDC of both modes | constraints/ |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | early check, ci |
 | bank_write_pct at full load | 100 | 100.0 | bench run workload |
 | First word to its bank | within 6 cycles of the start decision | 5 cycles, asserted in every run | bench |
 | Tile size (estimate) | 21,500 cells | 15,832 cells at D = 11 | first synthesis |
-| Top size (estimate) | 12,500 cells | 20,531 cells synthesized from the RTL of release 1.4 (20,565 in release 1.1) | top-power-3 |
-| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | top-power-3, tile-power-2 |
+| Top size (estimate) | 12,500 cells | 20,531 cells synthesized from the RTL of release 1.4 (20,565 in release 1.1) | top-power-5 |
+| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | top-power-5, tile-power-4 |
 | Tile utilization | 52% | 50.8% at floorplan, 51.2% placed, 73.44 um square | tile-5 |
 | Channels between tiles | at most 12 um | 10.368 um | top-metal-3 |
 | Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | top-metal-3 |
-| Tile static IR drop | 0.8% | 0.725% VDD, 0.680% VSS, fed at the 77 M7 cuts of each net | tile-power-2 |
-| Top static IR drop | 1.6% | 1.333% VDD, 1.326% VSS | top-power-3 |
-| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.006% (2.507% at 1.25 times), tile 5 on VSS | top-power-3, tile-power-2, own check |
-| Power at the workload | release 1.5: 121.8 mW, 5% under release 1.4 | 127.4 mW at TT, of which the tiles 109.2 mW (13.64 mW each); 128.2 mW in release 1.4; **aim missed** | top-power-3, tile-power-2 |
-| Insertion and skew, flat | 600 ps, 100 ps | 499.0 ps and 48.7 ps at SS func, 551.3 ps at SS shift | top-power-3, flat timing |
-| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | top-power-3, flat timing |
-| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | top-power-3, sign-off |
-| SLVT share | 28% a level | top 3.7%, tile 1.2% | top-power-3, tile-power-2 |
-| Reset on the final netlists | no unknown control output, and `cfg_in_ready` low from A + 3 | RESET SIM PASS with `--early-ready` | top-power-3 |
-| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins, from the spare tile and the top of release 1.4 | top-metal-3, tile-spare-10 |
+| Tile static IR drop | 0.8% | 0.725% VDD, 0.680% VSS, fed at the 77 M7 cuts of each net | tile-power-4 |
+| Top static IR drop | 1.6% | 1.333% VDD, 1.326% VSS | top-power-5 |
+| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 2.006% (2.507% at 1.25 times), tile 5 on VSS | top-power-5, tile-power-4, own check |
+| Power at the workload | release 1.5: 121.8 mW, 5% under release 1.4 | 127.4 mW at TT, of which the tiles 109.2 mW (13.64 mW each); 128.2 mW in release 1.4; **aim missed** | top-power-5, tile-power-4 |
+| Insertion and skew, flat | 600 ps, 100 ps | 499.0 ps and 48.7 ps at SS func, 551.3 ps at SS shift | top-power-5, flat timing |
+| Setup and hold, flat | 0 ps | setup +3.1 ps at SS, hold +6.3 ps at FF | top-power-5, flat timing |
+| Clock reference at SS | target 450 ps | 446.5 ps, mean at the top's registers | top-power-5, sign-off |
+| SLVT share | 28% a level | top 3.7%, tile 1.2% | top-power-5, tile-power-4 |
+| Reset on the final netlists | no unknown control output, and `cfg_in_ready` low from A + 3 | RESET SIM PASS with `--early-ready` | top-power-5 |
+| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins, from the tile and the top of release 1.5 | top-power-5, tile-power-4, `make handoff` |
 | ECO size | goals set from the first patch | 170 cells added, 96 removed, 0 moved, 472 nets routed again | eco-4, frozen check |
 | Counter reads | every event counted once | twelve directed tests and eight planted faults of the changed lines, all caught | bench of release 1.2 |
 | Spare cells | about 1% of each level's placed cells | 169 spares and 104 tie cells in the tile, 299 and 184 in the top | tile-spare-8, top-spare-8 |
@@ -81,8 +81,8 @@ The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (
 | Metal change | goals set from the patch: no cell added, removed, moved or resized, base layers kept, at most 9 nets routed again | 0, 0, 0, 0; base layers 0 changes; 9 nets; masks M1 to M5 and V1 to V4 | top-metal-3, frozen check, GDS layer check |
 | Revision and reset rule | identification reads revision 1; no request taken as reset acts | `config_revision`, `config_offer_at_reset`, `config_offer_at_release` pass, and four planted faults of the changed lines fail the bench | bench of release 1.4, top-metal-3 |
 | `cfg_in_ready` output budget | 500 ps | 236.8 ps of setup slack at SS, the path does not pass the spare | top-metal-3, stage report |
-| Power recovery | goals set from the plan: no cell moved, at most the plan's cells resized and taken out and nets routed again | tile: 3,319 resized, 0 added, removed, moved or routed; top: 2,423 resized, 61 hold cells taken out, 235 fill cells added, 0 moved, 122 nets routed again or gone | tile-power-2, top-power-3, frozen check |
-| Top GDS | each kit cell once | GDS CELLS PASS, 134 kit cells as in the kit | top-power-3, `make check-gds-cells` |
+| Power recovery | goals set from the plan: no cell moved, at most the plan's cells resized and taken out and nets routed again | tile: 3,319 resized, 0 added, removed, moved or routed; top: 2,423 resized, 61 hold cells taken out, 235 fill cells added, 0 moved, 122 nets routed again or gone | tile-power-4, top-power-5, frozen check |
+| Top GDS | each kit cell once | GDS CELLS PASS, 134 kit cells as in the kit | top-power-5, `make check-gds-cells` |
 
 ### Closed
 
@@ -98,9 +98,9 @@ The RTL of the base is frozen, and the outline is fixed at 732.672 x 87.480 um (
 
 ### Open
 
-`signoff/pending` holds one row: the power of release 1.5, 127.4 mW against the aim of 121.8 mW, with its cause (`runs/power_recovery.rst`). The top of release 1.5 is therefore not signed off on that goal, and every other check of both levels passes. The clean-checkout release run of release 1.5 has not been made.
+`signoff/pending` holds one row: the power of release 1.5, 127.4 mW against the aim of 121.8 mW, with its cause (`runs/power_recovery.rst`). The top of release 1.5 is therefore not signed off: it gives SIGNOFF OPEN, and SIGNOFF FAIL with `--release`, on that goal alone, and every other check of both levels passes. The tile's smaller drives (0.22 mW a tile by the plan) wait for a way to route new pins against held wiring under the corner-spacing and end-of-line rules, and the clock tree, which this release may not change, is where most of the rest lies.
 
-Sign-off's DRC deck checks 134 of the top die's 666 windows of about 10 um: 53 of the 54 windows east of x = 673.3 um, which hold nearly all of the top region, and 81 of the other 612 (runs top-metal-3 and top-power-3). Beside it, sign-off's routing check runs the router's checker over the whole die and finds no violation. The metal and power stages' own check of the whole die lists 116 markers of the base, which were all in the top of release 1.2 already, lie on the edges of that check's 3.99 um tiles and name no net of a change (`runs/metal_change.rst`, section Markers of the base).
+Sign-off's DRC deck checks 134 of the top die's 666 windows of about 10 um: 53 of the 54 windows east of x = 673.3 um, which hold nearly all of the top region, and 81 of the other 612 (runs top-metal-3, top-power-3 and top-power-5). Beside it, sign-off's routing check runs the router's checker over the whole die and finds no violation. The metal and power stages' own check of the whole die lists 116 markers of the base, which were all in the top of release 1.2 already, lie on the edges of that check's 3.99 um tiles and name no net of a change (`runs/metal_change.rst`, section Markers of the base).
 
 Releases 1.1 to 1.3.1 all read revision 0 and cannot be told apart at the registers, and in them a configuration request taken at the edge where reset acts is lost with no response (`doc/design_review.rst`, findings C1 and C4). The mean clock arrival over every register of the block, the tiles' included, lies 11.2 ps before the mean over the top's own registers at FF (304.7 ps in flat timing against 315.9 ps in sign-off, both midway between early and late). The ECO covers that for input hold with a fixed lead of 15 ps on the reference that sign-off uses, and `doc/integration.rst` gives both figures to chip integration. The search for a metal patch tries one AO22 spare for each changed register and stops where none fits (`runs/metal_change.rst`).
 

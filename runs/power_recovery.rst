@@ -351,6 +351,8 @@ From a clean clone of commit 08e136a into an empty build folder, ``make -j2 sign
 
 Every figure of runs tile-power-4 and top-power-5 equals that of runs tile-power-2 and top-power-4 of the development build to the last digit given, and their figures in ``runs/signoff.csv`` did not change. ``make pictures`` on the release build redrew the top's pictures from its final database, which is now that of release 1.5.
 
+``.ci/run`` on a clean clone of commit c245502, which holds this section's figures, with an empty HOME ended with status 0 in 715 s.
+
 Not done
 --------
 

@@ -1,0 +1,400 @@
+1.2 GHz speed grade
+===================
+
+The 1.2 GHz grade implements the block again at 833 ps at SS, from the sources of release 1.4, in the outline, pins, clock plan and power grid of release 1.6. The plan is in the specification, section 1.2 GHz speed grade, and its review in the design review, findings G1 onward. This record keeps the runs of the grade.
+
+What limits the grade
+---------------------
+
+Run grade-probe-1 timed the final netlists and extracted parasitics of release 1.6 (runs tile-clock-4 and top-clock-10, the flow's own SPEF of each level) at 833 ps, at SS in func, with release 1.6's constraints and port budgets and the period alone changed (``make grade-probe``, ``scripts/grade_probe.tcl`` in OpenSTA). The tile was timed alone, the top with the tile's SS Liberty view, and the block flat with eight copies of the tile's netlist and parasitics. Each endpoint's worst path is put in the first class whose start and end match, and the table gives each class's worst and total negative slack and, on its worst path, the cells from the launching register or port to the endpoint, their delay, the share of that delay in wires, and the cells' thresholds. No layout was built for this run.
+
+.. list-table:: Setup at 833 ps of release 1.6 (run grade-probe-1, SS, func)
+   :header-rows: 1
+
+   * - Path class
+     - Level
+     - Worst (ps)
+     - TNS (ps)
+     - Failing of endpoints
+     - Cells on the worst path
+     - Its delay (ps)
+     - Wire share
+     - Thresholds
+   * - scan chain
+     - tile
+     - +11.6
+     - 0.0
+     - 0 of 4,429
+     - 3
+     - 124.5
+     - 8%
+     - R 3
+   * - control bus
+     - tile
+     - -101.7
+     - -5,777.1
+     - 69 of 69
+     - 4
+     - 146.4
+     - 4%
+     - R 4
+   * - reset
+     - tile
+     - +42.5
+     - 0.0
+     - 0 of 1
+     - 2
+     - 83.5
+     - 12%
+     - R 2
+   * - scan ports
+     - tile
+     - -82.4
+     - -184.5
+     - 4 of 4
+     - 2
+     - 298.0
+     - 4%
+     - R 2
+   * - lane inputs
+     - tile
+     - +167.6
+     - 0.0
+     - 0 of 256
+     - 3
+     - 141.8
+     - 8%
+     - R 3
+   * - bank outputs
+     - tile
+     - -35.9
+     - -238.7
+     - 18 of 256
+     - 3
+     - 373.0
+     - 5%
+     - R 3
+   * - alignment
+     - tile
+     - +625.7
+     - 0.0
+     - 0 of 256
+     - 2
+     - 128.7
+     - 0%
+     - R 2
+   * - staging write
+     - tile
+     - +353.5
+     - 0.0
+     - 0 of 3,168
+     - 6
+     - 311.1
+     - 0%
+     - R 6
+   * - read multiplexer
+     - tile
+     - +267.9
+     - 0.0
+     - 0 of 261
+     - 6
+     - 466.8
+     - 1%
+     - R 6
+   * - rotator
+     - tile
+     - +238.2
+     - 0.0
+     - 0 of 514
+     - 7
+     - 513.7
+     - 1%
+     - R 7
+   * - tile control
+     - tile
+     - +52.6
+     - 0.0
+     - 0 of 256
+     - 7
+     - 709.3
+     - 16%
+     - R 7
+   * - scan chain
+     - top
+     - +339.6
+     - 0.0
+     - 0 of 4,457
+     - 2
+     - 342.0
+     - 4%
+     - R 2
+   * - scan ports
+     - top
+     - -73.8
+     - -295.6
+     - 6 of 68
+     - 10
+     - 1028.3
+     - 25%
+     - SL 8, L 1, R 1
+   * - reset distribution
+     - top
+     - -33.6
+     - -46.4
+     - 2 of 20
+     - 6
+     - 656.6
+     - 38%
+     - R 5, L 1
+   * - control bus
+     - top
+     - -87.8
+     - -1,304.3
+     - 44 of 552
+     - 13
+     - 680.9
+     - 29%
+     - SL 9, R 4
+   * - lane inputs
+     - top
+     - +34.4
+     - 0.0
+     - 0 of 2,048
+     - 2
+     - 150.8
+     - 1%
+     - R 2
+   * - bank outputs
+     - top
+     - -50.9
+     - -4,233.6
+     - 233 of 2,048
+     - 1
+     - 586.1
+     - 0%
+     - R 1
+   * - port control inputs
+     - top
+     - -14.4
+     - -35.6
+     - 5 of 510
+     - 3
+     - 337.8
+     - 6%
+     - R 3
+   * - bank addresses
+     - top
+     - +77.8
+     - 0.0
+     - 0 of 480
+     - 3
+     - 286.4
+     - 3%
+     - R 3
+   * - cell done
+     - top
+     - +102.5
+     - 0.0
+     - 0 of 448
+     - 3
+     - 231.8
+     - 7%
+     - R 3
+   * - configuration
+     - top
+     - -88.3
+     - -4,582.6
+     - 77 of 235
+     - 4
+     - 299.8
+     - 1%
+     - R 4
+   * - start control
+     - top
+     - -99.1
+     - -30,724.0
+     - 687 of 1,570
+     - 12
+     - 839.2
+     - 6%
+     - SL 1, R 10, L 1
+   * - address diagonal
+     - top
+     - +28.7
+     - 0.0
+     - 0 of 1,937
+     - 11
+     - 694.9
+     - 4%
+     - R 11
+   * - scan chain
+     - flat
+     - -59.6
+     - -102.0
+     - 2 of 39,889
+     - 12
+     - 746.0
+     - 38%
+     - R 4, L 8
+   * - scan ports
+     - flat
+     - -63.8
+     - -166.7
+     - 4 of 36
+     - 12
+     - 869.5
+     - 31%
+     - R 3, SL 8, L 1
+   * - reset distribution
+     - flat
+     - -81.6
+     - -143.2
+     - 3 of 20
+     - 8
+     - 792.6
+     - 33%
+     - R 7, L 1
+   * - control bus
+     - flat
+     - -89.9
+     - -1,431.8
+     - 49 of 394
+     - 16
+     - 820.9
+     - 25%
+     - SL 9, R 7
+   * - lane inputs
+     - flat
+     - +28.0
+     - 0.0
+     - 0 of 2,048
+     - 7
+     - 313.0
+     - 1%
+     - R 7
+   * - bank outputs
+     - flat
+     - -39.5
+     - -2,115.7
+     - 149 of 2,048
+     - 4
+     - 412.0
+     - 5%
+     - R 4
+   * - tile alignment
+     - flat
+     - +625.7
+     - 0.0
+     - 0 of 2,048
+     - 2
+     - 128.7
+     - 0%
+     - R 2
+   * - tile staging write
+     - flat
+     - +357.0
+     - 0.0
+     - 0 of 25,344
+     - 6
+     - 311.1
+     - 0%
+     - R 6
+   * - tile read multiplexer
+     - flat
+     - +267.9
+     - 0.0
+     - 0 of 2,088
+     - 6
+     - 466.8
+     - 1%
+     - R 6
+   * - tile rotator
+     - flat
+     - +238.2
+     - 0.0
+     - 0 of 4,112
+     - 7
+     - 513.7
+     - 1%
+     - R 7
+   * - tile control
+     - flat
+     - +52.6
+     - 0.0
+     - 0 of 2,206
+     - 7
+     - 709.4
+     - 16%
+     - R 7
+   * - port control inputs
+     - flat
+     - -19.2
+     - -63.3
+     - 7 of 510
+     - 3
+     - 337.0
+     - 5%
+     - R 3
+   * - bank addresses
+     - flat
+     - +82.5
+     - 0.0
+     - 0 of 480
+     - 3
+     - 286.4
+     - 3%
+     - R 3
+   * - cell done
+     - flat
+     - +103.1
+     - 0.0
+     - 0 of 448
+     - 9
+     - 636.2
+     - 7%
+     - SL 1, R 7, L 1
+   * - configuration
+     - flat
+     - -93.0
+     - -4,843.5
+     - 77 of 235
+     - 4
+     - 300.0
+     - 1%
+     - R 4
+   * - start control
+     - flat
+     - -99.1
+     - -30,724.0
+     - 687 of 1,570
+     - 12
+     - 839.2
+     - 6%
+     - SL 1, R 10, L 1
+   * - address diagonal
+     - flat
+     - +28.7
+     - 0.0
+     - 0 of 1,937
+     - 11
+     - 694.9
+     - 4%
+     - R 11
+
+The worst paths, from the probe's report:
+
+.. code-block:: text
+
+   tile  control bus   -101.7  ctl_write[27] -> u_tile_control.write_strobe[27]/D
+                               two hold buffers, the port buffer and an AND2, 146.4 ps
+   top   start control  -99.1  u_front_end.word_valid[12] -> u_start_control.g_port[12]...read_addr[8]/D
+   top   control bus    -87.8  u_start_control.g_port[24]...continue_ready -> u_tile0/ctl_write[24]
+   top   configuration  -88.3  cfg_in_data[11] -> u_config.request[11]/D
+   top   bank outputs   -50.9  u_tile5/bank_data[20] -> bank_data[1300]
+   top   scan ports     -73.8  u_tile0/scan_out[1] -> scan_out[5]
+   top   reset          -33.6  g_tile_reset[1].distribution -> u_tile1/rst
+   flat  reset          -81.6  g_tile_reset[1].distribution -> u_tile1/u_tile_control.reset/D
+
+Every path inside a tile keeps at least 52.6 ps at 833 ps with a tile that is wholly RVT, so the tile's own logic does not limit the grade. The misses are on the paths that cross a tile's boundary (the control bus, the reset, the bank outputs and the scan ports) and in the top's start control and input logic, whose worst paths are ten to twelve RVT cells deep. The control bus and the start control each miss by about the 108 ps that the faster clock takes away, so the grade's fixes must take about 100 ps out of each. In the tile of release 1.6, the control bus path holds two hold buffers behind each control pin, because the pins' minimum input delay of zero lies before the late clock of the strobe registers. The tile reset registers all stand beside the top region (x = 669 um), so the path from them to tile 1 runs 550 um in the second cycle.
+
+The tile of release 1.6 has 1,165 hold cells. Traced back from each hold cell to the register or port that launches its path: 485 lie behind staging flops, 314 behind ``rx_data`` pins, 137 behind the lane input's registers, 51 behind control bus pins, 70 behind the tile control's registers, 14 behind the output register, 5 behind ``scan_in``, 1 behind ``rst``, 3 behind the read register, and 111 could not be traced to a register or port by that walk.

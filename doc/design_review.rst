@@ -261,3 +261,68 @@ The plan for the clock trees of release 1.6 (specification, section Clock trees 
 The development runs tile-clock-4 and top-clock-2 covered the findings as follows. The top's sign-off measured its reference at 446.7 ps at SS, inside the goal of 445 to 455 ps (T1). Flat timing with the margins of +3.0 and +5.0 ps passed, with setup +13.7 ps at SS, on a configuration input now, and the reset distribution into tile 0 no longer the worst path (T2, T3, T7). Flat hold from ``rx_data`` into the tiles read 4.1 ps before the top's last repair round and +6.8 ps after it, with the lead of 9.8 ps from flat timing (T4). The tiles' clock pins arrive at 295.2 to 300.3 ps at SS against 293.6 to 307.7 ps in release 1.5 (T5). Flat insertion is 503.7 ps in func and 543.5 ps in shift, with 35.1 ps of skew (T6). The tile's dummy loads are LVT inverters and one LVT buffer, and the tile signs off at 12.137 mW against its goal of 12.3 mW (T9).
 
 Run top-clock-10, the top that release 1.6 keeps, covers them again with these figures: the reference at 445.4 ps at SS, inside its goal by 0.4 ps (T1; keep-outs around the trunk's vias took 2.8 ps from it in runs top-clock-7 and top-clock-8, which therefore failed that goal); flat setup +8.9 ps at SS, now on the top's own path from ``word_valid[12]`` into the start control of port 12 (T2, T3, T7); flat hold +7.0 ps in func and +6.4 ps in shift with a lead of 9.2 ps (T4); the tiles' clock pins at 294.9 to 300.1 ps at SS (T5); flat insertion 503.5 ps in func and 543.2 ps in shift with 35.3 ps of skew (T6).
+
+1.2 GHz speed grade
+-------------------
+
+The plan for the 1.2 GHz grade (specification, section 1.2 GHz speed grade) was reviewed from the requirements and the plan alone. The reviewer worked each case with static timing of release 1.6's final layout at 833 ps, with the grade's SLVT cells swapped in where the plan puts them, and read the first trial runs of the grade's tile. The first runs of the tile and top went ahead while the review was made (runs tile-1200-1 to tile-1200-3 and top-1200-1 to top-1200-3 in the record), and G8 to G10 came from them. The plan in the specification is the one after the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan stood each tile's reset register in the spine under its tile. The top's clock stage hangs every top sink on the top region's tree, whose tap is at x = 665.7 um, so the register under tile 0 would be clocked over 629 um of wire, at 634 ps or later at SS in func and 671 ps in shift, over the 600 ps insertion limit and at least 199 ps from the earliest register.
+     - serious
+     - The reset registers stay with the bus's launch logic at the spine's east end, and each tile's reset runs along the spine through a head and one repeater under every tile, as the control bus does.
+     - flat insertion and skew in both modes, the clock reference goal, and flat setup at SS
+   * - G2
+     - The control bus's split counted the top's 640 ps from the launch register's clock pin, whose leaf arrives 45 ps after the mean. With SLVT heads the bus reaches tile 0 674 ps after the mean, and 508 ps of the rest (clock to output and the eight spine segments, 39 to 67 ps each) was SLVT already. The tile side was left 123 ps and reached +0.005 ps.
+     - serious
+     - The tile's budget is 650 ps. The top routes every spine segment of the bus on M6, which took 39 ps where release 1.6 took up to 67 ps, and both levels' repair may use SLVT, so the tile's control input buffers and gates and the top's launch cones take it where they need it.
+     - the top's sign-off and flat setup at SS, judged at +3.0 ps
+   * - G3
+     - The grade's tile took the shift constraints of release 1.6, with a minimum input delay of zero on the control bus, while the flow repairs hold in func only. Release 1.6's tile without its hold buffers fails hold at FF in shift on 5 of 69 control inputs (worst -7.3 ps).
+     - serious
+     - The grade's tile has its own shift constraints with the 50 ps minimum on the control bus, which the same spine repeaters deliver in both modes.
+     - the tile's sign-off, hold in shift at FF, and flat hold in shift
+   * - G4
+     - A tile's ``bank_data`` takes 55 ps to the top's pins, not 40 ps: 48.2 ps in the spine's BUFx2 output buffer and its wire and 5.7 ps of the tile's later clock. A tile that meets 465 ps exactly leaves the top's 2,048 bank paths at about -15 ps.
+     - minor
+     - The top's repair may use SLVT and size up the spine's output buffers, and the tile repairs its outputs with 10 ps to spare.
+     - the top's sign-off, setup at SS
+   * - G5
+     - The tile's timing views are written from its func constraints, whose scan exceptions drop the setup checks of ``scan_in``. The top reads the same views in shift, so setup from the top's scan inputs to each tile's first scan flop is not timed at the top.
+     - minor
+     - none at the top; shift setup is 10 ns with a 2.0 ns budget
+     - flat timing in shift, which times the chains through the tiles' netlists
+   * - G6
+     - The power estimate left the top region's SLVT leaves out of the top's 19.6 mW (21.2 mW with them, the block 132.5 mW), and the goals added to 135.2 mW.
+     - minor
+     - The estimates are corrected, and the tile's goal is 14.2 mW, with 21.4 mW left to the top.
+     - the power goals of both levels
+   * - G7
+     - The grade's flow had no spare stage at either level.
+     - minor
+     - Both levels get the spare stage of release 1.3.1 on their routed databases. The spine's spare buffers are RVT, 11 ps slower than the bus's SLVT repeaters, which a fix on the bus must allow for.
+     - the spare stages and sign-off of the spare levels
+   * - G8
+     - The top's floorplan sized the top region from the grade's own cell area, which moved the outline to 732.240 um and every top-region pin with it (run top-1200-1).
+     - serious
+     - The grade's setup fixes the top region and its east strip at the widths of release 1.6, and sign-off compares ports, pins, pin order and outline with release 1.6's top and tile.
+     - the frozen check of both levels against release 1.6
+   * - G9
+     - With the reset register under its tile, the gate between it and the tile's reset pin was fenced in the top region, so the path ran 1,100 ps there and back (run top-1200-2).
+     - serious
+     - superseded by G1
+     - the top's placement report
+   * - G10
+     - At 680 ps the tile's control inputs missed by 24.3 ps after the tree (run tile-1200-1). The budget counts from the late mean arrival and the capture clock is the early one, 38 ps apart, and the scan flop's setup takes 34 ps.
+     - serious
+     - the tile's budget is 650 ps (G2)
+     - the tile's sign-off, setup at SS

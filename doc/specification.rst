@@ -632,6 +632,155 @@ The tile's hold buffers are taken out with the old tree and hold is repaired aga
 
 Every cell that the new tree or its repair adds takes the prefix ``tree_``, so that no new cell carries the name of a cell that the level took out, and the frozen check counts it as added. The goals of each level's sign-off are set from this plan: the power of the tile at most 12.3 mW and of the block at most 121.8 mW, no cell moved but those that repair resizes, and the old tree's cells, the tile's hold buffers and the fill around them as the only cells removed.
 
+1.2 GHz speed grade
+-------------------
+
+The 1.2 GHz grade is the same block at a period of 833 ps at SS, so that the chip can be built at either speed from one floorplan and one clock plan. Its levels, ``xbar_tile_1200`` and ``xbar_top_1200``, are synthesized again from the sources of release 1.4 (revision 1, D = 11) and laid out by the stages of the base flow with the grade's own setup and constraints. The function, every register and the cycle behaviour, the ports, pins, pin order, outline, tile side, channels, band, spine, bumps and power grid are those of release 1.6. The clock reference stays at 450 ps at SS within 5 ps, and at FF within 5 ps of release 1.6's 313.2 ps. The top's port budgets do not change, because each one is what the floorplan leaves to a neighbour, so the block's own share of every port path shrinks by the full 108 ps.
+
+Static timing of the final netlists and parasitics of release 1.6 at 833 ps, at SS in func, shows what limits the grade (``scripts/grade_probe.tcl``, run grade-probe-1 in the record *1.2 GHz speed grade*). Every path inside a tile keeps at least 52 ps, although the tile is almost wholly RVT. The misses lie on the paths that cross the tile boundary and on the top's start control and configuration inputs.
+
+.. list-table:: Worst setup slack of release 1.6 at 833 ps, SS, func
+   :header-rows: 1
+
+   * - Path class
+     - Tile
+     - Top
+     - Flat
+     - Worst path at the top or flat
+   * - control bus into the tiles
+     - -101.7 ps
+     - -87.8 ps
+     - -89.9 ps
+     - 16 cells, 821 ps, 25% wire, to tile 0
+   * - start control
+     -
+     - -99.1 ps
+     - -99.1 ps
+     - 12 cells, 839 ps, ten of them RVT, 687 endpoints failing
+   * - configuration inputs
+     -
+     - -88.3 ps
+     - -93.0 ps
+     - 4 RVT cells, 300 ps, from ``cfg_in_data`` with its 500 ps budget
+   * - reset distribution
+     - +42.5 ps
+     - -33.6 ps
+     - -81.6 ps
+     - from the tile reset registers beside the top region to tile 1
+   * - bank outputs
+     - -35.9 ps
+     - -50.9 ps
+     - -39.5 ps
+     - an INVx1 of 136 ps between a tile's output register and its port buffer
+   * - scan ports in func
+     - -82.4 ps
+     - -73.8 ps
+     - -63.8 ps
+     - tile 0's chain to ``scan_out[5]`` on the east edge, 870 ps
+   * - port control inputs
+     -
+     - -14.4 ps
+     - -19.2 ps
+     - 3 RVT cells from ``rx_addr``
+   * - tile logic (staging, read multiplexer, rotator, tile control)
+     - +52.6 ps
+     -
+     - +52.6 ps
+     - the tile's reset register to the write pointers, through a fanout tree
+
+The grade closes these classes by implementation alone. No RTL changes.
+
+.. list-table:: Plan of the grade by path class
+   :header-rows: 1
+
+   * - Path class
+     - Fix
+     - Cost
+   * - start control, port control and configuration inputs
+     - synthesis at 833 ps with RVT and LVT cells, and setup repair after placement, the tree and routing, which may also take SLVT cells after the tree
+     - LVT and some SLVT cells on the near-critical paths
+   * - control bus
+     - SLVT spine repeaters, heads, head copies of the launch logic and launch registers, as the base flow's clock stage makes them, every spine segment of the bus routed on M6, a tile budget of 650 ps, SLVT where the tile's repair needs it, and no hold cells at the tile's control pins, whose minimum input delay is 50 ps in both modes
+     - SLVT on about 1,000 cells, where release 1.6 has 696 SLVT and 144 LVT tile repeaters and RVT heads
+   * - reset distribution
+     - each tile's reset leaves its distribution register at the spine's east end through a head and one SLVT repeater under every tile on the way, as the control bus does
+     - 36 repeaters and 8 heads
+   * - bank outputs
+     - setup repair of the tile's output paths with 10 ps to spare, and of the top's spine output buffers, which take 55 ps with the tile's later clock
+     - larger drives on 256 paths a tile and on the top's 2,048 output buffers
+   * - scan ports in func
+     - setup is false in func (below), hold is kept
+     - none
+   * - clock tree
+     - the tile's tree of release 1.6 (LVT leaves of up to 30 flops or 12 gates) built in the tile's clock stage, and the top's trunk and SLVT tree of the base flow
+     - the top region's SLVT leaves, about 1.6 mW over release 1.6's LVT leaves at this frequency
+
+In mode func, ``scan_enable`` is low, so ``scan_in`` reaches only the chains' SI pins, which no flop then selects, and ``scan_out`` carries data only in mode shift. The route from tile 0's chains to the east edge alone takes most of the period (870 ps in release 1.6 at the top with 10 ps of external delay). Both levels therefore set setup from ``scan_in`` and to ``scan_out`` false in func, keep their hold checks, and time the ports in shift against their 2.0 ns (top) and 2.5 ns (tile) budgets. Sign-off's equivalence check proves, with ``scan_enable`` held low, that no register's next state depends on ``scan_in``. The chip must not sample ``scan_out`` in func, as :doc:`interface` states.
+
+.. list-table:: Tile port budgets of the grade, mode func
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Reason
+   * - ``rx_data``
+     - 0 to 420 ps
+     -
+     - the top's 376 ps budget and 40 ps in the north band, as at 941 ps
+   * - ``ctl_write``, ``ctl_read``, ``ctl_phase``
+     - 50 to 650 ps
+     -
+     - the tile needs about 150 ps after its budget: its port buffer and one gate (75 ps), the scan flop's setup (34 ps) and the early capture clock against the late reference (38 ps), as run tile-1200-1 showed at 680 ps (-24.3 ps after the tree). The top's launch register, head cone, head and eight spine segments took 681 ps in release 1.6, of which RVT heads 157 ps and segments routed on M4 up to 63 ps each. The spine is estimated to deliver no bit earlier than 50 ps after the mean arrival at FF, which flat timing checks.
+   * - ``rst``
+     - 0 to 600 ps
+     -
+     - the reset's spine chain is built like the bus's, and its launch has no decision logic, so it arrives well before the bus, and the tile needs about 85 ps
+   * - ``bank_data``
+     -
+     - 0 to 465 ps
+     - the top's 425 ps budget and 40 ps across the spine
+
+Hold is repaired at each level as in the base flow, to 5 ps on global routes and 7 ps on extracted routes in the tile and 8 ps at the top. In the tile of release 1.6, 1,165 hold cells stood behind 485 staging flops' paths into the read register, 314 ``rx_data`` inputs, 137 lane input paths, 51 control bus inputs and 178 others. The grade's control bus inputs need none, the ``rx_data`` inputs keep theirs because the top's locked minimum input delay is zero, and the internal paths get what the tree's arrivals need.
+
+Both levels carry spares as in release 1.3.1, added by the same stage to the grade's routed databases, in the same mix and clusters, tied low and in sites that the routing leaves clear. The spine's spare buffers are RVT, about 11 ps slower than the bus's SLVT repeaters, which a metal fix on the bus must allow for.
+
+.. list-table:: Estimates of the grade before its first run
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Grade estimate
+   * - tile placed cells
+     - 18,046
+     - about 18,000
+   * - tile utilization, placed
+     - 51.2%
+     - about 52%
+   * - SLVT share, tile and top
+     - 0.0% and 2.9%
+     - 0% and about 4%
+   * - tile power at TT, workload
+     - 12.137 mW at 1.0625 GHz
+     - about 13.9 mW
+   * - top's own cells
+     - 16.883 mW
+     - about 21.2 mW
+   * - block power
+     - 113.98 mW
+     - about 132.5 mW, aim 135.0 mW
+   * - flat insertion at SS, func and shift
+     - 503.5 and 543.2 ps
+     - about 505 and 550 ps
+   * - flat skew
+     - 35.3 ps
+     - about 40 ps
+   * - clock reference at SS and FF
+     - 445.4 and 313.2 ps
+     - 450 and 313 ps
+
+The power estimates scale release 1.6's energy a cycle by 833 ps to 941 ps, add the top region's SLVT leaves, and allow 0.2 mW a tile and 0.5 mW at the top for the repair's larger and faster cells. Leakage is 0.003 mW a tile at TT and does not change the estimate. The grade's sign-off goals follow from these aims: the block at most 135.0 mW in the top's configuration, each tile at most 14.2 mW (its share of the aim, with 21.4 mW left to the top), and the clock reference at 445 to 455 ps at SS and 308.2 to 318.2 ps at FF.
+
 Reset
 -----
 

@@ -19,7 +19,8 @@ TILE_POWER := build/xbar_tile_power
 TOP_POWER := build/xbar_top_power
 
 .PHONY: all synth-tile floorplan-tile place-tile cts-tile views-tile synth-top floorplan-top place-top \
-	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-cases ci-flow clean-flow FORCE
+	check-floorplan check-floorplan-tile check-floorplan-top check-floorplan-tile-1200 check-floorplan-cases ci-flow \
+	clean-flow FORCE
 
 all: place-tile place-top
 
@@ -209,7 +210,8 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP
 TOP_LEFS := $(TILE_LEFS) $(TILE)/xbar_tile.lef
 TOP_GDS := $(TILE)/6_final.gds
 
-# GDS stream of a top: label, folder and the tile's GDS
+# GDS stream of a top: label, folder, the tile's GDS and, unless the base
+# tile's, the LEFs
 # The top is streamed with the kit's cells alone, which leaves its tile cell
 # empty, and gds_tile.py then fills that cell from the tile's GDS. Read after
 # the kit's files, the tile's GDS would add its own copy of each kit cell and
@@ -218,7 +220,7 @@ TOP_GDS := $(TILE)/6_final.gds
 define stream_top_gds
 	@echo "$(1): 6_final.gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
-		--output $(2)/6_final.lyt --reference-dir $(2) --lef-files $(TOP_LEFS)
+		--output $(2)/6_final.lyt --reference-dir $(2) --lef-files $(or $(4),$(TOP_LEFS))
 	@GDS_ALLOW_EMPTY='xbar_tile$$' klayout -zz -rd design_name=xbar_top -rd in_def=$(2)/6_final.def \
 		-rd in_files="$(TILE_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(2)/6_final.lyt \
 		-rd out_file=$(2)/6_final.kit.gds -r $(FLOW_HOME)/util/def2stream.py > $(2)/6_gds.log 2>&1 \
@@ -846,6 +848,271 @@ $(TOP_CLOCK)/6_final.gds: $(TOP_CLOCK)/gds.hash
 # power split of a sign-off run by unit and cell class, for the record
 # The case cuts one line of the tile's per-instance power short, and the
 # split must stop on it.
+# 1.2 GHz speed grade
+# Both levels are built again at 833 ps from the sources of release 1.4, in
+# the outline, pins and clock plan of the 1.0625 GHz grade. Their stages are
+# those of the base flow, with the grade's setup and back-end settings.
+TILE_1200 := build/xbar_tile_1200
+TOP_1200 := build/xbar_top_1200
+TILE_1200_SETUP := flow/xbar_tile/setup.tcl flow/xbar_tile_1200/setup.tcl
+TILE_1200_BACK_END := $(LIBRARY) flow/lib/layout.tcl $(TILE_1200_SETUP) flow/xbar_tile/back_end.tcl \
+	flow/xbar_tile_1200/back_end.tcl constraints/xbar_tile_1200.func.sdc $(TOOLS)
+
+.PHONY: synth-tile-1200 floorplan-tile-1200 place-tile-1200 cts-tile-1200 route-tile-1200 final-tile-1200 \
+	views-tile-1200 gds-tile-1200
+
+synth-tile-1200: $(TILE_1200)/1_synth.v
+floorplan-tile-1200: $(TILE_1200)/2_floorplan.odb
+place-tile-1200: $(TILE_1200)/3_place.odb
+cts-tile-1200: $(TILE_1200)/4_cts.odb
+route-tile-1200: $(TILE_1200)/5_route.odb
+final-tile-1200: $(TILE_1200)/6_final.odb
+views-tile-1200: $(TILE_1200)/xbar_tile_1200_SS.lib
+gds-tile-1200: $(TILE_1200)/6_final.gds
+
+$(TILE_1200)/1_synth.hash: $(METAL_SOURCE)/rtl/files.f FORCE
+	@mkdir -p $(TILE_1200)
+	@scripts/stage_hash.sh $@ @$(METAL_SOURCE)/rtl/files.f flow/lib/synth.tcl flow/lib/platform.tcl \
+		$(TILE_1200_SETUP) $(TOOLS)
+
+$(TILE_1200)/1_synth.v: $(TILE_1200)/1_synth.hash
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200),RTL_LIST=$(METAL_SOURCE)/rtl/files.f $(YOSYS) -c flow/lib/synth.tcl,1_synth)
+
+$(TILE_1200)/2_floorplan.hash: $(TILE_1200)/1_synth.v FORCE
+	@scripts/stage_hash.sh $@ $< $(LIBRARY) $(TILE_1200_SETUP) flow/xbar_tile/floorplan.tcl $(TOOLS)
+
+$(TILE_1200)/2_floorplan.odb: $(TILE_1200)/2_floorplan.hash
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200),$(OPENROAD) flow/xbar_tile/floorplan.tcl,2_floorplan)
+
+$(TILE_1200)/3_place.hash: $(TILE_1200)/2_floorplan.odb FORCE
+	@scripts/stage_hash.sh $@ $< $(LIBRARY) flow/lib/place.tcl $(TILE_1200_SETUP) \
+		constraints/xbar_tile_1200.func.sdc $(TOOLS)
+
+$(TILE_1200)/3_place.odb: $(TILE_1200)/3_place.hash
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200),$(OPENROAD) flow/lib/place.tcl,3_place)
+
+$(TILE_1200)/4_cts.hash: $(TILE_1200)/3_place.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_tile_1200/clock.tcl $(TILE_1200_BACK_END)
+
+$(TILE_1200)/4_cts.odb $(TILE_1200)/scan.v &: $(TILE_1200)/4_cts.hash
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200),$(TILE_OPENROAD) flow/xbar_tile_1200/clock.tcl,4_cts)
+
+$(TILE_1200)/5_1_detail.hash: $(TILE_1200)/4_cts.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/lib/route.tcl $(TILE_1200_BACK_END)
+
+$(TILE_1200)/5_1_detail.odb $(TILE_1200)/5_1_detail.spef &: $(TILE_1200)/5_1_detail.hash
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200),$(TILE_OPENROAD) flow/lib/route.tcl,5_1_detail)
+
+$(TILE_1200)/5_route.hash: $(TILE_1200)/5_1_detail.odb $(TILE_1200)/5_1_detail.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/lib/route_hold.tcl $(TILE_1200_BACK_END)
+
+$(TILE_1200)/5_route.odb: $(TILE_1200)/5_route.hash
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200),$(TILE_OPENROAD) flow/lib/route_hold.tcl,5_2_hold)
+
+$(TILE_1200)/6_final.hash: $(TILE_1200)/5_route.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/lib/final.tcl $(TILE_1200_BACK_END)
+
+$(TILE_1200)/6_final.odb $(TILE_1200)/6_final.def $(TILE_1200)/6_final.v $(TILE_1200)/6_final.spef \
+		$(TILE_1200)/6_final.sdc &: $(TILE_1200)/6_final.hash
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200),$(TILE_OPENROAD) flow/lib/final.tcl,6_final)
+
+$(TILE_1200)/place_views.hash: $(TILE_1200)/3_place.odb FORCE
+	@scripts/stage_hash.sh $@ $< $(LIBRARY) flow/lib/views.tcl flow/lib/timing_model.tcl $(TILE_1200_SETUP) \
+		constraints/xbar_tile_1200.func.sdc $(TOOLS)
+
+$(TILE_1200)/xbar_tile_1200.lef $(TILE_1200)/xbar_tile_1200_place_SS.lib &: $(TILE_1200)/place_views.hash
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200),VIEW_STAGE=place VIEW_CORNER=SS $(OPENROAD) flow/lib/views.tcl,views_place)
+
+$(TILE_1200)/views.hash: $(TILE_1200)/6_final.odb $(TILE_1200)/6_final.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/lib/views.tcl flow/lib/timing_model.tcl $(TILE_1200_BACK_END)
+
+$(TILE_1200)/xbar_tile_1200_final.lef.txt $(TILE_1200)/xbar_tile_1200_SS.lib $(TILE_1200)/xbar_tile_1200_TT.lib \
+		$(TILE_1200)/xbar_tile_1200_FF.lib &: $(TILE_1200)/views.hash
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200),VIEW_STAGE=final VIEW_CORNER=SS $(TILE_OPENROAD) flow/lib/views.tcl,views_SS)
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200),VIEW_STAGE=final VIEW_CORNER=TT $(TILE_OPENROAD) flow/lib/views.tcl,views_TT)
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200),VIEW_STAGE=final VIEW_CORNER=FF $(TILE_OPENROAD) flow/lib/views.tcl,views_FF)
+
+$(TILE_1200)/gds.hash: $(TILE_1200)/6_final.def FORCE
+	@scripts/stage_hash.sh $@ $< $(TILE_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) "=$(shell klayout -v)"
+
+$(TILE_1200)/6_final.gds: $(TILE_1200)/gds.hash
+	$(call stream_gds,xbar_tile_1200,$(TILE_1200),xbar_tile,$(TILE_LEFS),$(TILE_GDS))
+
+# spares on the grade's top, as in release 1.3.1, then the ECO's repair
+# round, which runs only where extraction shows a miss
+TOP_1200_SPARE := build/xbar_top_1200_spare
+TOP_1200_LEFS := $(TILE_LEFS) $(TILE_1200)/xbar_tile_1200.lef
+
+.PHONY: final-top-1200-spare gds-top-1200-spare
+
+final-top-1200-spare: $(TOP_1200_SPARE)/6_final.odb
+gds-top-1200-spare: $(TOP_1200_SPARE)/6_final.gds
+
+$(TOP_1200_SPARE)/5_spare.hash: $(TOP_1200)/6_final.odb $(TOP_1200)/6_final.spef FORCE
+	@mkdir -p $(TOP_1200_SPARE)
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(SPARE_SCRIPTS) flow/xbar_top/spares.tcl \
+		flow/xbar_top_1200/spares.tcl flow/xbar_top_1200/back_end.tcl $(TOP_1200_BACK_END) $(TOP_1200_LEFS)
+
+$(TOP_1200_SPARE)/5_spare.odb $(TOP_1200_SPARE)/5_spare.spef &: $(TOP_1200_SPARE)/5_spare.hash
+	$(call run_spare_stage,xbar_top_1200,$(TOP_1200_SPARE),BASE_DIR=$(TOP_1200) SPARE_LEFS="$(TOP_1200_LEFS)" $(TOP_1200_OPENROAD) flow/lib/spare_cells.tcl,5_spare)
+
+$(TOP_1200_SPARE)/5_eco.hash: $(TOP_1200_SPARE)/5_spare.odb $(TOP_1200_SPARE)/5_spare.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/eco.tcl $(TOP_1200_BACK_END)
+
+$(TOP_1200_SPARE)/5_eco.odb $(TOP_1200_SPARE)/5_eco.spef &: $(TOP_1200_SPARE)/5_eco.hash
+	$(call run_spare_stage,xbar_top_1200,$(TOP_1200_SPARE),ECO_FROM=5_spare ECO_TO=5_eco $(TOP_1200_OPENROAD) flow/xbar_top/eco.tcl,5_eco)
+	@touch $(TOP_1200_SPARE)/5_eco.odb $(TOP_1200_SPARE)/5_eco.spef
+
+$(TOP_1200_SPARE)/6_final.hash: $(TOP_1200_SPARE)/5_eco.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/final.tcl $(TOP_1200_BACK_END)
+
+$(TOP_1200_SPARE)/6_final.odb $(TOP_1200_SPARE)/6_final.def $(TOP_1200_SPARE)/6_final.v $(TOP_1200_SPARE)/6_final.spef \
+		$(TOP_1200_SPARE)/6_final.sdc &: $(TOP_1200_SPARE)/6_final.hash
+	$(call run_spare_stage,xbar_top_1200,$(TOP_1200_SPARE),$(TOP_1200_OPENROAD) flow/xbar_top/final.tcl,6_final)
+
+$(TOP_1200_SPARE)/gds.hash: $(TOP_1200_SPARE)/6_final.def $(TILE_1200_SPARE)/6_final.gds FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_1200_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt \
+		scripts/gds_tile.py $(TOOLS) "=$(shell klayout -v)"
+
+$(TOP_1200_SPARE)/6_final.gds: $(TOP_1200_SPARE)/gds.hash
+	$(call stream_top_gds,xbar_top_1200_spare,$(TOP_1200_SPARE),$(TILE_1200_SPARE)/6_final.gds,$(TOP_1200_LEFS))
+
+# static timing of release 1.6's final layouts at the grade's period, with
+# release 1.6's constraints and budgets and the period alone changed
+GRADE_PROBE := build/grade_probe
+PROBE_INPUTS := PROBE_TILE_NETLIST=$(TILE_CLOCK)/6_final.v PROBE_TILE_SPEF=$(TILE_CLOCK)/6_final.spef \
+	PROBE_TOP_NETLIST=$(TOP_CLOCK)/6_final.v PROBE_TOP_SPEF=$(TOP_CLOCK)/6_final.spef \
+	PROBE_TILE_LIB=$(TILE_CLOCK)/xbar_tile_SS.lib
+
+.PHONY: grade-probe
+
+grade-probe: $(TILE_CLOCK)/6_final.spef $(TOP_CLOCK)/6_final.spef $(TILE_CLOCK)/xbar_tile_SS.lib scripts/grade_probe.tcl
+	@mkdir -p $(GRADE_PROBE)
+	sed 's/941/833/g' constraints/xbar_tile.func.sdc > $(GRADE_PROBE)/xbar_tile.func.sdc
+	sed 's/941/833/g' constraints/xbar_top.func.sdc > $(GRADE_PROBE)/xbar_top.func.sdc
+	PROBE_LEVEL=tile PROBE_SDC=$(GRADE_PROBE)/xbar_tile.func.sdc PROBE_REPORT=$(GRADE_PROBE)/tile.txt $(PROBE_INPUTS) \
+		sta -no_init -exit scripts/grade_probe.tcl > $(GRADE_PROBE)/tile.log 2>&1
+	PROBE_LEVEL=top PROBE_SDC=$(GRADE_PROBE)/xbar_top.func.sdc PROBE_REPORT=$(GRADE_PROBE)/top.txt $(PROBE_INPUTS) \
+		sta -no_init -exit scripts/grade_probe.tcl > $(GRADE_PROBE)/top.log 2>&1
+	PROBE_LEVEL=flat PROBE_SDC=$(GRADE_PROBE)/xbar_top.func.sdc PROBE_REPORT=$(GRADE_PROBE)/flat.txt $(PROBE_INPUTS) \
+		sta -no_init -exit scripts/grade_probe.tcl > $(GRADE_PROBE)/flat.log 2>&1
+	cat $(GRADE_PROBE)/tile.txt $(GRADE_PROBE)/top.txt $(GRADE_PROBE)/flat.txt
+
+# spares on the grade's tile, as in release 1.3.1
+TILE_1200_SPARE := build/xbar_tile_1200_spare
+
+.PHONY: final-tile-1200-spare views-tile-1200-spare gds-tile-1200-spare
+
+final-tile-1200-spare: $(TILE_1200_SPARE)/6_final.odb
+views-tile-1200-spare: $(TILE_1200_SPARE)/xbar_tile_1200_SS.lib
+gds-tile-1200-spare: $(TILE_1200_SPARE)/6_final.gds
+
+$(TILE_1200_SPARE)/5_spare.hash: $(TILE_1200)/6_final.odb $(TILE_1200)/6_final.spef FORCE
+	@mkdir -p $(TILE_1200_SPARE)
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(SPARE_SCRIPTS) flow/xbar_tile/spares.tcl \
+		flow/xbar_tile_1200/spares.tcl $(TILE_1200_BACK_END) $(TILE_LEFS)
+
+$(TILE_1200_SPARE)/5_spare.odb $(TILE_1200_SPARE)/5_spare.spef &: $(TILE_1200_SPARE)/5_spare.hash
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200_SPARE),BASE_DIR=$(TILE_1200) SPARE_LEFS="$(TILE_LEFS)" $(TILE_OPENROAD) flow/lib/spare_cells.tcl,5_spare)
+
+$(TILE_1200_SPARE)/5_route.odb: $(TILE_1200_SPARE)/5_spare.odb
+	cp $< $@
+
+$(TILE_1200_SPARE)/6_final.hash: $(TILE_1200_SPARE)/5_route.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/lib/final.tcl $(TILE_1200_BACK_END)
+
+$(TILE_1200_SPARE)/6_final.odb $(TILE_1200_SPARE)/6_final.def $(TILE_1200_SPARE)/6_final.v \
+		$(TILE_1200_SPARE)/6_final.spef $(TILE_1200_SPARE)/6_final.sdc &: $(TILE_1200_SPARE)/6_final.hash
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200_SPARE),$(TILE_OPENROAD) flow/lib/final.tcl,6_final)
+
+$(TILE_1200_SPARE)/views.hash: $(TILE_1200_SPARE)/6_final.odb $(TILE_1200_SPARE)/6_final.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/lib/views.tcl flow/lib/timing_model.tcl $(TILE_1200_BACK_END)
+
+$(TILE_1200_SPARE)/xbar_tile_1200_final.lef.txt $(TILE_1200_SPARE)/xbar_tile_1200_SS.lib \
+		$(TILE_1200_SPARE)/xbar_tile_1200_TT.lib $(TILE_1200_SPARE)/xbar_tile_1200_FF.lib &: $(TILE_1200_SPARE)/views.hash
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200_SPARE),VIEW_STAGE=final VIEW_CORNER=SS $(TILE_OPENROAD) flow/lib/views.tcl,views_SS)
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200_SPARE),VIEW_STAGE=final VIEW_CORNER=TT $(TILE_OPENROAD) flow/lib/views.tcl,views_TT)
+	$(call run_spare_stage,xbar_tile_1200,$(TILE_1200_SPARE),VIEW_STAGE=final VIEW_CORNER=FF $(TILE_OPENROAD) flow/lib/views.tcl,views_FF)
+
+$(TILE_1200_SPARE)/gds.hash: $(TILE_1200_SPARE)/6_final.def FORCE
+	@scripts/stage_hash.sh $@ $< $(TILE_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt $(TOOLS) "=$(shell klayout -v)"
+
+$(TILE_1200_SPARE)/6_final.gds: $(TILE_1200_SPARE)/gds.hash
+	$(call stream_gds,xbar_tile_1200_spare,$(TILE_1200_SPARE),xbar_tile,$(TILE_LEFS),$(TILE_GDS))
+
+# The top reads the grade's spare tile views under the names that its
+# back-end settings look for.
+$(TILE_1200_SPARE)/xbar_tile_%.lib: $(TILE_1200_SPARE)/xbar_tile_1200_%.lib
+	cp $< $@
+
+TOP_1200_SETUP := flow/xbar_top/setup.tcl flow/xbar_top_1200/setup.tcl
+TOP_1200_OPENROAD := TILE_VIEWS=$(TILE_1200_SPARE) TILE_STAGE=../../xbar_tile_1200_spare/reports/6_final $(TOP_OPENROAD)
+TOP_1200_BACK_END := $(LIBRARY) flow/lib/layout.tcl $(TOP_1200_SETUP) flow/xbar_top/back_end.tcl \
+	flow/xbar_top/clock_report.tcl constraints/xbar_top_1200.func.sdc $(TILE_1200_SPARE)/xbar_tile_SS.lib \
+	$(TILE_1200_SPARE)/xbar_tile_FF.lib $(TOOLS)
+
+.PHONY: synth-top-1200 floorplan-top-1200 place-top-1200 cts-top-1200 route-top-1200 final-top-1200
+
+synth-top-1200: $(TOP_1200)/1_synth.v
+floorplan-top-1200: $(TOP_1200)/2_floorplan.odb
+place-top-1200: $(TOP_1200)/3_place.odb
+cts-top-1200: $(TOP_1200)/4_cts.odb
+route-top-1200: $(TOP_1200)/5_route.odb
+final-top-1200: $(TOP_1200)/6_final.odb
+
+$(TOP_1200)/1_synth.hash: $(METAL_SOURCE)/rtl/files.f FORCE
+	@mkdir -p $(TOP_1200)
+	@scripts/stage_hash.sh $@ @$(METAL_SOURCE)/rtl/files.f flow/lib/synth.tcl flow/lib/platform.tcl \
+		$(TOP_1200_SETUP) $(TOOLS)
+
+$(TOP_1200)/1_synth.v: $(TOP_1200)/1_synth.hash
+	$(call run_spare_stage,xbar_top_1200,$(TOP_1200),RTL_LIST=$(METAL_SOURCE)/rtl/files.f $(YOSYS) -c flow/lib/synth.tcl,1_synth)
+
+$(TOP_1200)/2_floorplan.hash: $(TOP_1200)/1_synth.v $(TILE_1200)/xbar_tile_1200.lef $(TILE_1200)/xbar_tile_1200_place_SS.lib FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(LIBRARY) $(TOP_1200_SETUP) flow/xbar_top/floorplan.tcl \
+		flow/xbar_top/bumps.tcl flow/xbar_top/pin_clearance.tcl $(TOOLS)
+
+$(TOP_1200)/2_floorplan.odb: $(TOP_1200)/2_floorplan.hash
+	$(call run_spare_stage,xbar_top_1200,$(TOP_1200),$(OPENROAD) flow/xbar_top/floorplan.tcl,2_floorplan)
+
+$(TOP_1200)/3_place.hash: $(TOP_1200)/2_floorplan.odb FORCE
+	@scripts/stage_hash.sh $@ $< $(TILE_1200)/xbar_tile_1200.lef $(TILE_1200)/xbar_tile_1200_place_SS.lib $(LIBRARY) \
+		flow/lib/place.tcl $(TOP_1200_SETUP) constraints/xbar_top_1200.func.sdc $(TOOLS)
+
+$(TOP_1200)/3_place.odb: $(TOP_1200)/3_place.hash
+	$(call run_spare_stage,xbar_top_1200,$(TOP_1200),$(OPENROAD) flow/lib/place.tcl,3_place)
+
+$(TOP_1200)/4_cts.hash: $(TOP_1200)/3_place.odb $(TILE_1200_SPARE)/xbar_tile_SS.lib $(TILE_1200_SPARE)/xbar_tile_FF.lib FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/clock.tcl $(TOP_1200_BACK_END)
+
+$(TOP_1200)/4_cts.odb: $(TOP_1200)/4_cts.hash
+	$(call run_spare_stage,xbar_top_1200,$(TOP_1200),$(TOP_1200_OPENROAD) flow/xbar_top/clock.tcl,4_cts)
+
+$(TOP_1200)/5_global.hash: $(TOP_1200)/4_cts.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/route.tcl $(TOP_1200_BACK_END)
+
+$(TOP_1200)/5_global.odb: $(TOP_1200)/5_global.hash
+	$(call run_spare_stage,xbar_top_1200,$(TOP_1200),$(TOP_1200_OPENROAD) flow/xbar_top/route.tcl,5_global)
+
+$(TOP_1200)/5_route.hash: $(TOP_1200)/5_global.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/detail.tcl $(TOP_1200_BACK_END)
+
+$(TOP_1200)/5_route.odb $(TOP_1200)/5_route.spef &: $(TOP_1200)/5_route.hash
+	$(call run_spare_stage,xbar_top_1200,$(TOP_1200),$(TOP_1200_OPENROAD) flow/xbar_top/detail.tcl,5_route)
+
+$(TOP_1200)/5_eco.hash: $(TOP_1200)/5_route.odb $(TOP_1200)/5_route.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/eco.tcl $(TOP_1200_BACK_END)
+
+$(TOP_1200)/5_eco.odb $(TOP_1200)/5_eco.spef &: $(TOP_1200)/5_eco.hash
+	$(call run_spare_stage,xbar_top_1200,$(TOP_1200),$(TOP_1200_OPENROAD) flow/xbar_top/eco.tcl,5_eco)
+
+$(TOP_1200)/6_final.hash: $(TOP_1200)/5_eco.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/final.tcl $(TOP_1200_BACK_END)
+
+$(TOP_1200)/6_final.odb $(TOP_1200)/6_final.def $(TOP_1200)/6_final.v $(TOP_1200)/6_final.spef \
+		$(TOP_1200)/6_final.sdc &: $(TOP_1200)/6_final.hash
+	$(call run_spare_stage,xbar_top_1200,$(TOP_1200),$(TOP_1200_OPENROAD) flow/xbar_top/final.tcl,6_final)
+
 POWER_CASES := build/checks/power_cases
 
 .PHONY: check-power-breakdown-cases
@@ -965,9 +1232,25 @@ check-floorplan-cases: $(TILE)/3_place.odb $(TOP)/3_place.odb
 		grep -q "^CHECK FAIL" build/$$block/check_case.log || { tail -3 build/$$block/check_case.log; exit 1; }; \
 	done
 
+check-floorplan-tile-1200: $(TILE_1200)/3_place.odb
+	@for mode in func shift; do \
+		BLOCK=xbar_tile_1200 BUILD_DIR=$(TILE_1200) MODE=$$mode $(OPENROAD) scripts/check_floorplan.tcl \
+			> $(TILE_1200)/check_floorplan.$$mode.log 2>&1 || { grep -h "^CHECK" $(TILE_1200)/check_floorplan.$$mode.log; tail -3 $(TILE_1200)/check_floorplan.$$mode.log; exit 1; }; \
+		grep -h "^CHECK" $(TILE_1200)/check_floorplan.$$mode.log; \
+	done
+
+# a grade whose configuration unit is not the patched one must be told apart
+.PHONY: check-grade-sources-cases
+
+check-grade-sources-cases: $(METAL_SOURCE)/rtl/files.f
+	@status=0; scripts/grade_sources.py designs/xbar_top_metal.json tests/cases/grade_sources_unpatched.json || status=$$?; \
+	if [ $$status -ne 3 ]; then echo "tests/cases/grade_sources_unpatched.json: status $$status, but it must differ"; exit 1; fi; \
+	echo "tests/cases/grade_sources_unpatched.json: differs as it must"
+
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory place-tile check-floorplan-tile || exit 1; \
+	$(MAKE) --no-print-directory place-tile-1200 check-floorplan-tile-1200 || exit 1; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"
 
 # continuous integration: sign-off's function checks, the tile through placement,
@@ -997,10 +1280,23 @@ ci-function: eco-source metal-source
 	signoff validate signoff/xbar_top_power.toml
 	signoff validate signoff/xbar_tile_clock.toml
 	signoff validate signoff/xbar_top_clock.toml
+	signoff run signoff/xbar_tile_1200.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_1200_function
+	signoff run signoff/xbar_top_1200.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_1200_function
+	@for pair in xbar_tile:xbar_tile_1200 xbar_top_metal:xbar_top_1200; do \
+		base=$${pair%%:*}; grade=$${pair##*:}; status=0; \
+		scripts/grade_sources.py designs/$$base.json designs/$$grade.json || status=$$?; \
+		case $$status in \
+			0) ;; \
+			3) signoff run signoff/$$grade.toml --only bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_$${grade}_bench || exit 1 ;; \
+			*) exit 1 ;; \
+		esac; \
+	done
 
-ci-early: ci-flow synth-top
+ci-early: ci-flow synth-top synth-top-1200
 	signoff run signoff/xbar_tile.toml --early $(TILE)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_early
 	signoff run signoff/xbar_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
+	signoff run signoff/xbar_tile_1200.toml --early $(TILE_1200)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_1200_early
+	signoff run signoff/xbar_top_1200.toml --early $(TOP_1200)/1_synth.v -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_1200_early
 
 # digests of the final netlist and DEF of each released level
 # Sign-off's rebuilt check compares the committed copies with fresh ones, so

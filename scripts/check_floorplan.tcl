@@ -21,7 +21,9 @@ proc judge {name ok detail reason} {
 }
 
 # targets of the specification
-set target_layer [dict get {xbar_tile M6 xbar_top M7} $block]
+# A speed grade's level is held to the targets of the level it is built from.
+set level [expr {[string match xbar_tile* $block] ? "xbar_tile" : "xbar_top"}]
+set target_layer [dict get {xbar_tile M6 xbar_top M7} $level]
 set target_utilization 0.52
 set utilization_tolerance 0.03
 set target_chains 4
@@ -35,7 +37,7 @@ set target_top_utilization {0.55 0.60}
 set target_top_placed 0.70
 
 read_kit
-if {$block eq "xbar_top"} {
+if {$level eq "xbar_top"} {
   read_lef $tile_lef
   read_liberty $tile_liberty
 }
@@ -284,7 +286,7 @@ judge check_setup_$mode [expr {![llength $findings]}] \
   [expr {$set_aside ? "clean, $set_aside endpoints of asynchronous inputs or behind clock gates held open set aside" : "clean"}] \
   "[llength $findings] findings, first: [lindex $findings 0]"
 
-if {$block eq "xbar_tile"} {
+if {$level eq "xbar_tile"} {
   # outline and utilization
   judge square [expr {abs($width - $height) < $tolerance}] "$width um" "outline $width x $height um"
   judge utilization_setting [expr {abs($utilization - $target_utilization) < 0.005}] \

@@ -9,7 +9,10 @@ read_constraints func
 set_layer_parasitics
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use $dont_use_cells
-set_dont_use [lmap flavor $clock_flavors {format "*_ASAP7_75t_%s" $flavor}]
+# Repair keeps off the clock flavor unless the level's settings allow it.
+if {![info exists repair_on_clock_flavors] || !$repair_on_clock_flavors} {
+  set_dont_use [lmap flavor $clock_flavors {format "*_ASAP7_75t_%s" $flavor}]
+}
 
 # global route
 set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
@@ -20,7 +23,8 @@ report_corners 5_global
 # repair on the global routes
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -repair_tns 100 -max_passes 20
+set margin_args [expr {[info exists repair_setup_margin] ? [list -setup_margin $repair_setup_margin] : {}}]
+repair_timing -setup -repair_tns 100 -max_passes 20 {*}$margin_args
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_repair.congestion.rpt -verbose

@@ -9,7 +9,10 @@ read_constraints func
 set_layer_parasitics
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use $dont_use_cells
-set_dont_use [lmap flavor $clock_flavors {format "*_ASAP7_75t_%s" $flavor}]
+# Repair keeps off the clock flavor unless the level's settings allow it.
+if {![info exists repair_on_clock_flavors] || !$repair_on_clock_flavors} {
+  set_dont_use [lmap flavor $clock_flavors {format "*_ASAP7_75t_%s" $flavor}]
+}
 foreach corner $corners {
   read_spef -corner $corner $build_dir/5_1_detail.spef
 }
@@ -28,7 +31,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_passes 20
+set margin_args [expr {[info exists repair_setup_margin] ? [list -setup_margin $repair_setup_margin] : {}}]
+repair_timing -setup -repair_tns 100 -max_passes 20 {*}$margin_args
 repair_timing -hold -hold_margin $routed_hold_margin
 
 set locked {}

@@ -7,6 +7,10 @@ source flow/$block/setup.tcl
 if {[info exists ::env(RTL_LIST)] && $::env(RTL_LIST) ne ""} {
   set rtl_list $::env(RTL_LIST)
 }
+# a level may be built from a module of another name
+if {![info exists module]} {
+  set module $design
+}
 
 # kit cells as black boxes
 set libraries [liberty_files $corner $flavors]
@@ -31,7 +35,7 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-set slang_args [list --top $design -D SYNTHESIS --ignore-assertions]
+set slang_args [list --top $module -D SYNTHESIS --ignore-assertions]
 foreach {name value} $rtl_parameters {
   lappend slang_args -G $name=$value
 }
@@ -40,7 +44,7 @@ foreach name $black_boxes {
 }
 read_slang {*}$slang_args {*}$sources
 setattr -unset init
-hierarchy -check -top $design
+hierarchy -check -top $module
 
 # registers that share a D input but drive separate branches
 # opt_merge folds equal registers into one unless they carry keep, and the
@@ -52,18 +56,18 @@ if {[info exists kept_registers] && $kept_registers ne ""} {
 
 # generic synthesis
 if {$flatten} {
-  synth -top $design -flatten
+  synth -top $module -flatten
 } else {
-  synth -top $design
+  synth -top $module
 }
 yosys rename -wire
 
 # Black boxes keep the parameters of their RTL, which a netlist reader
 # would reject.
 foreach name $black_boxes {
-  set dump [tee -q -s result.string dump $design/t:$name]
+  set dump [tee -q -s result.string dump $module/t:$name]
   foreach {line parameter} [regexp -all -inline {parameter \\(\S+)} $dump] {
-    setparam -unset $parameter $design/t:$name
+    setparam -unset $parameter $module/t:$name
   }
 }
 opt_clean -purge
@@ -98,9 +102,9 @@ check -assert -mapped
 
 # counts
 tee -q -o $out/synth_stat.txt stat {*}$liberty_args
-set cells [llength [tee -q -s result.string select -list $design/t:*]]
-set flops [llength [tee -q -s result.string select -list $design/t:DFF*_ASAP7_75t_* $design/t:SDF*_ASAP7_75t_*]]
-set gates [llength [tee -q -s result.string select -list $design/t:ICG*_ASAP7_75t_*]]
+set cells [llength [tee -q -s result.string select -list $module/t:*]]
+set flops [llength [tee -q -s result.string select -list $module/t:DFF*_ASAP7_75t_* $module/t:SDF*_ASAP7_75t_*]]
+set gates [llength [tee -q -s result.string select -list $module/t:ICG*_ASAP7_75t_*]]
 set handle [open $out/synth_stat.txt a]
 puts $handle "\n$design cells $cells flops $flops clock_gates $gates"
 close $handle

@@ -36,7 +36,8 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $lef.tmp
   file rename -force $lef.tmp $lef
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $liberty.tmp
+set cell_name [expr {[info exists module] ? $module : $design}]
+write_timing_model -library_name ${design}_$corner -cell_name $cell_name $liberty.tmp
 # The placed tile's views feed only the top's placement, which works on
 # estimated wires, and keep the figures as written.
 if {$stage eq "final"} {

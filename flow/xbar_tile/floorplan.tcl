@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 
 read_kit
 read_verilog $build_dir/1_synth.v
-link_design $design
+link_design [expr {[info exists module] ? $module : $design}]
 
 # scan flops
 set replaced [replace_scan_flops scan_enable $scan_exclude]
@@ -30,6 +30,10 @@ foreach candidate [list [expr {floor(sqrt($cell_area / $utilization) / $side_ste
     set side $candidate
     set best $fill
   }
+}
+if {[info exists die_side]} {
+  set side $die_side
+  set best [expr {$cell_area / (($side - 2 * $inset_x) * ($side - 2 * $inset_y))}]
 }
 puts [format "cell area %.1f um2, side %.2f um, utilization %.1f%%" $cell_area $side [expr {100.0 * $best}]]
 initialize_floorplan -site $site_name -die_area "0 0 $side $side" \

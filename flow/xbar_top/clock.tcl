@@ -577,7 +577,10 @@ clock_tree_synthesis -clk_nets [$tap_net getName] -root_buf $clock_root_buffer -
   -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
 repair_clock_nets -max_wire_length $trunk_wire_length
-set_dont_use [lmap flavor $clock_flavors {format "*_ASAP7_75t_%s" $flavor}]
+# Repair keeps off the clock flavor unless the level's setup allows it.
+if {![info exists repair_on_clock_flavors] || !$repair_on_clock_flavors} {
+  set_dont_use [lmap flavor $clock_flavors {format "*_ASAP7_75t_%s" $flavor}]
+}
 
 # The tree is kept from repair. Setup repair once put a BUFx3 between two of
 # its levels and clocked ten leaves 100 ps late.

@@ -13,7 +13,10 @@ read_constraints func
 set_layer_parasitics
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use $dont_use_cells
-set_dont_use [lmap flavor $clock_flavors {format "*_ASAP7_75t_%s" $flavor}]
+# Repair keeps off the clock flavor unless the level's setup allows it.
+if {![info exists repair_on_clock_flavors] || !$repair_on_clock_flavors} {
+  set_dont_use [lmap flavor $clock_flavors {format "*_ASAP7_75t_%s" $flavor}]
+}
 unset_dont_use $hold_cells
 
 # timing on the extracted routes

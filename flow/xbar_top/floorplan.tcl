@@ -4,7 +4,7 @@ read_kit
 read_lef $tile_lef
 read_liberty $tile_liberty
 read_verilog $build_dir/1_synth.v
-link_design $design
+link_design [expr {[info exists module] ? $module : $design}]
 
 # scan flops
 set replaced [replace_scan_flops scan_enable $scan_exclude]
@@ -150,6 +150,11 @@ set row_span [expr {$height - 2 * $inset_y}]
 set west $grid
 set top_width [expr {ceil($cell_area / $top_utilization / $row_span / $grid) * $grid}]
 set east_width [expr {ceil($east_area / $top_utilization / $row_span / $grid) * $grid}]
+# A speed grade keeps the outline and pins of the level it is built from.
+if {[info exists fixed_top_width]} {
+  set top_width $fixed_top_width
+  set east_width $fixed_east_width
+}
 set top_x [expr {$west + $tile_count * ($side + $channel)}]
 set width [expr {$top_x + $top_width}]
 set inset_x [expr {4 * 0.054}]
@@ -456,6 +461,26 @@ foreach tile $tiles {
   }
   incr lane
 }
+
+# tile resets on the spine
+# With reset_on_spine each tile's reset leaves its distribution register,
+# which stands with the bus's launch logic at the spine's east end, through
+# a head and one repeater under every tile on the way, as the control bus
+# does, in place of the wires and buffers that repair lays.
+if {[info exists reset_on_spine] && $reset_on_spine} {
+  set lane 0
+  foreach tile $tiles {
+    set iterm [$tile findITerm rst]
+    set stops [list [list head ""]]
+    for {set stop [expr {$tile_count - 1}]} {$stop > $lane} {incr stop -1} {
+      lappend stops [list tile$stop ""]
+    }
+    lappend stops [list tile$lane $iterm]
+    build_chain spine_rst_$lane [$iterm getNet] $stops
+    incr lane
+  }
+}
+
 global_connect
 foreach object $spine_objects {
   $object setDoNotTouch 1
@@ -469,8 +494,9 @@ puts "spine repeaters [llength [lsearch -all -glob [lmap inst [$block getInsts] 
 # corner, at the spine's east end. The tile reset registers stay free, so
 # that each one is placed between the synchronizer and its tile. The placers
 # take a region's cells from its group.
+set head_patterns [expr {[info exists reset_on_spine] && $reset_on_spine ? {spine_ctl_*_head spine_rst_*_head} : {spine_ctl_*_head}}]
 set spine_cells [driving_cells [lmap inst [$block getInsts] {
-  expr {[string match spine_ctl_*_head [$inst getName]] ? [$inst findITerm A] : [continue]}
+  expr {[matches_any [$inst getName] $head_patterns] ? [$inst findITerm A] : [continue]}
 }]]
 set spine_area 0.0
 foreach inst $spine_cells {

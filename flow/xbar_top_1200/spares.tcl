@@ -1,0 +1,1 @@
+source flow/xbar_top/spares.tcl

@@ -1082,7 +1082,12 @@ $(TOP_1200)/3_place.hash: $(TOP_1200)/2_floorplan.odb FORCE
 $(TOP_1200)/3_place.odb: $(TOP_1200)/3_place.hash
 	$(call run_spare_stage,xbar_top_1200,$(TOP_1200),$(OPENROAD) flow/lib/place.tcl,3_place)
 
-$(TOP_1200)/4_cts.hash: $(TOP_1200)/3_place.odb $(TILE_1200_SPARE)/xbar_tile_SS.lib $(TILE_1200_SPARE)/xbar_tile_FF.lib FORCE
+# TILE_STAGE is read relative to the base tile's report folder.
+build/xbar_tile/reports:
+	mkdir -p $@
+
+$(TOP_1200)/4_cts.hash: $(TOP_1200)/3_place.odb $(TILE_1200_SPARE)/xbar_tile_SS.lib $(TILE_1200_SPARE)/xbar_tile_FF.lib FORCE \
+		| build/xbar_tile/reports
 	@scripts/stage_hash.sh $@ $< flow/xbar_top/clock.tcl $(TOP_1200_BACK_END)
 
 $(TOP_1200)/4_cts.odb: $(TOP_1200)/4_cts.hash
@@ -1399,6 +1404,41 @@ define flat_timing_hold_case
 	@echo "hold_margin: fails as it must"; grep -h "^miss" $(FLAT_TIMING)/cases/hold_margin.log
 endef
 
+# the own checks on the top of the 1.2 GHz grade with its tiles
+GRADE_TILE := $(TILE_1200_SPARE)
+GRADE_TOP := $(TOP_1200_SPARE)
+FLAT_TIMING_1200 := build/checks/flat_timing_1200
+FLAT_TIMING_1200_INPUTS := --top-netlist $(GRADE_TOP)/6_final.v --tile-netlist $(GRADE_TILE)/6_final.v \
+	--top-spef $(GRADE_TOP)/6_final.spef --tile-spef $(GRADE_TILE)/6_final.spef \
+	--sdc func=constraints/xbar_top_1200.func.sdc --sdc shift=constraints/xbar_top_1200.shift.sdc
+
+.PHONY: own-checks-1200 check-reset-1200 check-scan-1200 check-slvt-1200 check-flat-timing-1200 \
+	check-ir-placements-1200 check-gds-cells-1200
+
+own-checks-1200: check-reset-1200 check-scan-1200 check-slvt-1200 check-flat-timing-1200 check-ir-placements-1200 \
+	check-gds-cells-1200
+
+check-reset-1200:
+	checks/reset_sim/run.sh --early-ready $(GRADE_TOP)/6_final.v $(GRADE_TILE)/6_final.v
+
+check-scan-1200:
+	checks/scan_shift/run.py $(GRADE_TILE)/6_final.v
+	checks/scan_shift/run.py $(GRADE_TOP)/6_final.v $(GRADE_TILE)/6_final.v
+
+check-slvt-1200:
+	checks/slvt_share.py $(GRADE_TOP)/6_final.v $(GRADE_TILE)/6_final.v
+
+check-flat-timing-1200:
+	checks/flat_timing/run.py $(FLAT_TIMING_1200) $(FLAT_TIMING_1200_INPUTS) $(FLAT_TIMING_MARGINS) --jobs $(FLAT_TIMING_JOBS)
+
+check-ir-placements-1200: $(GRADE_TOP)/6_final.odb $(GRADE_TILE)/6_final.odb
+	checks/ir_placements/run.py --top-odb $(GRADE_TOP)/6_final.odb --tile-odb $(GRADE_TILE)/6_final.odb \
+		--top-signoff build/signoff/xbar_top_1200 --tile-signoff build/signoff/xbar_tile_1200 \
+		--out build/checks/ir_placements_1200
+
+check-gds-cells-1200: $(GRADE_TOP)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_cells.py $< $(TILE_GDS)
+
 # IR of each tile placement, from the sign-off runs of both levels
 .PHONY: check-ir-placements
 
@@ -1468,13 +1508,24 @@ signoff/xbar_tile.sources.toml: $(TOP)/6_final.odb scripts/tile_sources.tcl
 
 own-checks: check-reset check-scan check-slvt check-flat-timing check-ir-placements
 
-# the whole sign-off: both levels to GDS, the counter ECO on the base top,
+# the whole sign-off of both grades, which make -j2 builds side by side
+# The 1.0625 GHz grade: both levels to GDS, the counter ECO on the base top,
 # the spares on the tile and the ECO's top, the metal change on the spare
 # top, the power recovery and then the clock trees of both levels, digests
 # of every released level, sign-off of the new tile and then the new top,
-# then the own checks on those two levels
-# Each level's figures go into runs/signoff.csv.
+# then the own checks on those two levels. The 1.2 GHz grade: both levels
+# from synthesis to their spare stages and GDS, sign-off of the tile and
+# then the top, whose frozen check reads the final databases of release 1.6,
+# then the own checks on them. Each level's figures go into runs/signoff.csv.
+.PHONY: signoff signoff-1062 signoff-1200 build-1062 build-1200
+
 signoff:
+	$(MAKE) --no-print-directory eco-source metal-source
+	$(MAKE) --no-print-directory build-1062 build-1200
+	$(MAKE) --no-print-directory digests
+	$(MAKE) --no-print-directory signoff-1062 signoff-1200
+
+build-1062:
 	$(MAKE) --no-print-directory final-tile views-tile gds-tile final-top gds-top signoff/xbar_top.bumps.toml \
 		signoff/xbar_tile.sources.toml final-eco gds-eco signoff/xbar_top_eco.removed.toml
 	$(MAKE) --no-print-directory final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare
@@ -1482,10 +1533,21 @@ signoff:
 	$(MAKE) --no-print-directory final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power \
 		signoff/xbar_tile_power.removed.toml signoff/xbar_top_power.removed.toml
 	$(MAKE) --no-print-directory final-tile-clock views-tile-clock gds-tile-clock final-top-clock gds-top-clock \
-		signoff/xbar_tile_clock.removed.toml signoff/xbar_top_clock.removed.toml check-gds-cells digests
+		signoff/xbar_tile_clock.removed.toml signoff/xbar_top_clock.removed.toml check-gds-cells
+
+build-1200:
+	$(MAKE) --no-print-directory final-tile-1200-spare views-tile-1200-spare gds-tile-1200-spare
+	$(MAKE) --no-print-directory final-top-1200-spare gds-top-1200-spare check-gds-cells-1200
+
+signoff-1062:
 	signoff run signoff/xbar_tile_clock.toml -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/xbar_top_clock.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) --no-print-directory -k own-checks
+
+signoff-1200:
+	signoff run signoff/xbar_tile_1200.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/xbar_top_1200.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) --no-print-directory -k own-checks-1200
 
 # pictures of the final layouts for the documents, drawn from the DEF
 .PHONY: pictures
@@ -1530,23 +1592,35 @@ HANDOFF_STEPS := SS TT FF func shift
 
 .PHONY: handoff check-handoff-cases
 
-# views of one level: BLOCK and the folder of its final database
+# views of one level: BLOCK, the folder of its final database, the folder
+# of the grade's views and the views' name, which is the level's module
 define handoff_level
-	@rm -rf $(HANDOFF)/$(1)
-	@mkdir -p $(HANDOFF)/work
+	@rm -rf $(3)/$(4)
+	@mkdir -p $(3)/work
 	@for step in $(HANDOFF_STEPS); do \
 		echo "$(1): handoff $$step"; \
-		BLOCK=$(1) BUILD_DIR=$(2) HANDOFF_STEP=$$step HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_WORK=$(HANDOFF)/work \
-			TILE_VIEWS=$(HANDOFF)/xbar_tile $(OPENROAD) scripts/handoff.tcl > $(HANDOFF)/work/$(1).$$step.log 2>&1 \
-			|| { tail -25 $(HANDOFF)/work/$(1).$$step.log; echo "$(1): handoff $$step failed, see $(HANDOFF)/work/$(1).$$step.log"; exit 1; }; \
+		BLOCK=$(1) BUILD_DIR=$(2) HANDOFF_STEP=$$step HANDOFF_DIR=$(3)/$(4) HANDOFF_WORK=$(3)/work \
+			TILE_VIEWS=$(3)/xbar_tile $(OPENROAD) scripts/handoff.tcl > $(3)/work/$(1).$$step.log 2>&1 \
+			|| { tail -25 $(3)/work/$(1).$$step.log; echo "$(1): handoff $$step failed, see $(3)/work/$(1).$$step.log"; exit 1; }; \
 	done
-	scripts/handoff_check.py $(HANDOFF)/$(1) $(1)
+	scripts/handoff_check.py $(3)/$(4) $(4)
 endef
 
-# The top reads the tile's new timing models, so the tile goes first.
-handoff:
-	$(call handoff_level,xbar_tile,$(HANDOFF_TILE))
-	$(call handoff_level,xbar_top,$(HANDOFF_TOP))
+# The top reads the tile's new timing models, so the tile goes first. The
+# 1.2 GHz grade's views keep the modules' names in a folder of their own.
+HANDOFF_1200 := $(HANDOFF)/1200
+
+.PHONY: handoff-1062 handoff-1200
+
+handoff: handoff-1062 handoff-1200
+
+handoff-1062:
+	$(call handoff_level,xbar_tile,$(HANDOFF_TILE),$(HANDOFF),xbar_tile)
+	$(call handoff_level,xbar_top,$(HANDOFF_TOP),$(HANDOFF),xbar_top)
+
+handoff-1200:
+	$(call handoff_level,xbar_tile_1200,$(TILE_1200_SPARE),$(HANDOFF_1200),xbar_tile)
+	$(call handoff_level,xbar_top_1200,$(TOP_1200_SPARE),$(HANDOFF_1200),xbar_top)
 
 # bad case: a pin-order table with one pin left out must fail the check
 check-handoff-cases:

@@ -7,10 +7,13 @@ source flow/lib/layout.tcl
 source flow/lib/timing_model.tcl
 set_thread_count $threads
 
+# A speed grade's level hands off views named by its module.
+set view_name [expr {[info exists module] ? $module : $design}]
+
 set step $::env(HANDOFF_STEP)
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
-set spef $handoff_dir/$design.spef
+set spef $handoff_dir/$view_name.spef
 file mkdir $handoff_dir $work_dir
 
 # A corner step writes one Liberty corner, and the SS step also the layout
@@ -56,10 +59,10 @@ read_db $build_dir/6_final.odb
 # layout, netlist and pins
 # They are written ahead of extraction, which drops the router's patches.
 if {$step eq "SS"} {
-  file copy -force $build_dir/6_final.gds $handoff_dir/$design.gds
-  file copy -force $build_dir/6_final.v $handoff_dir/$design.v
-  write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef.tmp
-  file rename -force $handoff_dir/$design.lef.tmp $handoff_dir/$design.lef
+  file copy -force $build_dir/6_final.gds $handoff_dir/$view_name.gds
+  file copy -force $build_dir/6_final.v $handoff_dir/$view_name.v
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$view_name.lef.tmp
+  file rename -force $handoff_dir/$view_name.lef.tmp $handoff_dir/$view_name.lef
 
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -93,7 +96,7 @@ if {$step eq "SS"} {
     dict lappend edges $side [list $along $name [string tolower [$bterm getIoType]] \
       [[$box getTechLayer] getName] [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   }
-  set table [open $handoff_dir/$design.pins.csv.tmp w]
+  set table [open $handoff_dir/$view_name.pins.csv.tmp w]
   puts $table "pin,direction,side,layer,x_um,y_um,order"
   dict for {side pins} $edges {
     set order 0
@@ -103,7 +106,7 @@ if {$step eq "SS"} {
     }
   }
   close $table
-  file rename -force $handoff_dir/$design.pins.csv.tmp $handoff_dir/$design.pins.csv
+  file rename -force $handoff_dir/$view_name.pins.csv.tmp $handoff_dir/$view_name.pins.csv
 
   # parasitics
   # The kit's extraction rules hold one process corner, so this one
@@ -121,8 +124,8 @@ set ::clock_tree_built 1
 if {$step in {func shift}} {
   # sdc of the mode
   read_constraints $step
-  write_sdc -no_timestamp -digits 3 $handoff_dir/$design.$step.sdc.tmp
-  file rename -force $handoff_dir/$design.$step.sdc.tmp $handoff_dir/$design.$step.sdc
+  write_sdc -no_timestamp -digits 3 $handoff_dir/$view_name.$step.sdc.tmp
+  file rename -force $handoff_dir/$view_name.$step.sdc.tmp $handoff_dir/$view_name.$step.sdc
 } else {
   # timing model
   # The model is read from a copy of the functional SDC without
@@ -147,7 +150,7 @@ if {$step in {func shift}} {
     error "handoff: $design still has port drivers for its timing model"
   }
 
-  write_timing_model -library_name ${design}_$step -cell_name $design $handoff_dir/${design}_$step.lib.tmp
-  add_derates_to_checks $handoff_dir/${design}_$step.lib.tmp $step
-  file rename -force $handoff_dir/${design}_$step.lib.tmp $handoff_dir/${design}_$step.lib
+  write_timing_model -library_name ${view_name}_$step -cell_name $view_name $handoff_dir/${view_name}_$step.lib.tmp
+  add_derates_to_checks $handoff_dir/${view_name}_$step.lib.tmp $step
+  file rename -force $handoff_dir/${view_name}_$step.lib.tmp $handoff_dir/${view_name}_$step.lib
 }

@@ -4,7 +4,7 @@ sdc = ["constraints/xbar_top_1200.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/xbar_top.shift.sdc"]
+sdc = ["constraints/xbar_top_1200.shift.sdc"]
 
 # functional pins in shift mode, where nothing is captured from them
 [[timing.port]]

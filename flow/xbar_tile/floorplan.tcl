@@ -94,6 +94,45 @@ foreach port $control x $chosen {
   place_pin -pin_name $port -layer $pin_layer -location "$x 0" -pin_size $pin_size -force_to_die_boundary
 }
 
+# control registers beside their pins
+# With control_box set, the strobe and phase registers and the gates between
+# them and the control pins are held in a box of that height above the
+# control pins, as wide as the pins and control_box to each side. Other cells
+# may share the box.
+if {[info exists control_box]} {
+  set members {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^ctl_(write|read|phase)\[} [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        lappend members $inst
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+  }
+  set members [lsort -unique $members]
+  set pins [lmap port $control {expr {[string match ctl_* $port] ? $port : [continue]}}]
+  set xs [lmap port $pins {lindex $chosen [lsearch -exact $control $port]}]
+  set x0 [expr {max($inset_x, [tcl::mathfunc::min {*}$xs] - $control_box)}]
+  set x1 [expr {min($side - $inset_x, [tcl::mathfunc::max {*}$xs] + $control_box)}]
+  set region [odb::dbRegion_create [ord::get_db_block] control_region]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $inset_y] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$inset_y + $control_box}]]
+  set group [odb::dbGroup_create $region control_region]
+  foreach inst $members {
+    $region addInst $inst
+    $group addInst $inst
+  }
+  puts [format "control region %.2f to %.2f um wide, %.2f um high, %d cells" $x0 $x1 $control_box [llength $members]]
+}
+
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 

@@ -20,3 +20,6 @@ set control_skew_buffer BUFx4f_ASAP7_75t_L
 # period.
 set repair_setup_margin 10
 set repair_on_clock_flavors 1
+# Hold on the extracted routes is repaired to 11 ps. Routed again after the
+# repair at 7 ps, the lane inputs kept only 2.6 ps at FF (run tile-1200-6).
+set routed_hold_margin 11

@@ -58,6 +58,33 @@ if {!$repair_on_clock_flavors} {
 set ::clock_tree_built 1
 read_constraints func
 
+# control inputs on SLVT
+# The control bus leaves the tile 153 ps after its budget, for the port
+# buffer, the gate to the strobe or phase register and that register's setup.
+# Each control pin's buffer and the gates behind it take their SLVT twins,
+# which have the same footprint.
+set block_db [ord::get_db_block]
+set swapped 0
+foreach bterm [$block_db getBTerms] {
+  if {![regexp {^ctl_(write|read|phase)\[} [$bterm getName]]} continue
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG)} $master]} continue
+      if {[regexp {^(\w+)_ASAP7_75t_(R|L)$} $master -> base]} {
+        $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        incr swapped
+      }
+      lappend nets [[$inst getFirstOutput] getNet]
+    }
+  }
+}
+puts "control input cells on SLVT $swapped"
+
 # control registers
 # The strobe and phase registers capture the control bus, whose budget counts
 # from the tile's mean clock arrival. Their leaves carry no clock gate and

@@ -11,3 +11,8 @@ set clock_period 833
 # The outline is that of the 1.0625 GHz grade, so that both grades share the
 # top's floorplan.
 set die_side 73.44
+
+# The strobe and phase registers and their gates stand in a box 8 um high
+# above the control pins and 8 um to each side, so that the control bus's
+# last 150 ps are not spent in wire across the tile.
+set control_box 8.0

@@ -434,7 +434,8 @@ unset_dont_use $slvt_cells
 # The control bus crosses the row in one cycle through a head and eight
 # repeaters, and the scan outputs of the far tiles through nine, so the
 # repeaters, the heads and the registers that launch the bus take the SLVT
-# twin of their cell, which has the same footprint and pins.
+# twin of their cell, which has the same footprint and pins. Tile resets
+# that run on the spine are treated as the bus.
 proc swap_flavor {inst cell} {
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -447,11 +448,11 @@ set swapped 0
 set head_pins {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match spine_ctl_* $name] && ![string match spine_scan_out_* $name]} continue
+  if {![string match spine_ctl_* $name] && ![string match spine_rst_* $name] && ![string match spine_scan_out_* $name]} continue
   if {![regexp {^(\w+)_ASAP7_75t_[RL]$} [[$inst getMaster] getName] -> cell]} continue
   swap_flavor $inst ${cell}_ASAP7_75t_SL
   incr swapped
-  if {[string match spine_ctl_*_head $name]} {
+  if {[string match spine_ctl_*_head $name] || [string match spine_rst_*_head $name]} {
     lappend head_pins [$inst findITerm A]
   }
 }
@@ -527,7 +528,7 @@ proc remove_unloaded {net} {
 set launch_cells {}
 set removed 0
 foreach head [$block getInsts] {
-  if {![regexp {^spine_(ctl_\w+)_head$} [$head getName] -> bus]} continue
+  if {![regexp {^spine_((?:ctl|rst)_\w+)_head$} [$head getName] -> bus]} continue
   set first [llength $launch_cells]
   set input [$head findITerm A]
   set old [$input getNet]

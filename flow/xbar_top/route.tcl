@@ -74,16 +74,17 @@ foreach net $spine_nets {
 }
 
 # control bus guides on M6
-# With spine_bus_on_m6, each spine net of the control bus gets a via stack at
-# each pin and one M6 box over all its pins in place of the global router's
-# guides, which laid segments of release 1.6 on M4 at up to 63 ps a tile.
+# With spine_bus_on_m6, each spine net of the control bus and of the tile
+# resets gets a via stack at each pin and one M6 box over all its pins in
+# place of the global router's guides, which laid segments of release 1.6 on
+# M4 at up to 63 ps a tile.
 proc lift_spine_bus {} {
   set tech [ord::get_db_tech]
   set stack [lmap name {M1 M2 M3 M4 M5 M6} {$tech findLayer $name}]
   set m6 [lindex $stack end]
   set lifted 0
   foreach net [[ord::get_db_block] getNets] {
-    if {![string match spine_ctl_*_net [$net getName]]} continue
+    if {![string match spine_ctl_*_net [$net getName]] && ![string match spine_rst_*_net [$net getName]]} continue
     set pin_boxes [dict create]
     foreach guide [$net getGuides] {
       if {[$guide isConnectedToTerm]} {

@@ -265,7 +265,7 @@ Run top-clock-10, the top that release 1.6 keeps, covers them again with these f
 1.2 GHz speed grade
 -------------------
 
-The plan for the 1.2 GHz grade (specification, section 1.2 GHz speed grade) was reviewed from the requirements and the plan alone. The reviewer worked each case with static timing of release 1.6's final layout at 833 ps, with the grade's SLVT cells swapped in where the plan puts them, and read the first trial runs of the grade's tile. The first runs of the tile and top went ahead while the review was made (runs tile-1200-1 to tile-1200-3 and top-1200-1 to top-1200-3 in the record), and G8 to G10 came from them. The plan in the specification is the one after the fixes below.
+The plan for the 1.2 GHz grade (specification, section 1.2 GHz speed grade) was reviewed from the requirements and the plan alone. The reviewer worked each case with static timing of release 1.6's final layout at 833 ps, with the grade's SLVT cells swapped in where the plan puts them, and read the first trial runs of the grade's tile. The first runs of the tile and top went ahead while the review was made (runs tile-1200-1 to tile-1200-3 and top-1200-1 to top-1200-3 in the record), and G8 to G11 came from them and from the tile's later trials. The plan in the specification is the one after the fixes below.
 
 .. list-table::
    :header-rows: 1
@@ -325,4 +325,9 @@ The plan for the 1.2 GHz grade (specification, section 1.2 GHz speed grade) was 
      - At 680 ps the tile's control inputs missed by 24.3 ps after the tree (run tile-1200-1). The budget counts from the late mean arrival and the capture clock is the early one, 38 ps apart, and the scan flop's setup takes 34 ps.
      - serious
      - the tile's budget is 650 ps (G2)
+     - the tile's sign-off, setup at SS
+   * - G11
+     - With SLVT port buffers and gates, the tile's control inputs still came out at +0.4 ps after the tree (run tile-1200-5): each port buffer drove 15 fF of wire to a strobe register that the placer had put by its port's staging column.
+     - serious
+     - The strobe and phase registers and the gates between them and the control pins are held in a box 8 um high above the pins, 8 um wider than them to each side, which other cells may share (run tile-1200-6: +21.0 ps on the control inputs after the tree).
      - the tile's sign-off, setup at SS

@@ -398,3 +398,47 @@ The worst paths, from the probe's report:
 Every path inside a tile keeps at least 52.6 ps at 833 ps with a tile that is wholly RVT, so the tile's own logic does not limit the grade. The misses are on the paths that cross a tile's boundary (the control bus, the reset, the bank outputs and the scan ports) and in the top's start control and input logic, whose worst paths are ten to twelve RVT cells deep. The control bus and the start control each miss by about the 108 ps that the faster clock takes away, so the grade's fixes must take about 100 ps out of each. In the tile of release 1.6, the control bus path holds two hold buffers behind each control pin, because the pins' minimum input delay of zero lies before the late clock of the strobe registers. The tile reset registers all stand beside the top region (x = 669 um), so the path from them to tile 1 runs 550 um in the second cycle.
 
 The tile of release 1.6 has 1,165 hold cells. Traced back from each hold cell to the register or port that launches its path: 485 lie behind staging flops, 314 behind ``rx_data`` pins, 137 behind the lane input's registers, 51 behind control bus pins, 70 behind the tile control's registers, 14 behind the output register, 5 behind ``scan_in``, 1 behind ``rst``, 3 behind the read register, and 111 could not be traced to a register or port by that walk.
+
+Plan and review
+---------------
+
+The plan in the specification, section 1.2 GHz speed grade, was written from this probe, and its goals were committed with it (block 135.0 mW, tile 14.2 mW after the review, clock reference 445 to 455 ps at SS and 308.2 to 318.2 ps at FF). The review's findings are G1 to G11 in the design review. The first runs of the tile and top went ahead while the review was made, so runs tile-1200-1 to tile-1200-3 and top-1200-1 to top-1200-3 below ran before its findings were in, and G8 to G11 came from runs.
+
+Tile trials
+-----------
+
+Each trial ran from the stage that changed and was stopped in detailed routing once the tree stage had shown what limited it. Slack is the flow's own at SS after the tree stage's repair, on placement estimates of the wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup after the tree
+     - What limited it
+   * - tile-1200-1
+     - the plan as first written: control bus budget 680 ps, minimum 50 ps, the tree of release 1.6 in the clock stage
+     - -24.3 ps (TNS -535.1 ps)
+     - ``ctl_write[9]`` into its strobe register: the budget counts from the late mean arrival (199.5 ps) and the capture clock is the early one (161.7 ps), and the scan flop's setup takes 34 ps
+   * - tile-1200-2
+     - budget 650 ps
+     - -8.0 ps
+     - repair stops at zero slack
+   * - tile-1200-3
+     - setup repaired with 10 ps to spare
+     - +3.8 ps, +10.1 ps after repair on the global routes
+     - the control inputs, which repair could take no further with RVT and LVT cells
+   * - tile-1200-4
+     - repair may take SLVT cells
+     - +3.8 ps
+     - repair swapped no cell to SLVT
+   * - tile-1200-5
+     - the 69 control pins' port buffers and the 69 gates behind them on SLVT
+     - +0.4 ps
+     - each port buffer drove 15 fF of wire to a strobe register by its port's staging column (G11)
+   * - tile-1200-6
+     - strobe and phase registers and their gates in a box 8 um high beside the control pins
+     - +13.8 ps, +21.0 ps on the control inputs
+     - ``bank_data`` outputs, the worst of them at +13.8 ps
+
+Run tile-1200-6 was routed to the end: +10.6 ps of setup at SS with every control input at +17.6 ps or more, and hold +15.5 ps at SS but only +2.6 ps at FF, on ``rx_data[216]`` into its input register, after 515 hold buffers at the tree, 182 on the global routes and 195 on the extracted routes. The last repair aims at 7 ps, and routing every signal wire again after it took 4.4 ps from the lane inputs. Run tile-1200-7 repairs hold on the extracted routes to 11 ps.

@@ -1088,7 +1088,7 @@ build/xbar_tile/reports:
 
 $(TOP_1200)/4_cts.hash: $(TOP_1200)/3_place.odb $(TILE_1200_SPARE)/xbar_tile_SS.lib $(TILE_1200_SPARE)/xbar_tile_FF.lib FORCE \
 		| build/xbar_tile/reports
-	@scripts/stage_hash.sh $@ $< flow/xbar_top/clock.tcl $(TOP_1200_BACK_END)
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/clock.tcl flow/xbar_top_1200/late_paths.tcl $(TOP_1200_BACK_END)
 
 $(TOP_1200)/4_cts.odb: $(TOP_1200)/4_cts.hash
 	$(call run_spare_stage,xbar_top_1200,$(TOP_1200),$(TOP_1200_OPENROAD) flow/xbar_top/clock.tcl,4_cts)
@@ -1581,6 +1581,21 @@ pictures: $(FINAL_TILE)/6_final.def $(FINAL_TOP)/6_final.def
 		doc/images/xbar_top_clock_east_1.5.png 900 --window 660,0,733,87.5
 	$(PYTHON_EXE) scripts/clock_picture.py $(TOP_CLOCK)/6_final.def $(FINAL_TOP)/picture_lefs.txt clk,scan_clk \
 		doc/images/xbar_top_clock_east_1.6.png 900 --window 660,0,733,87.5
+
+# pictures of the 1.2 GHz grade's final layouts and clock trees
+.PHONY: pictures-1200
+
+pictures-1200: $(GRADE_TILE)/6_final.def $(GRADE_TOP)/6_final.def
+	@echo $(abspath $(TILE_LEFS)) > $(GRADE_TILE)/picture_lefs.txt
+	@echo $(abspath $(TOP_1200_LEFS)) > $(GRADE_TOP)/picture_lefs.txt
+	$(PYTHON_EXE) scripts/layout_picture.py $(GRADE_TILE)/6_final.def $(GRADE_TILE)/picture_lefs.txt \
+		doc/images/xbar_tile_1200.png 900
+	$(PYTHON_EXE) scripts/layout_picture.py $(GRADE_TOP)/6_final.def $(GRADE_TOP)/picture_lefs.txt \
+		doc/images/xbar_top_1200.png 1800
+	$(PYTHON_EXE) scripts/clock_picture.py $(GRADE_TILE)/6_final.def $(GRADE_TILE)/picture_lefs.txt clk \
+		doc/images/xbar_tile_1200_clock.png 900
+	$(PYTHON_EXE) scripts/clock_picture.py $(GRADE_TOP)/6_final.def $(GRADE_TOP)/picture_lefs.txt clk,scan_clk \
+		doc/images/xbar_top_1200_clock.png 1800
 
 # hand-off views of both levels, from the folders that hold their final databases
 # The target starts no flow stage. A missing input stops it instead, so the

@@ -331,3 +331,8 @@ The plan for the 1.2 GHz grade (specification, section 1.2 GHz speed grade) was 
      - serious
      - The strobe and phase registers and the gates between them and the control pins are held in a box 8 um high above the pins, 8 um wider than them to each side, which other cells may share (run tile-1200-6: +21.0 ps on the control inputs after the tree).
      - the tile's sign-off, setup at SS
+   * - G12
+     - After the top's tree, ``cfg_out_ready`` missed the response register by 75.5 ps (run top-1200-4). Synthesis took every input as arriving with the clock and left this one eight gates from the register, its budget of 500 ps counts from the late reference while the register captures on the early clock, about 50 ps apart, and repair took the cone to LVT only.
+     - serious
+     - The gates from ``cfg_out_ready`` to the response register and the register itself take SLVT (-17.6 ps on placement estimates), and the response register's leaf takes a BUFx2 that clocks it about 30 ps later, inside the 41.65 ps (5% of the period) that sign-off allows a register on a port path, since its outputs keep over 150 ps of their own budget.
+     - the top's sign-off, setup at SS and port skew

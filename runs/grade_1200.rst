@@ -442,3 +442,75 @@ Each trial ran from the stage that changed and was stopped in detailed routing o
      - ``bank_data`` outputs, the worst of them at +13.8 ps
 
 Run tile-1200-6 was routed to the end: +10.6 ps of setup at SS with every control input at +17.6 ps or more, and hold +15.5 ps at SS but only +2.6 ps at FF, on ``rx_data[216]`` into its input register, after 515 hold buffers at the tree, 182 on the global routes and 195 on the extracted routes. The last repair aims at 7 ps, and routing every signal wire again after it took 4.4 ps from the lane inputs. Run tile-1200-7 repairs hold on the extracted routes to 11 ps.
+
+Top trials
+----------
+
+The top's first runs were stopped once their floorplan or placement showed a fault. Slack is the flow's own after placement, with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - top-1200-1
+     - the plan as first written, the top region sized from the grade's own cells
+     - outline 732.240 um wide, 0.432 um short, with every pin of the top region moved (G8); stopped after the floorplan
+   * - top-1200-2
+     - top region and east strip fixed at release 1.6's widths, tile reset registers in the spine's top row under their tiles
+     - outline 732.672 x 87.480 um; -347.3 ps into ``u_tile0/rst``, whose inverter after the reset register was fenced in the top region, so the path ran 1,100 ps there and back (G9)
+   * - top-1200-3
+     - the inverter placed beside its register
+     - resets met; -17.9 ps from ``cfg_out_ready`` to the response register through seven LVT gates; stopped for the review's finding G1, the reset registers' clock
+   * - top-1200-4
+     - resets on spine chains from registers at the spine's east end (G1), repair allowed SLVT after the tree, control bus guides on M6 at global routing
+     - -17.9 ps after placement, on the same ``cfg_out_ready`` paths; the control bus into tile 0 +38.9 ps (``ctl_write``), +56.2 ps (``ctl_read``) and +50.5 ps (``ctl_phase``) with ideal clocks
+
+Tile of the grade
+-----------------
+
+Run tile-1200-7 carries the settings of the grade's tile: the control bus at 50 to 650 ps, the tree of release 1.6 built in the clock stage, the strobe and phase registers in their box with SLVT port buffers and gates, setup repaired with 10 ps to spare and hold on the extracted routes to 11 ps. Its spare stage placed the 169 spares and 104 tie cells of release 1.3.1 in 13 clusters and needed five rounds of sites, where release 1.3.1 needed at most four, so the grade allows eight (``spare_rounds``).
+
+``signoff run signoff/xbar_tile_1200.toml -j 3`` on the spare tile passed every check but the record, which needs a run with ``--record`` (run tile-1200-7, 818 s):
+
+.. code-block:: text
+
+   figures: power_mw=13.918 period_ns=0.833 setup_slack_ns=0.014808 hold_slack_ns=0.007886 synth_cells=15832
+   PASS  frozen       4 of 4 items passed
+   PASS  ir           2 of 2 items passed (ir_drop_pct 0.656)
+   PASS  goals        2 of 2 items passed
+   ERROR record       runs/signoff.csv has no row for xbar_tile_1200: run once with --record, and commit it
+
+.. list-table:: The grade's tile against release 1.6's (sign-off of each)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (tile-clock-4)
+     - Grade (tile-1200-7)
+   * - worst setup at SS, func
+     - +6.3 ps at 941 ps
+     - +14.8 ps at 833 ps
+   * - worst hold, FF
+     - +7.0 ps
+     - +7.9 ps
+   * - power at TT, workload
+     - 12.137 mW
+     - 13.918 mW (goal 14.2 mW)
+   * - clock power
+     - 2.204 mW
+     - 2.509 mW
+   * - static drop
+     - 0.616%
+     - 0.656%
+   * - placed cells, utilization
+     - 18,046, 55.9%
+     - 18,287, 56.2%
+   * - mean clock latency, skew
+     - 172.3 ps, 24.6 ps
+     - 173.0 ps, 19.6 ps
+   * - SLVT cells
+     - 0
+     - 138 (the control pins' buffers and gates)
+
+The tile has 1,408 hold cells: 687 behind staging flops on their way into the read register, 380 behind ``rx_data`` pins, 186 behind the lane input's registers, 29 behind the output register, 25 behind the tile control's registers, 13 behind the read register and 9 behind the middle register, 6 behind ``scan_in`` and 2 behind ``rst``; 69 more could not be traced to a register or port. None stands behind a control pin (51 in release 1.6). Repairing hold on the extracted routes to 11 ps, where tile-1200-6 aimed at 7 ps, took 733 of them, where 195 had been enough for every endpoint but the lane inputs. A minimum input delay on ``rx_data`` of 10 ps, which the top's band buffer gives (12.4 ps at FF in release 1.6), with the repair back at 7 ps, would take most of both, and was not run.

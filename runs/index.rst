@@ -974,3 +974,91 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (sign-off DRC and routing)
      - 4,221.3 of the top's own cells in sign-off
      - :doc:`clock_trees`
+   * - grade-probe-1
+     - 211de71
+     - tile, top and flat
+     - static timing of release 1.6's final layouts at 833 ps with release 1.6's constraints, SS, func; no layout built
+     - -101.7 tile, -99.1 top, -99.1 flat
+     - -6,200.2 tile, -41,222.2 top
+     - -
+     - -
+     - -
+     - -
+     - :doc:`grade_1200`
+   * - tile-1200-1
+     - trial settings, uncommitted
+     - tile, 1.2 GHz
+     - synthesis at 833 ps, placement, tree of release 1.6 in the clock stage with the control bus at 680 ps; stopped in detailed routing
+     - -24.3 after the tree
+     - -535.1
+     - +16.1
+     - -
+     - -
+     - -
+     - :doc:`grade_1200`
+   * - tile-1200-2
+     - trial settings, uncommitted
+     - tile, 1.2 GHz
+     - control bus at 650 ps; stopped in detailed routing
+     - -8.0 after the tree
+     - -8.0
+     - +16.1
+     - -
+     - -
+     - -
+     - :doc:`grade_1200`
+   * - tile-1200-3
+     - trial settings, uncommitted
+     - tile, 1.2 GHz
+     - setup repaired with 10 ps to spare; global route, repair on the global routes; stopped in detailed routing
+     - +10.1 on the global routes
+     - 0.0
+     - +5.0 at FF
+     - -
+     - -
+     - -
+     - :doc:`grade_1200`
+   * - tile-1200-4
+     - trial settings, uncommitted
+     - tile, 1.2 GHz
+     - repair may take SLVT; stopped in detailed routing
+     - +3.8 after the tree
+     - 0.0
+     - +3.1 at FF
+     - -
+     - -
+     - -
+     - :doc:`grade_1200`
+   * - tile-1200-5
+     - trial settings, uncommitted
+     - tile, 1.2 GHz
+     - control pins' port buffers and gates on SLVT; stopped in detailed routing
+     - +0.4 after the tree
+     - 0.0
+     - +3.1 at FF
+     - -
+     - -
+     - -
+     - :doc:`grade_1200`
+   * - tile-1200-6
+     - ef2bd10 with hold repaired to 7 ps, uncommitted
+     - tile, 1.2 GHz
+     - strobe and phase registers in a box beside the control pins; routed, hold repaired on the extracted routes to 7 ps, final
+     - +10.6
+     - 0.0
+     - +2.6 at FF
+     - 0
+     - 0 (detailed routing)
+     - -
+     - :doc:`grade_1200`
+   * - tile-1200-7
+     - ef2bd10
+     - tile, 1.2 GHz
+     - as tile-1200-6 with hold on the extracted routes repaired to 11 ps; final, spares, views
+     - +13.4
+     - 0.0
+     - +7.9 at FF
+     - 0
+     - 0 (detailed routing)
+     - 2,937.1
+     - :doc:`grade_1200`

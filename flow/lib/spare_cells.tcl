@@ -172,7 +172,8 @@ if {[llength $others]} {
 # The router checks no corner spacing against special wiring, so the copied
 # wires are checked here against the base's own wires. A group whose tie
 # net or cells are left with a violation moves to its next site, and every
-# tie net is routed again, in at most four rounds.
+# tie net is routed again, in at most four rounds unless the level's settings
+# give spare_rounds.
 set placed_def $build_dir/5_spare.placed.def
 set routed_def $build_dir/5_spare.routed.def
 set tie_report $build_dir/reports/5_spare.tie_route.drc.rpt
@@ -211,7 +212,7 @@ for {set round 1} {1} {incr round} {
   }
   puts "round $round: spare groups with violations [llength $failed] $failed"
   if {![llength $failed]} break
-  if {$round == 4} {
+  if {$round == [expr {[info exists spare_rounds] ? $spare_rounds : 4}]} {
     error "spare groups still with violations after $round rounds: $failed"
   }
 

@@ -600,6 +600,70 @@ while {[llength $tree_nets]} {
   }
 }
 puts "top tree cells kept from repair $tree_cells"
+
+# late inputs
+# A level may name, in flow/LEVEL/late_paths.tcl, inputs that arrive late
+# against the registers that they feed (late_inputs), and those registers
+# (late_registers). The gates from such an input to its registers, and the
+# registers, take their SLVT twins, and each group of the registers on one
+# leaf takes its clock through a buffer of its own (late_register_buffer),
+# kept from repair with the tree, so that they capture later.
+if {[file exists flow/$::env(BLOCK)/late_paths.tcl]} {
+  source flow/$::env(BLOCK)/late_paths.tcl
+  set late_cells {}
+  set nets [lmap name $late_inputs {[$block findBTerm $name] getNet}]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {$inst in $late_cells || [[$inst getMaster] isBlock]} continue
+      lappend late_cells $inst
+      if {[launch_register [$inst getMaster]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set late_swapped 0
+  foreach inst $late_cells {
+    set name [string map {\\ {}} [$inst getName]]
+    set late_register 0
+    foreach pattern $late_registers {
+      if {[string match $pattern $name]} {
+        set late_register 1
+      }
+    }
+    if {[launch_register [$inst getMaster]] && !$late_register} continue
+    if {[regexp {^(\w+)_ASAP7_75t_[RL]$} [[$inst getMaster] getName] -> cell]} {
+      swap_flavor $inst ${cell}_ASAP7_75t_SL
+      incr late_swapped
+    }
+  }
+  set groups [dict create]
+  foreach pattern $late_registers {
+    foreach pin [get_pins -quiet $pattern/CLK] {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set index 0
+  dict for {net pins} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [pin_location $pin] 0}]] / [llength $pins]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [pin_location $pin] 1}]] / [llength $pins]}]
+    set leaf [sta::sta_to_db_net [get_nets $net]]
+    $leaf setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell $late_register_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name late_clock_$index -net_name late_clock_${index}_net]
+    $leaf setDoNotTouch 1
+    set inst [sta::sta_to_db_inst $buffer]
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    incr index
+  }
+  puts "late input cells on SLVT $late_swapped, late register clock buffers $index"
+}
 join_regions
 detailed_placement
 

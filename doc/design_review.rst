@@ -284,7 +284,7 @@ The plan for the 1.2 GHz grade (specification, section 1.2 GHz speed grade) was 
    * - G2
      - The control bus's split counted the top's 640 ps from the launch register's clock pin, whose leaf arrives 45 ps after the mean. With SLVT heads the bus reaches tile 0 674 ps after the mean, and 508 ps of the rest (clock to output and the eight spine segments, 39 to 67 ps each) was SLVT already. The tile side was left 123 ps and reached +0.005 ps.
      - serious
-     - The tile's budget is 650 ps. The top routes every spine segment of the bus on M6, which took 39 ps where release 1.6 took up to 67 ps, and both levels' repair may use SLVT, so the tile's control input buffers and gates and the top's launch cones take it where they need it.
+     - The tile's budget is 650 ps, and both levels' repair may use SLVT, so the tile's control input buffers and gates take it. Guides that held every spine segment of the bus on M6 left the detailed router 203,597 violations after its first pass (run top-1200-5) and were withdrawn. After the top's tree the bus reached tile 0 with +116.9 ps to spare, because the tiles' registers are clocked later than the top's (run top-1200-5).
      - the top's sign-off and flat setup at SS, judged at +3.0 ps
    * - G3
      - The grade's tile took the shift constraints of release 1.6, with a minimum input delay of zero on the control bus, while the flow repairs hold in func only. Release 1.6's tile without its hold buffers fails hold at FF in shift on 5 of 69 control inputs (worst -7.3 ps).

@@ -129,7 +129,7 @@ Buses are packed vectors. Lane-major order puts byte lane L of port or bank p at
    * - ``scan_out``
      - out
      - 36
-     - chain outputs, in the same order
+     - chain outputs, in the same order; carry chain data only while ``scan_enable`` is high, and are not to be sampled in functional operation
 
 Every output comes straight from a register. Every input except the clocks, the test pins, ``cfg_in_valid`` and ``cfg_out_ready`` is registered before any decision is taken on it. ``cfg_in_valid`` is combined only with ``cfg_in_ready`` to decide whether a request is taken at the next edge, and ``cfg_out_ready`` acts only on the response register.
 

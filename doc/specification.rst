@@ -700,7 +700,7 @@ The grade closes these classes by implementation alone. No RTL changes.
      - synthesis at 833 ps with RVT and LVT cells, and setup repair after placement, the tree and routing, which may also take SLVT cells after the tree; the 146 gates from ``cfg_out_ready`` to the response register and that register on SLVT, and the register clocked about 30 ps late through a buffer on its leaf
      - LVT and some SLVT cells on the near-critical paths
    * - control bus
-     - SLVT spine repeaters, heads, head copies of the launch logic and launch registers, as the base flow's clock stage makes them, every spine segment of the bus routed on M6, a tile budget of 650 ps, the tile's strobe and phase registers and their gates held in a box 8 um high beside the control pins with SLVT port buffers and gates, and no hold cells at the tile's control pins, whose minimum input delay is 50 ps in both modes
+     - SLVT spine repeaters, heads, head copies of the launch logic and launch registers, as the base flow's clock stage makes them, a tile budget of 650 ps, the tile's strobe and phase registers and their gates held in a box 8 um high beside the control pins with SLVT port buffers and gates, and no hold cells at the tile's control pins, whose minimum input delay is 50 ps in both modes
      - SLVT on about 1,000 cells, where release 1.6 has 696 SLVT and 144 LVT tile repeaters and RVT heads
    * - reset distribution
      - each tile's reset leaves its distribution register at the spine's east end through a head and one SLVT repeater under every tile on the way, as the control bus does

@@ -465,7 +465,13 @@ The top's first runs were stopped once their floorplan or placement showed a fau
      - resets met; -17.9 ps from ``cfg_out_ready`` to the response register through seven LVT gates; stopped for the review's finding G1, the reset registers' clock
    * - top-1200-4
      - resets on spine chains from registers at the spine's east end (G1), repair allowed SLVT after the tree, control bus guides on M6 at global routing
-     - -17.9 ps after placement, on the same ``cfg_out_ready`` paths; the control bus into tile 0 +38.9 ps (``ctl_write``), +56.2 ps (``ctl_read``) and +50.5 ps (``ctl_phase``) with ideal clocks
+     - -17.9 ps after placement, on the same ``cfg_out_ready`` paths; the control bus into tile 0 +38.9 ps (``ctl_write``), +56.2 ps (``ctl_read``) and +50.5 ps (``ctl_phase``) with ideal clocks. After the tree, run with the spare-less tile's views: -75.5 ps (TNS -1,153.7 ps) into the response register (G12), the bus into tile 0 +116.9 ps, clock reference 450.7 ps at SS and 310.6 ps at FF
+   * - top-1200-5
+     - ``cfg_out_ready``'s 168 cells (cone and response register) on SLVT, and the response register's six leaf groups clocked through a BUFx2 each (``flow/xbar_top_1200/late_paths.tcl``), with the spare tile's views
+     - +0.9 ps after the tree, the response registers at 479.1 ps against the mean of 450.6 ps; -5.5 ps after repair on the global routes. The guides that held every spine segment of the bus and the resets on M6 left the detailed router 203,597 violations after its first pass (M4 eolKeepOut 40,117, M6 shorts 24,016, M5 shorts 13,293), against 14,613 for release 1.1's top; stopped, and the guides withdrawn
+   * - top-1200-6
+     - as top-1200-5 without the M6 guides
+     - see below
 
 Tile of the grade
 -----------------

@@ -63,6 +63,22 @@ xbar_tile-spare,setup_slack_ns,0.014183
 xbar_tile-spare,synth_cells,15832
 xbar_tile-spare,timed_endpoints,18940
 xbar_tile-spare,wire_length_um,123335
+xbar_tile_1200,bench_bank_write_pct,100
+xbar_tile_1200,bench_cycles,4076
+xbar_tile_1200,bench_steady_end_ns,3210
+xbar_tile_1200,bench_steady_start_ns,27.1
+xbar_tile_1200,cell_area_um2,2948.05
+xbar_tile_1200,core_area_um2,5282.86
+xbar_tile_1200,die_area_um2,5393.43
+xbar_tile_1200,excepted_endpoints,8
+xbar_tile_1200,exceptions,4
+xbar_tile_1200,hold_slack_ns,0.007886
+xbar_tile_1200,period_ns,0.833
+xbar_tile_1200,power_mw,13.9175
+xbar_tile_1200,setup_slack_ns,0.014808
+xbar_tile_1200,synth_cells,15832
+xbar_tile_1200,timed_endpoints,18932
+xbar_tile_1200,wire_length_um,124031
 xbar_top,bench_bank_write_pct,100
 xbar_top,bench_cycles,4076
 xbar_top,bench_steady_end_ns,3626.1

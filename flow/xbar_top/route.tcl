@@ -73,50 +73,6 @@ foreach net $spine_nets {
   $net setSigType SIGNAL
 }
 
-# control bus guides on M6
-# With spine_bus_on_m6, each spine net of the control bus and of the tile
-# resets gets a via stack at each pin and one M6 box over all its pins in
-# place of the global router's guides, which laid segments of release 1.6 on
-# M4 at up to 63 ps a tile.
-proc lift_spine_bus {} {
-  set tech [ord::get_db_tech]
-  set stack [lmap name {M1 M2 M3 M4 M5 M6} {$tech findLayer $name}]
-  set m6 [lindex $stack end]
-  set lifted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![string match spine_ctl_*_net [$net getName]] && ![string match spine_rst_*_net [$net getName]]} continue
-    set pin_boxes [dict create]
-    foreach guide [$net getGuides] {
-      if {[$guide isConnectedToTerm]} {
-        set box [$guide getBox]
-        dict set pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
-      }
-    }
-    if {[dict size $pin_boxes] < 2} continue
-    $net clearGuides
-    foreach box [dict keys $pin_boxes] {
-      for {set level 0} {$level < 5} {incr level} {
-        set rect [odb::Rect]
-        $rect init {*}$box
-        set guide [odb::dbGuide_create $net [lindex $stack $level] [lindex $stack [expr {$level + 1}]] $rect 0]
-        $guide setIsConnectedToTerm [expr {$level == 0}]
-      }
-    }
-    set boxes [dict keys $pin_boxes]
-    set rect [odb::Rect]
-    $rect init [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
-      [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
-      [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
-      [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-    odb::dbGuide_create $net $m6 $m6 $rect 0
-    incr lifted
-  }
-  return $lifted
-}
-set bus_on_m6 [expr {[info exists spine_bus_on_m6] && $spine_bus_on_m6}]
-if {$bus_on_m6} {
-  puts "control bus nets given M6 guides [lift_spine_bus]"
-}
 estimate_parasitics -global_routing
 report_corners 5_global
 
@@ -137,9 +93,6 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_repair.congestion.rpt -verbose \
   -allow_congestion
-if {$bus_on_m6} {
-  puts "control bus nets given M6 guides again [lift_spine_bus]"
-}
 estimate_parasitics -global_routing
 
 foreach {net rule} $ruled_nets {

@@ -8,7 +8,7 @@ These notes are for the chip team that places the eight copies of ``xbar_top`` i
 
 The 1.2 GHz grade (release 1.7, levels ``xbar_tile_1200`` and ``xbar_top_1200``) is the same block at a period of 833 ps. It keeps the function, the identification register (0x581B, revision 1), every port and pin, the pin order, the outline and the supply grid of release 1.6, and hands off views under the same module names, so the chip places either grade in the same floorplan. Its top-level port budgets are those of release 1.6, and its clock reference is held to 450 ps at SS within 5 ps and to release 1.6's FF figure within 5 ps.
 
-The grade is not signed off yet. Its tile passes every sign-off check but the record (run tile-1200-7), and its top is being laid out. The figures below are pending where no run has made them yet.
+The grade is not signed off yet. Its tile gives SIGNOFF PASS (run tile-1200-7), and its top has been routed but misses setup and hold in its configuration unit (run top-1200-6). Where no sign-off run has made a figure, the table gives the flow's own or says that it was not run.
 
 .. list-table:: The two grades side by side
    :header-rows: 1
@@ -21,28 +21,28 @@ The grade is not signed off yet. Its tile passes every sign-off check but the re
      - 833 ps
    * - verdict
      - SIGNOFF PASS, both levels
-     - tile: all checks but the record pass; top: pending
+     - tile SIGNOFF PASS, top not signed off
    * - worst setup and hold, tile
      - +6.3 ps, +7.0 ps
      - +14.8 ps, +7.9 ps
    * - worst setup and hold, top and flat
-     - +8.9 and +8.1 ps; flat +8.9 and +7.0 ps
-     - pending
+     - +8.9 and +8.1 ps, flat +8.9 and +7.0 ps
+     - top -3.6 ps and -15.7 ps at FF in the flow, flat not run
    * - clock reference at SS and FF
      - 445.4 and 313.2 ps
-     - pending (goals 445 to 455 ps and 308.2 to 318.2 ps)
+     - 452.2 and 320.0 ps in the flow, against goals of 445 to 455 ps and 308.2 to 318.2 ps
    * - insertion and skew, flat
      - 503.5 ps in func, 543.2 ps in shift, 35.3 ps
-     - pending
+     - not run
    * - power at the workload, one tile
      - 12.137 mW
      - 13.918 mW
    * - power at the workload, the block
      - 113.98 mW
-     - pending (aim 135.0 mW)
+     - not run (aim 135.0 mW)
    * - static drop of the tile and the top
      - 0.616% and 1.181%
-     - 0.656% and pending
+     - 0.656% and not run
 
 In mode func the grade's scan ports are not timed for setup, at either level. ``scan_out`` carries chain data only in mode shift, and the chip must not sample it in func. ``scan_in`` reaches only the chains' scan inputs, which no flop selects while ``scan_enable`` is low. Both keep their hold checks, and in mode shift they have their 2.0 ns budgets as in release 1.6.
 

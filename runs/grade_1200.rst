@@ -471,7 +471,7 @@ The top's first runs were stopped once their floorplan or placement showed a fau
      - +0.9 ps after the tree, the response registers at 479.1 ps against the mean of 450.6 ps; -5.5 ps after repair on the global routes. The guides that held every spine segment of the bus and the resets on M6 left the detailed router 203,597 violations after its first pass (M4 eolKeepOut 40,117, M6 shorts 24,016, M5 shorts 13,293), against 14,613 for release 1.1's top; stopped, and the guides withdrawn
    * - top-1200-6
      - as top-1200-5 without the M6 guides
-     - see below
+     - routed with no violation; the repair round on the extracted routes stopped in a crash of the tool after it had written its database, see below
 
 Tile of the grade
 -----------------
@@ -520,3 +520,52 @@ Run tile-1200-7 carries the settings of the grade's tile: the control bus at 50 
      - 138 (the control pins' buffers and gates)
 
 The tile has 1,408 hold cells: 687 behind staging flops on their way into the read register, 380 behind ``rx_data`` pins, 186 behind the lane input's registers, 29 behind the output register, 25 behind the tile control's registers, 13 behind the read register and 9 behind the middle register, 6 behind ``scan_in`` and 2 behind ``rst``; 69 more could not be traced to a register or port. None stands behind a control pin (51 in release 1.6). Repairing hold on the extracted routes to 11 ps, where tile-1200-6 aimed at 7 ps, took 733 of them, where 195 had been enough for every endpoint but the lane inputs. A minimum input delay on ``rx_data`` of 10 ps, which the top's band buffer gives (12.4 ps at FF in release 1.6), with the repair back at 7 ps, would take most of both, and was not run.
+
+Top of the grade so far
+-----------------------
+
+Run top-1200-6 was routed with the spine bus's guides left to the global router, as in release 1.6. The detailed router ended with no violation after the same pattern of passes as release 1.1's top (15,141 violations after the first, 2,494 after the second). The flow's own figures, with the reference at the mean arrival over the top's registers midway between early and late:
+
+.. list-table:: Run top-1200-6 (flow reports)
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Reference at SS and FF
+     - Tiles' registers and the top's at SS
+   * - tree (with the spare tile's views)
+     - +0.9 ps
+     - -19.6 ps
+     - 450.6 and 310.6 ps
+     - 482.8 to 504.1 ps, 444.0 to 479.1 ps
+   * - global routes, after repair
+     - -5.5 ps
+     - -18.4 ps
+     - 478.1 and 336.7 ps
+     - estimates of the trunk before detailed routing
+   * - detailed routes, extracted
+     - -30.9 ps (TNS -97.0 ps)
+     - -13.5 ps (TNS -72.6 ps)
+     - 451.6 and 319.6 ps
+     - 458.0 to 487.0 ps, 438.7 to 475.5 ps
+   * - repair round on the extracted routes
+     - -3.6 ps (TNS -7.0 ps)
+     - -15.7 ps (TNS -95.1 ps)
+     - 452.2 and 320.0 ps
+     - insertion 476.0 ps at the top's registers
+
+The control bus reached tile 0 with +157.0 ps (``ctl_phase``) and more, and tile 7 with over 430 ps, after detailed routing, so the bus no longer limits the grade. What remains is in the configuration unit. Timed with the grade's constraints on the repair round's database, two response registers miss setup from ``cfg_out_ready`` by 9.6 and 9.3 ps at SS, and six request registers miss hold from ``cfg_in_valid`` and ``cfg_in_data`` by up to 13.4 ps at FF. The request registers are clocked about 20 ps after the top's mean at FF and their inputs' paths have 38 to 41 ps of setup to spare, but the top's hold repair keeps 20 ps of setup on every path that it delays, which leaves no room. The clock reference is 452.2 ps at SS, inside its goal, and 320.0 ps at FF, 1.8 ps over the goal of 308.2 to 318.2 ps.
+
+The repair round stopped with ``corrupted double-linked list`` (signal 6) in its last report, after it had written ``5_eco.odb`` and its SPEF, and make deleted both. The round, the final stage, the top's spare stage, the top's sign-off, the own checks and the hand-off views of the grade were not run.
+
+Open
+----
+
+- The top's configuration paths: the hold repair's setup margin for the request registers, and a larger delay on the response register's clock, within the 41.65 ps that sign-off allows a register on a port path (the response registers stand 23.8 ps after the mean at SS).
+- The clock reference at FF, 1.8 ps over its goal, with the reference at SS at 452.2 ps.
+- The crash of the repair round's last report in run top-1200-6.
+- The tile's hold cells (1,408): ``rx_data`` at a minimum of 10 ps and the extracted-route repair back at 7 ps.
+- The top's spare stage, the top's sign-off, the own checks on the grade's top, its hand-off views and pictures, the committed digests of the grade's levels, and the release runs of both grades from clean checkouts.
+- Run top-1200-6 was made with the grade's top setup still setting ``spine_bus_on_m6``, which no stage read once the guides were withdrawn. It was taken out of the setup after the run, which changes the setup's content, so the next run builds the grade's top again from synthesis.
+- The shared stage scripts take the grade's options behind settings that the 1.0625 GHz grade does not set. Its synthesis, both floorplans, the tile's placement views and the tile's routing and hold stages were run again in the development build and gave byte-identical databases, netlists and views. The top's clock, routing and repair-round stages, the tile's final views and the spare stage were not run again for release 1.6, so the release run's digest check is the first to cover them.

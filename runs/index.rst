@@ -1062,3 +1062,69 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (detailed routing)
      - 2,937.1
      - :doc:`grade_1200`
+   * - top-1200-1
+     - trial settings, uncommitted
+     - top, 1.2 GHz
+     - synthesis at 833 ps and floorplan; stopped: outline 732.240 um wide
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`grade_1200`
+   * - top-1200-2
+     - trial settings, uncommitted
+     - top, 1.2 GHz
+     - fixed widths, tile reset registers in the spine; placement
+     - -347.3 with ideal clocks
+     - -715.4
+     - -
+     - -
+     - -
+     - -
+     - :doc:`grade_1200`
+   * - top-1200-3
+     - trial settings, uncommitted
+     - top, 1.2 GHz
+     - the reset inverter beside its register; placement
+     - -17.9 with ideal clocks
+     - -68.5
+     - -
+     - -
+     - -
+     - -
+     - :doc:`grade_1200`
+   * - top-1200-4
+     - 5e448e7 with trial settings, uncommitted
+     - top, 1.2 GHz
+     - resets on spine chains, SLVT in repair; placement, tree with the spare-less tile's views, global routing; stopped in detailed routing
+     - -75.5 after the tree
+     - -1,153.7
+     - -20.3 at FF
+     - -
+     - -
+     - -
+     - :doc:`grade_1200`
+   * - top-1200-5
+     - 98b4c89
+     - top, 1.2 GHz
+     - late path of cfg_out_ready; tree, global routing with the bus's M6 guides; stopped in detailed routing at 203,597 violations
+     - +0.9 after the tree, -5.5 on the global routes
+     - -7.5
+     - -18.4 at FF
+     - -
+     - 203,597 after the first pass
+     - -
+     - :doc:`grade_1200`
+   * - top-1200-6
+     - ec6daea
+     - top, 1.2 GHz
+     - as top-1200-5 without the M6 guides; routed, repair round on the extracted routes, which crashed in its last report
+     - -3.6 after the repair round
+     - -7.0
+     - -15.7 at FF
+     - -
+     - 0 (detailed routing)
+     - -
+     - :doc:`grade_1200`

@@ -29,8 +29,3 @@ set spine_repeater_rows 9
 # Repair may take SLVT cells, which the configuration inputs' paths need at
 # this period. The 1.0625 GHz grade keeps repair off them.
 set repair_on_clock_flavors 1
-
-# routing
-# Each spine segment of the control bus gets an M6 guide from its driver to
-# its loads, since the global router laid segments of release 1.6 on M4.
-set spine_bus_on_m6 1

@@ -564,7 +564,7 @@ Open
 
 - The top's configuration paths: the hold repair's setup margin for the request registers, and a larger delay on the response register's clock, within the 41.65 ps that sign-off allows a register on a port path (the response registers stand 23.8 ps after the mean at SS).
 - The clock reference at FF, 1.8 ps over its goal, with the reference at SS at 452.2 ps.
-- The crash of the repair round's last report in run top-1200-6.
+- The crash of the repair round's last report in run top-1200-6. A timing session of its own on the routed database (``5_route.odb``) also stopped with signal 11 once the response registers' clock buffers were swapped for other cells and path searches followed, while plain reports on the same database ran; neither was investigated further.
 - The tile's hold cells (1,408): ``rx_data`` at a minimum of 10 ps and the extracted-route repair back at 7 ps.
 - The top's spare stage, the top's sign-off, the own checks on the grade's top, its hand-off views and pictures, the committed digests of the grade's levels, and the release runs of both grades from clean checkouts.
 - Run top-1200-6 was made with the grade's top setup still setting ``spine_bus_on_m6``, which no stage read once the guides were withdrawn. It was taken out of the setup after the run, which changes the setup's content, so the next run builds the grade's top again from synthesis.

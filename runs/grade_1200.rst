@@ -568,4 +568,4 @@ Open
 - The tile's hold cells (1,408): ``rx_data`` at a minimum of 10 ps and the extracted-route repair back at 7 ps.
 - The top's spare stage, the top's sign-off, the own checks on the grade's top, its hand-off views and pictures, the committed digests of the grade's levels, and the release runs of both grades from clean checkouts.
 - Run top-1200-6 was made with the grade's top setup still setting ``spine_bus_on_m6``, which no stage read once the guides were withdrawn. It was taken out of the setup after the run, which changes the setup's content, so the next run builds the grade's top again from synthesis.
-- The shared stage scripts take the grade's options behind settings that the 1.0625 GHz grade does not set. Its synthesis, both floorplans, the tile's placement views and the tile's routing and hold stages were run again in the development build and gave byte-identical databases, netlists and views. The top's clock, routing and repair-round stages, the tile's final views and the spare stage were not run again for release 1.6, so the release run's digest check is the first to cover them.
+- The shared stage scripts take the grade's options behind settings that the 1.0625 GHz grade does not set. Its synthesis, both floorplans, the tile's placement views, the tile's routing and hold stages, and the tile's final views with the top's tree stage after them were run again in the development build and gave byte-identical netlists and databases. The top's routing and repair-round stages and the spare stage were not run again for release 1.6, so the release run's digest check is the first to cover them.

@@ -336,3 +336,38 @@ The plan for the 1.2 GHz grade (specification, section 1.2 GHz speed grade) was 
      - serious
      - The gates from ``cfg_out_ready`` to the response register and the register itself take SLVT (-17.6 ps on placement estimates), and the response register's leaf takes a BUFx2 that clocks it about 30 ps later, inside the 41.65 ps (5% of the period) that sign-off allows a register on a port path, since its outputs keep over 150 ps of their own budget.
      - the top's sign-off, setup at SS and port skew
+
+Reset repair of release 1.6.1
+-----------------------------
+
+Release 1.6.1 keeps the writes of reads issued before reset acts, so that every cell reported done is written in full (:doc:`interface`, section Reset). The change was reviewed from the requirements, the Reset and Cell done sections of the interface chapter, the Reset sections of the specification and the integration notes, and the patches of the RTL, model and testbench. Each case was worked cycle by cycle and simulated on the patched copy, with extra test cases of the review's own and the four-state reset simulation on the synthesized netlist of the repaired RTL. The findings below were fixed before the layout change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - In the four-state simulation of the synthesized netlist, ``bank_we`` and ``bank_addr`` were still unknown at edge A + 7 after power-up. The address diagonal's first-stage phase register had no reset, so it loaded the unknown phase of cycle A + 3, and the rotator's OR-AND multiplexer cells passed the unknown select through zero data to the pins at A + 7. RTL simulation hid it, because the conditional operator merges equal inputs.
+     - serious
+     - The first-stage phase register is cleared while reset is applied, like the enables. No output changes, since the only read that sees the cleared phase is the dropped read of cycle A + 3, which carries zeros.
+     - the reset simulation with the rule of release 1.6.1 (bank outputs known from A + 7) on the synthesized netlist and on the final netlists (``make check-reset``)
+   * - S2
+     - The integration notes said that a request with no response when ``rst_n`` is released never gets one. A request first offered in cycle A + 5 and held across reset is taken at E + 5 and answered at E + 6.
+     - minor
+     - The sentence is limited to requests that the block has taken and not answered, and a request still offered is taken once reset has ended.
+     - ``reset``, first round (a request offered across reset)
+   * - S3
+     - The rules "every accepted start of cell gets exactly one cell done" and "one cell done, one read for each accepted word" had no exception for reset. A cell whose cell done would come at A + 4 gets none.
+     - minor
+     - Both rules now hold unless reset acts first.
+     - ``reset_done``, the case with the cell done due at A + 4
+   * - S4
+     - The new run covered cell dones 1 to 3 cycles after A only, no run made two resets back to back, one of its checks could never fire, and every run starts Verilator from the same seed.
+     - minor
+     - ``reset_done`` covers cell dones 0 to 4 cycles after A and resets 1 to 8 edges apart, with the dead check made a real one. The fixed seed is listed as a known weakness of the bench.
+     - ``reset_done``

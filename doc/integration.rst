@@ -337,7 +337,7 @@ The minimum external delay of every port is 0 ps. The block is hold-safe against
 Reset and configuration
 -----------------------
 
-``rst_n`` may be asserted and released at any time with ``clk`` running, and must stay low for at least 8 cycles. The block drops every cell in flight and discards a configuration response that is still waiting when reset acts. Configuration requests are single words, so the configuration master needs no realignment after a reset of the block alone. The outputs are unknown after power-up and after scan shift until a reset has acted.
+``rst_n`` may be asserted and released at any time with ``clk`` running, and must stay low for at least 8 cycles. From release 1.6.1 a cell that has been reported done when reset acts is still written in full, and every other cell in flight is lost with no cell done (:doc:`interface`, section Reset, which also gives the behaviour of earlier releases). The block discards a configuration response that is still waiting when reset acts. A request that the block has taken and not answered when ``rst_n`` is released never gets one. A request that is still offered then is taken once reset has ended. Configuration requests are single words, so the configuration master needs no realignment after a reset of the block alone. After power-up and after scan shift the outputs are unknown until a reset has acted, and the bank outputs for three cycles more.
 
 ``done_valid`` leads the last bank write of its cell by 3 cycles. The queue manager must not read the cell from the buffer earlier than that.
 

@@ -1,7 +1,7 @@
 Interface
 =========
 
-This chapter defines what is seen at the ports and registers of xbar_top, cycle by cycle, in release 1.2. The changes of release 1.4 are marked where they apply. It is the contract for the testbench and its reference model. The tile's ports are internal and are defined in the specification.
+This chapter defines what is seen at the ports and registers of xbar_top, cycle by cycle, in release 1.2. The changes of releases 1.4 and 1.6.1 are marked where they apply. It is the contract for the testbench and its reference model. The tile's ports are internal and are defined in the specification.
 
 Conventions
 -----------
@@ -190,7 +190,7 @@ Cell done
 
 A cell ends in the cycle of its last read, or in the cycle in which it ends without a read (an underrun, or a cut with no unread word). In the next cycle ``done_valid[p]`` is high for one cycle, with the cell's first bank on ``done_bank`` and ``done_error[p]`` set when the cell was cut or underran. A cell's last word reaches its bank 3 cycles after its ``done_valid``, so the queue manager must not read the cell from the buffer earlier than that.
 
-Every accepted start of cell gets exactly one cell done, and a refused start of cell gets none.
+Every accepted start of cell gets exactly one cell done, unless reset acts first (see Reset), and a refused start of cell gets none.
 
 Configuration
 -------------
@@ -302,7 +302,7 @@ Any other index returns an error.
 
 The staging depth fits bits 3:0, so bits 7:4 read zero in every release before 1.4 and can hold the revision. Releases 1.1 to 1.3.1 all read revision 0 (0x580B) and cannot be told apart at the registers. Release 1.4 reads revision 1 (0x581B). In the layout of release 1.4 the revision is set by a spare AO22 cell in the input logic of bit 4 of the response register, which adds the identification read to that bit. A later metal change can step the revision by rewiring that spare or another unused one, with no change to the base layers.
 
-**Handshakes.** A request is taken at an edge at which ``cfg_in_valid`` and ``cfg_in_ready`` are both high. It is held in a request register until the first edge before which the response register was empty for a cycle. At that edge the request is executed and its response is loaded. ``cfg_out_ready`` acts only on the response register, so a response taken at edge n lets the next request execute at edge n + 1. From edge E + 4 (see Reset) until reset acts again, ``cfg_in_ready`` is high in a cycle exactly when the request register is empty in that cycle. In release 1.4 it is also low in cycle A + 3, whose closing edge resets the request register. A request taken at edge n fills the register in cycle n, so ``cfg_in_ready`` is low in that cycle and the block takes at most one request every two cycles. While a response waits with ``cfg_out_ready`` low, the block takes one more request into the request register and no further one until that request has executed. No request or response is lost under back-pressure. A response is held, unchanged, until it is taken at an edge at which ``cfg_out_valid`` and ``cfg_out_ready`` are both high.
+**Handshakes.** A request is taken at an edge at which ``cfg_in_valid`` and ``cfg_in_ready`` are both high. ``cfg_in_valid`` may fall, and ``cfg_in_data`` may change, in any cycle before the request is taken. It is held in a request register until the first edge before which the response register was empty for a cycle. At that edge the request is executed and its response is loaded. ``cfg_out_ready`` acts only on the response register, so a response taken at edge n lets the next request execute at edge n + 1. From edge E + 4 (see Reset) until reset acts again, ``cfg_in_ready`` is high in a cycle exactly when the request register is empty in that cycle. In release 1.4 it is also low in cycle A + 3, whose closing edge resets the request register. A request taken at edge n fills the register in cycle n, so ``cfg_in_ready`` is low in that cycle and the block takes at most one request every two cycles. While a response waits with ``cfg_out_ready`` low, the block takes one more request into the request register and no further one until that request has executed. No request or response is lost under back-pressure. A response is held, unchanged, until it is taken at an edge at which ``cfg_out_valid`` and ``cfg_out_ready`` are both high.
 
 **When a request acts.** A write takes effect at the edge that loads its response. A read returns the value that the register held in the cycle before that edge. A new port enable applies to a start of cell decided in the cycle that begins at that edge or later. A new threshold applies from that cycle, and a waiting cell is compared with it in every cycle, so lowering T below a waiting cell's count starts it as soon as the slot is free.
 
@@ -376,18 +376,18 @@ Error cases
      - disabled port, or a cut cell still waiting
      - counted in ``REFUSED_CELLS`` and ``DROPPED_WORDS``. No cell done.
 
-Every accepted start of cell leads to one cell done, one read for each accepted word, and nothing else, so the staging pointers of the eight tiles and the top stay in step after every error.
+Every accepted start of cell leads to one cell done, one read for each accepted word, and nothing else, unless reset acts first (see Reset), so the staging pointers of the eight tiles and the top stay in step after every error.
 
 Reset
 -----
 
-``rst_n`` is synchronized by two flops and reaches every register of the top and the tiles through two further registers, so all of them see the same reset cycle. Let A be the first edge that samples ``rst_n`` low. Reset acts at edge A + 4: from that edge ``bank_we``, ``bank_addr``, ``done_valid``, ``done_bank``, ``done_error``, ``cfg_in_ready`` and ``cfg_out_valid`` are low, all cell state, counters and configuration registers hold their reset values, and nothing is accepted on any port. Reads issued before reset acted can still bring data to ``bank_data`` until edge A + 7, with ``bank_we`` low, and from edge A + 7 ``bank_data`` is zero.
+``rst_n`` is synchronized by two flops and reaches every register of the top and the tiles through two further registers, so all of them see the same reset cycle. Let A be the first edge that samples ``rst_n`` low. Reset acts at edge A + 4. From that edge ``done_valid``, ``done_bank``, ``done_error``, ``cfg_in_ready`` and ``cfg_out_valid`` are low, all cell state, counters and configuration registers hold their reset values, and nothing is accepted on any port. The writes of reads issued before cycle A + 3 still reach the bank pins in cycles A + 4 to A + 6, so every cell reported done is written in full. From edge A + 7 ``bank_we``, ``bank_addr`` and ``bank_data`` are zero. A cell not yet reported done when reset acts is lost and gets no cell done. This is the behaviour from release 1.6.1, whereas releases 1.1 to 1.6 hold ``bank_we`` and ``bank_addr`` low from edge A + 4 and lose those writes, so that a cell reported done in cycle A + 1, A + 2 or A + 3 lacks its last 1, 2 or 3 words in the buffer.
 
-Let E be the first edge that samples ``rst_n`` high again. Edge E + 3 is the last at which reset acts, so cycle E + 3 is the last cycle of reset, in which the phase is zero. Words sampled at edges A + 4 to E + 3 are discarded by the input registers, which hold their reset values, so they raise no event and are counted nowhere. The first word that can be accepted is the one sampled at edge E + 4. ``cfg_in_ready`` rises at edge E + 4, so the first request can be taken at edge E + 5. The counters count only events decided in cycle E + 4 or later, so the first counter read after reset, answered at edge S, returns the events decided in cycles E + 4 to S - 3. The earliest such read is answered at edge E + 6 and returns zero.
+Let E be the first edge that samples ``rst_n`` high again. Edge E + 3 is the last at which reset acts, so cycle E + 3 is the last cycle of reset, in which the phase is zero. Words sampled at edges A + 4 to E + 3 are discarded by the input registers, which hold their reset values, so they raise no event and are counted nowhere. The first word that can be accepted is the one sampled at edge E + 4. ``cfg_in_ready`` rises at edge E + 4, unless ``rst_n`` is sampled low again at edge E + 1, so the first request can be taken at edge E + 5. The counters count only events decided in cycle E + 4 or later, so the first counter read after reset, answered at edge S, returns the events decided in cycles E + 4 to S - 3. The earliest such read is answered at edge E + 6 and returns zero.
 
-``rst_n`` must be low for at least 8 ``clk`` cycles: 2 for the synchronizer, 2 for the distribution registers, 1 to reset the control registers and 3 for zeros to reach ``bank_data`` through the tiles' data pipeline. ``clk`` must run throughout.
+``rst_n`` must be low for at least 8 ``clk`` cycles: 2 for the synchronizer, 2 for the distribution registers, 1 to reset the control registers and 3 for zeros to reach the bank outputs through the address rotator and the tiles' data pipeline. ``clk`` must run throughout.
 
-A word accepted before reset acts is lost with its cell, and no cell done is reported for it. A request taken before reset acts gets its response only if the response is loaded before edge A + 4, and a response that is still waiting at that edge is discarded. In releases 1.1 to 1.3.1 a request taken at edge A + 4 itself, with ``cfg_in_ready`` high in cycle A + 3 and ``cfg_in_valid`` high, is lost and gets no response, because reset empties the request register at that edge.
+A request taken before reset acts gets its response only if the response is loaded before edge A + 4, and a response that is still waiting at that edge is discarded. In releases 1.1 to 1.3.1 a request taken at edge A + 4 itself, with ``cfg_in_ready`` high in cycle A + 3 and ``cfg_in_valid`` high, is lost and gets no response, because reset empties the request register at that edge.
 
 **Release 1.4.** ``cfg_in_ready`` is low in every cycle whose closing edge resets the request register, so no request is taken at an edge where reset acts. The register that loads ``cfg_in_ready`` also takes the distribution register of the top (``top_reset``), which is high one cycle before the local reset register. The table gives the configuration input edge by edge, for a request offered with ``cfg_in_valid`` high in the cycle before the edge and the request register empty.
 
@@ -416,8 +416,8 @@ A word accepted before reset acts is lost with its cell, and no cell done is rep
      - as release 1.4
    * - E + 4
      - low
+     - not taken. ``cfg_in_ready`` rises at this edge, unless ``rst_n`` is sampled low again at edge E + 1.
      - not taken. ``cfg_in_ready`` rises at this edge.
-     - as release 1.4
    * - E + 5
      - high
      - taken, executed at E + 6
@@ -425,4 +425,4 @@ A word accepted before reset acts is lost with its cell, and no cell done is rep
 
 In release 1.4 every request taken at the port is therefore held in the request register after its edge, and it gets its response unless reset acts before the response is loaded. A request first offered at any edge from A + 4 to E + 5, or kept offered across reset, is taken at E + 5 and executes at E + 6 on the reset values.
 
-The outputs are unknown after power-up and after scan shift until a reset has acted.
+After power-up and after scan shift the outputs are unknown until a reset has acted at edge A + 4, and ``bank_we``, ``bank_addr`` and ``bank_data`` until edge A + 7.

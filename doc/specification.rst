@@ -303,7 +303,7 @@ The top region at the east end holds the front end, start control, address diago
      - M5
    * - ``done_*``, ``cfg_*``, ``scan_*``, ``rst_n``
      - east
-     - M4 and M6
+     - M4
    * - ``clk``
      - west end of the south edge
      - M5
@@ -784,4 +784,4 @@ The power estimates scale release 1.6's energy a cycle by 833 ps to 941 ps, add 
 Reset
 -----
 
-``rst_n`` is synchronized in the top region by two flops. It then passes a distribution register in the top region, one for the top and one for each tile, and a local register, at each tile's boundary and in the top region, so every register of the block sees reset in the same cycle. Reset is applied synchronously. From release 1.4 the register that loads ``cfg_in_ready`` also reads the top's distribution register, one cycle ahead of the local register. The latencies and the minimum length are given in :doc:`interface`.
+``rst_n`` is synchronized in the top region by two flops. It then passes a distribution register in the top region, one for the top and one for each tile, and a local register, at each tile's boundary and in the top region, so every register of the block sees reset in the same cycle. Reset is applied synchronously. From release 1.4 the register that loads ``cfg_in_ready`` also reads the top's distribution register, one cycle ahead of the local register. From release 1.6.1 the address diagonal's rotator is not cleared by reset, and its first stage loads zero enables and addresses while reset is applied. The reads that have passed that stage when reset acts therefore still reach the bank pins in their usual cycles, and zeros reach the pins three edges after reset acts. The latencies and the minimum length are given in :doc:`interface`.

@@ -36,8 +36,11 @@ Runs
    * - ``reset``, seeds 1 to 3
      - reset of 8 cycles in mid-traffic and in mid-configuration, a word and a request in the first cycle after reset, reset from a random state
      - R5, R11
+   * - ``reset_done``, from release 1.6.1
+     - a 32-word cell on port 0 whose ``done_valid`` is due 0 to 4 cycles after A, then eight resets in traffic, each followed by a second reset whose A comes 1 to 8 edges after its E, with a cut cell on every port and a request offered between the two
+     - cells reported done as reset comes, resets back to back
 
-The twelve runs take about 12 s under Verilator. Sign-off's bench, coverage and mutant checks run them at every landing.
+The twelve runs of the benches up to release 1.6 take about 12 s under Verilator. Sign-off's bench, coverage and mutant checks run them at every landing.
 
 Results
 -------
@@ -150,6 +153,14 @@ The bench of release 1.4 (``eco/metal/testbench.patch``, run by ``make metal-ben
 
 Release 1.5 changes no function, and its bench, model and patches are those of release 1.4, which the lock now holds (``tb/xbar_tb.sv``, ``model/xbar_model.sv`` and the model and testbench patches in ``eco/`` and ``eco/metal/``). Its sign-off configurations ``xbar_tile-power`` and ``xbar_top-power`` run the bench on the RTL and on the new final netlists, prove the netlists against the syntheses and the RTL of release 1.4, and plant the four faults of release 1.4 in the top's sources. The power recovery changes only drives, thresholds and hold buffers, so the frozen check also keeps the logic: only sizes and buffers may differ from the start database.
 
+In release 1.6.1 the writes of reads issued before cycle A + 3 still reach the bank pins after reset acts (:doc:`interface`, section Reset). Its model and bench are patches on those of release 1.4, which stay locked. The bench holds at most twelve runs, so ``reset_done`` takes the place of ``random`` with seed 3 in the runs of ``xbar_top-reset``. The model keeps those writes, and the bench adds the ``reset_done`` run and changes its reset checks to match. ``bank_data`` is compared with the model in cycles A + 4 to A + 6 as in every other cycle, bank data must be zero whenever its enable is low, and ``bank_we`` must be low while reset acts only from edge A + 7. Every cell reported done with ``done_error`` low must have its 32 words at its address, the last 3 cycles after its ``done_valid``, in every run. The reset simulation of the final netlists takes a rule of release 1.6.1, which requires ``bank_we`` low and ``bank_addr`` zero from edge A + 7 instead of A + 4. ``bank_data`` and every other output keep their rules.
+
+In ``reset_done`` the cell's ``done_valid`` is due k cycles after A, for k from 0 to 4, and each of its writes and its cell done is expected in its own cycle. For k up to 3 the cell is written in full. For k = 4 its last read, in cycle A + 3, is dropped, so only words 28 to 30 reach the pins in cycles A + 4 to A + 6 and no cell done comes. The run then makes eight pairs of resets in random traffic, the second reset sampled low from edge E + 1 to E + 8 of the first. Behind the first reset every port sends a one-word cell that the next start of cell cuts, so that it is read in cycle E + 6, and a request is offered. The request must be taken at edge E + 5, so ``cfg_in_ready`` must be high in cycle E + 4, except with the second reset at E + 1, where it is taken at the second reset's E + 5.
+
+With the RTL of release 1.4 and the model and bench of release 1.6.1, ``reset_done`` fails in case k = 1 (``cycle 292: bank 1 we 0 addr 0000, model we 1 addr 078d``, word 31 at A + 4), and ``config`` and the three ``reset`` runs fail the same way. With the repaired RTL all twelve runs pass. In sign-off runs dev_reset_function2 and dev_reset_faults2 of ``xbar_top-reset``, made without the configuration's frozen exception list because the patch stage that writes it had not run, the bench passed 16 of 16 items with 12.1 s of simulation, coverage reached 100% of lines (233) and branches (99), the mutant check caught 29 of 30 mutants and 20 of 20 in control logic, and all nine planted faults failed the bench. The survivor is the refused-cell group reset listed below.
+
+The reset simulation of the repaired RTL passes with the rule of release 1.6.1 (``make check-reset-bank``), and ``make check-reset-bank-cases`` fails it on three faults with ``bank_we`` or ``bank_addr`` unknown at edge A + 7. The third fault takes the reset off ``stage_phase``. The bench cannot see it, because the only read that meets the cleared phase is the dropped read of cycle A + 3, and its RTL passes the reset simulation, because the multiplexers pass equal inputs under an unknown select, so that case is synthesized and simulated with the tile's synthesized netlist.
+
 Known weaknesses
 ----------------
 
@@ -157,4 +168,5 @@ Known weaknesses
 - A mutant that holds one tile's write strobe high for one port survives. The extra write lands in the next free staging slot, which the next accepted word overwrites, and the occupancy bound keeps it from reaching a word that is still unread. No legal input shows it.
 - The bench holds the scan inputs at zero and does not look at ``scan_out``. The chains are checked by the scan shift simulation in ``checks/``.
 - A reset shorter than 8 cycles is not specified and not tested.
+- Every run starts Verilator with ``+verilator+seed+1``, so the random power-up state of the design is the same in every run.
 - In ``finish_run`` of the bench of release 1.1, the check for missing bank writes or cell dones calls ``fail`` and the run then prints ``BENCH PASS`` in the same time step. Such a run still fails sign-off, which rejects a log with ``BENCH FAIL`` in it, but its last line reads as a pass. The frozen bench is left as it is. The bench of releases 1.2 and 1.3 returns from ``finish_run`` after any failure, so a failed run no longer ends with ``BENCH PASS``, and the fault ``bench_ready_low_while_response_held`` above fails there. The check for missing bank writes or cell dones has no planted fault of its own, because every expected write, cell done and first word is checked in the cycle that it falls due, and only an expectation that falls due after the end of the run could reach it.

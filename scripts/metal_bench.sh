@@ -1,10 +1,15 @@
 #!/bin/bash
-# Usage: metal_bench.sh FOLDER [FAULT]
+# Usage: metal_bench.sh [--design FILE] FOLDER [FAULT]
 # Builds the testbench of FOLDER with Verilator on two threads and makes the
-# runs of designs/xbar_top_eco.json. A FAULT patch, written against
-# build/metal, is applied to a copy of FOLDER first. The exit status is 1
-# when a run fails.
+# runs of designs/xbar_top_eco.json, or of the design file given. A FAULT
+# patch, written against build/metal or another folder two levels deep, is
+# applied to a copy of FOLDER first. The exit status is 1 when a run fails.
 set -uo pipefail
+design_file=designs/xbar_top_eco.json
+if [ "${1:-}" = --design ]; then
+  design_file=$2
+  shift 2
+fi
 folder=$1
 fault=${2:-}
 
@@ -17,6 +22,7 @@ for tool in verilator python3 patch; do
   command -v $tool > /dev/null || fail "$tool is not on PATH"
 done
 [ -f "$folder/rtl/files.f" ] || fail "missing $folder/rtl/files.f, run make metal-source"
+[ -f "$design_file" ] || fail "missing $design_file"
 
 # fault copy
 out=$folder/bench
@@ -65,8 +71,9 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   "$sources/tb/xbar_tb.sv" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "build failed, see $out/build.log"; }
 
 # runs
-period=$(python3 -c 'import json; print(json.load(open("designs/xbar_top_eco.json"))["clocks"][0]["period_ns"])')
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("designs/xbar_top_eco.json"))["bench"]["plusargs"]))')
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file")
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_file")
+[ -n "$period" ] && [ ${#runs[@]} -gt 0 ] && [ -n "${runs[0]}" ] || fail "no period or no runs in $design_file"
 failed=0
 for run in "${runs[@]}"; do
   log=$out/run.$(echo $run | tr -d '+' | tr ' ' ',').log

@@ -67,6 +67,7 @@ module xbar_reset_tb;
 
   bit random_start;
   bit early_ready;
+  bit bank_drain;
   string names [OUTPUTS] = '{"bank_we", "bank_addr", "bank_data", "done_valid", "done_bank", "done_error",
                              "cfg_in_ready", "cfg_out_valid", "cfg_out_data"};
   int first_failure [OUTPUTS];
@@ -111,8 +112,11 @@ module xbar_reset_tb;
   // outputs in cycle A + cycle
   task automatic check(int cycle);
     bit in_reset = cycle < READY;
-    record(0, cycle, $isunknown(bank_we), bank_we != '0, "low");
-    record(1, cycle, $isunknown(bank_addr), bank_addr != '0, "zero");
+    // From release 1.6.1 the reads issued before reset acts still reach the
+    // bank pins, and after power-up those are reads of unknown inputs.
+    bit bank_settled = !bank_drain || cycle >= DATA_CLEAR;
+    if (bank_settled) record(0, cycle, $isunknown(bank_we), bank_we != '0, "low");
+    if (bank_settled) record(1, cycle, $isunknown(bank_addr), bank_addr != '0, "zero");
     if (cycle >= DATA_CLEAR) record(2, cycle, $isunknown(bank_data), bank_data != '0, "zero");
     record(3, cycle, $isunknown(done_valid), done_valid != '0, "low");
     record(4, cycle, $isunknown(done_bank), done_bank != '0, "zero");
@@ -130,6 +134,7 @@ module xbar_reset_tb;
 
     random_start = $test$plusargs("random");
     early_ready = $test$plusargs("early_ready");
+    bank_drain = $test$plusargs("bank_drain");
     start = "unknown";
     if (random_start) start = "random";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -184,6 +189,7 @@ module xbar_reset_tb;
     $display("start %s, rst_n low at edges A to A+%0d, outputs checked from edge A+%0d to A+%0d (E+%0d)",
              start, RESET_CYCLES - 1, ACTS, LAST, RELEASE_CYCLES);
     if (early_ready) $display("cfg_in_ready checked from edge A+%0d", ACTS - 1);
+    if (bank_drain) $display("bank_we and bank_addr checked from edge A+%0d", DATA_CLEAR);
     if (failed) $display("RESET SIM FAIL");
     else $display("RESET SIM PASS");
     $finish;

@@ -1,9 +1,12 @@
 #!/bin/bash
-# Usage: checks/reset_sim/run.sh [--patch FILE] [--early-ready] [NETLIST...]
+# Usage: checks/reset_sim/run.sh [--patch FILE | --files LIST] [--early-ready] [--bank-drain] [--out DIR] [NETLIST...]
 # Without netlists the RTL of rtl/files.f is simulated, with --patch applied
-# to a copy of it. Netlists are simulated with the kit's RVT cell models and
-# models of the other flavors written from Liberty. --early-ready checks the
-# rule of release 1.4, under which cfg_in_ready is low one cycle earlier.
+# to a copy of it, or the RTL that LIST names. Netlists are simulated with
+# the kit's RVT cell models and models of the other flavors written from
+# Liberty. --early-ready checks the rule of release 1.4, under which
+# cfg_in_ready is low one cycle earlier. --bank-drain checks the rule of
+# release 1.6.1, under which bank_we and bank_addr are low from A + 7.
+# The files are written under DIR, by default build/checks/reset_sim.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -14,12 +17,29 @@ fail() {
 }
 
 patch_file=
+list=rtl/files.f
+base=build/checks/reset_sim
 early=()
+drain=()
 while [ $# -gt 0 ]; do
   case $1 in
     --early-ready)
       early=(+early_ready)
       shift
+      ;;
+    --bank-drain)
+      drain=(+bank_drain)
+      shift
+      ;;
+    --files)
+      [ $# -ge 2 ] || fail "--files needs a file list"
+      list=$2
+      shift 2
+      ;;
+    --out)
+      [ $# -ge 2 ] || fail "--out needs a folder"
+      base=$2
+      shift 2
       ;;
     --patch)
       [ $# -ge 2 ] || fail "--patch needs a file"
@@ -48,7 +68,8 @@ done
 # design sources
 if [ ${#netlists[@]} -gt 0 ]; then
   [ -z "$patch_file" ] || fail "--patch applies to the RTL only"
-  out=build/checks/reset_sim/netlist
+  [ "$list" = rtl/files.f ] || fail "--files names RTL, not netlists"
+  out=$base/netlist
   rm -rf $out
   mkdir -p $out
   for netlist in "${netlists[@]}"; do
@@ -58,13 +79,13 @@ if [ ${#netlists[@]} -gt 0 ]; then
     || fail "cell models: $(tail -1 $out/cells.log)"
   sources=("${netlists[@]}" $out/cells.v)
 else
-  out=build/checks/reset_sim/rtl
-  list=rtl/files.f
+  out=$base/rtl
   rm -rf $out
   mkdir -p $out
   if [ -n "$patch_file" ]; then
+    [ "$list" = rtl/files.f ] || fail "--patch applies to rtl/ only, not with --files"
     [ -f "$patch_file" ] || fail "missing patch $patch_file"
-    out=build/checks/reset_sim/patched
+    out=$base/patched
     rm -rf $out
     mkdir -p $out
     cp -r rtl $out/rtl
@@ -97,7 +118,7 @@ echo "compiled in $((compiled - start)) s"
 # one run from unknown inputs and one from random inputs
 verdict=PASS
 for name in unknown random; do
-  plusargs=("${early[@]}")
+  plusargs=("${early[@]}" "${drain[@]}")
   [ $name = random ] && plusargs+=(+random +seed=${RESET_SIM_SEED:-1})
   run_start=$(date +%s)
   timeout ${RESET_SIM_RUN_SECONDS:-1800} vvp -n $out/reset_tb.vvp "${plusargs[@]}" > $out/$name.log 2>&1

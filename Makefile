@@ -350,6 +350,91 @@ metal-faults: $(METAL_SOURCE)/rtl/files.f
 		esac; \
 	done
 
+# function of the reset repair of release 1.6.1 on the top
+# The patches in eco/reset are applied after those of releases 1.2 and 1.4
+# to a copy under build/reset. Every fault patch of the repair, and the
+# faults of release 1.4 written against that copy, must fail its bench.
+RESET_SOURCE := build/reset
+RESET_PATCHES := $(sort $(wildcard eco/reset/*.patch))
+RESET_FAULTS := $(sort $(wildcard tests/cases/reset_drain_*.patch tests/cases/reset_metal_*.patch))
+RESET_BENCH := scripts/metal_bench.sh --design designs/xbar_top_reset.json
+
+.PHONY: reset-source reset-bench reset-faults check-reset-bank check-reset-bank-cases
+
+reset-source: $(RESET_SOURCE)/rtl/files.f
+
+$(RESET_SOURCE)/source.hash: FORCE
+	@mkdir -p $(RESET_SOURCE)
+	@scripts/stage_hash.sh $@ @$(RTL_LIST) model/xbar_model.sv tb/xbar_tb.sv $(ECO_PATCHES) $(METAL_PATCHES) \
+		$(RESET_PATCHES) scripts/eco_source.sh scripts/reset_source.sh
+
+$(RESET_SOURCE)/rtl/files.f: $(RESET_SOURCE)/source.hash
+	@echo "xbar_top reset: patched sources"
+	@scripts/reset_source.sh $(RESET_SOURCE)
+
+reset-bench: $(RESET_SOURCE)/rtl/files.f
+	$(RESET_BENCH) $(RESET_SOURCE)
+
+# A bench that cannot be built or run exits with 2, which stops the loop.
+reset-faults: $(RESET_SOURCE)/rtl/files.f
+	@for fault in $(RESET_FAULTS); do \
+		status=0; \
+		$(RESET_BENCH) $(RESET_SOURCE) $$fault > $(RESET_SOURCE)/fault.log 2>&1 || status=$$?; \
+		case $$status in \
+			0) echo "$$fault: passed, but it must fail"; exit 1 ;; \
+			1) echo "$$fault: fails as it must"; grep "^FAIL" $(RESET_SOURCE)/fault.log ;; \
+			*) cat $(RESET_SOURCE)/fault.log; exit 1 ;; \
+		esac; \
+	done
+
+# reset simulation of the repaired RTL, which leaves the bank outputs
+# unknown after power-up until A + 7
+check-reset-bank: $(RESET_SOURCE)/rtl/files.f
+	checks/reset_sim/run.sh --files $< --early-ready --bank-drain --out $(RESET_SOURCE)/reset_sim
+
+# Each fault leaves one bank output unknown at A + 7 and must fail the rule
+# of release 1.6.1.
+RESET_BANK_CASES := reset_drain_address_kept:bank_addr reset_drain_enable_kept:bank_we
+# A stage_phase without reset leaves the bank outputs unknown at A + 7 in
+# gates only, because the RTL's multiplexers pass equal inputs under an
+# unknown select. That case is synthesized and simulated with the tile's
+# synthesized netlist.
+RESET_PHASE_CASE := $(RESET_SOURCE)/reset_cases/reset_phase_kept
+
+check-reset-bank-cases: $(RESET_SOURCE)/rtl/files.f
+	@for item in $(RESET_BANK_CASES); do \
+		name=$${item%%:*}; \
+		output=$${item#*:}; \
+		copy=$(RESET_SOURCE)/reset_cases/$$name; \
+		rm -rf $$copy; \
+		mkdir -p $$copy; \
+		cp -r $(RESET_SOURCE)/rtl $$copy/; \
+		patch --quiet --no-backup-if-mismatch -p3 -d $$copy < tests/cases/$$name.patch || exit 1; \
+		sed -i "s#^$(RESET_SOURCE)/#$$copy/#" $$copy/rtl/files.f; \
+		if checks/reset_sim/run.sh --files $$copy/rtl/files.f --early-ready --bank-drain --out $$copy/sim \
+				> $$copy/sim.log 2>&1; then \
+			echo "bank_drain: passed with $$name, but it must fail"; exit 1; \
+		fi; \
+		grep -qE "^unknown: $$output: unknown, first at edge A\+7," $$copy/sim.log \
+			|| { tail -5 $$copy/sim.log; echo "bank_drain: $$name failed for another reason"; exit 1; }; \
+		echo "bank_drain: $$name fails as it must"; grep -h "^unknown: $$output:" $$copy/sim.log; \
+	done
+	@copy=$(RESET_PHASE_CASE); \
+	rm -rf $$copy; \
+	mkdir -p $$copy/synth; \
+	cp -r $(RESET_SOURCE)/rtl $$copy/; \
+	patch --quiet --no-backup-if-mismatch -p3 -d $$copy < tests/cases/reset_phase_kept.patch || exit 1; \
+	sed -i "s#^$(RESET_SOURCE)/#$$copy/#" $$copy/rtl/files.f; \
+	BLOCK=xbar_top BUILD_DIR=$$copy/synth RTL_LIST=$$copy/rtl/files.f $(YOSYS) -c flow/lib/synth.tcl > $$copy/synth.log 2>&1 \
+		|| { tail -5 $$copy/synth.log; echo "bank_drain: synthesis with reset_phase_kept failed"; exit 1; }; \
+	if checks/reset_sim/run.sh --early-ready --bank-drain --out $$copy/sim $$copy/synth/1_synth.v $(TILE)/1_synth.v \
+			> $$copy/sim.log 2>&1; then \
+		echo "bank_drain: passed with reset_phase_kept, but it must fail"; exit 1; \
+	fi; \
+	grep -qE "^unknown: bank_we: unknown, first at edge A\+7," $$copy/sim.log \
+		|| { tail -5 $$copy/sim.log; echo "bank_drain: reset_phase_kept failed for another reason"; exit 1; }; \
+	echo "bank_drain: reset_phase_kept fails as it must"; grep -hE "^unknown: bank_(we|addr):" $$copy/sim.log
+
 # spare cells on the released databases of both levels
 # Each level's stages run in a folder of their own from its released final
 # database. The top's stages read the spare tile's timing views.
@@ -563,7 +648,7 @@ check-gds-layers-cases: $(ECO_TOP)/6_final.gds $(TOP_SPARE)/6_final.gds
 # does, and no other cell may hold its content more than once. Release 1.4's
 # top, streamed again the way it was, with the tile's GDS read after the
 # kit's, must fail.
-GDS_CELLS_TOP ?= build/xbar_top_clock
+GDS_CELLS_TOP ?= build/xbar_top_reset
 GDS_CELLS_CASE := $(GDS_CASES)/tile_twice
 
 .PHONY: check-gds-cells check-gds-cells-cases
@@ -844,6 +929,72 @@ $(TOP_CLOCK)/gds.hash: $(TOP_CLOCK)/6_final.def $(TILE_CLOCK)/6_final.gds FORCE
 
 $(TOP_CLOCK)/6_final.gds: $(TOP_CLOCK)/gds.hash
 	$(call stream_top_gds,xbar_top_clock,$(TOP_CLOCK),$(TOP_CLOCK_GDS))
+
+# reset repair of release 1.6.1 on the top of release 1.6
+# The patch of eco/reset is applied after those of releases 1.2 and 1.4 to
+# the copy under build/reset. Its gate-level patch is worked out against the
+# synthesis of release 1.4's RTL and made on release 1.6's final database,
+# whose tiles it keeps. The wide nets of the rebuilt tree are held apart
+# while the changed nets are routed, and release 1.6's last repair round
+# then runs on the result without a lead from flat timing.
+TOP_RESET := build/xbar_top_reset
+# The stages run when nothing else does, on twelve threads.
+TOP_RESET_OPENROAD := TILE_VIEWS=$(TILE_CLOCK) TILE_STAGE=../../xbar_tile_clock/reports/6_final \
+	nice openroad -no_init -exit -threads 12
+
+.PHONY: synth-top-reset patch-top-reset final-top-reset gds-top-reset
+
+synth-top-reset: $(TOP_RESET)/1_synth.v
+patch-top-reset: $(TOP_RESET)/5_patch.odb
+final-top-reset: $(TOP_RESET)/6_final.odb
+gds-top-reset: $(TOP_RESET)/6_final.gds
+
+$(TOP_RESET)/1_synth.hash: $(RESET_SOURCE)/rtl/files.f FORCE
+	@mkdir -p $(TOP_RESET)
+	@scripts/stage_hash.sh $@ @$(RESET_SOURCE)/rtl/files.f flow/lib/synth.tcl flow/lib/platform.tcl flow/xbar_top/setup.tcl \
+		$(TOOLS)
+
+$(TOP_RESET)/1_synth.v: $(TOP_RESET)/1_synth.hash
+	$(call run_spare_stage,xbar_top,$(TOP_RESET),RTL_LIST=$(RESET_SOURCE)/rtl/files.f $(YOSYS) -c flow/lib/synth.tcl,1_synth)
+
+$(TOP_RESET)/patch.hash: $(METAL_TOP)/1_synth.v $(TOP_RESET)/1_synth.v $(TOP_CLOCK)/6_final.v FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) scripts/eco_patch.py checks/netlist.py checks/cell_models.py $(TOOLS)
+
+$(TOP_RESET)/patch.json: $(TOP_RESET)/patch.hash
+	$(call run_spare_stage,xbar_top,$(TOP_RESET),scripts/eco_patch.py $(METAL_TOP)/1_synth.v $(TOP_RESET)/1_synth.v \
+		$(TOP_CLOCK)/6_final.v $@.tmp --prefix address_reset && mv $@.tmp $@,patch)
+
+$(TOP_RESET)/5_patch.hash: $(TOP_RESET)/patch.json $(TOP_CLOCK)/6_final.odb $(TOP_CLOCK)/6_final.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/reset_eco.tcl flow/xbar_top/functional_eco.tcl \
+		flow/lib/eco_route.tcl flow/lib/wide_nets_apart.tcl $(TOP_CLOCK_BACK_END)
+
+$(TOP_RESET)/5_patch.odb $(TOP_RESET)/5_patch.spef &: $(TOP_RESET)/5_patch.hash
+	$(call run_spare_stage,xbar_top,$(TOP_RESET),BASE_DIR=$(TOP_CLOCK) ECO_WIDE_NETS_APART=1 \
+		$(TOP_RESET_OPENROAD) flow/xbar_top/reset_eco.tcl,5_patch)
+
+$(TOP_RESET)/5_eco.hash: $(TOP_RESET)/5_patch.odb $(TOP_RESET)/5_patch.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/tree_eco.tcl flow/xbar_top/tree_repair.tcl \
+		flow/xbar_top/eco.tcl $(TREE_SCRIPTS) $(TOP_CLOCK_BACK_END)
+
+# With nothing to repair the round copies the SPEF with its old date.
+$(TOP_RESET)/5_eco.odb $(TOP_RESET)/5_eco.spef &: $(TOP_RESET)/5_eco.hash
+	$(call run_spare_stage,xbar_top,$(TOP_RESET),ECO_FROM=5_patch ECO_TO=5_eco ECO_HOLD_WIDE_NETS=0 \
+		$(TOP_RESET_OPENROAD) flow/xbar_top/tree_eco.tcl,5_eco)
+	@touch $(TOP_RESET)/5_eco.odb $(TOP_RESET)/5_eco.spef
+
+$(TOP_RESET)/6_final.hash: $(TOP_RESET)/5_eco.odb FORCE
+	@scripts/stage_hash.sh $@ $< flow/xbar_top/final.tcl $(TOP_CLOCK_BACK_END)
+
+$(TOP_RESET)/6_final.odb $(TOP_RESET)/6_final.def $(TOP_RESET)/6_final.v $(TOP_RESET)/6_final.spef \
+		$(TOP_RESET)/6_final.sdc &: $(TOP_RESET)/6_final.hash
+	$(call run_spare_stage,xbar_top,$(TOP_RESET),$(TOP_RESET_OPENROAD) flow/xbar_top/final.tcl,6_final)
+
+$(TOP_RESET)/gds.hash: $(TOP_RESET)/6_final.def $(TILE_CLOCK)/6_final.gds FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(TOP_LEFS) $(TILE_GDS) $(ASAP7)/KLayout/asap7.lyt \
+		scripts/gds_tile.py $(TOOLS) "=$(shell klayout -v)"
+
+$(TOP_RESET)/6_final.gds: $(TOP_RESET)/gds.hash
+	$(call stream_top_gds,xbar_top_reset,$(TOP_RESET),$(TOP_CLOCK_GDS))
 
 # power split of a sign-off run by unit and cell class, for the record
 # The case cuts one line of the tile's per-instance power short, and the
@@ -1273,11 +1424,12 @@ test: ci
 
 ci: ci-function ci-flow ci-early
 
-ci-function: eco-source metal-source
+ci-function: eco-source metal-source reset-source
 	signoff run signoff/xbar_tile.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_function
 	signoff run signoff/xbar_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
 	signoff run signoff/xbar_top_eco.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_eco_function
 	signoff run signoff/xbar_top_metal.toml --only $(SIGNOFF_CI_METAL_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_metal_function
+	signoff run signoff/xbar_top_reset.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_reset_function
 	signoff validate signoff/xbar_tile_spare.toml
 	signoff validate signoff/xbar_top_spare.toml
 	signoff validate signoff/xbar_top_metal.toml
@@ -1285,6 +1437,7 @@ ci-function: eco-source metal-source
 	signoff validate signoff/xbar_top_power.toml
 	signoff validate signoff/xbar_tile_clock.toml
 	signoff validate signoff/xbar_top_clock.toml
+	signoff validate signoff/xbar_top_reset.toml
 	signoff run signoff/xbar_tile_1200.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci_tile_1200_function
 	signoff run signoff/xbar_top_1200.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_1200_function
 	@for pair in xbar_tile:xbar_tile_1200 xbar_top_metal:xbar_top_1200; do \
@@ -1307,7 +1460,7 @@ ci-early: ci-flow synth-top synth-top-1200
 # Sign-off's rebuilt check compares the committed copies with fresh ones, so
 # commit-digests copies them unchanged.
 DIGEST_LEVELS := xbar_tile xbar_top xbar_top_eco xbar_tile_spare xbar_top_spare xbar_top_metal xbar_tile_power \
-	xbar_top_power xbar_tile_clock xbar_top_clock
+	xbar_top_power xbar_tile_clock xbar_top_clock xbar_top_reset
 DIGESTS := $(foreach level,$(DIGEST_LEVELS),build/digests/$(level).sha256)
 
 .PHONY: digests commit-digests
@@ -1322,10 +1475,11 @@ commit-digests: $(DIGESTS)
 	cp $(DIGESTS) release/digests/
 
 # the project's own checks on the final netlists, run after sign-off
-# The released levels are those of the clock trees of release 1.6.
+# The released levels are the tile of release 1.6 and the top of release
+# 1.6.1.
 FINAL_TILE := $(TILE_CLOCK)
-FINAL_TOP := $(TOP_CLOCK)
-FINAL_TOP_SIGNOFF := build/signoff/xbar_top-clock
+FINAL_TOP := $(TOP_RESET)
+FINAL_TOP_SIGNOFF := build/signoff/xbar_top-reset
 FINAL_TILE_SIGNOFF := build/signoff/xbar_tile-clock
 FINAL_TILE_NETLIST := $(FINAL_TILE)/6_final.v
 FINAL_TOP_NETLIST := $(FINAL_TOP)/6_final.v
@@ -1336,10 +1490,11 @@ check-reset-rtl:
 	checks/reset_sim/run.sh
 
 # The released top keeps the rule of release 1.4, which holds cfg_in_ready
-# low in the cycle before reset acts. The spare top of release 1.3.1 must
-# fail that rule.
+# low in the cycle before reset acts, and takes that of release 1.6.1, which
+# leaves the bank outputs unknown after power-up until A + 7. The spare top
+# of release 1.3.1 must fail the first rule.
 check-reset:
-	checks/reset_sim/run.sh --early-ready $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
+	checks/reset_sim/run.sh --early-ready --bank-drain $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
 
 check-reset-cases: $(TOP_SPARE)/6_final.v $(FINAL_TILE_NETLIST)
 	@if checks/reset_sim/run.sh --early-ready $^ > build/checks/reset_early_case.log 2>&1; then \
@@ -1456,6 +1611,15 @@ signoff/xbar_top_eco.removed.toml: $(ECO_TOP)/5_patch.odb
 		echo 'reason = "cells of the old counter cones that drive nothing once the patch has rewired the counters"'; \
 	} > $@
 
+signoff/xbar_top_reset.removed.toml: $(TOP_RESET)/5_patch.odb
+	@{ echo "# written by make from the patch stage's report"; \
+		echo "[frozen]"; \
+		echo "except = ["; \
+		awk '/^removed /{ printf "  \"%s\",\n", $$2 }' $(TOP_RESET)/reports/5_patch.eco.txt; \
+		echo "]"; \
+		echo 'reason = "cells of the old cones of the first stage and output register of the address diagonal, which drive nothing once the patch has rewired those registers"'; \
+	} > $@
+
 # the cells that the power recovery takes out, which the frozen check lets go
 define removed_cells
 	@{ echo "# written by make from the power stage's report"; \
@@ -1517,13 +1681,20 @@ own-checks: check-reset check-scan check-slvt check-flat-timing check-ir-placeme
 # from synthesis to their spare stages and GDS, sign-off of the tile and
 # then the top, whose frozen check reads the final databases of release 1.6,
 # then the own checks on them. Each level's figures go into runs/signoff.csv.
-.PHONY: signoff signoff-1062 signoff-1200 build-1062 build-1200
+.PHONY: signoff signoff-grade-1200 signoff-1062 signoff-1200 build-1062 build-1200
 
+# The 1.2 GHz grade is not closed, so its chain runs on its own
+# (signoff-grade-1200) and not in the release's.
 signoff:
-	$(MAKE) --no-print-directory eco-source metal-source
-	$(MAKE) --no-print-directory build-1062 build-1200
+	$(MAKE) --no-print-directory eco-source metal-source reset-source
+	$(MAKE) --no-print-directory build-1062
 	$(MAKE) --no-print-directory digests
-	$(MAKE) --no-print-directory signoff-1062 signoff-1200
+	$(MAKE) --no-print-directory signoff-1062
+
+signoff-grade-1200:
+	$(MAKE) --no-print-directory eco-source metal-source
+	$(MAKE) --no-print-directory build-1200
+	$(MAKE) --no-print-directory signoff-1200
 
 build-1062:
 	$(MAKE) --no-print-directory final-tile views-tile gds-tile final-top gds-top signoff/xbar_top.bumps.toml \
@@ -1533,7 +1704,8 @@ build-1062:
 	$(MAKE) --no-print-directory final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power \
 		signoff/xbar_tile_power.removed.toml signoff/xbar_top_power.removed.toml
 	$(MAKE) --no-print-directory final-tile-clock views-tile-clock gds-tile-clock final-top-clock gds-top-clock \
-		signoff/xbar_tile_clock.removed.toml signoff/xbar_top_clock.removed.toml check-gds-cells
+		signoff/xbar_tile_clock.removed.toml signoff/xbar_top_clock.removed.toml
+	$(MAKE) --no-print-directory final-top-reset gds-top-reset signoff/xbar_top_reset.removed.toml check-gds-cells
 
 build-1200:
 	$(MAKE) --no-print-directory final-tile-1200-spare views-tile-1200-spare gds-tile-1200-spare
@@ -1542,6 +1714,7 @@ build-1200:
 signoff-1062:
 	signoff run signoff/xbar_tile_clock.toml -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/xbar_top_clock.toml -j $(SIGNOFF_JOBS) --record
+	signoff run signoff/xbar_top_reset.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) --no-print-directory -k own-checks
 
 signoff-1200:
@@ -1559,6 +1732,8 @@ pictures: $(FINAL_TILE)/6_final.def $(FINAL_TOP)/6_final.def
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt doc/images/xbar_top.png 1800
 	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt doc/images/xbar_top_eco.png \
 		counter_clear_ 360
+	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt doc/images/xbar_top_reset.png \
+		address_reset_ 900
 	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TILE)/6_final.def $(FINAL_TILE)/picture_lefs.txt \
 		doc/images/xbar_tile_spares.png spare_ 900
 	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt \

@@ -252,11 +252,23 @@ set changed [release_changed_nets $before]
 puts "nets routed again [dict size $changed]"
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_patch.congestion.rpt -verbose
 puts "nets with their own guides [restore_unchanged_guides $guides $changed]"
-set held [hold_wide_nets $changed]
-puts "wide nets held as special wiring [expr {[llength $held] / 2}]"
+# ECO_WIDE_NETS_APART=1 lends the wide nets' wires to special nets without pins,
+# for a base whose rebuilt tree stops the router when its own nets are held.
+set wide_nets_apart [expr {[info exists ::env(ECO_WIDE_NETS_APART)] && $::env(ECO_WIDE_NETS_APART)}]
+if {$wide_nets_apart} {
+  source flow/lib/wide_nets_apart.tcl
+  set held [hold_wide_nets_apart $changed]
+} else {
+  set held [hold_wide_nets $changed]
+  puts "wide nets held as special wiring [expr {[llength $held] / 2}]"
+}
 set drc_report $build_dir/reports/5_patch.drc.rpt
 detailed_route_changed $drc_report
-release_wide_nets $held $guides
+if {$wide_nets_apart} {
+  release_wide_nets_apart $held $guides
+} else {
+  release_wide_nets $held $guides
+}
 
 fill_and_connect $filler_cells
 check_antennas -report_file $build_dir/reports/5_patch.antenna.txt

@@ -1,0 +1,170 @@
+# functional patch of release 1.6.1 on the final database of release 1.6
+# Nets destroyed while the incremental global router follows the edits
+# stopped it with a segmentation fault in updateDirtyRoutes once the sweep
+# removed 1,669 cells (run reset-trial-1). The nets that the sweep empties
+# are therefore destroyed only after that router has finished, and they are
+# not counted as routed again.
+set empty_nets {}
+rename odb::dbNet_destroy destroy_net_now
+proc odb::dbNet_destroy {net} {
+  lappend ::empty_nets [$net getName]
+}
+
+rename global_route global_route_now
+proc global_route {args} {
+  uplevel 1 [list global_route_now {*}$args]
+  if {"-end_incremental" ni $args} {
+    return
+  }
+  rename odb::dbNet_destroy {}
+  rename destroy_net_now odb::dbNet_destroy
+  set block [ord::get_db_block]
+  set destroyed 0
+  foreach name [lsort -unique $::empty_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getITermCount] || [$net getBTermCount]} continue
+    odb::dbNet_destroy $net
+    dict unset ::changed $name
+    incr destroyed
+  }
+  puts "empty nets destroyed after global routing $destroyed, nets routed again [dict size $::changed]"
+  release_scan_enables
+}
+
+# scan enables beside the new cells routed again
+# In runs reset-trial-2 and reset-trial-4 the detailed router stopped in its
+# third iteration with DRT-1231 on the scan enable pins of flops beside new
+# cells, each time on a net that kept its old wire, and a pin whose net had
+# lost its wire in the restart was reached. The scan enable nets of the
+# flops within 2 um of a new cell therefore lose their wires before the
+# router starts, and keep their guides (run reset-trial-5).
+proc release_scan_enables {} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 2.0]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![string match "address_reset_*" [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set released 0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+    set box [$inst getBBox]
+    foreach near $boxes {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        odb::dbWire_destroy [$net getWire]
+        restore_net_guides $net [dict get $::guides [$net getName]]
+        dict set ::changed [$net getName] 1
+        incr released
+        break
+      }
+    }
+  }
+  puts "scan enable nets beside new cells routed again $released, nets routed again [dict size $::changed]"
+}
+
+# new cells one site clear of their neighbours
+# In run reset-trial-2 the router stopped twice with DRT-1231 on the scan
+# enable pin of a flop that a new cell abutted, and each restart began its
+# iterations again. The new cells are legalized with a site of padding on
+# each side, which alone did not prevent it (run reset-trial-4).
+rename detailed_placement detailed_placement_now
+proc detailed_placement {args} {
+  set new_cells [get_cells address_reset_*]
+  set_placement_padding -instances $new_cells -left 1 -right 1
+  uplevel 1 [list detailed_placement_now {*}$args]
+  set_placement_padding -instances $new_cells -left 0 -right 0
+}
+
+# joins off nets that must not change
+# The equal nets that the patch offers for a join include the spine's
+# repeater chains, whose nets are dont_touch (run reset-trial-3 stopped
+# with ODB-0373 on spine_ctl_phase_0_head_net). A join takes only nets that
+# may gain a load.
+package require json
+rename json::json2dict json::json2dict_now
+proc json::json2dict {text} {
+  set patch [json::json2dict_now $text]
+  set cells {}
+  foreach cell [dict get $patch cells] {
+    dict for {pin source} [dict get $cell pins] {
+      dict set cell pins $pin [free_candidates $source]
+    }
+    lappend cells $cell
+  }
+  dict set patch cells $cells
+  set registers {}
+  foreach register [dict get $patch changed_registers] {
+    dict set register source [free_candidates [dict get $register source]]
+    lappend registers $register
+  }
+  dict set patch changed_registers $registers
+  return $patch
+}
+
+proc free_candidates {source} {
+  if {![dict exists $source candidates]} {
+    return $source
+  }
+  set block [ord::get_db_block]
+  set kept {}
+  foreach candidate [dict get $source candidates] {
+    set name [string map [list "\[" "\\\[" "\]" "\\\]"] [dict get $candidate instance]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no instance [dict get $candidate instance]"
+    }
+    set net [[$inst findITerm [dict get $candidate pin]] getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      lappend kept $candidate
+    }
+  }
+  if {![llength $kept]} {
+    error "every net offered for a join near [dict get $source near] is dont_touch"
+  }
+  dict set source candidates $kept
+  return $source
+}
+
+# remaining violations routed again
+# Run reset-trial-5 ended its detailed routing with four violations on M2
+# (end of line and its keep-out) that its last iterations left as they
+# were. The signal nets named by each remaining violation then lose their
+# wires and the router runs again, at most three more times.
+rename detailed_route detailed_route_now
+proc detailed_route {args} {
+  set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+  set block [ord::get_db_block]
+  for {set pass 1} {1} {incr pass} {
+    uplevel 1 [list detailed_route_now {*}$args]
+    set names {}
+    if {[file exists $report]} {
+      foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [exec cat $report]] {
+        foreach source $sources {
+          if {[regexp {^net:(.*)$} $source -> name]} {
+            dict set names $name 1
+          }
+        }
+      }
+    }
+    set released 0
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getNonDefaultRule] ne "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+    if {!$released || $pass == 4} {
+      return
+    }
+    puts "pass $pass: wires of $released nets of the remaining violations destroyed"
+  }
+}
+
+source flow/xbar_top/functional_eco.tcl

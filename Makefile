@@ -648,7 +648,7 @@ check-gds-layers-cases: $(ECO_TOP)/6_final.gds $(TOP_SPARE)/6_final.gds
 # does, and no other cell may hold its content more than once. Release 1.4's
 # top, streamed again the way it was, with the tile's GDS read after the
 # kit's, must fail.
-GDS_CELLS_TOP ?= build/xbar_top_reset
+GDS_CELLS_TOP ?= build/xbar_top_clock
 GDS_CELLS_CASE := $(GDS_CASES)/tile_twice
 
 .PHONY: check-gds-cells check-gds-cells-cases
@@ -1460,14 +1460,15 @@ ci-early: ci-flow synth-top synth-top-1200
 # Sign-off's rebuilt check compares the committed copies with fresh ones, so
 # commit-digests copies them unchanged.
 DIGEST_LEVELS := xbar_tile xbar_top xbar_top_eco xbar_tile_spare xbar_top_spare xbar_top_metal xbar_tile_power \
-	xbar_top_power xbar_tile_clock xbar_top_clock xbar_top_reset
+	xbar_top_power xbar_tile_clock xbar_top_clock
 DIGESTS := $(foreach level,$(DIGEST_LEVELS),build/digests/$(level).sha256)
+RESET_DIGEST := build/digests/xbar_top_reset.sha256
 
 .PHONY: digests commit-digests
 
 digests: $(DIGESTS)
 
-$(DIGESTS): build/digests/%.sha256: build/%/6_final.v build/%/6_final.def scripts/level_digest.sh
+$(DIGESTS) $(RESET_DIGEST): build/digests/%.sha256: build/%/6_final.v build/%/6_final.def scripts/level_digest.sh
 	scripts/level_digest.sh build/$* $@
 
 commit-digests: $(DIGESTS)
@@ -1475,11 +1476,12 @@ commit-digests: $(DIGESTS)
 	cp $(DIGESTS) release/digests/
 
 # the project's own checks on the final netlists, run after sign-off
-# The released levels are the tile of release 1.6 and the top of release
-# 1.6.1.
+# The released levels are those of the clock trees of release 1.6. The top
+# of release 1.6.1 takes their place once its layout is signed off
+# (signoff-reset).
 FINAL_TILE := $(TILE_CLOCK)
-FINAL_TOP := $(TOP_RESET)
-FINAL_TOP_SIGNOFF := build/signoff/xbar_top-reset
+FINAL_TOP ?= $(TOP_CLOCK)
+FINAL_TOP_SIGNOFF ?= build/signoff/xbar_top-clock
 FINAL_TILE_SIGNOFF := build/signoff/xbar_tile-clock
 FINAL_TILE_NETLIST := $(FINAL_TILE)/6_final.v
 FINAL_TOP_NETLIST := $(FINAL_TOP)/6_final.v
@@ -1490,11 +1492,14 @@ check-reset-rtl:
 	checks/reset_sim/run.sh
 
 # The released top keeps the rule of release 1.4, which holds cfg_in_ready
-# low in the cycle before reset acts, and takes that of release 1.6.1, which
-# leaves the bank outputs unknown after power-up until A + 7. The spare top
-# of release 1.3.1 must fail the first rule.
+# low in the cycle before reset acts, and the top of release 1.6.1 takes
+# that of its own as well (RESET_RULES), which leaves the bank outputs
+# unknown after power-up until A + 7. The spare top of release 1.3.1 must
+# fail the first rule.
+RESET_RULES ?= --early-ready
+
 check-reset:
-	checks/reset_sim/run.sh --early-ready --bank-drain $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
+	checks/reset_sim/run.sh $(RESET_RULES) $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
 
 check-reset-cases: $(TOP_SPARE)/6_final.v $(FINAL_TILE_NETLIST)
 	@if checks/reset_sim/run.sh --early-ready $^ > build/checks/reset_early_case.log 2>&1; then \
@@ -1681,12 +1686,12 @@ own-checks: check-reset check-scan check-slvt check-flat-timing check-ir-placeme
 # from synthesis to their spare stages and GDS, sign-off of the tile and
 # then the top, whose frozen check reads the final databases of release 1.6,
 # then the own checks on them. Each level's figures go into runs/signoff.csv.
-.PHONY: signoff signoff-grade-1200 signoff-1062 signoff-1200 build-1062 build-1200
+.PHONY: signoff signoff-reset signoff-grade-1200 signoff-1062 signoff-1200 build-1062 build-1200
 
 # The 1.2 GHz grade is not closed, so its chain runs on its own
 # (signoff-grade-1200) and not in the release's.
 signoff:
-	$(MAKE) --no-print-directory eco-source metal-source reset-source
+	$(MAKE) --no-print-directory eco-source metal-source
 	$(MAKE) --no-print-directory build-1062
 	$(MAKE) --no-print-directory digests
 	$(MAKE) --no-print-directory signoff-1062
@@ -1704,8 +1709,7 @@ build-1062:
 	$(MAKE) --no-print-directory final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power \
 		signoff/xbar_tile_power.removed.toml signoff/xbar_top_power.removed.toml
 	$(MAKE) --no-print-directory final-tile-clock views-tile-clock gds-tile-clock final-top-clock gds-top-clock \
-		signoff/xbar_tile_clock.removed.toml signoff/xbar_top_clock.removed.toml
-	$(MAKE) --no-print-directory final-top-reset gds-top-reset signoff/xbar_top_reset.removed.toml check-gds-cells
+		signoff/xbar_tile_clock.removed.toml signoff/xbar_top_clock.removed.toml check-gds-cells
 
 build-1200:
 	$(MAKE) --no-print-directory final-tile-1200-spare views-tile-1200-spare gds-tile-1200-spare
@@ -1714,8 +1718,21 @@ build-1200:
 signoff-1062:
 	signoff run signoff/xbar_tile_clock.toml -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/xbar_top_clock.toml -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/xbar_top_reset.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) --no-print-directory -k own-checks
+
+# the top of release 1.6.1 on the chain of release 1.6, with its GDS cell
+# check, digest, sign-off and the own checks on it with the tiles
+RESET_FINAL := FINAL_TOP=$(TOP_RESET) FINAL_TOP_SIGNOFF=build/signoff/xbar_top-reset GDS_CELLS_TOP=$(TOP_RESET) \
+	RESET_RULES="--early-ready --bank-drain"
+
+signoff-reset:
+	$(MAKE) --no-print-directory eco-source metal-source reset-source
+	$(MAKE) --no-print-directory build-1062
+	$(MAKE) --no-print-directory final-top-reset gds-top-reset signoff/xbar_top_reset.removed.toml
+	$(MAKE) --no-print-directory $(RESET_FINAL) check-gds-cells
+	$(MAKE) --no-print-directory digests $(RESET_DIGEST)
+	signoff run signoff/xbar_top_reset.toml -j $(SIGNOFF_JOBS) --record
+	$(MAKE) --no-print-directory -k $(RESET_FINAL) own-checks
 
 signoff-1200:
 	signoff run signoff/xbar_tile_1200.toml -j $(SIGNOFF_JOBS) --record
@@ -1732,8 +1749,6 @@ pictures: $(FINAL_TILE)/6_final.def $(FINAL_TOP)/6_final.def
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt doc/images/xbar_top.png 1800
 	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt doc/images/xbar_top_eco.png \
 		counter_clear_ 360
-	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt doc/images/xbar_top_reset.png \
-		address_reset_ 900
 	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TILE)/6_final.def $(FINAL_TILE)/picture_lefs.txt \
 		doc/images/xbar_tile_spares.png spare_ 900
 	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL_TOP)/6_final.def $(FINAL_TOP)/picture_lefs.txt \

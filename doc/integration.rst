@@ -6,9 +6,9 @@ These notes are for the chip team that places the eight copies of ``xbar_top`` i
 1.2 GHz grade
 -------------
 
-The 1.2 GHz grade (release 1.7, levels ``xbar_tile_1200`` and ``xbar_top_1200``) is the same block at a period of 833 ps. It keeps the function, the identification register (0x581B, revision 1), every port and pin, the pin order, the outline and the supply grid of release 1.6, and hands off views under the same module names, so the chip places either grade in the same floorplan. Its top-level port budgets are those of release 1.6, and its clock reference is held to 450 ps at SS within 5 ps and to release 1.6's FF figure within 5 ps.
+The 1.2 GHz grade (release 1.7, levels ``xbar_tile_1200`` and ``xbar_top_1200``) is the same block at a period of 833 ps. It keeps the function of release 1.6, the identification register (0x581B, revision 1), every port and pin, the pin order, the outline and the supply grid of release 1.6, and hands off views under the same module names, so the chip places either grade in the same floorplan. Its top-level port budgets are those of release 1.6, and its clock reference is held to 450 ps at SS within 5 ps and to release 1.6's FF figure within 5 ps.
 
-The grade is not signed off yet. Its tile gives SIGNOFF PASS (run tile-1200-7), and its top has been routed but misses setup and hold in its configuration unit (run top-1200-6). Where no sign-off run has made a figure, the table gives the flow's own or says that it was not run.
+The grade is not signed off, and its work is paused. It is built from the RTL of release 1.4, so it keeps the reset behaviour of releases 1.1 to 1.6, in which a reset in traffic loses the last bank writes of cells already reported done, until it takes the sources of release 1.6.1. Its tile gives SIGNOFF PASS (run tile-1200-7), and its top has been routed but misses setup and hold in its configuration unit (run top-1200-6). Where no sign-off run has made a figure, the table gives the flow's own or says that it was not run.
 
 .. list-table:: The two grades side by side
    :header-rows: 1

@@ -1128,3 +1128,80 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (detailed routing)
      - -
      - :doc:`grade_1200`
+   * - reset-trial-1
+     - uncommitted scripts, before ec03d4a
+     - top, trial on release 1.1's final top
+     - patch stage: 1,497 cells added for 928 registers, 1,669 removed, stopped with signal 11 in the incremental global router
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`reset_repair`
+   * - reset-trial-2
+     - uncommitted scripts, before ec03d4a
+     - top, trial on release 1.1's final top
+     - patch stage, detailed routing from 13,543 to 2,598 violations, then DRT-1231 restarts on scan enable pins; stopped by hand
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`reset_repair`
+   * - reset-trial-3
+     - uncommitted scripts, before ec03d4a
+     - top, trial on release 1.1's final top
+     - patch stage with the phase reset (1,514 cells for 933 registers), stopped with ODB-0373 on a join to a dont_touch spine net
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`reset_repair`
+   * - reset-trial-4
+     - uncommitted scripts, before ec03d4a
+     - top, trial on release 1.1's final top
+     - patch stage with a site of padding and free joins, DRT-1231 again on two scan enable pins; stopped by hand
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`reset_repair`
+   * - reset-trial-5
+     - uncommitted scripts, before ec03d4a
+     - top, trial on release 1.1's final top
+     - patch stage with 163 scan enable nets routed again, detailed routing from 14,781 to 4 violations on M2, held there for 19 iterations; stopped by hand
+     - -
+     - -
+     - -
+     - 0
+     - 4 (router)
+     - -
+     - :doc:`reset_repair`
+   * - top-reset-1
+     - ec03d4a
+     - top, on release 1.6's final top
+     - patch stage (1,514 cells added, 1,669 removed, 3,703 nets routed again), DRT-1231 on the scan input of a rotator flop in the third iteration, and after the restart 1,627 violations that no iteration changed; stopped by hand
+     - -
+     - -
+     - -
+     - 0
+     - 1,627 (router)
+     - -
+     - :doc:`reset_repair`
+   * - top-reset-2
+     - uncommitted, ec03d4a with the scan inputs beside new cells routed again
+     - top, on release 1.6's final top
+     - patch stage with 179 scan enable and 1,954 scan input nets routed again (5,657 nets), DRT-1231 again on the same scan input pin in the third iteration; stopped by hand in the restart
+     - -
+     - -
+     - -
+     - 0
+     - 3,500 (router, restart)
+     - -
+     - :doc:`reset_repair`

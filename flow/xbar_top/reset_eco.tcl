@@ -28,17 +28,20 @@ proc global_route {args} {
     incr destroyed
   }
   puts "empty nets destroyed after global routing $destroyed, nets routed again [dict size $::changed]"
-  release_scan_enables
+  release_scan_nets
 }
 
-# scan enables beside the new cells routed again
+# scan nets beside the new cells routed again
 # In runs reset-trial-2 and reset-trial-4 the detailed router stopped in its
 # third iteration with DRT-1231 on the scan enable pins of flops beside new
 # cells, each time on a net that kept its old wire, and a pin whose net had
 # lost its wire in the restart was reached. The scan enable nets of the
 # flops within 2 um of a new cell therefore lose their wires before the
-# router starts, and keep their guides (run reset-trial-5).
-proc release_scan_enables {} {
+# router starts, and keep their guides (run reset-trial-5). Run top-reset-1
+# stopped the same way on the scan input of a rotator flop, and its restart
+# left 1,627 violations that no further iteration changed, so the scan
+# inputs of those flops are routed again as well (run top-reset-2).
+proc release_scan_nets {} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu 2.0]
   set boxes {}
@@ -48,36 +51,44 @@ proc release_scan_enables {} {
     lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
       [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
   }
-  set released 0
+  set released {}
   foreach inst [$block getInsts] {
-    set iterm [$inst findITerm SE]
-    if {$iterm eq "NULL" || ![[$inst getMaster] isSequential]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+    if {![[$inst getMaster] isSequential]} continue
     set box [$inst getBBox]
-    foreach near $boxes {
-      lassign $near x0 y0 x1 y1
+    set near 0
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
       if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-        odb::dbWire_destroy [$net getWire]
-        restore_net_guides $net [dict get $::guides [$net getName]]
-        dict set ::changed [$net getName] 1
-        incr released
+        set near 1
         break
       }
     }
+    if {!$near} continue
+    foreach pin {SE SI} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [$net getNonDefaultRule] ne "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      restore_net_guides $net [dict get $::guides [$net getName]]
+      dict set ::changed [$net getName] 1
+      dict set released $pin [expr {[dict exists $released $pin] ? [dict get $released $pin] + 1 : 1}]
+    }
   }
-  puts "scan enable nets beside new cells routed again $released, nets routed again [dict size $::changed]"
+  puts "scan nets beside new cells routed again: $released, nets routed again [dict size $::changed]"
 }
 
 # new cells one site clear of their neighbours
 # In run reset-trial-2 the router stopped twice with DRT-1231 on the scan
 # enable pin of a flop that a new cell abutted, and each restart began its
-# iterations again. The new cells are legalized with a site of padding on
-# each side, which alone did not prevent it (run reset-trial-4).
+# iterations again. The new cells are legalized with padding on each side,
+# which at one site alone did not prevent it (run reset-trial-4), and which
+# is two sites since run top-reset-2 stopped on the scan input pin of a
+# rotator flop beside a new cell.
 rename detailed_placement detailed_placement_now
 proc detailed_placement {args} {
   set new_cells [get_cells address_reset_*]
-  set_placement_padding -instances $new_cells -left 1 -right 1
+  set_placement_padding -instances $new_cells -left 2 -right 2
   uplevel 1 [list detailed_placement_now {*}$args]
   set_placement_padding -instances $new_cells -left 0 -right 0
 }

@@ -1,0 +1,66 @@
+Reset repair of release 1.6.1
+=============================
+
+Release 1.6.1 mends a loss of bank writes when reset acts in traffic. In releases 1.1 to 1.6 the output register of the address diagonal's rotator is cleared by reset at edge A + 4, so the writes of reads issued in cycles A to A + 2 reach their banks with ``bank_we`` low and a zero address, while the tiles still deliver their data. A cell whose ``done_valid`` came in cycle A + 1, A + 2 or A + 3 was reported good with its last 1, 2 or 3 words missing from the buffer. The reference model did the same, so the bench passed. The change is made as an ECO on the final database of release 1.6's top, and the tile of release 1.6 is kept unchanged.
+
+The change
+----------
+
+``eco/reset/rtl.patch`` changes ``xbar_address_diagonal`` only. The rotator's clear is tied low, and the first stage loads zero addresses while reset is applied, as its enables already did, so the writes of reads issued before cycle A + 3 leave the pins in cycles A + 4 to A + 6 and the pins are zero from A + 7. The first stage's phase register is cleared as well. Without that, the four-state reset simulation of the synthesized netlist left ``bank_we`` and ``bank_addr`` unknown at A + 7 after power-up, because the unreset phase loaded the unknown phase of cycle A + 3 and the rotator's OR-AND multiplexer cells passed an unknown select through zero data (design review, finding S1). No register is added or removed.
+
+The model and bench of release 1.4 stay locked, and ``eco/reset`` patches copies of them. The new run ``reset_done`` takes the place of ``random`` with seed 3, because the bench holds twelve runs. Before and after the mend, with the model and bench of release 1.6.1 (``make reset-bench``, about 70 s each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``reset_done``
+     - other runs
+   * - release 1.4
+     - ``cycle 292: bank 1 we 0 addr 0000, model we 1 addr 078d`` (cell done at A + 1, word 31 due at A + 4)
+     - ``config`` and ``reset`` seeds 1 to 3 fail the same way, seven pass
+   * - release 1.6.1
+     - pass
+     - all pass
+
+Every one of the nine planted faults fails the bench (``make reset-faults``), and three faults fail the reset simulation with the rule of release 1.6.1 (``make check-reset-bank-cases``). Sign-off's function checks of ``xbar_top-reset`` (runs dev_reset_function2 and dev_reset_faults2) passed lock, design, bench, coverage (100% of lines and branches) and mutants (29 of 30, the survivor being the known refused-cell group reset).
+
+The gate-level patch
+--------------------
+
+``scripts/eco_patch.py`` compares the synthesis of release 1.4's RTL with that of the repaired RTL and proves every join against the routed netlist of release 1.6:
+
+.. code-block:: text
+
+   round 1: new cells 1514, joined nets 2013, candidates 4145, unproven 0
+   changed registers 933, new cells 1514, joined nets 2013
+   new cells by master: AND2x2 5, AND3x1 42, AO21x1 480, INVx1 57, NAND2x1 44, NOR2x1 406, OA211x2 30, OA21x2 450
+
+The 933 registers are the rotator's 480 output bits (15 bits for each of 32 banks), the first stage's 448 address bits and its 5 phase bits. The synthesis of release 1.1 merged the clear into the last multiplexer level of each output bit (an OA21 whose third input is the buffered reset), so no net of the routed netlist carries the unclear multiplexer output, and each bit takes new cells, mostly an AO21 and an OA21. The old cones, 1,669 cells, drive nothing once the registers are rewired and are removed.
+
+Trials on release 1.1's top
+---------------------------
+
+While the chain of releases was rebuilt, the stage was tried on the final database of release 1.1's top (build folder ``xbar_top_reset_trial``), whose address diagonal is the same. The stage is the patch stage of release 1.2 (``flow/xbar_top/functional_eco.tcl``) run by ``flow/xbar_top/reset_eco.tcl``, which adds a guard for each fault that a trial found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Found
+     - Guard
+   * - reset-trial-1
+     - the incremental global router stopped with signal 11 in ``GlobalRouter::updateDirtyRoutes`` at ``global_route -end_incremental``, after the sweep had removed 1,669 cells and destroyed their empty nets
+     - empty nets are destroyed only after that router has finished
+   * - reset-trial-2
+     - detailed routing went from 13,543 to 2,598 violations and then stopped in its third iteration with DRT-1231 on the scan enable pin of a flop beside a new cell, twice, each restart beginning again at iteration 0; stopped by hand
+     - new cells are legalized with a site of padding on each side
+   * - reset-trial-3
+     - ODB-0373: a join offered the head net of the spine's ``ctl_phase`` chain, which is dont_touch
+     - joins take only nets that may gain a load
+   * - reset-trial-4
+     - DRT-1231 again in the third iteration, on two scan enable pins
+     - the scan enable nets of the flops within 2 um of a new cell lose their wires and are routed again with their guides (163 nets)
+   * - reset-trial-5
+     - routing converged from 14,781 violations to 4 on M2 (one end of line, three end-of-line keep-outs) and stayed there for 19 iterations; stopped by hand
+     - the signal nets of the violations left at the end lose their wires and the router runs again, at most three more times

@@ -51,7 +51,7 @@ Release 1.6 meets the power aim of 121.8 mW, which release 1.5 missed at 127.4 m
 
 ### 1.2 GHz grade (release 1.7)
 
-Release 1.7 builds the block at 833 ps as the levels `xbar_tile_1200` and `xbar_top_1200`. It is in progress and not signed off. The plan is in the specification, section 1.2 GHz speed grade, its review in the design review (findings G1 to G12), and the runs in the record [1.2 GHz speed grade](runs/grade_1200.rst).
+Release 1.7 builds the block at 833 ps as the levels `xbar_tile_1200` and `xbar_top_1200`. Its work is paused and it is not signed off. It is built from the RTL of release 1.4, so it still has the reset defect that release 1.6.1 mends, and it takes the repaired sources when its work resumes. `make signoff` no longer builds it, and `make signoff-grade-1200` builds and signs off the grade alone. The plan is in the specification, section 1.2 GHz speed grade, its review in the design review (findings G1 to G12), and the runs in the record [1.2 GHz speed grade](runs/grade_1200.rst).
 
 The grade's tile gives **SIGNOFF PASS** (run tile-1200-7): setup +14.8 ps at 833 ps, hold +7.9 ps, 13.918 mW against its goal of 14.2 mW, and a static drop of 0.656%. The grade's top has been routed with no violation (run top-1200-6). The control bus reaches tile 0 with over 150 ps to spare, and the clock reference is 452.2 ps at SS. These items are open:
 
@@ -70,13 +70,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks at both levels and on the patched copy of release 1.2 (`xbar_top-eco`), the lock, design and bench checks on that of release 1.4 (`xbar_top-metal`), and validates the configurations of releases 1.3.1 to 1.6. It takes the tile through placement, holds it to the floorplan and scan targets, and runs sign-off's early check on the placed tile and the synthesized top. For the 1.2 GHz grade it runs the lock and design checks, takes the tile through placement with the floorplan check, and runs the early check on the placed tile and the synthesized top. `scripts/grade_sources.py` reports whether the grade's RTL, bench and model equal those of release 1.4. If they do, the grade's bench is that of `xbar_top-metal` and `xbar_tile` and is not run again, and where they differ CI runs it. `make check-grade-sources-cases` shows the script telling a differing source apart.
+It runs sign-off's lock, design, bench, coverage and mutant checks at both levels and on the patched copies of release 1.2 (`xbar_top-eco`) and release 1.6.1 (`xbar_top-reset`), the lock, design and bench checks on that of release 1.4 (`xbar_top-metal`), and validates the configurations of releases 1.3.1 to 1.6.1. It takes the tile through placement, holds it to the floorplan and scan targets, and runs sign-off's early check on the placed tile and the synthesized top. For the 1.2 GHz grade it runs the lock and design checks, takes the tile through placement with the floorplan check, and runs the early check on the placed tile and the synthesized top. `scripts/grade_sources.py` reports whether the grade's RTL, bench and model equal those of release 1.4. If they do, the grade's bench is that of `xbar_top-metal` and `xbar_tile` and is not run again, and where they differ CI runs it. `make check-grade-sources-cases` shows the script telling a differing source apart.
 
 `make` builds both levels through placement, and a stage reruns when the content of its inputs changes. The 1.2 GHz grade's stages are `synth-tile-1200`, `place-tile-1200`, `cts-tile-1200`, `route-tile-1200`, `final-tile-1200`, `views-tile-1200`, `gds-tile-1200`, `synth-top-1200`, `place-top-1200`, `cts-top-1200`, `route-top-1200` and `final-top-1200`, and its spare stages `final-tile-1200-spare`, `views-tile-1200-spare`, `gds-tile-1200-spare`, `final-top-1200-spare` and `gds-top-1200-spare`. `make grade-probe` times the final layouts of release 1.6 at 833 ps, as the record of the 1.2 GHz grade describes.
 
-`make signoff` builds both grades side by side under `make -j2`. For the 1.0625 GHz grade (`build-1062`) it builds release 1.1 to GDS and each later release on the one before it (`final-eco gds-eco`, `final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`, `final-metal gds-metal check-gds-layers`, `final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power`, `final-tile-clock views-tile-clock gds-tile-clock final-top-clock gds-top-clock`) and checks that the top's GDS holds each kit cell once (`check-gds-cells`). For the 1.2 GHz grade (`build-1200`) it builds both levels from synthesis through their spare stages to GDS (`final-tile-1200-spare views-tile-1200-spare gds-tile-1200-spare final-top-1200-spare gds-top-1200-spare check-gds-cells-1200`). It then writes the digests (`digests`), runs `signoff run --record` on the tile and the top of each grade and the project's own checks on each top with its tiles (`signoff-1062` with `own-checks`, and `signoff-1200` with `own-checks-1200`), the reset simulation among them with the rule of release 1.4. Each grade's targets can also run alone. Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh ones there after an intended change.
+`make signoff` builds the 1.0625 GHz grade under `make -j2` (`build-1062`): release 1.1 to GDS and each later release on the one before it (`final-eco gds-eco`, `final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`, `final-metal gds-metal check-gds-layers`, `final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power`, `final-tile-clock views-tile-clock gds-tile-clock final-top-clock gds-top-clock`, `final-top-reset gds-top-reset`), and checks that the top's GDS holds each kit cell once (`check-gds-cells`). It then writes the digests (`digests`), runs `signoff run --record` on the tile of release 1.6 and the tops of releases 1.6 and 1.6.1, and runs the project's own checks on the top of release 1.6.1 with its tiles (`signoff-1062` with `own-checks`), the reset simulation among them with the rules of releases 1.4 and 1.6.1. `make signoff-grade-1200` builds the 1.2 GHz grade's levels from synthesis through their spare stages to GDS (`build-1200`) and runs `signoff-1200` with `own-checks-1200`. Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh ones there after an intended change.
 
-`make handoff` writes the views of both levels of each grade (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order), those of release 1.6 into `build/handoff/` and those of the 1.2 GHz grade, under the same module names, into `build/handoff/1200/`, and checks their pins (`handoff-1062`, `handoff-1200`). It starts no flow stage, so the final stages must be built first. `make clock-tables` writes the clock power by tree level of releases 1.5 and 1.6, `make pictures` the layout pictures and `make spare-maps` the spare-cell maps. `make metal-bench` and `make metal-faults` run the bench of release 1.4 and its planted faults on the patched sources. `make check-reset-cases`, `check-gds-layers-cases`, `check-metal-patch-cases` and `check-gds-cells-cases` show the reset simulation failing on release 1.3.1, the GDS layer check on the spare stage's GDS, the proof rejecting every form that the patch search proposes without its bias, and the GDS cell check on the old stream of release 1.4. `make patch-metal` finds a metal patch on the spares from two syntheses and the routed level (`scripts/metal_patch.py`), and `scripts/nearest_spare.py DEF FUNCTION X Y` lists the nearest unused spares of a function to a point of a level, for a metal-only fix.
+`make handoff` writes the views of both levels of each grade (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order), those of release 1.6 into `build/handoff/` and those of the 1.2 GHz grade, under the same module names, into `build/handoff/1200/`, and checks their pins (`handoff-1062`, `handoff-1200`). It starts no flow stage, so the final stages must be built first. `make clock-tables` writes the clock power by tree level of releases 1.5 and 1.6, `make pictures` the layout pictures and `make spare-maps` the spare-cell maps. `make metal-bench` and `make metal-faults` run the bench of release 1.4 and its planted faults on the patched sources, and `make reset-bench`, `reset-faults`, `check-reset-bank` and `check-reset-bank-cases` do the same for release 1.6.1, with its reset simulation on the repaired RTL and three faults that must fail it. `make check-reset-cases`, `check-gds-layers-cases`, `check-metal-patch-cases` and `check-gds-cells-cases` show the reset simulation failing on release 1.3.1, the GDS layer check on the spare stage's GDS, the proof rejecting every form that the patch search proposes without its bias, and the GDS cell check on the old stream of release 1.4. `make patch-metal` finds a metal patch on the spares from two syntheses and the routed level (`scripts/metal_patch.py`), and `scripts/nearest_spare.py DEF FUNCTION X Y` lists the nearest unused spares of a function to a point of a level, for a metal-only fix.
 
 ## Layout of the repository
 

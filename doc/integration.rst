@@ -46,6 +46,11 @@ The grade is not signed off, and its work is paused. It is built from the RTL of
 
 In mode func the grade's scan ports are not timed for setup, at either level. ``scan_out`` carries chain data only in mode shift, and the chip must not sample it in func. ``scan_in`` reaches only the chains' scan inputs, which no flop selects while ``scan_enable`` is low. Both keep their hold checks, and in mode shift they have their 2.0 ns budgets as in release 1.6.
 
+Release 1.6.1
+-------------
+
+Release 1.6.1 keeps the writes of reads issued before reset acts, so that a cell reported done is written in full when reset comes in traffic (see Reset and configuration). Its function is verified at RTL, but its layout is not finished and not signed off, so no view of it is handed off. The hand-off views, figures and pins below are those of release 1.6, which has the reset behaviour of releases 1.1 to 1.6.
+
 Release 1.6
 -----------
 

@@ -3,6 +3,8 @@ Releases
 
 Waiheke-XBAR has had eight releases, from 1.0 to 1.6. Release 1.3 was not signed off and was replaced by release 1.3.1. The RTL of release 1.1 is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every later release is a change made on the final databases of an earlier one, and none of them moves a cell of its base. ``make signoff`` rebuilds the chain from release 1.1 up to the checked-out release, so every release stays buildable from a clean checkout of its commit.
 
+Release 1.6.1, which keeps the bank writes of cells already reported done when reset acts in traffic, is in progress. Its RTL, model and bench are patches in ``eco/reset`` and pass the bench, but its layout on release 1.6's top is not finished (record *Reset repair of release 1.6.1*), so it is not in the table.
+
 The table lists the releases newest first, and the sections below follow the same order.
 
 .. list-table:: Releases

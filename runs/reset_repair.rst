@@ -64,3 +64,39 @@ While the chain of releases was rebuilt, the stage was tried on the final databa
    * - reset-trial-5
      - routing converged from 14,781 violations to 4 on M2 (one end of line, three end-of-line keep-outs) and stayed there for 19 iterations; stopped by hand
      - the signal nets of the violations left at the end lose their wires and the router runs again, at most three more times
+
+Runs on release 1.6's top
+-------------------------
+
+The chain of releases 1.1 to 1.6 was rebuilt from committed files in an empty build folder, and every level's netlist and DEF equal their committed digests in ``release/digests/``, release 1.2's patch stage included, whose script now carries the option that holds the wide nets apart. The patch was then made on release 1.6's final top with the tile of release 1.6 (``make final-top-reset``, twelve threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Nets routed again
+     - Detailed routing
+     - Ended
+   * - top-reset-1
+     - 3,524 changed and 179 scan enable nets
+     - 14,363 and 2,033 violations in the first two iterations, then DRT-1231 on ``u_address_diagonal.u_rotator.lanes_out[223]/SI`` in the third; in the restart 15,995 falling to 1,627, which stayed the same for 10 iterations
+     - stopped by hand
+   * - top-reset-2
+     - 3,524 changed, 179 scan enable and 1,954 scan input nets (5,657)
+     - 15,217 and 1,980, then DRT-1231 on the same pin in the third iteration
+     - stopped by hand in the restart
+   * - top-reset-3
+     - as top-reset-2, with two sites of padding (5,731)
+     - 14,743 and 1,691, then DRT-1231 on the same pin in the third iteration
+     - see below
+
+Every run placed the new cells with no cell of the base moved (largest move of a new cell 9.1 to 9.9 um), and the incremental global router finished. The pin that stops the router lies in the top row of the top region, at (694.818, 85.590) um. Its net was routed again from scratch in runs top-reset-2 and top-reset-3 and it still has no access point in the third iteration, so neither the old wire nor a new cell beside it explains the failure. The trials on release 1.1's top never stopped on it, and release 1.6's own last repair round, which holds the same wide nets apart, routed clean in 5 iterations. What blocks the pin's access was not found.
+
+What is open
+------------
+
+The layout of release 1.6.1 is not finished, so the level has no final database, no sign-off run, no own check and no hand-off view, and release 1.6 stays the signed-off release of the 1.0625 GHz grade. ``make signoff`` builds and signs off the chain through release 1.6, and ``make signoff-reset`` adds the top of release 1.6.1 and stops in its patch stage today. The next steps:
+
+- Find what blocks the access of ``lanes_out[223]/SI`` on the saved global-route state, with the router's pin access and a picture of the neighbourhood, before the next routed run.
+- Route in a process of its own after each DRT-1231, so that a restart does not inherit the stopped router's state (runs top-reset-1 and reset-trial-2 were worse after a restart than before).
+- Once the patch stage ends clean: the repair round, final stage, GDS, the removed-cell list in the configuration, sign-off with ``--record``, the digest, and the own checks with the reset rule of release 1.6.1.

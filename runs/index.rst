@@ -1205,3 +1205,14 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 3,500 (router, restart)
      - -
      - :doc:`reset_repair`
+   * - top-reset-3
+     - uncommitted, a43a38f with two sites of padding
+     - top, on release 1.6's final top
+     - patch stage (5,731 nets routed again), DRT-1231 on the same scan input pin in the third iteration, the restart held at 1,252 violations, three rip-up passes back to 1,252; stage failed with 767 nets left without wires by the pass loop
+     - -
+     - -
+     - -
+     - 0
+     - 1,252 (router)
+     - -
+     - :doc:`reset_repair`

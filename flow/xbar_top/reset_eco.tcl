@@ -164,6 +164,9 @@ proc detailed_route {args} {
         }
       }
     }
+    if {![dict size $names] || $pass == 4} {
+      return
+    }
     set released 0
     foreach name [dict keys $names] {
       set net [$block findNet $name]
@@ -171,7 +174,7 @@ proc detailed_route {args} {
       odb::dbWire_destroy [$net getWire]
       incr released
     }
-    if {!$released || $pass == 4} {
+    if {!$released} {
       return
     }
     puts "pass $pass: wires of $released nets of the remaining violations destroyed"

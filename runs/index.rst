@@ -1206,7 +1206,7 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - -
      - :doc:`reset_repair`
    * - top-reset-3
-     - uncommitted, a43a38f with two sites of padding
+     - a43a38f
      - top, on release 1.6's final top
      - patch stage (5,731 nets routed again), DRT-1231 on the same scan input pin in the third iteration, the restart held at 1,252 violations, three rip-up passes back to 1,252; stage failed with 767 nets left without wires by the pass loop
      - -

@@ -87,7 +87,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks at both level
 |---|---|
 | `doc/` | specification, interface, verification, integration notes, design review and releases (reStructuredText), spare-cell maps in `doc/spares/` |
 | `rtl/` | SystemVerilog of both levels, one module per file, listed in `rtl/files.f` (release 1.1) |
-| `eco/` | patches of the RTL, model and testbench for release 1.2, applied to a copy in `build/eco`, and in `eco/metal` those of release 1.4, applied after them in `build/metal` |
+| `eco/` | patches of the RTL, model and testbench for release 1.2, applied to a copy in `build/eco`, in `eco/metal` those of release 1.4, applied after them in `build/metal`, and in `eco/reset` those of release 1.6.1, applied after both in `build/reset` |
 | `release/` | digests of the final netlist and DEF of every released level |
 | `model/`, `tb/` | cycle-level reference model and the self-checking testbench |
 | `constraints/` | SDC by level and mode (func, shift), those of the 1.2 GHz levels under their names |

@@ -964,13 +964,35 @@ $(TOP_RESET)/patch.json: $(TOP_RESET)/patch.hash
 	$(call run_spare_stage,xbar_top,$(TOP_RESET),scripts/eco_patch.py $(METAL_TOP)/1_synth.v $(TOP_RESET)/1_synth.v \
 		$(TOP_CLOCK)/6_final.v $@.tmp --prefix address_reset && mv $@.tmp $@,patch)
 
+RESET_RELEASED := flow/xbar_top/reset_released_pins.txt
+
 $(TOP_RESET)/5_patch.hash: $(TOP_RESET)/patch.json $(TOP_CLOCK)/6_final.odb $(TOP_CLOCK)/6_final.spef FORCE
-	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/reset_eco.tcl flow/xbar_top/functional_eco.tcl \
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) $(RESET_RELEASED) flow/xbar_top/reset_eco.tcl flow/xbar_top/functional_eco.tcl \
 		flow/lib/eco_route.tcl flow/lib/wide_nets_apart.tcl $(TOP_CLOCK_BACK_END)
 
+# A stop of the detailed router on a pin without access point (DRT-1231)
+# ends the process with status 3, and the pin named in the log is added to
+# 5_patch.released, which starts as a copy of the pins found before
+# ($(RESET_RELEASED)); the stage then runs again in a new process, which routes
+# the listed pins' nets again, at most eight times in all, and never for a
+# pin listed before.
 $(TOP_RESET)/5_patch.odb $(TOP_RESET)/5_patch.spef &: $(TOP_RESET)/5_patch.hash
-	$(call run_spare_stage,xbar_top,$(TOP_RESET),BASE_DIR=$(TOP_CLOCK) ECO_WIDE_NETS_APART=1 \
-		$(TOP_RESET_OPENROAD) flow/xbar_top/reset_eco.tcl,5_patch)
+	@echo "$(TOP_RESET): 5_patch"
+	@rm -f $(TOP_RESET)/5_patch.attempt*.log
+	@grep -v '^#' $(RESET_RELEASED) > $(TOP_RESET)/5_patch.released
+	@for attempt in 1 2 3 4 5 6 7 8; do \
+		BLOCK=xbar_top BUILD_DIR=$(TOP_RESET) BASE_DIR=$(TOP_CLOCK) ECO_WIDE_NETS_APART=1 \
+			RELEASED_NETS=$(TOP_RESET)/5_patch.released $(TOP_RESET_OPENROAD) flow/xbar_top/reset_eco.tcl \
+			> $(TOP_RESET)/5_patch.log 2>&1; status=$$?; \
+		[ $$status -eq 3 ] || break; \
+		cp $(TOP_RESET)/5_patch.log $(TOP_RESET)/5_patch.attempt$$attempt.log; \
+		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(TOP_RESET)/5_patch.log | tail -1); \
+		if [ -z "$$pin" ] || grep -qxF "$$pin" $(TOP_RESET)/5_patch.released; then \
+			echo "$(TOP_RESET): 5_patch stopped with status 3 without a new pin: '$$pin'"; status=1; break; fi; \
+		echo "$$pin" >> $(TOP_RESET)/5_patch.released; \
+		echo "$(TOP_RESET): 5_patch attempt $$attempt stopped on DRT-1231, pins listed: $$(wc -l < $(TOP_RESET)/5_patch.released)"; \
+	done; \
+	[ $$status -eq 0 ] || { tail -25 $(TOP_RESET)/5_patch.log; echo "$(TOP_RESET): 5_patch failed, see $(TOP_RESET)/5_patch.log"; exit 1; }
 
 $(TOP_RESET)/5_eco.hash: $(TOP_RESET)/5_patch.odb $(TOP_RESET)/5_patch.spef FORCE
 	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/tree_eco.tcl flow/xbar_top/tree_repair.tcl \

@@ -1216,3 +1216,58 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 1,252 (router)
      - -
      - :doc:`reset_repair`
+   * - top-reset-4
+     - uncommitted, 1380a3a with a stop of the process on DRT-1231
+     - top, on release 1.6's final top
+     - patch stage as top-reset-3 (5,731 nets routed again), DRT-1231 on the same scan input pin in the third iteration; the guard did not see it, since the router's Tcl error carries only the message ID, so the old restart in the same process began; stopped by hand
+     - -
+     - -
+     - -
+     - 0
+     - 1,319 (router, when stopped)
+     - -
+     - :doc:`reset_repair`
+   * - top-reset-5
+     - uncommitted, 1380a3a with the stop on DRT-1231 and the pin's net routed again from the start
+     - top, on release 1.6's final top
+     - patch stage ended (5,732 nets routed again, 0 violations after 10 iterations, 0 antenna violations); one phase buffer took 264 new loads, so the stage's timing missed by far
+     - -822.1
+     - -232,920.4
+     - +29.1 at SS, +8.5 at FF
+     - 0
+     - 0 (router)
+     - 47,388.6 with the tiles
+     - :doc:`reset_repair`
+   * - top-reset-6
+     - uncommitted, top-reset-5 with repair_design on the patched nets
+     - top, on release 1.6's final top
+     - patch stage, stopped in repair_design with RSZ-3006: a buffer could not take a load of a base cell held as dont_touch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`reset_repair`
+   * - top-reset-7
+     - uncommitted, top-reset-6 with the base's cells open to repair and their masters given back
+     - top, on release 1.6's final top
+     - patch stage: repair_design added 76 buffers on 34 nets and sized 4 cells of the base, whose masters were given back; legalization then stopped with DPL-0036 on 39 buffers outside their placement region
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`reset_repair`
+   * - top-reset-8
+     - uncommitted, top-reset-7 with the repair's buffers joined to their regions
+     - top, on release 1.6's final top
+     - patch stage: 76 buffers on 34 nets, 6,200 nets routed again; detailed routing went from 15,543 to 3 violations in 26 iterations and was at 2 in the 43rd, whose stubborn-tile pass took over 5 minutes; stopped by hand
+     - -
+     - -
+     - -
+     - 0
+     - 2 (router, when stopped)
+     - -
+     - :doc:`reset_repair`

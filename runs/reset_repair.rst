@@ -90,7 +90,7 @@ The chain of releases 1.1 to 1.6 was rebuilt from committed files in an empty bu
      - 14,743 and 1,691, then DRT-1231 on the same pin in the third iteration; in the restart 15,934 falling to 1,252, which stayed the same to the router's last iteration; the second, third and fourth passes, each with the wires of the 767 nets named by those violations destroyed, came back to 1,252 or 1,253
      - failed: ``detailed route violations 1252, nets without wires 767``, database kept as ``5_patch.failed.odb``
 
-Every run placed the new cells with no cell of the base moved (largest move of a new cell 9.1 to 9.9 um), and the incremental global router finished. The pin that stops the router lies in the top row of the top region, at (694.818, 85.590) um. Its net was routed again from scratch in runs top-reset-2 and top-reset-3 and it still has no access point in the third iteration, so neither the old wire nor a new cell beside it explains the failure. The trials on release 1.1's top never stopped on it, and release 1.6's own last repair round, which holds the same wide nets apart, routed clean in 5 iterations. A probe of release 1.6's final database found the flop (SDFHx1, mirrored in x) between other rotator flops and hold buffers, with its scan input pin drawn on M1 and M2, and no held wide net, special wire other than the rails, or routing blockage within 0.6 um of the pin. On the failed database of run top-reset-3, the router's pin access run on its own (``pin_access``) gives that pin one access point, on M2, and no new cell lies within 1 um of the flop. What removes its access in the third iteration was not found.
+Every run placed the new cells with no cell of the base moved (largest move of a new cell 9.1 to 9.9 um), and the incremental global router finished. The pin that stops the router lies in the top row of the top region, at (694.818, 85.590) um. No new cell lies within 4 um of its flop, so the scan nets released beside new cells in runs top-reset-2 and top-reset-3 did not include its net, ``_01639_``, which kept release 1.6's wire: an M2 segment that meets the pin's M2 shape at x = 695.385 to 695.409 um. The router's pin access, run alone on release 1.6's final database, puts the pin's preferred access point at x = 695.313 um. In its repair iterations the router finds the pins of a net from the wire ends inside its routing window, and takes their access points only from inside the same window (``initNets_searchRepair`` and ``initNet_term`` in the router's source), so a window edge between the two leaves the pin without one. The restart after the stop destroyed that wire and routed the net again, but in the same process.
 
 The 1,252 violations that the restart of run top-reset-3 left are ordinary ones between signal nets, many between a rerouted net and one that kept its wire:
 

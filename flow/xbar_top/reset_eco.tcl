@@ -29,18 +29,22 @@ proc global_route {args} {
   }
   puts "empty nets destroyed after global routing $destroyed, nets routed again [dict size $::changed]"
   release_scan_nets
+  release_listed_nets
 }
 
-# scan nets beside the new cells routed again
+# scan enable nets beside the new cells routed again
 # In runs reset-trial-2 and reset-trial-4 the detailed router stopped in its
 # third iteration with DRT-1231 on the scan enable pins of flops beside new
 # cells, each time on a net that kept its old wire, and a pin whose net had
 # lost its wire in the restart was reached. The scan enable nets of the
 # flops within 2 um of a new cell therefore lose their wires before the
-# router starts, and keep their guides (run reset-trial-5). Run top-reset-1
-# stopped the same way on the scan input of a rotator flop, and its restart
-# left 1,627 violations that no further iteration changed, so the scan
-# inputs of those flops are routed again as well (run top-reset-2).
+# router starts, and keep their guides (run reset-trial-5). Runs top-reset-2
+# and top-reset-3 also routed the scan inputs of those flops again (1,954 and
+# 2,025 nets), for a stop on a scan input that turned out to lie 4 um from
+# any new cell (see the listed pins below); with the repair's buffers as well
+# (run top-reset-8, 6,200 nets) the router then took 26 iterations to reach
+# 3 violations and was still at 2 after 43, so the scan inputs keep their
+# wires again.
 proc release_scan_nets {} {
   set block [ord::get_db_block]
   set reach [ord::microns_to_dbu 2.0]
@@ -64,7 +68,7 @@ proc release_scan_nets {} {
       }
     }
     if {!$near} continue
-    foreach pin {SE SI} {
+    foreach pin {SE} {
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL"} continue
       set net [$iterm getNet]
@@ -78,6 +82,54 @@ proc release_scan_nets {} {
   puts "scan nets beside new cells routed again: $released, nets routed again [dict size $::changed]"
 }
 
+# nets routed again after a stop of the detailed router
+# The router stops with DRT-1231 when a net that keeps its old wire touches a
+# pin away from each of the pin's access points, and the edge of a routing
+# window falls between the two. In the same process a second route then held
+# about 1,250 violations that no rip-up cleared (run top-reset-3), so a stop
+# ends the process with status 3 instead. make adds the pin named in the log
+# to the file in RELEASED_NETS, and runs the stage again from the start in a
+# new process, which destroys the wires of the listed pins' nets before the
+# router starts.
+proc release_listed_nets {} {
+  if {![info exists ::env(RELEASED_NETS)] || ![file exists $::env(RELEASED_NETS)]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set handle [open $::env(RELEASED_NETS)]
+  set pins [split [string trim [read $handle]] "\n"]
+  close $handle
+  set released 0
+  foreach pin $pins {
+    if {$pin eq ""} continue
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "the listed pin $pin is not in the database"
+    }
+    set iterm [$inst findITerm [file tail $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "the listed pin $pin has no net"
+    }
+    set net [$iterm getNet]
+    set name [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      restore_net_guides $net [dict get $::guides $name]
+      incr released
+    }
+    dict set ::changed $name 1
+    puts "listed pin $pin: net $name routed again"
+  }
+  puts "listed nets routed again $released, nets routed again [dict size $::changed]"
+}
+
+proc stop_for_pin {message} {
+  if {[string match "DRT-1231*" $message]} {
+    puts "detailed routing stopped on a pin without access point; the stage runs again in a new process"
+    exit 3
+  }
+}
+
 # new cells one site clear of their neighbours
 # In run reset-trial-2 the router stopped twice with DRT-1231 on the scan
 # enable pin of a flop that a new cell abutted, and each restart began its
@@ -85,12 +137,83 @@ proc release_scan_nets {} {
 # which at one site alone did not prevent it (run reset-trial-4), and which
 # is two sites since run top-reset-2 stopped on the scan input pin of a
 # rotator flop beside a new cell.
+#
+# buffers on the patched nets
+# The repaired rotator reads each bit of its phase at every output bit: the
+# patch joins 495 new loads to the 16 equal nets of middle_phase[0], where
+# release 1.6's 86 loads hung on a tree of buffers of fanout 10, and so on
+# for the other phase bit and the buffered reset. Joined to the nearest
+# driver, one buffer took 264 of them, and run top-reset-4 read -822.1 ps
+# at SS with slews of 1.4 ns. Once the new cells are legalized, the
+# electrical repair of the route stage (repair_design, same margins and
+# wire length) therefore runs on the nets that touch a new cell, with every
+# other net held as dont_touch, and its buffers are legalized in turn and
+# counted as added cells, in the region where the repair put them (DPL-0036
+# in run top-reset-7 without). The base's cells cannot be held the same way,
+# since a buffer then cannot take a base cell's pin among its loads
+# (RSZ-3006 in run top-reset-6), so a base cell that the repair sizes takes
+# its old master back.
 rename detailed_placement detailed_placement_now
 proc detailed_placement {args} {
   set new_cells [get_cells address_reset_*]
   set_placement_padding -instances $new_cells -left 2 -right 2
   uplevel 1 [list detailed_placement_now {*}$args]
+  set repaired [repair_patched_nets]
+  if {[llength $repaired]} {
+    join_regions
+    set_placement_padding -instances [get_cells [lmap inst $repaired {$inst getName}]] -left 2 -right 2
+    uplevel 1 [list detailed_placement_now {*}$args]
+    set_placement_padding -instances [get_cells [lmap inst $repaired {$inst getName}]] -left 0 -right 0
+  }
   set_placement_padding -instances $new_cells -left 0 -right 0
+}
+
+proc repair_patched_nets {} {
+  global max_wire_length repair_slew_margin repair_cap_margin dont_use_cells clock_flavors
+  set block [ord::get_db_block]
+  set existing {}
+  set marks {}
+  set open_nets {}
+  foreach inst [$block getInsts] {
+    dict set existing $inst [[$inst getMaster] getName]
+    if {![string match address_reset_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set open_nets $net 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[dict exists $open_nets $net] || [$net isSpecial] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend marks $net
+  }
+  set_dont_use $dont_use_cells
+  set_dont_use [lmap flavor $clock_flavors {format "*_ASAP7_75t_%s" $flavor}]
+  estimate_parasitics -global_routing
+  repair_design -max_wire_length $max_wire_length -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  foreach object $marks {
+    $object setDoNotTouch 0
+  }
+  set repaired {}
+  set restored 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $existing $inst]} {
+      set old [dict get $existing $inst]
+      if {[[$inst getMaster] getName] ne $old && ![string match address_reset_* [$inst getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        incr restored
+      }
+      continue
+    }
+    lappend repaired $inst
+    lappend ::added $inst
+    dict set ::new_insts [$inst getName] 1
+  }
+  puts "patched nets open to repair [dict size $open_nets], buffers added by repair_design [llength $repaired],\
+    cells of the base sized by it and given their old masters back $restored"
+  return $repaired
 }
 
 # joins off nets that must not change
@@ -153,7 +276,10 @@ proc detailed_route {args} {
   set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
   set block [ord::get_db_block]
   for {set pass 1} {1} {incr pass} {
-    uplevel 1 [list detailed_route_now {*}$args]
+    if {[catch {uplevel 1 [list detailed_route_now {*}$args]} message options]} {
+      stop_for_pin $message
+      return -options $options $message
+    }
     set names {}
     if {[file exists $report]} {
       foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} [exec cat $report]] {

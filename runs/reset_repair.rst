@@ -102,6 +102,38 @@ The 1,252 violations that the restart of run top-reset-3 left are ordinary ones 
 
 Their number did not move over the last 20 iterations of the restart, each of about 15 s, so the router no longer worked on them, and each further pass rebuilt nearly the same set. Both restarts in one process ended this way, while the same stage without a restart converged to 4 violations on release 1.1's top. The pass loop of run top-reset-3 also destroyed the wires of the last pass's 767 nets before it gave up, so its failed database has those nets unrouted; the loop now gives up before it destroys any wire.
 
+A stop in a new process
+-----------------------
+
+Since run top-reset-5 a DRT-1231 stop ends the stage's process with status 3. make takes the pin from the log, adds it to the list that the next attempt reads (``5_patch.released``, which starts as a copy of ``flow/xbar_top/reset_released_pins.txt``), and runs the stage again from the start, at most eight times and never twice for one pin. The new process destroys the wires of the listed pins' nets before the router starts, so each is routed again from its guides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - top-reset-4
+     - the stop on DRT-1231, matched on the Tcl error's text
+     - the router's Tcl error carries only the message ID (``DRT-1231``), so the guard did not see it and the old restart in the same process began; stopped by hand at 1,319 violations
+   * - top-reset-5
+     - the stop matched on the message ID; ``lanes_out[223]/SI`` listed from the start
+     - detailed routing clean in 10 iterations (14,736, 1,702, 1,144, 271, 136, 82, 29, 6, 6, 0), no antenna violation, 5,732 nets routed again; setup -822.1 ps at SS (TNS -232,920.4 ps, 664 endpoints), hold +29.1 ps at SS and +8.5 ps at FF
+   * - top-reset-6
+     - repair_design on the nets that touch a new cell, every other net and every cell of the base dont_touch
+     - stopped with RSZ-3006: a buffer cannot take a load pin of a dont_touch cell
+   * - top-reset-7
+     - cells of the base open to repair, any that it sizes given their old master back
+     - 76 buffers on 34 nets and 4 cells of the base sized and given back; legalization stopped with DPL-0036 on 39 buffers, which were in no placement region
+   * - top-reset-8
+     - the buffers joined to the region where the repair put them
+     - 6,200 nets routed again; detailed routing fell from 15,543 to 3 violations in 26 iterations and was at 2 in the 43rd, whose stubborn-tile pass took over 5 minutes; stopped by hand
+   * - top-reset-9
+     - scan inputs beside new cells keep their wires (3,808 nets routed again)
+     - attempt 1: 13,343 and 2,891 violations, then DRT-1231 on ``u_address_diagonal.u_rotator.read_lanes[452]/SI`` in the third iteration; attempt 2 with both pins listed: see below
+
+The timing of run top-reset-5 came from the joins. The repaired rotator reads each bit of its phase at every output bit: the patch joins 495 new loads to the 16 equal nets of ``middle_phase[0]`` (its flop and a tree of 15 buffers of fanout 10, which carried 86 loads in release 1.6), 465 to those of the other phase bit, 76 to the buffered reset and 45 to ``middle_phase[1]``'s. Each load goes to the equal net whose driver lies nearest its register, and one BUFx2 took 264 of them (slew 1,447.5 ps), its tree's root 49. The patch stage now runs the route stage's electrical repair (``repair_design`` with its slew and capacitance margins and wire length) on the 3,450 nets that touch a new cell, once the new cells are legalized.
+
 What is open
 ------------
 

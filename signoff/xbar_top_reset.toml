@@ -1,8 +1,5 @@
-# The list of the cells that the patch removes, which make writes from the
-# patch stage's report (signoff/xbar_top_reset.removed.toml), joins the
-# includes once that stage has run to its end.
 include = ["signoff/xbar_top.limits.toml", "signoff/xbar_top.bumps.toml", "signoff/xbar_top.common.toml",
-  "signoff/xbar_top_reset.rebuilt.toml"]
+  "signoff/xbar_top_reset.rebuilt.toml", "signoff/xbar_top_reset.removed.toml"]
 name = "xbar_top-reset"
 design = "designs/xbar_top_reset.json"
 patience = 4
@@ -24,13 +21,14 @@ lib = { slow = "build/xbar_tile_clock/xbar_tile_SS.lib", typical = "build/xbar_t
 start = "build/xbar_top_clock/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# size of the change, from the patch and the trials on release 1.1's top
-# (record "Reset repair of release 1.6.1"): 1,514 new cells for 933
-# registers and 1,669 cells of the old cones removed; up to 86 buffers and
-# 24 resized cells allowed for the repair round, no cell of the base moved,
-# and the 3,524 changed nets, the 2,133 scan enable and scan input nets of
-# the flops beside new cells (run top-reset-2) and the nets of the router's
-# last violations routed again. The tree is not touched, so the clock
+# size of the change, from the patch and its runs (record "Reset repair of
+# release 1.6.1"): 1,514 new cells for 933 registers, 1,669 cells of the old
+# cones removed, and 76 buffers that the patch stage's electrical repair put
+# on the patched nets (run top-reset-8), with room for 10 more from the
+# repair round; up to 24 resized cells, no cell of the base moved, and the
+# changed nets, the scan enable nets of the flops beside new cells, the nets
+# of listed pins and those of the router's last violations routed again
+# (3,808 in run top-reset-9). The tree is not touched, so the clock
 # reference keeps release 1.6's goal, and the power keeps the aim of
 # 121.8 mW.
 [[goal]]

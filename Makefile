@@ -994,13 +994,26 @@ $(TOP_RESET)/5_patch.odb $(TOP_RESET)/5_patch.spef &: $(TOP_RESET)/5_patch.hash
 	done; \
 	[ $$status -eq 0 ] || { tail -25 $(TOP_RESET)/5_patch.log; echo "$(TOP_RESET): 5_patch failed, see $(TOP_RESET)/5_patch.log"; exit 1; }
 
-$(TOP_RESET)/5_eco.hash: $(TOP_RESET)/5_patch.odb $(TOP_RESET)/5_patch.spef FORCE
+# Two repair rounds: the first (5_eco1) took the patch from -110.3 ps at SS
+# to -10.9 ps once its nets were routed and extracted (run top-reset-9), on
+# paths of the start control whose inverters gained the patch's loads, and
+# the second (5_eco) repairs on those extracted routes.
+$(TOP_RESET)/5_eco1.hash: $(TOP_RESET)/5_patch.odb $(TOP_RESET)/5_patch.spef FORCE
 	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/tree_eco.tcl flow/xbar_top/tree_repair.tcl \
 		flow/xbar_top/eco.tcl $(TREE_SCRIPTS) $(TOP_CLOCK_BACK_END)
 
 # With nothing to repair the round copies the SPEF with its old date.
+$(TOP_RESET)/5_eco1.odb $(TOP_RESET)/5_eco1.spef &: $(TOP_RESET)/5_eco1.hash
+	$(call run_spare_stage,xbar_top,$(TOP_RESET),ECO_FROM=5_patch ECO_TO=5_eco1 ECO_HOLD_WIDE_NETS=0 \
+		$(TOP_RESET_OPENROAD) flow/xbar_top/tree_eco.tcl,5_eco1)
+	@touch $(TOP_RESET)/5_eco1.odb $(TOP_RESET)/5_eco1.spef
+
+$(TOP_RESET)/5_eco.hash: $(TOP_RESET)/5_eco1.odb $(TOP_RESET)/5_eco1.spef FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/tree_eco.tcl flow/xbar_top/tree_repair.tcl \
+		flow/xbar_top/eco.tcl $(TREE_SCRIPTS) $(TOP_CLOCK_BACK_END)
+
 $(TOP_RESET)/5_eco.odb $(TOP_RESET)/5_eco.spef &: $(TOP_RESET)/5_eco.hash
-	$(call run_spare_stage,xbar_top,$(TOP_RESET),ECO_FROM=5_patch ECO_TO=5_eco ECO_HOLD_WIDE_NETS=0 \
+	$(call run_spare_stage,xbar_top,$(TOP_RESET),ECO_FROM=5_eco1 ECO_TO=5_eco ECO_HOLD_WIDE_NETS=0 \
 		$(TOP_RESET_OPENROAD) flow/xbar_top/tree_eco.tcl,5_eco)
 	@touch $(TOP_RESET)/5_eco.odb $(TOP_RESET)/5_eco.spef
 
@@ -1496,6 +1509,12 @@ $(DIGESTS) $(RESET_DIGEST): build/digests/%.sha256: build/%/6_final.v build/%/6_
 commit-digests: $(DIGESTS)
 	@mkdir -p release/digests
 	cp $(DIGESTS) release/digests/
+
+# the top of release 1.6.1, which make signoff does not build
+.PHONY: commit-reset-digest
+commit-reset-digest: $(RESET_DIGEST)
+	@mkdir -p release/digests
+	cp $(RESET_DIGEST) release/digests/
 
 # the project's own checks on the final netlists, run after sign-off
 # The released levels are those of the clock trees of release 1.6. The top

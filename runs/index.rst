@@ -1271,3 +1271,14 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 2 (router, when stopped)
      - -
      - :doc:`reset_repair`
+   * - top-reset-9
+     - 980a0e5
+     - top, on release 1.6's final top
+     - patch stage: attempt 1 stopped with DRT-1231 on ``read_lanes[452]/SI`` in the third iteration; attempt 2, with both listed pins' nets routed again, routed clean after 17 iterations, no antenna violation (1,590 cells added, 1,669 removed, none of the base moved or resized, 3,809 nets routed again)
+     - -110.3
+     - -14,601.6
+     - +30.1 at SS, +8.0 at FF
+     - 0
+     - 0 (router)
+     - -
+     - :doc:`reset_repair`

@@ -130,7 +130,7 @@ Since run top-reset-5 a DRT-1231 stop ends the stage's process with status 3. ma
      - 6,200 nets routed again; detailed routing fell from 15,543 to 3 violations in 26 iterations and was at 2 in the 43rd, whose stubborn-tile pass took over 5 minutes; stopped by hand
    * - top-reset-9
      - scan inputs beside new cells keep their wires (3,808 nets routed again)
-     - attempt 1: 13,343 and 2,891 violations, then DRT-1231 on ``u_address_diagonal.u_rotator.read_lanes[452]/SI`` in the third iteration; attempt 2 with both pins listed: see below
+     - attempt 1: 13,343 and 2,891 violations, then DRT-1231 on ``u_address_diagonal.u_rotator.read_lanes[452]/SI`` in the third iteration; attempt 2, with both pins listed, routed clean after 17 iterations (13,354, 2,882, 2,052, 937, ... 12, 0) with no antenna violation; 1,590 cells added, 1,669 removed, none of the base moved or resized; setup -110.3 ps at SS (TNS -14,601.6 ps, 274 endpoints), hold +30.1 ps at SS and +8.0 ps at FF
 
 The timing of run top-reset-5 came from the joins. The repaired rotator reads each bit of its phase at every output bit: the patch joins 495 new loads to the 16 equal nets of ``middle_phase[0]`` (its flop and a tree of 15 buffers of fanout 10, which carried 86 loads in release 1.6), 465 to those of the other phase bit, 76 to the buffered reset and 45 to ``middle_phase[1]``'s. Each load goes to the equal net whose driver lies nearest its register, and one BUFx2 took 264 of them (slew 1,447.5 ps), its tree's root 49. The patch stage now runs the route stage's electrical repair (``repair_design`` with its slew and capacitance margins and wire length) on the 3,450 nets that touch a new cell, once the new cells are legalized.
 

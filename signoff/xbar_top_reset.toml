@@ -23,17 +23,20 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # size of the change, from the patch and its runs (record "Reset repair of
 # release 1.6.1"): 1,514 new cells for 933 registers, 1,669 cells of the old
-# cones removed, and 76 buffers that the patch stage's electrical repair put
-# on the patched nets (run top-reset-8), with room for 10 more from the
-# repair round; up to 24 resized cells, no cell of the base moved, and the
-# changed nets, the scan enable nets of the flops beside new cells, the nets
-# of listed pins and those of the router's last violations routed again
-# (3,808 in run top-reset-9). The tree is not touched, so the clock
-# reference keeps release 1.6's goal, and the power keeps the aim of
-# 121.8 mW.
+# cones removed, 76 buffers that the patch stage's electrical repair put on
+# the patched nets (run top-reset-9) and 29 setup and hold buffers of the
+# first repair round (run top-reset-9), with 21 to spare; the cells that the
+# two repair rounds resized, most of them threshold swaps on the phase and
+# start-control paths (37 and 3 in run top-reset-9), with 8 to spare; no
+# cell of the base moved; and the changed nets, the scan enable nets of the
+# flops beside new cells, the nets of listed pins and those of the repair
+# rounds routed again (3,809, 137 and 9 in run top-reset-9), with room for
+# about 450 more. The tree is not touched,
+# so the clock reference keeps release 1.6's goal, and the power keeps the
+# aim of 121.8 mW.
 [[goal]]
 figure = "cells_added"
-max = 1600
+max = 1640
 
 [[goal]]
 figure = "cells_removed"
@@ -45,11 +48,11 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 24
+max = 48
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6000
+max = 4400
 
 [[goal]]
 figure = "power_mw"

@@ -997,7 +997,7 @@ $(TOP_RESET)/5_patch.odb $(TOP_RESET)/5_patch.spef &: $(TOP_RESET)/5_patch.hash
 # Two repair rounds: the first (5_eco1) took the patch from -110.3 ps at SS
 # to -10.9 ps once its nets were routed and extracted (run top-reset-9), on
 # paths of the start control whose inverters gained the patch's loads, and
-# the second (5_eco) repairs on those extracted routes.
+# the second (5_eco2) repairs on those extracted routes.
 $(TOP_RESET)/5_eco1.hash: $(TOP_RESET)/5_patch.odb $(TOP_RESET)/5_patch.spef FORCE
 	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/tree_eco.tcl flow/xbar_top/tree_repair.tcl \
 		flow/xbar_top/eco.tcl $(TREE_SCRIPTS) $(TOP_CLOCK_BACK_END)
@@ -1008,14 +1008,23 @@ $(TOP_RESET)/5_eco1.odb $(TOP_RESET)/5_eco1.spef &: $(TOP_RESET)/5_eco1.hash
 		$(TOP_RESET_OPENROAD) flow/xbar_top/tree_eco.tcl,5_eco1)
 	@touch $(TOP_RESET)/5_eco1.odb $(TOP_RESET)/5_eco1.spef
 
-$(TOP_RESET)/5_eco.hash: $(TOP_RESET)/5_eco1.odb $(TOP_RESET)/5_eco1.spef FORCE
+$(TOP_RESET)/5_eco2.hash: $(TOP_RESET)/5_eco1.odb $(TOP_RESET)/5_eco1.spef FORCE
 	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/tree_eco.tcl flow/xbar_top/tree_repair.tcl \
 		flow/xbar_top/eco.tcl $(TREE_SCRIPTS) $(TOP_CLOCK_BACK_END)
 
-$(TOP_RESET)/5_eco.odb $(TOP_RESET)/5_eco.spef &: $(TOP_RESET)/5_eco.hash
-	$(call run_spare_stage,xbar_top,$(TOP_RESET),ECO_FROM=5_eco1 ECO_TO=5_eco ECO_HOLD_WIDE_NETS=0 \
-		$(TOP_RESET_OPENROAD) flow/xbar_top/tree_eco.tcl,5_eco)
-	@touch $(TOP_RESET)/5_eco.odb $(TOP_RESET)/5_eco.spef
+$(TOP_RESET)/5_eco2.odb $(TOP_RESET)/5_eco2.spef &: $(TOP_RESET)/5_eco2.hash
+	$(call run_spare_stage,xbar_top,$(TOP_RESET),ECO_FROM=5_eco1 ECO_TO=5_eco2 ECO_HOLD_WIDE_NETS=0 \
+		$(TOP_RESET_OPENROAD) flow/xbar_top/tree_eco.tcl,5_eco2)
+	@touch $(TOP_RESET)/5_eco2.odb $(TOP_RESET)/5_eco2.spef
+
+# threshold swaps of the same footprint on the routed database, for the
+# last electrical misses that sign-off found (flow/xbar_top/reset_swaps.txt)
+$(TOP_RESET)/5_eco.hash: $(TOP_RESET)/5_eco2.odb flow/xbar_top/reset_swaps.txt FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/reset_swaps.tcl flow/lib/common.tcl
+
+$(TOP_RESET)/5_eco.odb: $(TOP_RESET)/5_eco.hash
+	$(call run_spare_stage,xbar_top,$(TOP_RESET),RESET_SWAPS=flow/xbar_top/reset_swaps.txt \
+		$(TOP_RESET_OPENROAD) flow/xbar_top/reset_swaps.tcl,5_eco)
 
 $(TOP_RESET)/6_final.hash: $(TOP_RESET)/5_eco.odb FORCE
 	@scripts/stage_hash.sh $@ $< flow/xbar_top/final.tcl $(TOP_CLOCK_BACK_END)
@@ -1781,7 +1790,13 @@ signoff-1200:
 	$(MAKE) --no-print-directory -k own-checks-1200
 
 # pictures of the final layouts for the documents, drawn from the DEF
-.PHONY: pictures
+.PHONY: pictures picture-reset
+
+# the new cells of release 1.6.1's patch on its final top
+picture-reset: $(TOP_RESET)/6_final.def
+	@echo $(abspath $(TOP_LEFS)) > $(TOP_RESET)/picture_lefs.txt
+	$(PYTHON_EXE) scripts/eco_picture.py $(TOP_RESET)/6_final.def $(TOP_RESET)/picture_lefs.txt \
+		doc/images/xbar_top_reset.png address_reset_ 1200
 
 pictures: $(FINAL_TILE)/6_final.def $(FINAL_TOP)/6_final.def
 	@echo $(abspath $(TILE_LEFS)) > $(FINAL_TILE)/picture_lefs.txt

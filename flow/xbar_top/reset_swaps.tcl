@@ -2,8 +2,9 @@
 # Each line of RESET_SWAPS names a cell and the master it takes, of the same
 # footprint and pins, so no cell moves and no wire changes. Sign-off of run
 # top-reset-9 read a slew of 330.9 ps at SS against the limit of 320 ps on
-# the read net of port 17's start control, whose INVx1 (RVT) gained the
-# patch's loads; the LVT inverter of the same size drives it harder.
+# the read nets of ports 17 and 4 of the start control, whose INVx1 cells
+# gained the patch's loads; a faster threshold of the same size drives them
+# harder.
 source flow/lib/common.tcl
 
 read_db $build_dir/5_eco2.odb

@@ -1781,6 +1781,7 @@ signoff-reset:
 	$(MAKE) --no-print-directory final-top-reset gds-top-reset signoff/xbar_top_reset.removed.toml
 	$(MAKE) --no-print-directory $(RESET_FINAL) check-gds-cells
 	$(MAKE) --no-print-directory digests $(RESET_DIGEST)
+	signoff run signoff/xbar_tile_clock.toml -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/xbar_top_reset.toml -j $(SIGNOFF_JOBS) --record
 	$(MAKE) --no-print-directory -k $(RESET_FINAL) own-checks
 

@@ -134,6 +134,44 @@ Since run top-reset-5 a DRT-1231 stop ends the stage's process with status 3. ma
 
 The timing of run top-reset-5 came from the joins. The repaired rotator reads each bit of its phase at every output bit: the patch joins 495 new loads to the 16 equal nets of ``middle_phase[0]`` (its flop and a tree of 15 buffers of fanout 10, which carried 86 loads in release 1.6), 465 to those of the other phase bit, 76 to the buffered reset and 45 to ``middle_phase[1]``'s. Each load goes to the equal net whose driver lies nearest its register, and one BUFx2 took 264 of them (slew 1,447.5 ps), its tree's root 49. The patch stage now runs the route stage's electrical repair (``repair_design`` with its slew and capacitance margins and wire length) on the 3,450 nets that touch a new cell, once the new cells are legalized.
 
+Repair rounds and the last swap
+-------------------------------
+
+After the patch stage of run top-reset-9 the top's repair round of release 1.6 (``flow/xbar_top/tree_eco.tcl``, which sizes a base cell up only where it fits and holds the wide nets apart while it routes) ran twice, and a stage of its own then swaps one cell's threshold. All on twelve threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Change
+     - SS setup (ps), routed and extracted
+     - Routing
+   * - ``5_patch``
+     - the patch, 76 buffers of the electrical repair
+     - -110.3 (TNS -14,601.6, 274 endpoints)
+     - 0 violations, 3,809 nets routed again
+   * - ``5_eco1``
+     - 6 setup buffers, 37 cells resized (4 more sized up where they did not fit took their masters back), 23 hold buffers
+     - -10.9 (TNS -24.6, 4 endpoints), on start-control paths whose inverters gained the patch's loads
+     - 0 violations, 137 nets routed again
+   * - ``5_eco2``
+     - 3 cells resized (3 more given back)
+     - +13.3
+     - 0 violations, 9 nets routed again
+   * - ``5_eco``
+     - ``_19127_`` from INVx1 RVT to LVT and ``_18786_`` from INVx1 LVT to SLVT (``flow/xbar_top/reset_swaps.txt``)
+     - see the final stage below
+     - no wire changed
+
+Two sign-off runs on the final top were stopped once a swap was made, since the final stage then rewrote the files that they read. The first, without a swap, passed lock, rebuilt, size, design, structure, parasitics, placement, slack, corners, grid, crossings and frozen, and failed electrical: 10 pins at 330.9 ps of slew at SS against the limit of 320 ps. They lie on two nets, the read nets of ports 17 and 4 of the start control, each driven by an INVx1 that gained loads of the patch. The patch stage's electrical repair had not flagged them with its 20% slew margin on global-route parasitics. The second, with port 17's RVT inverter swapped to LVT, passed the same checks and equivalence, and failed electrical on the 6 pins of port 4's net, whose inverter was LVT already. With that one swapped to SLVT, sign-off's electrical check run alone passed 13 of 13 items. A swap keeps the cell's footprint and pins, so no cell moves and no wire changes.
+
+The final stage (both swaps) reads +13.3 ps of setup and +30.1 ps of hold at SS, +198.5 ps and +8.0 ps at FF, and a mean clock arrival of 445.4 ps at SS, with 47,401.4 um2 of cells with the tiles.
+
+.. figure:: ../doc/images/xbar_top_reset.png
+   :width: 50%
+
+   The 1,514 new cells of the patch (red) in the east end of the top of release 1.6.1, drawn from the final DEF of run top-reset-9 (``make picture-reset``).
+
 What is open
 ------------
 

@@ -164,6 +164,23 @@ xbar_top-power,setup_slack_ns,0.010169
 xbar_top-power,synth_cells,20531
 xbar_top-power,timed_endpoints,28746
 xbar_top-power,wire_length_um,353056
+xbar_top-reset,bench_bank_write_pct,100
+xbar_top-reset,bench_cycles,4074
+xbar_top-reset,bench_steady_end_ns,3626.1
+xbar_top-reset,bench_steady_start_ns,30.6
+xbar_top-reset,cell_area_um2,4206.1
+xbar_top-reset,core_area_um2,63265.5
+xbar_top-reset,die_area_um2,64094.1
+xbar_top-reset,excepted_endpoints,4
+xbar_top-reset,exceptions,8
+xbar_top-reset,hold_slack_ns,0.008016
+xbar_top-reset,max_delays_ns,2.941
+xbar_top-reset,period_ns,0.941
+xbar_top-reset,power_mw,17.0046
+xbar_top-reset,setup_slack_ns,0.013325
+xbar_top-reset,synth_cells,20540
+xbar_top-reset,timed_endpoints,28746
+xbar_top-reset,wire_length_um,360151
 xbar_top-spare,bench_bank_write_pct,100
 xbar_top-spare,bench_cycles,4074
 xbar_top-spare,bench_steady_end_ns,3626.1

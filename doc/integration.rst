@@ -49,7 +49,41 @@ In mode func the grade's scan ports are not timed for setup, at either level. ``
 Release 1.6.1
 -------------
 
-Release 1.6.1 keeps the writes of reads issued before reset acts, so that a cell reported done is written in full when reset comes in traffic (see Reset and configuration). Its function is verified at RTL, but its layout is not finished and not signed off, so no view of it is handed off. The hand-off views, figures and pins below are those of release 1.6, which has the reset behaviour of releases 1.1 to 1.6.
+Release 1.6.1 keeps the writes of reads issued before reset acts, so that a cell reported done is written in full when reset comes in traffic (see Reset and configuration). It changes the top only, as a functional change made on release 1.6's final top, and keeps release 1.6's tile, views included. No port, pin, register or outline changes, and the identification register still reads 0x581B (revision 1), so firmware cannot tell release 1.6.1 from release 1.6 by it. The runs are in the record *Reset repair of release 1.6.1*, and the figures below come from run top-reset-9 and its sign-off run.
+
+.. list-table:: What chip integration will see
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+     - Release 1.6.1
+   * - reset in traffic
+     - a cell reported done 1 to 3 cycles after A may lack its last 1 to 3 words in the buffer
+     - every cell reported done is written in full; ``bank_we``, ``bank_addr`` and ``bank_data`` are zero from edge A + 7 instead of A + 4, and unknown until then after power-up and scan shift
+   * - clock reference at the top's registers, ``clk``, SS, flat
+     - 445.4 ps
+     - 445.6 ps
+   * - insertion to the latest register and skew, flat timing at SS
+     - 503.5 ps in func, 543.2 ps in shift, 35.3 ps
+     - unchanged
+   * - setup at SS and hold at FF, flat
+     - +8.9 ps and +7.0 ps
+     - +13.3 ps and +7.7 ps
+   * - power at the workload, the block
+     - 113.98 mW
+     - 114.10 mW (the top's own cells 17.005 mW, the tiles as in release 1.6)
+   * - static drop of the top
+     - 1.142% on VDD and 1.181% on VSS
+     - within the limit of 1.6% (sign-off's ir check passed)
+   * - LEF, pin order and outline of both levels, the tile's views
+     - as handed over
+     - unchanged
+   * - the top's netlist, SPEF, Liberty views and GDS
+     - as handed over
+     - new (``make handoff-1062 FINAL_TOP=build/xbar_top_reset HANDOFF=build/handoff/1.6.1``, HANDOFF CHECK PASS)
+   * - masks
+     - as handed over
+     - the top's base layers in the east end and the metal of about 4,000 nets there; the tiles' masks are unchanged
 
 Release 1.6
 -----------

@@ -1,9 +1,9 @@
 Releases
 ========
 
-Waiheke-XBAR has had eight releases, from 1.0 to 1.6. Release 1.3 was not signed off and was replaced by release 1.3.1. The RTL of release 1.1 is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every later release is a change made on the final databases of an earlier one, and none of them moves a cell of its base. ``make signoff`` rebuilds the chain from release 1.1 up to the checked-out release, so every release stays buildable from a clean checkout of its commit.
+Waiheke-XBAR has had nine releases, from 1.0 to 1.6.1. Release 1.3 was not signed off and was replaced by release 1.3.1. The RTL of release 1.1 is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every later release is a change made on the final databases of an earlier one, and none of them moves a cell of its base. ``make signoff`` rebuilds the chain from release 1.1 up to release 1.6 (``make signoff-reset`` adds the top of release 1.6.1), so every release stays buildable from a clean checkout of its commit.
 
-Release 1.6.1, which keeps the bank writes of cells already reported done when reset acts in traffic, is in progress. Its RTL, model and bench are patches in ``eco/reset`` and pass the bench, but its layout on release 1.6's top is not finished (record *Reset repair of release 1.6.1*), so it is not in the table.
+Release 1.6.1 keeps the bank writes of cells already reported done when reset acts in traffic. Its RTL, model and bench are patches in ``eco/reset``, and it changes release 1.6's top by a functional ECO and keeps release 1.6's tile. Its top is laid out and has passed every sign-off check, but not yet all in one run (record *Reset repair of release 1.6.1*, section Sign-off), so it is not signed off yet.
 
 The table lists the releases newest first, and the sections below follow the same order.
 
@@ -16,6 +16,12 @@ The table lists the releases newest first, and the sections below follow the sam
      - Release run
      - Sign-off
      - Run record
+   * - 1.6.1
+     - 29598bc
+     - reads issued before reset acts still write their banks: the rotator's clear tied low and the first stage's addresses and phase cleared with its enables, made as a patch of 1,514 cells on release 1.6's routed top
+     - not made; development run top-reset-9
+     - tile SIGNOFF PASS (release 1.6's); top not yet passed in one run
+     - *Reset repair of release 1.6.1*
    * - 1.6
      - f3ec96b
      - the clock trees of both levels built again for power, LVT leaves of up to 30 flops in the tile and LVT leaves under SLVT branches in the top region, every net routed again
@@ -64,6 +70,11 @@ The table lists the releases newest first, and the sections below follow the sam
      - tile-7, top-13
      - SIGNOFF PASS at both levels, with flat hold and the clock reference open
      - *Sixth back-end pass*
+
+Release 1.6.1
+-------------
+
+Release 1.6.1 mends the loss of bank writes when reset acts in traffic: in releases 1.1 to 1.6 a cell whose ``done_valid`` came 1 to 3 cycles after ``rst_n`` was first sampled low was reported good with its last 1 to 3 words missing from the buffer (:doc:`interface`, section Reset). The RTL, model and bench of release 1.4 stay locked, and ``eco/reset`` patches copies of them. The layout is a functional ECO on release 1.6's final top, with release 1.6's tile unchanged: ``scripts/eco_patch.py`` proves each join of 1,514 new cells for 933 registers against the routed netlist, the patch stage (``flow/xbar_top/reset_eco.tcl`` around release 1.2's) removes the 1,669 cells of the old cones, buffers the patched nets and routes the changed nets again, two repair rounds of release 1.6 close timing, and a last stage swaps two inverters to a faster threshold of the same footprint. No cell of the base moves. Sign-off's frozen check counts 1,619 cells added, 1,669 removed and none moved, within its goals. Every run, from the DRT-1231 stops of the first runs to the slews that sign-off found, is in the run record *Reset repair of release 1.6.1*.
 
 Release 1.6
 -----------

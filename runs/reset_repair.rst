@@ -172,11 +172,39 @@ The final stage (both swaps) reads +13.3 ps of setup and +30.1 ps of hold at SS,
 
    The 1,514 new cells of the patch (red) in the east end of the top of release 1.6.1, drawn from the final DEF of run top-reset-9 (``make picture-reset``).
 
+Sign-off
+--------
+
+Five sign-off runs of ``xbar_top-reset`` judged the final top of run top-reset-9, all from the development build folder, with ``-j 8`` and ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top
+     - Result
+   * - 1
+     - no swap
+     - stopped when the swap was made; electrical failed (10 pins of two read nets at 330.9 ps of slew at SS, limit 320 ps), and lock, rebuilt, size, design, structure, parasitics, placement, slack, corners, grid, crossings and frozen passed
+   * - 2
+     - port 17's inverter swapped
+     - stopped when the second swap was made; electrical failed on 6 pins of port 4's read net, the other checks so far passed, equivalence among them
+   * - 3
+     - both swaps
+     - SIGNOFF FAIL on levels (no run of release 1.6's tile in this build folder) and goals (``nets_rerouted`` 6,598 against 4,400), 30 checks passed, faults 9 of 9; figures in ``runs/signoff.csv`` (setup +13.3 ps, hold +8.0 ps, the top's own power 17.005 mW)
+   * - 4
+     - both swaps, goal of 7,000 nets
+     - every check passed but levels, which it judged before the tile's own run, started alongside it, had ended; stopped in its faults check. The tile's run gave SIGNOFF PASS (``xbar_tile-clock``, setup +6.3 ps, hold +7.0 ps, 12.137 mW), and levels run alone then passed.
+   * - 5
+     - both swaps
+     - started after the tile's run had passed
+
+The goal of ``nets_rerouted`` was set from the stage's own count of the nets that it routed again (3,955). Sign-off counts every net whose wire differs from the start, including the nets that the detailed router moved while it routed the changed ones, so the goal is now 7,000, with its reason in the configuration.
+
 What is open
 ------------
 
-The layout of release 1.6.1 is not finished, so the level has no final database, no sign-off run, no own check and no hand-off view, and release 1.6 stays the signed-off release of the 1.0625 GHz grade. ``make signoff`` builds and signs off the chain through release 1.6, and ``make signoff-reset`` adds the top of release 1.6.1 and stops in its patch stage today. The next steps:
-
-- Find what blocks the access of ``lanes_out[223]/SI`` on the saved global-route state, with the router's pin access and a picture of the neighbourhood, before the next routed run.
-- Route in a process of its own after each DRT-1231, so that a restart does not inherit the stopped router's state (runs top-reset-1 and reset-trial-2 were worse after a restart than before).
-- Once the patch stage ends clean: the repair round, final stage, GDS, the removed-cell list in the configuration, sign-off with ``--record``, the digest, and the own checks with the reset rule of release 1.6.1.
+- The release run from a clean checkout (``make signoff-reset`` from an empty build folder) has not been made for release 1.6.1, and ``signoff run --release`` has not been run on its top. Its figures come from the development run top-reset-9 and its sign-off run.
+- The patch stage runs again in a new process for each DRT-1231. The two pins found so far are listed in ``flow/xbar_top/reset_released_pins.txt``, so a rebuild from the same inputs routes in one attempt; a change of its inputs may find others, at about 20 minutes each.
+- The patch stage's electrical repair, with its 20% slew margin on global-route parasitics, missed two read nets of the start control by 11 ps of slew at SS, which sign-off found. Two threshold swaps fixed them, one of them to SLVT on a logic cell.
+- The 1.2 GHz grade keeps the defect; its work is deferred, and it takes the repaired sources when it resumes.

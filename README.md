@@ -36,15 +36,30 @@ The 1.0625 GHz figures come from the release run of release 1.6 (runs tile-clock
 
 ## State of the releases
 
-### 1.0625 GHz grade (release 1.6, with release 1.6.1 in progress)
+### 1.0625 GHz grade (release 1.6, with release 1.6.1 laid out and not yet signed off)
 
-Release 1.6.1 mends a reset defect of releases 1.1 to 1.6: a reset in traffic cleared the address rotator's output register at A + 4, so a cell whose `done_valid` came 1 to 3 cycles after `rst_n` was first sampled low lost its last bank writes although it was reported good. Its RTL, model and bench are patches in `eco/reset` ([Interface](doc/interface.rst), section Reset, and the record [Reset repair of release 1.6.1](runs/reset_repair.rst)). The new bench run `reset_done` fails on release 1.4's RTL and every run passes on the repaired copy, the nine planted faults fail the bench, and sign-off's lock, design, bench, coverage and mutant checks of `xbar_top-reset` pass. Its layout, a functional ECO of 1,514 new cells on release 1.6's final top, is **not finished and not signed off**: detailed routing stops with DRT-1231 on one scan input pin (runs top-reset-1 to top-reset-3). Until it is, the released and handed-off levels stay those of release 1.6, and `make signoff-reset` is the target that builds and signs off the new top.
+Release 1.6.1 mends a reset defect of releases 1.1 to 1.6: a reset in traffic cleared the address rotator's output register at A + 4, so a cell whose `done_valid` came 1 to 3 cycles after `rst_n` was first sampled low lost its last bank writes although it was reported good. Its RTL, model and bench are patches in `eco/reset` ([Interface](doc/interface.rst), section Reset, and the record [Reset repair of release 1.6.1](runs/reset_repair.rst)). The new bench run `reset_done` fails on release 1.4's RTL and every run passes on the repaired copy, and the nine planted faults fail the bench.
+
+Release 1.6.1 changes the top only, as a functional ECO on release 1.6's final top, and keeps release 1.6's tile (run top-reset-9): 1,514 new cells for 933 registers and 1,669 cells of the old cones removed, 76 buffers of an electrical repair on the patched nets, two repair rounds (29 buffers, 40 cells resized in place) and two threshold swaps of the same footprint, with no cell of the base moved. Its sign-off runs are in the record. The fourth passed every check but levels, which failed because release 1.6's tile had not yet been signed off again in this build folder; the tile's run then gave **SIGNOFF PASS** (`xbar_tile-clock`), and levels run alone passes. No single run of this top has passed every check yet, so release 1.6.1 is **not signed off**, and the released levels stay those of release 1.6.
+
+| Release 1.6.1's top (run top-reset-9) | Figure | Check |
+|---|---|---|
+| Setup and hold in the flow | +13.3 ps and +30.1 ps at SS, +198.5 ps and +8.0 ps at FF | final stage |
+| Setup and hold, flat | setup +13.3 ps at SS, hold +7.7 ps at FF in func and shift (margins +3.0 and +5.0 ps) | own check, FLAT TIMING PASS |
+| Insertion and skew, flat | 503.5 ps and 35.3 ps at SS func | own check |
+| Clock reference at SS | 445.6 ps at the top's registers, flat (goal 445 to 455 ps) | own check |
+| Reset on the final netlists | `bank_we` and `bank_addr` known and low from A + 7, `cfg_in_ready` low from A + 3 | own check, RESET SIM PASS with `--early-ready --bank-drain` |
+| Scan, SLVT share, GDS cells | chains shifted through; top 3.0% SLVT; 132 kit cells as in the kit | own checks, PASS |
+| Changed cells | 1,619 added, 1,669 removed, 0 moved | sign-off's frozen check |
+| Power at the workload, TT | top's own cells 17.005 mW (16.88 mW in release 1.6); 114.10 mW with the tiles' 97.10 mW | sign-off power check, PASS |
+| Static IR drop, DRC, LVS, routing | pass | sign-off |
+The picture of the new cells is in the record. `make signoff-reset` builds and signs off this top with the chain below it, and `make handoff-1062 FINAL_TOP=build/xbar_top_reset HANDOFF=build/handoff/1.6.1` writes its hand-off views. Its views have been written from run top-reset-9 and their pins agree (HANDOFF CHECK PASS).
 
 Release 1.6 (commit f3ec96b) builds the clock trees of both levels again for power on the final databases of release 1.5, and no register, clock gate, logic cell or spare moves ([Waiheke-XBAR specification](doc/specification.rst), section Clock trees of release 1.6). From a clean checkout, `make signoff` gave **SIGNOFF PASS** for the tile (`xbar_tile-clock`) and the top (`xbar_top-clock`), as does `signoff run --release`, and every own check and the hand-off pin check passed. [Releases](doc/releases.rst) describes each release.
 
 Release 1.6 meets the power aim of 121.8 mW, which release 1.5 missed at 127.4 mW, with LVT leaves of up to 30 flops in the tile's tree and LVT leaves under SLVT branches in the top region. Each tile gives back 1.51 mW and the top's own cells 1.38 mW. Timing, slew and capacitance, DRC, LVS, IR, scan, reset and the hand-off views pass. These items remain open:
 
-- Release 1.6 keeps the reset defect that release 1.6.1 mends, and the layout of release 1.6.1 is open as above.
+- Release 1.6 keeps the reset defect that release 1.6.1 mends.
 - `signoff/pending` holds one row, the power goal of release 1.5's top (`xbar_top-power`, 127.4 mW), which release 1.6 meets. Release 1.5 stays SIGNOFF OPEN on it.
 - The clock reference, 445.4 ps at SS, is within its goal of 445 to 455 ps by 0.4 ps. Keep-outs around the trunk's vias in the last repair round took 2.8 ps from it in development runs, so the round's routing is held to the form of run top-clock-10.
 - The router does not keep the corner spacing against held wiring. Keep-outs cover the trunk's vias on M4 and M5 where their room is free, and sign-off's routing check covers the 90 held vias whose room holds another wire.
@@ -77,7 +92,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks at both level
 
 `make` builds both levels through placement, and a stage reruns when the content of its inputs changes. The 1.2 GHz grade's stages are `synth-tile-1200`, `place-tile-1200`, `cts-tile-1200`, `route-tile-1200`, `final-tile-1200`, `views-tile-1200`, `gds-tile-1200`, `synth-top-1200`, `place-top-1200`, `cts-top-1200`, `route-top-1200` and `final-top-1200`, and its spare stages `final-tile-1200-spare`, `views-tile-1200-spare`, `gds-tile-1200-spare`, `final-top-1200-spare` and `gds-top-1200-spare`. `make grade-probe` times the final layouts of release 1.6 at 833 ps, as the record of the 1.2 GHz grade describes.
 
-`make signoff` builds the 1.0625 GHz grade under `make -j2` (`build-1062`): release 1.1 to GDS and each later release on the one before it (`final-eco gds-eco`, `final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`, `final-metal gds-metal check-gds-layers`, `final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power`, `final-tile-clock views-tile-clock gds-tile-clock final-top-clock gds-top-clock`), and checks that the top's GDS holds each kit cell once (`check-gds-cells`). It then writes the digests (`digests`), runs `signoff run --record` on the tile and the top of release 1.6, and runs the project's own checks on that top with its tiles (`signoff-1062` with `own-checks`), the reset simulation among them with the rule of release 1.4. `make signoff-reset` builds the same chain and then the top of release 1.6.1 on it (`final-top-reset gds-top-reset`), checks its GDS cells, writes the digests with its own, and runs `signoff run --record` and the own checks on that top with the tiles of release 1.6, the reset simulation with the rules of releases 1.4 and 1.6.1. `make signoff-grade-1200` builds the 1.2 GHz grade's levels from synthesis through their spare stages to GDS (`build-1200`) and runs `signoff-1200` with `own-checks-1200`. Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh ones there after an intended change.
+`make signoff` builds the 1.0625 GHz grade under `make -j2` (`build-1062`): release 1.1 to GDS and each later release on the one before it (`final-eco gds-eco`, `final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`, `final-metal gds-metal check-gds-layers`, `final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power`, `final-tile-clock views-tile-clock gds-tile-clock final-top-clock gds-top-clock`), and checks that the top's GDS holds each kit cell once (`check-gds-cells`). It then writes the digests (`digests`), runs `signoff run --record` on the tile and the top of release 1.6, and runs the project's own checks on that top with its tiles (`signoff-1062` with `own-checks`), the reset simulation among them with the rule of release 1.4. `make signoff-reset` builds the same chain and then the top of release 1.6.1 on it (`final-top-reset gds-top-reset`), checks its GDS cells, writes the digests with its own, runs `signoff run --record` on release 1.6's tile, whose run the top's levels check needs, and then on that top, and runs the own checks on that top with the tiles of release 1.6, the reset simulation with the rules of releases 1.4 and 1.6.1. `make commit-reset-digest` copies the new top's digest to `release/digests/`. `make signoff-grade-1200` builds the 1.2 GHz grade's levels from synthesis through their spare stages to GDS (`build-1200`) and runs `signoff-1200` with `own-checks-1200`. Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh ones there after an intended change.
 
 `make handoff` writes the views of both levels of each grade (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order), those of release 1.6 into `build/handoff/` and those of the 1.2 GHz grade, under the same module names, into `build/handoff/1200/`, and checks their pins (`handoff-1062`, `handoff-1200`). It starts no flow stage, so the final stages must be built first. `make clock-tables` writes the clock power by tree level of releases 1.5 and 1.6, `make pictures` the layout pictures and `make spare-maps` the spare-cell maps. `make metal-bench` and `make metal-faults` run the bench of release 1.4 and its planted faults on the patched sources, and `make reset-bench`, `reset-faults`, `check-reset-bank` and `check-reset-bank-cases` do the same for release 1.6.1, with its reset simulation on the repaired RTL and three faults that must fail it. `make check-reset-cases`, `check-gds-layers-cases`, `check-metal-patch-cases` and `check-gds-cells-cases` show the reset simulation failing on release 1.3.1, the GDS layer check on the spare stage's GDS, the proof rejecting every form that the patch search proposes without its bias, and the GDS cell check on the old stream of release 1.4. `make patch-metal` finds a metal patch on the spares from two syntheses and the routed level (`scripts/metal_patch.py`), and `scripts/nearest_spare.py DEF FUNCTION X Y` lists the nearest unused spares of a function to a point of a level, for a metal-only fix.
 

@@ -49,7 +49,7 @@ In mode func the grade's scan ports are not timed for setup, at either level. ``
 Release 1.6.1
 -------------
 
-Release 1.6.1 keeps the writes of reads issued before reset acts, so that a cell reported done is written in full when reset comes in traffic (see Reset and configuration). It changes the top only, as a functional change made on release 1.6's final top, and keeps release 1.6's tile, views included. No port, pin, register or outline changes, and the identification register still reads 0x581B (revision 1), so firmware cannot tell release 1.6.1 from release 1.6 by it. The runs are in the record *Reset repair of release 1.6.1*, and the figures below come from run top-reset-9 and its sign-off run.
+Release 1.6.1 keeps the writes of reads issued before reset acts, so that a cell reported done is written in full when reset comes in traffic (see Reset and configuration). It changes the top only, as a functional change made on release 1.6's final top, and keeps release 1.6's tile, views included. No port, pin, register or outline changes, and the identification register still reads 0x581B (revision 1), so firmware cannot tell release 1.6.1 from release 1.6 by it. The runs are in the record *Reset repair of release 1.6.1*, and the figures below come from run top-reset-9 and its fifth sign-off run, which gave SIGNOFF PASS.
 
 .. list-table:: What chip integration will see
    :header-rows: 1
@@ -71,10 +71,10 @@ Release 1.6.1 keeps the writes of reads issued before reset acts, so that a cell
      - +13.3 ps and +7.7 ps
    * - power at the workload, the block
      - 113.98 mW
-     - 114.10 mW (the top's own cells 17.005 mW, the tiles as in release 1.6)
+     - 114.1 mW (the top's own cells 17.005 mW, the tiles as in release 1.6)
    * - static drop of the top
      - 1.142% on VDD and 1.181% on VSS
-     - within the limit of 1.6% (sign-off's ir check passed)
+     - 1.181%, the worse of the two
    * - LEF, pin order and outline of both levels, the tile's views
      - as handed over
      - unchanged

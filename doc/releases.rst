@@ -3,7 +3,7 @@ Releases
 
 Waiheke-XBAR has had nine releases, from 1.0 to 1.6.1. Release 1.3 was not signed off and was replaced by release 1.3.1. The RTL of release 1.1 is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every later release is a change made on the final databases of an earlier one, and none of them moves a cell of its base. ``make signoff`` rebuilds the chain from release 1.1 up to release 1.6 (``make signoff-reset`` adds the top of release 1.6.1), so every release stays buildable from a clean checkout of its commit.
 
-Release 1.6.1 keeps the bank writes of cells already reported done when reset acts in traffic. Its RTL, model and bench are patches in ``eco/reset``, and it changes release 1.6's top by a functional ECO and keeps release 1.6's tile. Its top is laid out and has passed every sign-off check, but not yet all in one run (record *Reset repair of release 1.6.1*, section Sign-off), so it is not signed off yet.
+Release 1.6.1 keeps the bank writes of cells already reported done when reset acts in traffic. Its RTL, model and bench are patches in ``eco/reset``, and it changes release 1.6's top by a functional ECO and keeps release 1.6's tile. Its top gave SIGNOFF PASS in the fifth sign-off run of run top-reset-9 (record *Reset repair of release 1.6.1*, section Sign-off), and the release run from a clean checkout has not been made.
 
 The table lists the releases newest first, and the sections below follow the same order.
 
@@ -20,7 +20,7 @@ The table lists the releases newest first, and the sections below follow the sam
      - 29598bc
      - reads issued before reset acts still write their banks: the rotator's clear tied low and the first stage's addresses and phase cleared with its enables, made as a patch of 1,514 cells on release 1.6's routed top
      - not made; development run top-reset-9
-     - tile SIGNOFF PASS (release 1.6's); top not yet passed in one run
+     - SIGNOFF PASS at both levels, release 1.6's tile signed off again; ``--release`` not run
      - *Reset repair of release 1.6.1*
    * - 1.6
      - f3ec96b

@@ -1274,7 +1274,7 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
    * - top-reset-9
      - 980a0e5
      - top, on release 1.6's final top
-     - patch stage: attempt 1 stopped with DRT-1231 on ``read_lanes[452]/SI`` in the third iteration; attempt 2, with both listed pins' nets routed again, routed clean after 17 iterations, no antenna violation (1,590 cells added, 1,669 removed, none of the base moved or resized, 3,809 nets routed again); then two repair rounds (-10.9 ps, then +13.3 ps at SS), two threshold swaps, final stage and GDS; sign-off runs 1 to 4 on this top in the record, run 5 started
+     - patch stage: attempt 1 stopped with DRT-1231 on ``read_lanes[452]/SI`` in the third iteration; attempt 2, with both listed pins' nets routed again, routed clean after 17 iterations, no antenna violation (1,590 cells added, 1,669 removed, none of the base moved or resized, 3,809 nets routed again); then two repair rounds (-10.9 ps, then +13.3 ps at SS), two threshold swaps, final stage and GDS; sign-off runs 1 to 4 in the record, run 5 SIGNOFF PASS
      - +13.3 at the final stage (-110.3 after the patch)
      - 0.0 (-14,601.6 after the patch)
      - +30.1 at SS, +8.0 at FF

@@ -197,7 +197,7 @@ Five sign-off runs of ``xbar_top-reset`` judged the final top of run top-reset-9
      - every check passed but levels, which it judged before the tile's own run, started alongside it, had ended; stopped in its faults check. The tile's run gave SIGNOFF PASS (``xbar_tile-clock``, setup +6.3 ps, hold +7.0 ps, 12.137 mW), and levels run alone then passed.
    * - 5
      - both swaps
-     - started after the tile's run had passed
+     - SIGNOFF PASS, every check passed; figures in ``runs/signoff.csv`` (setup +13.3 ps, hold +8.0 ps, 114.1 mW for the block, static drop 1.181%, clock reference 445.6 ps at SS; frozen: 1,619 cells added, 1,669 removed, 32 resized, 0 moved, 6,598 nets routed again)
 
 The goal of ``nets_rerouted`` was set from the stage's own count of the nets that it routed again (3,955). Sign-off counts every net whose wire differs from the start, including the nets that the detailed router moved while it routed the changed ones, so the goal is now 7,000, with its reason in the configuration.
 

@@ -36,11 +36,11 @@ The 1.0625 GHz figures come from the release run of release 1.6 (runs tile-clock
 
 ## State of the releases
 
-### 1.0625 GHz grade (release 1.6, with release 1.6.1 laid out and not yet signed off)
+### 1.0625 GHz grade (release 1.6.1 on release 1.6)
 
 Release 1.6.1 mends a reset defect of releases 1.1 to 1.6: a reset in traffic cleared the address rotator's output register at A + 4, so a cell whose `done_valid` came 1 to 3 cycles after `rst_n` was first sampled low lost its last bank writes although it was reported good. Its RTL, model and bench are patches in `eco/reset` ([Interface](doc/interface.rst), section Reset, and the record [Reset repair of release 1.6.1](runs/reset_repair.rst)). The new bench run `reset_done` fails on release 1.4's RTL and every run passes on the repaired copy, and the nine planted faults fail the bench.
 
-Release 1.6.1 changes the top only, as a functional ECO on release 1.6's final top, and keeps release 1.6's tile (run top-reset-9): 1,514 new cells for 933 registers and 1,669 cells of the old cones removed, 76 buffers of an electrical repair on the patched nets, two repair rounds (29 buffers, 40 cells resized in place) and two threshold swaps of the same footprint, with no cell of the base moved. Its sign-off runs are in the record. The fourth passed every check but levels, which failed because release 1.6's tile had not yet been signed off again in this build folder; the tile's run then gave **SIGNOFF PASS** (`xbar_tile-clock`), and levels run alone passes. No single run of this top has passed every check yet, so release 1.6.1 is **not signed off**, and the released levels stay those of release 1.6.
+Release 1.6.1 changes the top only, as a functional ECO on release 1.6's final top, and keeps release 1.6's tile (run top-reset-9): 1,514 new cells for 933 registers and 1,669 cells of the old cones removed, 76 buffers of an electrical repair on the patched nets, two repair rounds (29 buffers) and two threshold swaps of the same footprint. Sign-off counts 1,619 cells added, 1,669 removed, 32 resized in place and none moved. Its fifth sign-off run gave **SIGNOFF PASS** for the top (`xbar_top-reset`), after release 1.6's tile had been signed off again in the same build folder (`xbar_tile-clock`, **SIGNOFF PASS**); every run is in the record. The steps of `make signoff-reset` ran one by one in the development build folder, not as one make from a clean checkout, and `signoff run --release` has not been run on this top. Release 1.6.1, with release 1.6's tile, is the signed-off release of this grade.
 
 | Release 1.6.1's top (run top-reset-9) | Figure | Check |
 |---|---|---|
@@ -50,9 +50,11 @@ Release 1.6.1 changes the top only, as a functional ECO on release 1.6's final t
 | Clock reference at SS | 445.6 ps at the top's registers, flat (goal 445 to 455 ps) | own check |
 | Reset on the final netlists | `bank_we` and `bank_addr` known and low from A + 7, `cfg_in_ready` low from A + 3 | own check, RESET SIM PASS with `--early-ready --bank-drain` |
 | Scan, SLVT share, GDS cells | chains shifted through; top 3.0% SLVT; 132 kit cells as in the kit | own checks, PASS |
-| Changed cells | 1,619 added, 1,669 removed, 0 moved | sign-off's frozen check |
-| Power at the workload, TT | top's own cells 17.005 mW (16.88 mW in release 1.6); 114.10 mW with the tiles' 97.10 mW | sign-off power check, PASS |
-| Static IR drop, DRC, LVS, routing | pass | sign-off |
+| Changed cells | 1,619 added, 1,669 removed, 32 resized, 0 moved, 6,598 nets routed again | sign-off's frozen check, PASS |
+| Power at the workload, TT | 114.1 mW for the block (113.98 mW in release 1.6), the top's own cells 17.005 mW | sign-off, PASS |
+| Static IR drop of the top | 1.181% (limit 1.6%) | sign-off, PASS |
+| DRC, LVS, routing, equivalence | pass | sign-off |
+
 The picture of the new cells is in the record. `make signoff-reset` builds and signs off this top with the chain below it, and `make handoff-1062 FINAL_TOP=build/xbar_top_reset HANDOFF=build/handoff/1.6.1` writes its hand-off views. Its views have been written from run top-reset-9 and their pins agree (HANDOFF CHECK PASS).
 
 Release 1.6 (commit f3ec96b) builds the clock trees of both levels again for power on the final databases of release 1.5, and no register, clock gate, logic cell or spare moves ([Waiheke-XBAR specification](doc/specification.rst), section Clock trees of release 1.6). From a clean checkout, `make signoff` gave **SIGNOFF PASS** for the tile (`xbar_tile-clock`) and the top (`xbar_top-clock`), as does `signoff run --release`, and every own check and the hand-off pin check passed. [Releases](doc/releases.rst) describes each release.

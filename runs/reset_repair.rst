@@ -201,6 +201,8 @@ Five sign-off runs of ``xbar_top-reset`` judged the final top of run top-reset-9
 
 The goal of ``nets_rerouted`` was set from the stage's own count of the nets that it routed again (3,955). Sign-off counts every net whose wire differs from the start, including the nets that the detailed router moved while it routed the changed ones, so the goal is now 7,000, with its reason in the configuration.
 
+The own checks on the final netlists and databases of run top-reset-9, with release 1.6's tile: RESET SIM PASS with ``--early-ready --bank-drain`` (``bank_we`` and ``bank_addr`` known and low from A + 7), SCAN SHIFT PASS at both levels, SLVT SHARE PASS (top 3.0%), FLAT TIMING PASS (setup +13.3 ps at SS, hold +7.7 ps at FF in func and shift, insertion 503.5 ps and skew 35.3 ps at SS), IR PLACEMENTS PASS (worst 1.797%, 2.246% at 1.25 times) and GDS CELLS PASS. The hand-off views written by ``make handoff-1062 FINAL_TOP=build/xbar_top_reset HANDOFF=build/handoff/1.6.1`` passed their pin check.
+
 What is open
 ------------
 

@@ -53,6 +53,7 @@ Release 1.6.1 changes the top only, as a functional ECO on release 1.6's final t
 | Changed cells | 1,619 added, 1,669 removed, 32 resized, 0 moved, 6,598 nets routed again | sign-off's frozen check, PASS |
 | Power at the workload, TT | 114.1 mW for the block (113.98 mW in release 1.6), the top's own cells 17.005 mW | sign-off, PASS |
 | Static IR drop of the top | 1.181% (limit 1.6%) | sign-off, PASS |
+| IR drop of each placement | worst 1.797% (2.246% at 1.25 times), tile 5 on VSS | own check, IR PLACEMENTS PASS |
 | DRC, LVS, routing, equivalence | pass | sign-off |
 
 The picture of the new cells is in the record. `make signoff-reset` builds and signs off this top with the chain below it, and `make handoff-1062 FINAL_TOP=build/xbar_top_reset HANDOFF=build/handoff/1.6.1` writes its hand-off views. Its views have been written from run top-reset-9 and their pins agree (HANDOFF CHECK PASS).

@@ -648,7 +648,7 @@ check-gds-layers-cases: $(ECO_TOP)/6_final.gds $(TOP_SPARE)/6_final.gds
 # does, and no other cell may hold its content more than once. Release 1.4's
 # top, streamed again the way it was, with the tile's GDS read after the
 # kit's, must fail.
-GDS_CELLS_TOP ?= build/xbar_top_clock
+GDS_CELLS_TOP ?= build/xbar_top_reset
 GDS_CELLS_CASE := $(GDS_CASES)/tile_twice
 
 .PHONY: check-gds-cells check-gds-cells-cases
@@ -1504,34 +1504,25 @@ ci-early: ci-flow synth-top synth-top-1200
 # Sign-off's rebuilt check compares the committed copies with fresh ones, so
 # commit-digests copies them unchanged.
 DIGEST_LEVELS := xbar_tile xbar_top xbar_top_eco xbar_tile_spare xbar_top_spare xbar_top_metal xbar_tile_power \
-	xbar_top_power xbar_tile_clock xbar_top_clock
+	xbar_top_power xbar_tile_clock xbar_top_clock xbar_top_reset
 DIGESTS := $(foreach level,$(DIGEST_LEVELS),build/digests/$(level).sha256)
-RESET_DIGEST := build/digests/xbar_top_reset.sha256
 
 .PHONY: digests commit-digests
 
 digests: $(DIGESTS)
 
-$(DIGESTS) $(RESET_DIGEST): build/digests/%.sha256: build/%/6_final.v build/%/6_final.def scripts/level_digest.sh
+$(DIGESTS): build/digests/%.sha256: build/%/6_final.v build/%/6_final.def scripts/level_digest.sh
 	scripts/level_digest.sh build/$* $@
 
 commit-digests: $(DIGESTS)
 	@mkdir -p release/digests
 	cp $(DIGESTS) release/digests/
 
-# the top of release 1.6.1, which make signoff does not build
-.PHONY: commit-reset-digest
-commit-reset-digest: $(RESET_DIGEST)
-	@mkdir -p release/digests
-	cp $(RESET_DIGEST) release/digests/
-
 # the project's own checks on the final netlists, run after sign-off
-# The released levels are those of the clock trees of release 1.6. The top
-# of release 1.6.1 takes their place once its layout is signed off
-# (signoff-reset).
+# The released levels are release 1.6's tile and release 1.6.1's top.
 FINAL_TILE := $(TILE_CLOCK)
-FINAL_TOP ?= $(TOP_CLOCK)
-FINAL_TOP_SIGNOFF ?= build/signoff/xbar_top-clock
+FINAL_TOP ?= $(TOP_RESET)
+FINAL_TOP_SIGNOFF ?= build/signoff/xbar_top-reset
 FINAL_TILE_SIGNOFF := build/signoff/xbar_tile-clock
 FINAL_TILE_NETLIST := $(FINAL_TILE)/6_final.v
 FINAL_TOP_NETLIST := $(FINAL_TOP)/6_final.v
@@ -1542,11 +1533,11 @@ check-reset-rtl:
 	checks/reset_sim/run.sh
 
 # The released top keeps the rule of release 1.4, which holds cfg_in_ready
-# low in the cycle before reset acts, and the top of release 1.6.1 takes
-# that of its own as well (RESET_RULES), which leaves the bank outputs
-# unknown after power-up until A + 7. The spare top of release 1.3.1 must
-# fail the first rule.
-RESET_RULES ?= --early-ready
+# low in the cycle before reset acts, and takes that of release 1.6.1 as
+# well, which leaves the bank outputs unknown after power-up until A + 7.
+# An earlier top is checked with RESET_RULES=--early-ready. The spare top
+# of release 1.3.1 must fail the first rule.
+RESET_RULES ?= --early-ready --bank-drain
 
 check-reset:
 	checks/reset_sim/run.sh $(RESET_RULES) $(FINAL_TOP_NETLIST) $(FINAL_TILE_NETLIST)
@@ -1727,21 +1718,22 @@ signoff/xbar_tile.sources.toml: $(TOP)/6_final.odb scripts/tile_sources.tcl
 
 own-checks: check-reset check-scan check-slvt check-flat-timing check-ir-placements
 
-# the whole sign-off of both grades, which make -j2 builds side by side
-# The 1.0625 GHz grade: both levels to GDS, the counter ECO on the base top,
-# the spares on the tile and the ECO's top, the metal change on the spare
-# top, the power recovery and then the clock trees of both levels, digests
-# of every released level, sign-off of the new tile and then the new top,
-# then the own checks on those two levels. The 1.2 GHz grade: both levels
-# from synthesis to their spare stages and GDS, sign-off of the tile and
-# then the top, whose frozen check reads the final databases of release 1.6,
-# then the own checks on them. Each level's figures go into runs/signoff.csv.
-.PHONY: signoff signoff-reset signoff-grade-1200 signoff-1062 signoff-1200 build-1062 build-1200
-
+# sign-off of the delivered release, 1.6.1 of the 1.0625 GHz grade, which
+# make -j2 builds side by side where levels are independent
+# Both levels to GDS, the counter ECO on the base top, the spares on the
+# tile and the ECO's top, the metal change on the spare top, the power
+# recovery and the clock trees of both levels, and the reset ECO on the top
+# of release 1.6. Then the digests of every released level, sign-off of
+# release 1.6's tile and then of release 1.6.1's top, and the own checks on
+# those two levels. Each level's figures go into runs/signoff.csv.
 # The 1.2 GHz grade is not closed, so its chain runs on its own
-# (signoff-grade-1200) and not in the release's.
+# (signoff-grade-1200): both levels from synthesis to their spare stages
+# and GDS, sign-off of the tile and then the top, whose frozen check reads
+# the final databases of release 1.6, then the own checks on them.
+.PHONY: signoff signoff-grade-1200 signoff-1062 signoff-1200 build-1062 build-1200
+
 signoff:
-	$(MAKE) --no-print-directory eco-source metal-source
+	$(MAKE) --no-print-directory eco-source metal-source reset-source
 	$(MAKE) --no-print-directory build-1062
 	$(MAKE) --no-print-directory digests
 	$(MAKE) --no-print-directory signoff-1062
@@ -1759,7 +1751,8 @@ build-1062:
 	$(MAKE) --no-print-directory final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power \
 		signoff/xbar_tile_power.removed.toml signoff/xbar_top_power.removed.toml
 	$(MAKE) --no-print-directory final-tile-clock views-tile-clock gds-tile-clock final-top-clock gds-top-clock \
-		signoff/xbar_tile_clock.removed.toml signoff/xbar_top_clock.removed.toml check-gds-cells
+		signoff/xbar_tile_clock.removed.toml signoff/xbar_top_clock.removed.toml
+	$(MAKE) --no-print-directory final-top-reset gds-top-reset signoff/xbar_top_reset.removed.toml check-gds-cells
 
 build-1200:
 	$(MAKE) --no-print-directory final-tile-1200-spare views-tile-1200-spare gds-tile-1200-spare
@@ -1767,23 +1760,8 @@ build-1200:
 
 signoff-1062:
 	signoff run signoff/xbar_tile_clock.toml -j $(SIGNOFF_JOBS) --record
-	signoff run signoff/xbar_top_clock.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) --no-print-directory -k own-checks
-
-# the top of release 1.6.1 on the chain of release 1.6, with its GDS cell
-# check, digest, sign-off and the own checks on it with the tiles
-RESET_FINAL := FINAL_TOP=$(TOP_RESET) FINAL_TOP_SIGNOFF=build/signoff/xbar_top-reset GDS_CELLS_TOP=$(TOP_RESET) \
-	RESET_RULES="--early-ready --bank-drain"
-
-signoff-reset:
-	$(MAKE) --no-print-directory eco-source metal-source reset-source
-	$(MAKE) --no-print-directory build-1062
-	$(MAKE) --no-print-directory final-top-reset gds-top-reset signoff/xbar_top_reset.removed.toml
-	$(MAKE) --no-print-directory $(RESET_FINAL) check-gds-cells
-	$(MAKE) --no-print-directory digests $(RESET_DIGEST)
-	signoff run signoff/xbar_tile_clock.toml -j $(SIGNOFF_JOBS) --record
 	signoff run signoff/xbar_top_reset.toml -j $(SIGNOFF_JOBS) --record
-	$(MAKE) --no-print-directory -k $(RESET_FINAL) own-checks
+	$(MAKE) --no-print-directory -k own-checks
 
 signoff-1200:
 	signoff run signoff/xbar_tile_1200.toml -j $(SIGNOFF_JOBS) --record

@@ -114,7 +114,7 @@ The worst setup path of the ECO's top runs from ``u_config.threshold[0]`` into a
 .. image:: ../doc/images/xbar_top_eco.png
    :width: 180
 
-The east end of the routed top, with the 170 new cells in red (``scripts/eco_picture.py``). ``make pictures`` draws it from the final top of the newest release, since release 1.5 that of the power recovery, which holds the same 170 cells in the same places as run eco-4.
+The east end of the routed top, with the 170 new cells in red (``scripts/eco_picture.py``). ``make pictures`` draws it from the final top of the delivered release, now release 1.6.1, which holds the same 170 cells in the same places as run eco-4.
 
 Not checked
 -----------

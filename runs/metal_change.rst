@@ -86,7 +86,7 @@ M1 differs only where a V1 cut's landing pad is placed or removed on a rewired p
 .. image:: ../doc/images/xbar_top_metal.png
    :width: 300
 
-The east strip of the top around the change (``make pictures``): the two spares in red and the wires of the nine nets in blue. The long wire is ``top_reset``.
+The east strip of the top around the change (``make pictures``, drawn on the top of the delivered release, now release 1.6.1, which keeps the change as it was made): the two spares in red and the wires of the nine nets in blue. The long wire is ``top_reset``.
 
 Sign-off
 --------

@@ -144,7 +144,7 @@ Before and after
 .. image:: ../doc/images/xbar_tile_spares.png
    :width: 300
 
-The spare tile with its 195 new cells in red (``scripts/eco_picture.py``, from the final DEF).
+The spare cells of the tile in red (``scripts/eco_picture.py``). ``make pictures`` draws them from the tile of the delivered release, now release 1.6, which holds the 273 spares of release 1.3.1, not the 195 of this run.
 
 .. image:: ../doc/images/xbar_top_spares.png
    :width: 600

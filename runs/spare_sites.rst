@@ -314,12 +314,12 @@ The spare stages of the release run chose the same sites, needed the same two ro
 .. image:: ../doc/images/xbar_tile_spares.png
    :width: 300
 
-The spare tile of run tile-spare-8 with its 273 new cells in red (``scripts/eco_picture.py``, from the final DEF).
+The spare tile of run tile-spare-8 with its 273 new cells in red (``scripts/eco_picture.py``). ``make pictures`` draws it from the tile of the delivered release, now release 1.6, where the spares stand as in run tile-spare-8.
 
 .. image:: ../doc/images/xbar_top_spares.png
    :width: 600
 
-The spare top of run top-spare-8 with its 483 new cells, the 15 clusters of the top region at the east end and one in the spine under each tile. ``make pictures`` draws it from the final top of the newest release, since release 1.5 that of the power recovery, where the spares stand as in run top-spare-8.
+The spare top of run top-spare-8 with its 483 new cells, the 15 clusters of the top region at the east end and one in the spine under each tile. ``make pictures`` draws it from the final top of the delivered release, now release 1.6.1, where the spares stand as in run top-spare-8.
 
 The digests of both spare levels in ``release/digests/`` replace those of release 1.3 (commit 5b26093), and the spare-cell maps ``doc/spares/xbar_tile.csv`` and ``doc/spares/xbar_top.csv`` were written again by ``make spare-maps``, equal in the development build and the release run.
 

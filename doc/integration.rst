@@ -14,7 +14,7 @@ The grade is not signed off, and its work is paused. It is built from the RTL of
    :header-rows: 1
 
    * - Item
-     - 1.0625 GHz (release 1.6)
+     - 1.0625 GHz (release 1.6.1)
      - 1.2 GHz (release 1.7)
    * - period at SS
      - 941 ps
@@ -26,10 +26,10 @@ The grade is not signed off, and its work is paused. It is built from the RTL of
      - +6.3 ps, +7.0 ps
      - +14.8 ps, +7.9 ps
    * - worst setup and hold, top and flat
-     - +8.9 and +8.1 ps, flat +8.9 and +7.0 ps
+     - +13.3 and +8.0 ps, flat +13.3 and +7.7 ps
      - top -3.6 ps and -15.7 ps at FF in the flow, flat not run
    * - clock reference at SS and FF
-     - 445.4 and 313.2 ps
+     - 445.6 and 313.3 ps
      - 452.2 and 320.0 ps in the flow, against goals of 445 to 455 ps and 308.2 to 318.2 ps
    * - insertion and skew, flat
      - 503.5 ps in func, 543.2 ps in shift, 35.3 ps
@@ -38,7 +38,7 @@ The grade is not signed off, and its work is paused. It is built from the RTL of
      - 12.137 mW
      - 13.918 mW
    * - power at the workload, the block
-     - 113.98 mW
+     - 114.10 mW
      - not run (aim 135.0 mW)
    * - static drop of the tile and the top
      - 0.616% and 1.181%
@@ -49,7 +49,7 @@ In mode func the grade's scan ports are not timed for setup, at either level. ``
 Release 1.6.1
 -------------
 
-Release 1.6.1 keeps the writes of reads issued before reset acts, so that a cell reported done is written in full when reset comes in traffic (see Reset and configuration). It changes the top only, as a functional change made on release 1.6's final top, and keeps release 1.6's tile, views included. No port, pin, register or outline changes, and the identification register still reads 0x581B (revision 1), so firmware cannot tell release 1.6.1 from release 1.6 by it. The runs are in the record *Reset repair of release 1.6.1*, and the figures below come from run top-reset-9 and its fifth sign-off run, which gave SIGNOFF PASS.
+Release 1.6.1 keeps the writes of reads issued before reset acts, so that a cell reported done is written in full when reset comes in traffic (see Reset and configuration). It changes the top only, as a functional change made on release 1.6's final top, and keeps release 1.6's tile, views included. No port, pin, register or outline changes, and the identification register still reads 0x581B (revision 1), so firmware cannot tell release 1.6.1 from release 1.6 by it. The runs are in the record *Reset repair of release 1.6.1*. The figures below come from the release run from a clean checkout of commit 06124c6 (runs tile-clock-6 and top-reset-10), which gave SIGNOFF PASS at both levels, with and without ``--release``.
 
 .. list-table:: What chip integration will see
    :header-rows: 1
@@ -71,16 +71,16 @@ Release 1.6.1 keeps the writes of reads issued before reset acts, so that a cell
      - +13.3 ps and +7.7 ps
    * - power at the workload, the block
      - 113.98 mW
-     - 114.1 mW (the top's own cells 17.005 mW, the tiles as in release 1.6)
+     - 114.10 mW (the top's own cells 17.005 mW, the tiles as in release 1.6)
    * - static drop of the top
      - 1.142% on VDD and 1.181% on VSS
-     - 1.181%, the worse of the two
+     - 1.141% on VDD and 1.181% on VSS
    * - LEF, pin order and outline of both levels, the tile's views
      - as handed over
      - unchanged
    * - the top's netlist, SPEF, Liberty views and GDS
      - as handed over
-     - new (``make handoff-1062 FINAL_TOP=build/xbar_top_reset HANDOFF=build/handoff/1.6.1``, HANDOFF CHECK PASS)
+     - new (``make handoff``, HANDOFF CHECK PASS)
    * - masks
      - as handed over
      - the top's base layers in the east end and the metal of about 4,000 nets there; the tiles' masks are unchanged

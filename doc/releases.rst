@@ -1,9 +1,9 @@
 Releases
 ========
 
-Waiheke-XBAR has had nine releases, from 1.0 to 1.6.1. Release 1.3 was not signed off and was replaced by release 1.3.1. The RTL of release 1.1 is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every later release is a change made on the final databases of an earlier one, and none of them moves a cell of its base. ``make signoff`` rebuilds the chain from release 1.1 up to release 1.6 (``make signoff-reset`` adds the top of release 1.6.1), so every release stays buildable from a clean checkout of its commit.
+Waiheke-XBAR has had nine releases, from 1.0 to 1.6.1. Release 1.3 was not signed off and was replaced by release 1.3.1. The RTL of release 1.1 is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every later release is a change made on the final databases of an earlier one, and none of them moves a cell of its base. ``make signoff`` rebuilds the chain from release 1.1 up to release 1.6.1, so every release stays buildable from a clean checkout of its commit.
 
-Release 1.6.1 keeps the bank writes of cells already reported done when reset acts in traffic. Its RTL, model and bench are patches in ``eco/reset``, and it changes release 1.6's top by a functional ECO and keeps release 1.6's tile. Its top gave SIGNOFF PASS in the fifth sign-off run of run top-reset-9 (record *Reset repair of release 1.6.1*, section Sign-off), and the release run from a clean checkout has not been made.
+Release 1.6.1 is the delivered release. It keeps the bank writes of cells already reported done when reset acts in traffic. Its RTL, model and bench are patches in ``eco/reset``, and it changes release 1.6's top by a functional ECO and keeps release 1.6's tile.
 
 The table lists the releases newest first, and the sections below follow the same order.
 
@@ -17,10 +17,10 @@ The table lists the releases newest first, and the sections below follow the sam
      - Sign-off
      - Run record
    * - 1.6.1
-     - 29598bc
+     - 06124c6
      - reads issued before reset acts still write their banks: the rotator's clear tied low and the first stage's addresses and phase cleared with its enables, made as a patch of 1,514 cells on release 1.6's routed top
-     - not made; development run top-reset-9
-     - SIGNOFF PASS at both levels, release 1.6's tile signed off again; ``--release`` not run
+     - tile-clock-6, top-reset-10
+     - SIGNOFF PASS at both levels, with and without ``--release``
      - *Reset repair of release 1.6.1*
    * - 1.6
      - f3ec96b
@@ -76,6 +76,17 @@ Release 1.6.1
 
 Release 1.6.1 mends the loss of bank writes when reset acts in traffic: in releases 1.1 to 1.6 a cell whose ``done_valid`` came 1 to 3 cycles after ``rst_n`` was first sampled low was reported good with its last 1 to 3 words missing from the buffer (:doc:`interface`, section Reset). The RTL, model and bench of release 1.4 stay locked, and ``eco/reset`` patches copies of them. The layout is a functional ECO on release 1.6's final top, with release 1.6's tile unchanged: ``scripts/eco_patch.py`` proves each join of 1,514 new cells for 933 registers against the routed netlist, the patch stage (``flow/xbar_top/reset_eco.tcl`` around release 1.2's) removes the 1,669 cells of the old cones, buffers the patched nets and routes the changed nets again, two repair rounds of release 1.6 close timing, and a last stage swaps two inverters to a faster threshold of the same footprint. No cell of the base moves. Sign-off's frozen check counts 1,619 cells added, 1,669 removed and none moved, within its goals. Every run, from the DRT-1231 stops of the first runs to the slews that sign-off found, is in the run record *Reset repair of release 1.6.1*.
 
+From a clean checkout of commit 06124c6, ``make signoff`` rebuilt releases 1.1 to 1.6 and made the reset ECO on release 1.6's top. It gave **SIGNOFF PASS** for release 1.6's tile, ``xbar_tile-clock`` (run tile-clock-6, 12.137 mW a tile), and for the top of release 1.6.1, ``xbar_top-reset`` (run top-reset-10, 114.10 mW for the block), and every own check passed on the new top with its tiles, the reset simulation with the rules of releases 1.4 and 1.6.1. ``signoff run --release`` gives **SIGNOFF PASS** for both. ``make handoff`` wrote the views of release 1.6's tile and release 1.6.1's top and passed its pin check. Every rebuilt level equals its committed digest in ``release/digests/``, and the release run's figures equal those of the development runs (tile-clock-4, top-reset-9). The stage scripts of release 1.6.1 are those of commit 29598bc, and 06124c6 adds the sign-off goal of 7,000 nets routed again and puts the reset ECO into ``make signoff``.
+
+.. figure:: images/xbar_top.png
+
+   The routed top of release 1.6.1 (run top-reset-9), 732.672 x 87.480 um. The eight tiles are drawn as abstracts (their M6 supply pins), with the M7 straps, the spine along the south edge and the top region at the east end. M8 and M9 are hidden.
+
+.. figure:: images/xbar_tile.png
+   :width: 400
+
+   The routed tile of releases 1.6 and 1.6.1 (run tile-clock-4), 73.44 um square, drawn by ``scripts/layout_picture.py`` from its DEF. It shows M3 to M6 and the straps, with cells, implants and rails hidden.
+
 Release 1.6
 -----------
 
@@ -93,10 +104,6 @@ The block's power at the peak workload goes from 127.42 mW to 113.98 mW (10.5%),
 The mean clock arrival over every register of the block, the tiles' included, lies 9.2 ps before the mean over the top's own registers at FF (304.0 ps in flat timing against 313.2 ps in sign-off, both midway between early and late), where release 1.5 had 11.2 ps. The top's last repair round takes that lead from flat timing for input hold, where earlier releases took a fixed 15 ps, and the *Integration notes* give chip integration both figures.
 
 From a clean checkout of commit f3ec96b, ``make signoff`` rebuilt releases 1.1 to 1.5 and built the clock trees of both levels. It gave **SIGNOFF PASS** for the tile, ``xbar_tile-clock`` (run tile-clock-5, 12.137 mW a tile), and for the top, ``xbar_top-clock`` (run top-clock-11, 113.98 mW), and every own check passed on the new top with its tiles. ``signoff run --release`` gives **SIGNOFF PASS** for both. ``make handoff`` wrote the views from the tile and the top of release 1.6 and passed its pin check. Every rebuilt level equals its committed digest in ``release/digests/``, and the release run's figures equal those of the development runs (tile-clock-4, top-clock-10). The levels below release 1.6 were built first at commit d729a93, whose scripts for them are the same, and the run times are in the run record, section Release run.
-
-.. figure:: images/xbar_top.png
-
-   The routed top of release 1.6 (run top-clock-10), 732.672 x 87.480 um. The eight tiles are drawn as abstracts (their M6 supply pins), with the M7 straps, the spine along the south edge and the top region at the east end. M8 and M9 are hidden.
 
 Release 1.5
 -----------
@@ -125,14 +132,9 @@ Release 1.4 is commit d051825. It is a metal-only change of the top of release 1
 .. figure:: images/xbar_top_metal.png
    :width: 300
 
-   The east strip of the top with the two spares of the change in red and the nine rerouted nets in blue. ``make pictures`` draws it from the newest top, here that of release 1.5 (run top-power-5), which keeps the change as it was made.
+   The east strip of the top with the two spares of the change in red and the nine rerouted nets in blue. ``make pictures`` draws it from the delivered top, here that of release 1.6.1, which keeps the change as it was made.
 
 From a clean checkout of commit d051825, ``make signoff`` rebuilt releases 1.1 to 1.3.1 and made the metal change. It gave **SIGNOFF PASS** for the spare tile (run tile-spare-10) and for the top of release 1.4, ``xbar_top-metal`` (run top-metal-3), and every own check passed. ``signoff run --release`` passed both, and ``make handoff`` wrote the views from the spare tile and the top of release 1.4. Every rebuilt level, the new top among them, equals its committed digest in ``release/digests/``. ``signoff/pending`` was empty. The README's table gives the figures of release 1.4 from this release run (run top-metal-3).
-
-.. figure:: images/xbar_tile.png
-   :width: 400
-
-   The routed tile of releases 1.3.1 and 1.4 (run tile-spare-10), 73.44 um square, drawn by ``scripts/layout_picture.py`` from its DEF. It shows M3 to M6 and the straps, with cells, implants and rails hidden.
 
 Release 1.3.1
 -------------

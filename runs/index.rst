@@ -1282,3 +1282,25 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (router), sign-off drc passed
      - 47,401.4 with the tiles
      - :doc:`reset_repair`
+   * - tile-clock-6
+     - 06124c6 (release 1.6.1, clean checkout)
+     - tile, clock tree
+     - releases 1.1 to 1.6 rebuilt from the chain, sign-off SIGNOFF PASS (29 checks); --release SIGNOFF PASS (30 checks); netlist and DEF equal to the committed digests; figures equal to tile-clock-4's
+     - +6.3
+     - 0.0
+     - +7.0
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 2,930.1
+     - :doc:`reset_repair`
+   * - top-reset-10
+     - 06124c6 (release 1.6.1, clean checkout)
+     - top, on release 1.6's final top
+     - reset ECO rebuilt from the chain: patch stage routed clean in one attempt, two repair rounds, two swaps, final, GDS, kit-cell check and sign-off, SIGNOFF PASS (32 checks); --release SIGNOFF PASS (33 checks); every own check passes; netlist and DEF equal to the committed digest; figures equal to top-reset-9's
+     - +13.3
+     - 0.0
+     - +8.0 at FF
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 4,206.1 of the top's own cells in sign-off
+     - :doc:`reset_repair`

@@ -203,10 +203,38 @@ The goal of ``nets_rerouted`` was set from the stage's own count of the nets tha
 
 The own checks on the final netlists and databases of run top-reset-9, with release 1.6's tile: RESET SIM PASS with ``--early-ready --bank-drain`` (``bank_we`` and ``bank_addr`` known and low from A + 7), SCAN SHIFT PASS at both levels, SLVT SHARE PASS (top 3.0%), FLAT TIMING PASS (setup +13.3 ps at SS, hold +7.7 ps at FF in func and shift, insertion 503.5 ps and skew 35.3 ps at SS), IR PLACEMENTS PASS (worst 1.797%, 2.246% at 1.25 times) and GDS CELLS PASS. The hand-off views written by ``make handoff-1062 FINAL_TOP=build/xbar_top_reset HANDOFF=build/handoff/1.6.1`` passed their pin check.
 
+Release run
+-----------
+
+The release run was made from a clean checkout of commit 06124c6 with an empty build folder, as ``make -j2 signoff SIGNOFF_JOBS=14``. It rebuilt releases 1.1 to 1.6, made the reset ECO on release 1.6's top (run top-reset-10), checked the top's GDS cells, wrote the digests, signed off release 1.6's tile (run tile-clock-6) and then the top, and ran the own checks on the top with its tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``make signoff``, rc 0
+     - 24,478 s (6 h 48 min), the machine otherwise idle but for a CI test and one ``--release`` run of the development top in its first hour
+   * - patch stage
+     - routed clean in one attempt with the two committed pins, 0 violations, no antenna violation
+   * - ``xbar_tile-clock`` (tile-clock-6)
+     - SIGNOFF PASS, 29 checks; setup +6.3 ps, hold +7.0 ps, 12.137 mW
+   * - ``xbar_top-reset`` (top-reset-10)
+     - SIGNOFF PASS, 32 checks; setup +13.3 ps, hold +8.0 ps, 114.1 mW, GDS CELLS PASS (132 kit cells)
+   * - own checks
+     - RESET SIM PASS (``--early-ready --bank-drain``), SCAN SHIFT PASS, SLVT SHARE PASS (3.0% and 0.0%), FLAT TIMING PASS (setup +13.3 ps at SS, hold +7.7 ps at FF, insertion 503.5 ps, skew 35.3 ps, clock reference 445.6 ps), IR PLACEMENTS PASS (worst 1.797%, 2.246% at 1.25 times)
+   * - ``signoff run --release``, tile
+     - SIGNOFF PASS, 30 checks, 986 s
+   * - ``signoff run --release``, top
+     - SIGNOFF PASS, 33 checks, 2,582 s, run alongside the top's own sign-off
+   * - ``make handoff``
+     - HANDOFF CHECK PASS, 592 and 5,457 pins, 1,924 s
+   * - digests
+     - all 11 levels equal their committed digests, and ``runs/signoff.csv`` equals the committed one
+
 What is open
 ------------
 
-- The release run from a clean checkout (``make signoff-reset`` from an empty build folder) has not been made for release 1.6.1, and ``signoff run --release`` has not been run on its top. Its figures come from the development run top-reset-9 and its sign-off run.
 - The patch stage runs again in a new process for each DRT-1231. The two pins found so far are listed in ``flow/xbar_top/reset_released_pins.txt``, so a rebuild from the same inputs routes in one attempt; a change of its inputs may find others, at about 20 minutes each.
 - The patch stage's electrical repair, with its 20% slew margin on global-route parasitics, missed two read nets of the start control by 11 ps of slew at SS, which sign-off found. Two threshold swaps fixed them, one of them to SLVT on a logic cell.
 - The 1.2 GHz grade keeps the defect; its work is deferred, and it takes the repaired sources when it resumes.

@@ -1019,12 +1019,19 @@ $(TOP_RESET)/5_eco2.odb $(TOP_RESET)/5_eco2.spef &: $(TOP_RESET)/5_eco2.hash
 
 # threshold swaps of the same footprint on the routed database, for the
 # last electrical misses that sign-off found (flow/xbar_top/reset_swaps.txt)
-$(TOP_RESET)/5_eco.hash: $(TOP_RESET)/5_eco2.odb flow/xbar_top/reset_swaps.txt FORCE
+$(TOP_RESET)/5_swaps.hash: $(TOP_RESET)/5_eco2.odb flow/xbar_top/reset_swaps.txt FORCE
 	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/reset_swaps.tcl flow/lib/common.tcl
 
-$(TOP_RESET)/5_eco.odb: $(TOP_RESET)/5_eco.hash
+$(TOP_RESET)/5_swaps.odb: $(TOP_RESET)/5_swaps.hash
 	$(call run_spare_stage,xbar_top,$(TOP_RESET),RESET_SWAPS=flow/xbar_top/reset_swaps.txt \
-		$(TOP_RESET_OPENROAD) flow/xbar_top/reset_swaps.tcl,5_eco)
+		$(TOP_RESET_OPENROAD) flow/xbar_top/reset_swaps.tcl,5_swaps)
+
+# the floorplan's M4 rail straps drawn again at a width of the kit
+$(TOP_RESET)/5_eco.hash: $(TOP_RESET)/5_swaps.odb FORCE
+	@scripts/stage_hash.sh $@ $(filter-out FORCE,$^) flow/xbar_top/rail_straps.tcl flow/lib/common.tcl
+
+$(TOP_RESET)/5_eco.odb: $(TOP_RESET)/5_eco.hash
+	$(call run_spare_stage,xbar_top,$(TOP_RESET),$(TOP_RESET_OPENROAD) flow/xbar_top/rail_straps.tcl,5_eco)
 
 $(TOP_RESET)/6_final.hash: $(TOP_RESET)/5_eco.odb FORCE
 	@scripts/stage_hash.sh $@ $< flow/xbar_top/final.tcl $(TOP_CLOCK_BACK_END)
@@ -1647,6 +1654,32 @@ check-ir-placements: $(FINAL_TOP)/6_final.odb $(FINAL_TILE)/6_final.odb
 	checks/ir_placements/run.py --top-odb $(FINAL_TOP)/6_final.odb --tile-odb $(FINAL_TILE)/6_final.odb \
 		--top-signoff $(FINAL_TOP_SIGNOFF) --tile-signoff $(FINAL_TILE_SIGNOFF)
 
+# the kit's bend rule on M4 to M7 and its M2 and M3 gap rules at short
+# edges, over each whole die
+# Sign-off's deck reads about a fifth of a large die in windows, and its M1
+# to M3 gap rules report no gap at a wire end.
+.PHONY: check-metal-rules check-metal-rules-cases
+
+check-metal-rules: $(FINAL_TILE)/6_final.gds $(FINAL_TOP)/6_final.gds
+	$(PYTHON_EXE) checks/metal_rules.py $(FINAL_TILE)/6_final.gds xbar_tile --top-layer M6
+	$(PYTHON_EXE) checks/metal_rules.py $(FINAL_TOP)/6_final.gds xbar_top
+
+METAL_RULES_CASES := build/checks/metal_rules_cases
+
+check-metal-rules-cases:
+	@mkdir -p $(METAL_RULES_CASES)
+	@$(PYTHON_EXE) checks/metal_rules.py --boxes tests/cases/metal_rules/clean.txt case > /dev/null \
+		|| { echo "clean: fails, but it must pass"; exit 1; }
+	@echo "clean: passes as it must"
+	@for name in bend gaps; do \
+		if $(PYTHON_EXE) checks/metal_rules.py --boxes tests/cases/metal_rules/$$name.txt case > $(METAL_RULES_CASES)/$$name.log; then \
+			echo "$$name: passes, but it must fail"; exit 1; fi; \
+		sed -n 's/^# fails: //p' tests/cases/metal_rules/$$name.txt | while IFS= read -r line; do \
+			grep -qxF "$$line" $(METAL_RULES_CASES)/$$name.log || { echo "$$name: no line '$$line'"; exit 1; }; \
+		done || exit 1; \
+		echo "$$name: fails as it must"; \
+	done
+
 # the base cells that the patch removes, which the frozen check lets go
 signoff/xbar_top_eco.removed.toml: $(ECO_TOP)/5_patch.odb
 	@{ echo "# written by make from the patch stage's report"; \
@@ -1716,16 +1749,16 @@ signoff/xbar_tile.sources.toml: $(TOP)/6_final.odb scripts/tile_sources.tcl
 	@TOP_ODB=$< $(OPENROAD) scripts/tile_sources.tcl > $(TOP)/tile_sources.log 2>&1 \
 		|| { tail -5 $(TOP)/tile_sources.log; echo "tile sources failed, see $(TOP)/tile_sources.log"; exit 1; }
 
-own-checks: check-reset check-scan check-slvt check-flat-timing check-ir-placements
+own-checks: check-reset check-scan check-slvt check-flat-timing check-ir-placements check-metal-rules
 
-# sign-off of the delivered release, 1.6.1 of the 1.0625 GHz grade, which
-# make -j2 builds side by side where levels are independent
+# sign-off of release 1.6.2 of the 1.0625 GHz grade, which make -j2 builds
+# side by side where levels are independent
 # Both levels to GDS, the counter ECO on the base top, the spares on the
 # tile and the ECO's top, the metal change on the spare top, the power
-# recovery and the clock trees of both levels, and the reset ECO on the top
-# of release 1.6. Then the digests of every released level, sign-off of
-# release 1.6's tile and then of release 1.6.1's top, and the own checks on
-# those two levels. Each level's figures go into runs/signoff.csv.
+# recovery and the clock trees of both levels, and the reset ECO with the
+# rail straps on the top of release 1.6. Then the digests of every released
+# level, sign-off of release 1.6's tile and then of the new top, and the own
+# checks on those two levels. Each level's figures go into runs/signoff.csv.
 # The 1.2 GHz grade is not closed, so its chain runs on its own
 # (signoff-grade-1200): both levels from synthesis to their spare stages
 # and GDS, sign-off of the tile and then the top, whose frozen check reads

@@ -35,4 +35,4 @@ close $handle
 if {!$swapped} {
   error "no swap in $::env(RESET_SWAPS)"
 }
-save_stage 5_eco
+save_stage 5_swaps

@@ -379,7 +379,7 @@ The top grid has the tile's rails and M5 straps, M6 straps in the spine and the 
      - Pair pitch (um)
    * - M4
      - one strap over each rail that the cut-back M5 straps no longer reach, under each tile's pin rows
-     - 0.048
+     - 0.024 (0.048 up to release 1.6.1)
      - 0.27 (one per rail)
    * - M5
      - vertical straps over the spine, the band, the channels and the top region, as in the tile
@@ -408,7 +408,7 @@ In each bump footprint the mesh straps of both nets stop 1 um short and seven la
 
 The band reaches M7 through its own M6 pair at y = 85.75 to 86.42 um, VDD below VSS, where every band M5 strap of both nets still runs after its end over the tile pins is cut back. The spine keeps its single M6 pair in the middle, because its other M6 tracks carry the control bus and the clock trunk.
 
-The top's M5 straps in the band and the spine end 0.5 um from a tile's edge, where the tile's M5 pins are. A strap end right over a pin leaves the router no way out of the pin, so each such end is cut back a further 1.2 um with the vias under it (236 ends). Over the middle of each tile's pin rows, where the control pins lie every 0.096 um, every strap end is cut back, and the three rails of each net that the cut straps no longer reach would carry the repeater clusters' current along 0.018 um of M1 and M2 to the next whole strap. Each of these rails under a tile has the M4 strap of the table over it, joined to the rail every 1.08 um by the grid's M2 to M4 via stacks and to the whole straps through their own stacks. It takes two of the five or six M4 tracks of its row. The top's core, like the tile's, stops two rows inside the die.
+The top's M5 straps in the band and the spine end 0.5 um from a tile's edge, where the tile's M5 pins are. A strap end right over a pin leaves the router no way out of the pin, so each such end is cut back a further 1.2 um with the vias under it (236 ends). Over the middle of each tile's pin rows, where the control pins lie every 0.096 um, every strap end is cut back, and the three rails of each net that the cut straps no longer reach would carry the repeater clusters' current along 0.018 um of M1 and M2 to the next whole strap. Each of these rails under a tile has the M4 strap of the table over it, joined to the rail every 1.08 um by the grid's M2 to M4 via stacks and to the whole straps through their own stacks. The floorplan draws the straps 0.048 um wide, which the kit forbids as an even multiple of the M4 width, and a last stage of release 1.6.2 draws them again at 0.024 um, the height of the stacks' M4 pads, out to the end of any pad that crosses a strap's end. The top's core, like the tile's, stops two rows inside the die.
 
 Static drop is linear in current, so the limit of 3% at 1.25 times the peak workload's power equals 2.4% at the workload's own power. It is shared as 0.8% for the tile, from its M6 pins down, and 1.6% for the top, from the bumps to the tile pins and the top's own cells. The peak workload is the testbench run in which every port sends back-to-back cells of random data. The tile's own sign-off feeds it at the 77 points of each net where the top's M7 cuts land on its M6 pins, which scripts/tile_sources.tcl reads from the top's database into signoff/xbar_tile.sources.toml and which are the same in every placement. The IR figure of each placement adds the top's drop at that tile's pins to the tile's own drop, scaled by how that placement's cuts feed the tile against the sign-off's points.
 

@@ -1304,3 +1304,25 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 0 (sign-off DRC and routing)
      - 4,206.1 of the top's own cells in sign-off
      - :doc:`reset_repair`
+   * - metal-rules-1
+     - 243f22d (chain of release 1.6.1 rebuilt)
+     - tile and top, releases 1.1 to 1.6.1
+     - ``checks/metal_rules.py`` on each rebuilt GDS over the whole die: every top 12 M4.AUX.3 bends at tile 5's east edge and no M2 or M3 gap marker, every tile none
+     - -
+     - -
+     - -
+     - -
+     - 12 bends on each top (own check)
+     - -
+     - :doc:`rail_straps`
+   * - rails-probe-1
+     - 243f22d
+     - top, release 1.1's final top
+     - ``flow/xbar_top/rail_straps.tcl`` on the final database (96 straps redrawn, 6 extended over a pad), GDS, own check and sign-off's drc with ``--seed 23`` and power and ir, before and after
+     - -
+     - -
+     - -
+     - -
+     - before: 12 M4.AUX.3 in sign-off's drc (seed 23) and in the own check; after: 0 and 0
+     - -
+     - :doc:`rail_straps`

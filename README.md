@@ -31,16 +31,19 @@ The 1.0625 GHz figures come from the release run of release 1.6.1 (runs tile-clo
 | Reset on the final netlists | no unknown control output, `cfg_in_ready` low from A + 3, and from release 1.6.1 `bank_we` and `bank_addr` known and low from A + 7 | RESET SIM PASS with `--early-ready --bank-drain` | not run | top-reset-10, own check |
 | Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins | not run | top-reset-10, `make handoff` |
 | Top GDS | each kit cell once | GDS CELLS PASS, 132 kit cells as in the kit | not run | top-reset-10, `make check-gds-cells` |
+| Metal rules over the whole die | no M4 to M7 bend, M2 and M3 gaps at wire ends of the kit | top of release 1.6.1: **12 bends**, at tile 5's east edge, as in every top measured since release 1.1; release 1.6.2's top not built yet; tile: none | not run | metal-rules-1, own check |
 | Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | as 1.0625 GHz | top-metal-3 |
 | Channels between tiles | at most 12 um | 10.368 um | as 1.0625 GHz | top-metal-3 |
 
 ## State of the releases
 
-### 1.0625 GHz grade (release 1.6.1)
+### 1.0625 GHz grade (release 1.6.1, release 1.6.2 in progress)
 
 Release 1.6.1 is the delivered release of this grade. It is release 1.6's tile with a new top that mends a reset defect of releases 1.1 to 1.6, in which a reset in traffic cleared the address rotator's output register at A + 4, so a cell whose `done_valid` came 1 to 3 cycles after `rst_n` was first sampled low lost its last bank writes although it was reported good. The RTL, model and bench changes are patches in `eco/reset` ([Interface](doc/interface.rst), section Reset). The bench run `reset_done` fails on release 1.4's RTL, every run passes on the repaired copy, and each of the nine planted faults fails the bench.
 
 The top is a functional ECO on release 1.6's final top, and no cell of the base moves. It adds 1,514 cells for 933 registers and removes the 1,669 cells of the old cones, buffers the patched nets (76 buffers), and closes timing in two repair rounds (29 buffers) and two threshold swaps of the same footprint. Sign-off counts 1,619 cells added, 1,669 removed, 32 resized in place and 6,598 nets routed again ([Reset repair of release 1.6.1](runs/reset_repair.rst)). Release 1.6 built the clock trees of both levels again for power and meets the power aim, which release 1.5 missed ([Releases](doc/releases.rst)).
+
+The top's GDS of release 1.6.1 breaks the kit's rule that M4 may not bend (M4.AUX.3) at 12 places on the east edge of tile 5, where the M4 pad of a grid via reaches 6 nm past the end of an M4 rail strap, and the straps' width of 0.048 um is an even multiple of the M4 width, which the kit forbids. Every top since release 1.1 has the same straps. Sign-off's DRC passed because its deck reads a fifth of the top's 10 um windows, and none of them held these places. Release 1.6.2 draws the 96 straps again at 0.024 um in a last stage on release 1.6.1's routed top ([Rail straps of release 1.6.2](runs/rail_straps.rst)). On release 1.1's top the stage removes all 12 bends, sign-off's DRC with `--seed 23`, whose windows hold that place, fails before the stage and passes after it, and the static drop hardly moves (run rails-probe-1). **Release 1.6.2's top has not been built or signed off**, so release 1.6.1 stays the delivered release with this fault, and sign-off's rebuilt check fails on the new top until its digest is committed.
 
 From a clean checkout of commit 06124c6, `make signoff` gave **SIGNOFF PASS** for release 1.6's tile (`xbar_tile-clock`, run tile-clock-6) and release 1.6.1's top (`xbar_top-reset`, run top-reset-10), and every own check passed. `signoff run --release` gave **SIGNOFF PASS** for both, and the hand-off views passed their pin check. Every rebuilt level equals its committed digest in `release/digests/`. These items remain open:
 
@@ -51,6 +54,7 @@ From a clean checkout of commit 06124c6, `make signoff` gave **SIGNOFF PASS** fo
 - The patch stage's electrical repair missed two read nets of the start control by 11 ps of slew at SS, and the threshold swaps that fixed them put one logic cell on SLVT.
 - The tile's hold buffers doubled in release 1.6 (1,165 against 542, 0.126 mW a tile).
 - The tile's smaller drives (0.22 mW a tile by the plan) and smaller or higher-threshold masters for the top's 165 SDFHx2_SL flops were not tried.
+- `make check-metal-rules` measures the kit's bend rule on M4 to M7 and the M2 and M3 gap rules at wire ends (S.1 to S.5) over each whole die, standing in for sign-off's DRC, whose deck reads a fifth of a large die and reports no such gap (`signoff/pending`, a row marked `tool:`). It does not measure M1, where the kit's cells and the vias onto their pins break the gap rules in stock blocks too, nor corner gaps (S.6) or the deck's other rules outside sign-off's windows.
 - Sign-off's DRC deck checks 134 of the top die's 666 windows of about 10 um (53 of the 54 east of x = 673.3 um, which hold nearly all of the top region, and 81 of the other 612, the same windows in every run of the top since release 1.4). Its routing check finds no violation over the whole die. The metal and power stages' own check lists 116 markers of the base, all in the top of release 1.2 already, on the edges of its 3.99 um tiles and on no net of a change ([Metal change of release 1.4](runs/metal_change.rst), section Markers of the base).
 
 ### 1.2 GHz grade (release 1.7)
@@ -63,6 +67,7 @@ The grade's tile gives **SIGNOFF PASS** (run tile-1200-7): setup +14.8 ps at 833
 - The clock reference at FF is 320.0 ps, 1.8 ps over its goal of 313.2 ps within 5 ps.
 - The repair round of run top-1200-6 crashed in its last report after writing its database, so the top's final stage, spares, sign-off, own checks and hand-off views of the grade were not run.
 - The tile has 1,408 hold cells, 380 of them behind `rx_data`, and a minimum input delay of 10 ps there was not tried.
+- Its top is laid out from the same floorplan, so it keeps the 0.048 um M4 rail straps, and the metal rules check was not run on it.
 
 ## Tools
 
@@ -78,9 +83,9 @@ It runs sign-off's lock, design, bench, coverage and mutant checks at both level
 
 `make` builds both levels through placement, and a stage reruns when the content of its inputs changes. The 1.2 GHz grade's stages are `synth-tile-1200`, `place-tile-1200`, `cts-tile-1200`, `route-tile-1200`, `final-tile-1200`, `views-tile-1200`, `gds-tile-1200`, `synth-top-1200`, `place-top-1200`, `cts-top-1200`, `route-top-1200` and `final-top-1200`, and its spare stages `final-tile-1200-spare`, `views-tile-1200-spare`, `gds-tile-1200-spare`, `final-top-1200-spare` and `gds-top-1200-spare`. `make grade-probe` times the final layouts of release 1.6 at 833 ps, as the record of the 1.2 GHz grade describes.
 
-`make signoff` builds the delivered release under `make -j2` (`build-1062`): release 1.1 to GDS and each later release on the one before it (`final-eco gds-eco`, `final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`, `final-metal gds-metal check-gds-layers`, `final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power`, `final-tile-clock views-tile-clock gds-tile-clock final-top-clock gds-top-clock`, `final-top-reset gds-top-reset`), and checks that the final top's GDS holds each kit cell once (`check-gds-cells`). It then writes the digests (`digests`), runs `signoff run --record` on release 1.6's tile and then on release 1.6.1's top, whose levels check needs the tile's run, and runs the project's own checks on that top with its tiles (`signoff-1062` with `own-checks`), the reset simulation with the rules of releases 1.4 and 1.6.1. The sign-off configurations of earlier levels, such as `signoff/xbar_top_clock.toml` of release 1.6's top, stay in `signoff/`, and each runs at the commit that the releases table gives for its release. `make signoff-grade-1200` builds the 1.2 GHz grade's levels from synthesis through their spare stages to GDS (`build-1200`) and runs `signoff-1200` with `own-checks-1200`. Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh ones there after an intended change.
+`make signoff` builds the delivered release under `make -j2` (`build-1062`): release 1.1 to GDS and each later release on the one before it (`final-eco gds-eco`, `final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`, `final-metal gds-metal check-gds-layers`, `final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power`, `final-tile-clock views-tile-clock gds-tile-clock final-top-clock gds-top-clock`, `final-top-reset gds-top-reset`), and checks that the final top's GDS holds each kit cell once (`check-gds-cells`). It then writes the digests (`digests`), runs `signoff run --record` on release 1.6's tile and then on the top of `build/xbar_top_reset`, which from this commit is release 1.6.2's, whose levels check needs the tile's run, and runs the project's own checks on that top with its tiles (`signoff-1062` with `own-checks`), the reset simulation with the rules of releases 1.4 and 1.6.1 and the metal rules over both whole dies. `final-top-reset` ends with the threshold swaps of release 1.6.1 (`5_swaps`) and the rail straps of release 1.6.2 (`5_eco`). The sign-off configurations of earlier levels, such as `signoff/xbar_top_clock.toml` of release 1.6's top, stay in `signoff/`, and each runs at the commit that the releases table gives for its release. `make signoff-grade-1200` builds the 1.2 GHz grade's levels from synthesis through their spare stages to GDS (`build-1200`) and runs `signoff-1200` with `own-checks-1200`. Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh ones there after an intended change.
 
-`make handoff` writes the views of both levels of each grade (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order), those of release 1.6.1 (release 1.6's tile and release 1.6.1's top) into `build/handoff/` and those of the 1.2 GHz grade, under the same module names, into `build/handoff/1200/`, and checks their pins (`handoff-1062`, `handoff-1200`). It starts no flow stage, so the final stages must be built first. `make clock-tables` writes the clock power by tree level of releases 1.5 and 1.6, `make pictures` the layout pictures and `make spare-maps` the spare-cell maps. `make metal-bench` and `make metal-faults` run the bench of release 1.4 and its planted faults on the patched sources, and `make reset-bench`, `reset-faults`, `check-reset-bank` and `check-reset-bank-cases` do the same for release 1.6.1, with its reset simulation on the repaired RTL and three faults that must fail it. `make check-reset-cases`, `check-gds-layers-cases`, `check-metal-patch-cases` and `check-gds-cells-cases` show the reset simulation failing on release 1.3.1, the GDS layer check on the spare stage's GDS, the proof rejecting every form that the patch search proposes without its bias, and the GDS cell check on the old stream of release 1.4. `make patch-metal` finds a metal patch on the spares from two syntheses and the routed level (`scripts/metal_patch.py`), and `scripts/nearest_spare.py DEF FUNCTION X Y` lists the nearest unused spares of a function to a point of a level, for a metal-only fix.
+`make handoff` writes the views of both levels of each grade (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order), those of the delivered levels (release 1.6's tile and the top of `build/xbar_top_reset`, release 1.6.2's from this commit) into `build/handoff/` and those of the 1.2 GHz grade, under the same module names, into `build/handoff/1200/`, and checks their pins (`handoff-1062`, `handoff-1200`). It starts no flow stage, so the final stages must be built first. `make clock-tables` writes the clock power by tree level of releases 1.5 and 1.6, `make pictures` the layout pictures and `make spare-maps` the spare-cell maps. `make metal-bench` and `make metal-faults` run the bench of release 1.4 and its planted faults on the patched sources, and `make reset-bench`, `reset-faults`, `check-reset-bank` and `check-reset-bank-cases` do the same for release 1.6.1, with its reset simulation on the repaired RTL and three faults that must fail it. `make check-metal-rules-cases` shows the metal rules check failing on a drawn bend and on drawn gaps at wire ends and passing on a clean case. `make check-reset-cases`, `check-gds-layers-cases`, `check-metal-patch-cases` and `check-gds-cells-cases` show the reset simulation failing on release 1.3.1, the GDS layer check on the spare stage's GDS, the proof rejecting every form that the patch search proposes without its bias, and the GDS cell check on the old stream of release 1.4. `make patch-metal` finds a metal patch on the spares from two syntheses and the routed level (`scripts/metal_patch.py`), and `scripts/nearest_spare.py DEF FUNCTION X Y` lists the nearest unused spares of a function to a point of a level, for a metal-only fix.
 
 ## Layout of the repository
 
@@ -93,6 +98,6 @@ It runs sign-off's lock, design, bench, coverage and mutant checks at both level
 | `model/`, `tb/` | cycle-level reference model and the self-checking testbench |
 | `constraints/` | SDC by level and mode (func, shift), those of the 1.2 GHz levels under their names |
 | `flow/` | Tcl flow on Yosys and OpenROAD, shared steps in `flow/lib`, and setup, floorplan, clock, routing, ECO, spare-cell and metal-change files per block, the 1.2 GHz levels included |
-| `checks/` | own checks (four-state reset simulation, scan shift, SLVT share, flat timing, IR of each placement) |
+| `checks/` | own checks (four-state reset simulation, scan shift, SLVT share, flat timing, IR of each placement, metal rules over the whole die) |
 | `signoff/` | sign-off configuration of each level and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |

@@ -15,7 +15,7 @@ Under and above each tile the floorplan lays an M4 strap, 0.048 um wide, over ea
 
 The 0.048 um width itself is an even multiple of the M4 minimum width, which the kit's rule M4.W.3 forbids. The flow's deck does not see that either, because it applies M4.W.3 only to shapes shorter than 0.481 um.
 
-The whole-die check gives the same 12 markers, two at each of the six straps of tile 5's east edge, on the tops of releases 1.1 and 1.2 (run top-reset-11):
+The whole-die check gives the same 12 markers, two at each of the six straps of tile 5's east edge, on every rebuilt top that it measured (run metal-rules-1, table below):
 
 .. code-block:: text
 
@@ -36,7 +36,7 @@ On the top, sign-off's DRC check runs the deck on 134 of 666 windows, and ``--se
            fail rule/M4.AUX.3: 12 of 'M4 may not bend' at (492.91, 84.77) in xbar_top, (492.91, 84.79) in xbar_top, (492.91, 85.31) in xbar_top and 9 more; stock blocks have none
            note: the deck ran on 134 of the die's 666 windows; --seed draws others
 
-The deck's gap rules of M1 to M3 (S.2 to S.5, tip-to-side and tip-to-tip gaps of 25 to 31 nm) keep a marker only when it touches no edge of another length class. The marker of a gap at a wire end always touches the wire's sides, so the deck reports none of these gaps. On a drawn case with two M2 wire ends 20 nm apart and an M3 wire end 22 nm from the side of a wide shape (``tests/cases/metal_rules/gaps.txt``) the deck gives no marker, and on the bend case (``bend.txt``) it gives the two M4.AUX.3 markers. The own check measures both groups over the whole die, and ``signoff/pending`` lists the two limits of the deck as a fault of the tool.
+The deck's gap rules of M1 to M3 (S.2 to S.5, tip-to-side and tip-to-tip gaps of 25 to 31 nm) keep a marker only when it touches no edge of another length class. The marker of a gap at a wire end touches the wire's sides, so the deck does not report it. On a drawn case with two M2 wire ends 20 nm apart and an M3 wire end 22 nm from the side of a wide shape (``tests/cases/metal_rules/gaps.txt``) the deck gives no marker, and on the bend case (``bend.txt``) it gives the two M4.AUX.3 markers. The own check measures both groups over the whole die, and ``signoff/pending`` lists the two limits of the deck as a fault of the tool.
 
 Fix
 ---

@@ -3,7 +3,7 @@ Releases
 
 Waiheke-XBAR has had nine releases, from 1.0 to 1.6.1, and release 1.6.2 is being made. Release 1.3 was not signed off and was replaced by release 1.3.1. The RTL of release 1.1 is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every later release is a change made on the final databases of an earlier one, and none of them moves a cell of its base. ``make signoff`` rebuilds the chain from release 1.1 up to release 1.6.1, so every release stays buildable from a clean checkout of its commit.
 
-Release 1.6.1 is the delivered release. It keeps the bank writes of cells already reported done when reset acts in traffic. Its RTL, model and bench are patches in ``eco/reset``, and it changes release 1.6's top by a functional ECO and keeps release 1.6's tile. Its top's GDS, like that of every top since release 1.1, breaks the kit's rule that M4 may not bend at 12 places, which sign-off's DRC windows did not reach. Release 1.6.2 mends them on release 1.6.1's routed top and has not been built or signed off yet.
+Release 1.6.1 is the delivered release. It keeps the bank writes of cells already reported done when reset acts in traffic. Its RTL, model and bench are patches in ``eco/reset``, and it changes release 1.6's top by a functional ECO and keeps release 1.6's tile. Its top's GDS, like that of every top since release 1.1, breaks the kit's rule that M4 may not bend at the east edge of tile 5, where sign-off's DRC windows did not reach (12 places on each rebuilt top of releases 1.1 to 1.5). Release 1.6.2 mends them on release 1.6.1's routed top and has not been built or signed off yet.
 
 The table lists the releases newest first, and the sections below follow the same order.
 

@@ -65,6 +65,10 @@ The own check on the levels rebuilt from commit 243f22d (run metal-rules-1), and
      - 0
      - 0
      - 11 s
+   * - tile, release 1.5 (``build/xbar_tile_power``)
+     - 0
+     - 0
+     - 11 s
    * - top, release 1.1 (``build/xbar_top``)
      - 12
      - 0
@@ -78,6 +82,10 @@ The own check on the levels rebuilt from commit 243f22d (run metal-rules-1), and
      - 0
      - 3 min
    * - top, release 1.4 (``build/xbar_top_metal``)
+     - 12
+     - 0
+     - 3 min
+   * - top, release 1.5 (``build/xbar_top_power``)
      - 12
      - 0
      - 3 min
@@ -118,5 +126,5 @@ What is open
 ------------
 
 - Release 1.6.2's top, the reset ECO's build folder with the new stage, has not been built, so it has no whole-die check, sign-off run, digest or hand-off views yet. ``release/digests/xbar_top_reset.sha256`` is release 1.6.1's, and sign-off's rebuilt check fails on the new top until ``make commit-digests`` records it.
-- The tops of releases 1.1 to 1.6.1 and the 1.2 GHz grade's top keep the 0.048 um straps and their 12 bends.
+- The tops of releases 1.1 to 1.6.1 and the 1.2 GHz grade's top keep the 0.048 um straps and their bends. The check was run on the rebuilt tops of releases 1.1 to 1.5 (12 bends each), not on those of releases 1.6 and 1.6.1, whose build had not finished, nor on the grade's.
 - The check leaves out M1, corner gaps (S.6) and every other rule of the deck outside sign-off's windows.

@@ -31,7 +31,7 @@ The 1.0625 GHz figures come from the release run of release 1.6.1 (runs tile-clo
 | Reset on the final netlists | no unknown control output, `cfg_in_ready` low from A + 3, and from release 1.6.1 `bank_we` and `bank_addr` known and low from A + 7 | RESET SIM PASS with `--early-ready --bank-drain` | not run | top-reset-10, own check |
 | Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins | not run | top-reset-10, `make handoff` |
 | Top GDS | each kit cell once | GDS CELLS PASS, 132 kit cells as in the kit | not run | top-reset-10, `make check-gds-cells` |
-| Metal rules over the whole die | no M4 to M7 bend, M2 and M3 gaps at wire ends of the kit | top of release 1.6.1: **12 bends**, at tile 5's east edge, as in every top measured since release 1.1; release 1.6.2's top not built yet; tile: none | not run | metal-rules-1, own check |
+| Metal rules over the whole die | no M4 to M7 bend, M2 and M3 gaps at wire ends of the kit | tops of releases 1.1 to 1.5 as rebuilt: **12 bends** each, at tile 5's east edge, and no gap marker; releases 1.6 and 1.6.1 not measured, release 1.6.2 not built; tiles of releases 1.1 to 1.5: none | not run | metal-rules-1, own check |
 | Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | as 1.0625 GHz | top-metal-3 |
 | Channels between tiles | at most 12 um | 10.368 um | as 1.0625 GHz | top-metal-3 |
 
@@ -43,7 +43,7 @@ Release 1.6.1 is the delivered release of this grade. It is release 1.6's tile w
 
 The top is a functional ECO on release 1.6's final top, and no cell of the base moves. It adds 1,514 cells for 933 registers and removes the 1,669 cells of the old cones, buffers the patched nets (76 buffers), and closes timing in two repair rounds (29 buffers) and two threshold swaps of the same footprint. Sign-off counts 1,619 cells added, 1,669 removed, 32 resized in place and 6,598 nets routed again ([Reset repair of release 1.6.1](runs/reset_repair.rst)). Release 1.6 built the clock trees of both levels again for power and meets the power aim, which release 1.5 missed ([Releases](doc/releases.rst)).
 
-The top's GDS of release 1.6.1 breaks the kit's rule that M4 may not bend (M4.AUX.3) at 12 places on the east edge of tile 5, where the M4 pad of a grid via reaches 6 nm past the end of an M4 rail strap, and the straps' width of 0.048 um is an even multiple of the M4 width, which the kit forbids. Every top since release 1.1 has the same straps. Sign-off's DRC passed because its deck reads a fifth of the top's 10 um windows, and none of them held these places. Release 1.6.2 draws the 96 straps again at 0.024 um in a last stage on release 1.6.1's routed top ([Rail straps of release 1.6.2](runs/rail_straps.rst)). On release 1.1's top the stage removes all 12 bends, sign-off's DRC with `--seed 23`, whose windows hold that place, fails before the stage and passes after it, and the static drop hardly moves (run rails-probe-1). **Release 1.6.2's top has not been built or signed off**, so release 1.6.1 stays the delivered release with this fault, and sign-off's rebuilt check fails on the new top until its digest is committed.
+The top's GDS of release 1.6.1 breaks the kit's rule that M4 may not bend (M4.AUX.3) on the east edge of tile 5, and the rebuilt tops of releases 1.1 to 1.5 show 12 such places each over the whole die, where the M4 pad of a grid via reaches 6 nm past the end of an M4 rail strap, and the straps' width of 0.048 um is an even multiple of the M4 width, which the kit forbids. Every top since release 1.1 has the same straps. Sign-off's DRC passed because its deck reads a fifth of the top's 10 um windows, and none of them held these places. Release 1.6.2 draws the 96 straps again at 0.024 um in a last stage on release 1.6.1's routed top ([Rail straps of release 1.6.2](runs/rail_straps.rst)). On release 1.1's top the stage removes all 12 bends, sign-off's DRC with `--seed 23`, whose windows hold that place, fails before the stage and passes after it, and the static drop hardly moves (run rails-probe-1). **Release 1.6.2's top has not been built or signed off**, so release 1.6.1 stays the delivered release with this fault, and sign-off's rebuilt check fails on the new top until its digest is committed.
 
 From a clean checkout of commit 06124c6, `make signoff` gave **SIGNOFF PASS** for release 1.6's tile (`xbar_tile-clock`, run tile-clock-6) and release 1.6.1's top (`xbar_top-reset`, run top-reset-10), and every own check passed. `signoff run --release` gave **SIGNOFF PASS** for both, and the hand-off views passed their pin check. Every rebuilt level equals its committed digest in `release/digests/`. These items remain open:
 

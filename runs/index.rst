@@ -1305,9 +1305,9 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - 4,206.1 of the top's own cells in sign-off
      - :doc:`reset_repair`
    * - metal-rules-1
-     - 243f22d (chain of release 1.6.1 rebuilt up to release 1.5)
-     - tiles of releases 1.1, 1.3.1 and 1.5, tops of releases 1.1 to 1.5
-     - ``checks/metal_rules.py`` on each rebuilt GDS over the whole die: every top 12 M4.AUX.3 bends at tile 5's east edge and no M2 or M3 gap marker, every tile none; releases 1.6 and 1.6.1 not measured
+     - 243f22d (chain of release 1.6.1 rebuilt up to release 1.6's tile and release 1.5's top)
+     - tiles of releases 1.1, 1.3.1, 1.5 and 1.6, tops of releases 1.1 to 1.5
+     - ``checks/metal_rules.py`` on each rebuilt GDS over the whole die: every top 12 M4.AUX.3 bends at tile 5's east edge and no M2 or M3 gap marker, every tile none; each level's netlist and DEF equal to its committed digest; the tops of releases 1.6 and 1.6.1 not measured
      - -
      - -
      - -

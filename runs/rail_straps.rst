@@ -48,7 +48,7 @@ The narrower strap spaces its neighbours further apart, and the rail keeps its s
 Measured
 --------
 
-The own check on the levels rebuilt from commit 243f22d (run metal-rules-1), and on release 1.1's top with the stage applied to its final database (run rails-probe-1):
+The own check on the levels rebuilt from commit 243f22d (run metal-rules-1), each of whose netlist and DEF equals its committed digest, and on release 1.1's top with the stage applied to its final database (run rails-probe-1):
 
 .. list-table:: Whole-die metal rules
    :header-rows: 1
@@ -66,6 +66,10 @@ The own check on the levels rebuilt from commit 243f22d (run metal-rules-1), and
      - 0
      - 11 s
    * - tile, release 1.5 (``build/xbar_tile_power``)
+     - 0
+     - 0
+     - 11 s
+   * - tile, release 1.6 (``build/xbar_tile_clock``), delivered
      - 0
      - 0
      - 11 s

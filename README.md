@@ -31,7 +31,7 @@ The 1.0625 GHz figures come from the release run of release 1.6.1 (runs tile-clo
 | Reset on the final netlists | no unknown control output, `cfg_in_ready` low from A + 3, and from release 1.6.1 `bank_we` and `bank_addr` known and low from A + 7 | RESET SIM PASS with `--early-ready --bank-drain` | not run | top-reset-10, own check |
 | Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins | not run | top-reset-10, `make handoff` |
 | Top GDS | each kit cell once | GDS CELLS PASS, 132 kit cells as in the kit | not run | top-reset-10, `make check-gds-cells` |
-| Metal rules over the whole die | no M4 to M7 bend, M2 and M3 gaps at wire ends of the kit | tops of releases 1.1 to 1.5 as rebuilt: **12 bends** each, at tile 5's east edge, and no gap marker; releases 1.6 and 1.6.1 not measured, release 1.6.2 not built; tiles of releases 1.1 to 1.5: none | not run | metal-rules-1, own check |
+| Metal rules over the whole die | no M4 to M7 bend, M2 and M3 gaps at wire ends of the kit | tops of releases 1.1 to 1.5 as rebuilt: **12 bends** each, at tile 5's east edge, and no gap marker; releases 1.6 and 1.6.1 not measured, release 1.6.2 not built; tiles of releases 1.1 to 1.6, the delivered tile among them: none | not run | metal-rules-1, own check |
 | Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | as 1.0625 GHz | top-metal-3 |
 | Channels between tiles | at most 12 um | 10.368 um | as 1.0625 GHz | top-metal-3 |
 

@@ -43,11 +43,11 @@ Release 1.6.1 is the delivered release of this grade. It is release 1.6's tile w
 
 The top is a functional ECO on release 1.6's final top, and no cell of the base moves. It adds 1,514 cells for 933 registers and removes the 1,669 cells of the old cones, buffers the patched nets (76 buffers), and closes timing in two repair rounds (29 buffers) and two threshold swaps of the same footprint. Sign-off counts 1,619 cells added, 1,669 removed, 32 resized in place and 6,598 nets routed again ([Reset repair of release 1.6.1](runs/reset_repair.rst)). Release 1.6 built the clock trees of both levels again for power and meets the power aim, which release 1.5 missed ([Releases](doc/releases.rst)).
 
-The top's GDS of release 1.6.1 breaks the kit's rule that M4 may not bend (M4.AUX.3) on the east edge of tile 5, and the rebuilt tops of releases 1.1 to 1.5 show 12 such places each over the whole die, where the M4 pad of a grid via reaches 6 nm past the end of an M4 rail strap, and the straps' width of 0.048 um is an even multiple of the M4 width, which the kit forbids. Every top since release 1.1 has the same straps. Sign-off's DRC passed because its deck reads a fifth of the top's 10 um windows, and none of them held these places. Release 1.6.2 draws the 96 straps again at 0.024 um in a last stage on release 1.6.1's routed top ([Rail straps of release 1.6.2](runs/rail_straps.rst)). On release 1.1's top the stage removes all 12 bends, sign-off's DRC with `--seed 23`, whose windows hold that place, fails before the stage and passes after it, and the static drop hardly moves (run rails-probe-1). **Release 1.6.2's top has not been built or signed off**, so release 1.6.1 stays the delivered release with this fault, and sign-off's rebuilt check fails on the new top until its digest is committed.
+The top's GDS of release 1.6.1 breaks the kit's rule that M4 may not bend (M4.AUX.3) on the east edge of tile 5. There the M4 pad of a grid via reaches 6 nm past the end of an M4 rail strap, and the rebuilt tops of releases 1.1 to 1.5 show 12 such places each over the whole die. The straps' width of 0.048 um is also an even multiple of the M4 width, which the kit forbids. Every top since release 1.1 has the same straps. Sign-off's DRC passed because its deck reads a fifth of the top's 10 um windows, and none of them held these places. Release 1.6.2 draws the 96 straps again at 0.024 um in a last stage on release 1.6.1's routed top ([Rail straps of release 1.6.2](runs/rail_straps.rst)). On release 1.1's top the stage removes all 12 bends, sign-off's DRC with `--seed 23`, whose windows hold that place, fails before the stage and passes after it, and the static drop hardly moves (run rails-probe-1). **Release 1.6.2's top has not been built or signed off**, so release 1.6.1 stays the delivered release with this fault, and sign-off's rebuilt check fails on the new top until its digest is committed.
 
 From a clean checkout of commit 06124c6, `make signoff` gave **SIGNOFF PASS** for release 1.6's tile (`xbar_tile-clock`, run tile-clock-6) and release 1.6.1's top (`xbar_top-reset`, run top-reset-10), and every own check passed. `signoff run --release` gave **SIGNOFF PASS** for both, and the hand-off views passed their pin check. Every rebuilt level equals its committed digest in `release/digests/`. These items remain open:
 
-- `signoff/pending` holds one row, the power goal of release 1.5's top (`xbar_top-power`, 127.4 mW). Release 1.5 stays SIGNOFF OPEN on it.
+- `signoff/pending` holds the power goal of release 1.5's top (`xbar_top-power`, 127.4 mW), on which release 1.5 stays SIGNOFF OPEN, and the `tool:` row on sign-off's DRC deck named below.
 - The clock reference, 445.6 ps at SS, is within its goal of 445 to 455 ps by 0.6 ps. Keep-outs around the trunk's vias in the last repair round took 2.8 ps from it in development runs of release 1.6, so that round's routing is held to the form of run top-clock-10.
 - The router does not keep the corner spacing against held wiring. Keep-outs cover the trunk's vias on M4 and M5 where their room is free, and sign-off's routing check covers the 90 held vias whose room holds another wire.
 - The reset ECO's patch stage runs again in a new process for each DRT-1231 stop of the router. The two pins found so far are listed in `flow/xbar_top/reset_released_pins.txt`, and a change of the stage's inputs may find others, at about 20 minutes each.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Measures the kit's bend rule on M4 to M7 and its M2 and M3 gap rules at short edges over a whole GDS."""
+"""Measures the kit's bend rule on M4 to M7 and its M1 to M3 gap rules at short edges over a whole GDS."""
 
 import argparse
 import sys
@@ -8,7 +8,7 @@ import klayout.db as db
 
 DRAWN, PIN = 0, 251
 BENT_LAYERS = {"M4": 40, "M5": 50, "M6": 60, "M7": 70}
-GAP_LAYERS = {"M2": 20, "M3": 30}
+GAP_LAYERS = {"M1": 19, "M2": 20, "M3": 30}
 
 # gaps of the M1 to M3 rules in nm, by the lengths of the two facing edges
 GAPS = [
@@ -19,6 +19,10 @@ GAPS = [
     ("S.5", "mid", "narrow", 31),
 ]
 SHOWN = 12
+
+# On M1 the kit's cells and the router's vias on their pins break S.2, S.4
+# and S.5, which sign-off takes as stock, so only S.1 and S.3 are judged.
+JUDGED = {"M1": ("S.1", "S.3")}
 
 
 class RuleError(Exception):
@@ -65,6 +69,8 @@ def gaps(layout, top, name, number):
     }
     found = {}
     for rule, first, second, minimum in GAPS:
+        if rule not in JUDGED.get(name, (rule,)):
+            continue
         if first == second:
             pairs = classes[first].space_check(nm(minimum), False, db.Metrics.Projection)
         else:

@@ -1654,7 +1654,7 @@ check-ir-placements: $(FINAL_TOP)/6_final.odb $(FINAL_TILE)/6_final.odb
 	checks/ir_placements/run.py --top-odb $(FINAL_TOP)/6_final.odb --tile-odb $(FINAL_TILE)/6_final.odb \
 		--top-signoff $(FINAL_TOP_SIGNOFF) --tile-signoff $(FINAL_TILE_SIGNOFF)
 
-# the kit's bend rule on M4 to M7 and its M2 and M3 gap rules at short
+# the kit's bend rule on M4 to M7 and its M1 to M3 gap rules at short
 # edges, over each whole die
 # Sign-off's deck reads about a fifth of a large die in windows, and its M1
 # to M3 gap rules report no gap at a wire end.

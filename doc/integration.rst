@@ -14,7 +14,7 @@ The grade is not signed off, and its work is paused. It is built from the RTL of
    :header-rows: 1
 
    * - Item
-     - 1.0625 GHz (release 1.6.1)
+     - 1.0625 GHz (release 1.6.2)
      - 1.2 GHz (release 1.7)
    * - period at SS
      - 941 ps
@@ -41,7 +41,7 @@ The grade is not signed off, and its work is paused. It is built from the RTL of
      - 114.10 mW
      - not run (aim 135.0 mW)
    * - static drop of the tile and the top
-     - 0.616% and 1.181%
+     - 0.616% and 1.205%
      - 0.656% and not run
 
 In mode func the grade's scan ports are not timed for setup, at either level. ``scan_out`` carries chain data only in mode shift, and the chip must not sample it in func. ``scan_in`` reaches only the chains' scan inputs, which no flop selects while ``scan_enable`` is low. Both keep their hold checks, and in mode shift they have their 2.0 ns budgets as in release 1.6.
@@ -51,7 +51,7 @@ Release 1.6.1
 
 Release 1.6.1 keeps the writes of reads issued before reset acts, so that a cell reported done is written in full when reset comes in traffic (see Reset and configuration). It changes the top only, as a functional change made on release 1.6's final top, and keeps release 1.6's tile, views included. No port, pin, register or outline changes, and the identification register still reads 0x581B (revision 1), so firmware cannot tell release 1.6.1 from release 1.6 by it. The runs are in the record *Reset repair of release 1.6.1*. The figures below come from the release run from a clean checkout of commit 06124c6 (runs tile-clock-6 and top-reset-10), which gave SIGNOFF PASS at both levels, with and without ``--release``.
 
-The top's GDS of release 1.6.1 breaks the kit's rule that M4 may not bend on the east edge of tile 5 (x = 492.912 um, in the spine and the band), where an M4 rail strap of the power grid ends under a via pad that reaches 6 nm past it, and its 96 M4 rail straps are 0.048 um wide, an even multiple of the M4 width. Sign-off's DRC windows missed them. Release 1.6.2 draws the straps again at 0.024 um and changes nothing else: no cell, signal wire, pin, port or timing view. Its top has not been built or signed off yet, and the chip's DRC should expect these markers in the GDS of release 1.6.1 (12 on each rebuilt top of releases 1.1 to 1.5, the ones measured).
+The top's GDS of release 1.6.1 breaks the kit's rule that M4 may not bend on the east edge of tile 5 (x = 492.912 um, in the spine and the band), where an M4 rail strap of the power grid ends under a via pad that reaches 6 nm past it, and its 96 M4 rail straps are 0.048 um wide, an even multiple of the M4 width. Sign-off's DRC windows missed them. Release 1.6.2 draws the straps again at 0.024 um and changes nothing else: no cell, signal wire, pin, port or timing view. Its top is signed off (run top-reset-11) and has no such marker over the whole die, so release 1.6.2's GDS should replace release 1.6.1's. The chip's DRC should expect these markers in the GDS of release 1.6.1 (12 on each rebuilt top of releases 1.1 to 1.6, the ones measured). The narrower straps raise the top's worst static drop on VDD from 1.141% to 1.205%.
 
 .. list-table:: What chip integration will see
    :header-rows: 1

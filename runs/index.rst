@@ -1326,3 +1326,58 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - before: 12 M4.AUX.3 in sign-off's drc (seed 23) and in the own check; after: 0 and 0
      - -
      - :doc:`rail_straps`
+   * - metal-rules-2
+     - 1941e45 (chain of release 1.6.2 rebuilt from the flow of 243f22d)
+     - tiles of releases 1.1, 1.3.1, 1.5 and 1.6, tops of releases 1.1 to 1.6.2 and rails-probe-1's top
+     - ``checks/metal_rules.py`` with M1's S.1 and S.3 added, over each whole die: tops of releases 1.1 to 1.6 12 M4.AUX.3 bends each at tile 5's east edge, release 1.6.2's top and rails-probe-1's top none, every tile none, no M1, M2 or M3 gap marker on any level; the top of release 1.6.1 not measured
+     - -
+     - -
+     - -
+     - -
+     - 12 bends on each top of releases 1.1 to 1.6, none on release 1.6.2's (own check)
+     - -
+     - :doc:`rail_straps`
+   * - tile-clock-7
+     - a1f337b (release 1.6.2, development build)
+     - tile, clock tree
+     - release 1.6's tile rebuilt from the chain, sign-off with ``--record`` SIGNOFF PASS (29 checks); netlist and DEF equal to the committed digests; figures equal to tile-clock-6's
+     - +6.3
+     - 0.0
+     - +7.0
+     - 0
+     - 0 (sign-off DRC and routing)
+     - 2,930.1
+     - :doc:`rail_straps`
+   * - top-reset-11
+     - a1f337b (release 1.6.2, development build)
+     - top, on release 1.6's final top
+     - reset ECO of release 1.6.1 rebuilt from the chain (patch stage clean in one attempt, two repair rounds, two swaps), rail straps stage (96 redrawn, 6 extended), final, GDS, kit-cell check and sign-off with ``--record``, SIGNOFF PASS (32 checks); static drop 1.205% VDD, 1.181% VSS; every own check passes; new DEF digest committed
+     - +13.3
+     - 0.0
+     - +8.0 at FF
+     - 0
+     - 0 (sign-off DRC and routing), own metal rules 0
+     - 4,206.1 of the top's own cells in sign-off
+     - :doc:`rail_straps`
+   * - top-reset-drc23-1
+     - a1f337b
+     - top, release 1.6.2
+     - sign-off's ``--only drc --seed 23``, whose windows hold tile 5's east edge: PASS in 2,255 s, 175,487 markers in 17 stock rules
+     - -
+     - -
+     - -
+     - -
+     - 0 (sign-off DRC, seed 23)
+     - -
+     - :doc:`rail_straps`
+   * - straps-probe-2
+     - a1f337b
+     - top, release 1.6.1's layout before the rail straps stage (``build/xbar_top_reset/5_swaps.odb``)
+     - sign-off's ``--only power,ir`` with tile-clock-7's tile run, to compare with top-reset-11: 1.141% VDD, 1.181% VSS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`rail_straps`

@@ -1,7 +1,7 @@
 Rail straps of release 1.6.2
 ============================
 
-The top's GDS of release 1.6.1 breaks the kit's rule M4.AUX.3 (M4 may not bend) at the east edge of tile 5, and the same shapes are in every top since release 1.1. Sign-off did not see them, because its DRC deck runs on a fifth of the top's 10 um windows and none of its runs drew a window there. Release 1.6.2 draws the M4 rail straps of the floorplan again, at a width that the kit allows, in a last stage on the routed top of release 1.6.1 (``flow/xbar_top/rail_straps.tcl``). A new own check, ``checks/metal_rules.py``, measures the bend rule and the M2 and M3 gaps at short edges, which the deck does not report, over each whole die.
+The top's GDS of release 1.6.1 breaks the kit's rule M4.AUX.3 (M4 may not bend) at the east edge of tile 5, and the same shapes are in every top since release 1.1. Sign-off did not see them, because its DRC deck runs on a fifth of the top's 10 um windows and none of its runs drew a window there. Release 1.6.2 draws the M4 rail straps of the floorplan again, at a width that the kit allows, in a last stage on the routed top of release 1.6.1 (``flow/xbar_top/rail_straps.tcl``). A new own check, ``checks/metal_rules.py``, measures the bend rule and the M1 to M3 gaps at short edges, which the deck does not report, over each whole die.
 
 Cause
 -----
@@ -15,7 +15,7 @@ Under and above each tile the floorplan lays an M4 strap, 0.048 um wide, over ea
 
 The 0.048 um width itself is an even multiple of the M4 minimum width, which the kit's rule M4.W.3 forbids. The flow's deck does not see that either, because it applies M4.W.3 only to shapes shorter than 0.481 um.
 
-The whole-die check gives the same 12 markers, two at each of the six straps of tile 5's east edge, on every rebuilt top that it measured (run metal-rules-1, table below):
+The whole-die check gives the same 12 markers, two at each of the six straps of tile 5's east edge, on every rebuilt top of releases 1.1 to 1.6 (runs metal-rules-1 and metal-rules-2, table below):
 
 .. code-block:: text
 
@@ -36,7 +36,7 @@ On the top, sign-off's DRC check runs the deck on 134 of 666 windows, and ``--se
            fail rule/M4.AUX.3: 12 of 'M4 may not bend' at (492.91, 84.77) in xbar_top, (492.91, 84.79) in xbar_top, (492.91, 85.31) in xbar_top and 9 more; stock blocks have none
            note: the deck ran on 134 of the die's 666 windows; --seed draws others
 
-The deck's gap rules of M1 to M3 (S.2 to S.5, tip-to-side and tip-to-tip gaps of 25 to 31 nm) keep a marker only when it touches no edge of another length class. The marker of a gap at a wire end touches the wire's sides, so the deck does not report it. On a drawn case with two M2 wire ends 20 nm apart and an M3 wire end 22 nm from the side of a wide shape (``tests/cases/metal_rules/gaps.txt``) the deck gives no marker, and on the bend case (``bend.txt``) it gives the two M4.AUX.3 markers. The own check measures both groups over the whole die, and ``signoff/pending`` lists the two limits of the deck as a fault of the tool.
+The deck's gap rules of M1 to M3 (S.2 to S.5, tip-to-side and tip-to-tip gaps of 25 to 31 nm) keep a marker only when it touches no edge of another length class. The marker of a gap at a wire end touches the wire's sides, so the deck does not report it. On a drawn case with two M1 wire ends 30 nm wide and 25 nm apart, two M2 wire ends 20 nm apart and an M3 wire end 22 nm from the side of a wide shape (``tests/cases/metal_rules/gaps.txt``) the deck gives no marker, and on the bend case (``bend.txt``) it gives the two M4.AUX.3 markers. The own check measures both groups over the whole die, and ``signoff/pending`` lists the two limits of the deck as a fault of the tool.
 
 Fix
 ---
@@ -48,55 +48,76 @@ The narrower strap spaces its neighbours further apart, and the rail keeps its s
 Measured
 --------
 
-The own check on the levels rebuilt from commit 243f22d (run metal-rules-1), each of whose netlist and DEF equals its committed digest, and on release 1.1's top with the stage applied to its final database (run rails-probe-1):
+The own check on the levels rebuilt from the flow of commit 243f22d, which no later commit changes, each of whose netlist and DEF equals its committed digest, and on release 1.1's top with the stage applied to its final database (run rails-probe-1). Run metal-rules-1 measured M2 and M3 and the bends on the tops of releases 1.1 to 1.5 and four tiles. Run metal-rules-2, with M1 added to the check (commit 1941e45), measured every level again, with the tops of releases 1.6 and 1.6.2, and gave the counts below. Release 1.6.1's top is not built any more, since its build folder now ends with the new stage, so it was not measured.
 
-.. list-table:: Whole-die metal rules
+.. list-table:: Whole-die metal rules (run metal-rules-2)
    :header-rows: 1
 
    * - Level
      - M4 to M7 bends
+     - M1 gap markers (S.1, S.3)
      - M2 and M3 gap markers
      - Time
    * - tile, release 1.1 (``build/xbar_tile``)
      - 0
      - 0
-     - 11 s
+     - 0
+     - 22 s
    * - tile, release 1.3.1 (``build/xbar_tile_spare``)
      - 0
      - 0
-     - 11 s
+     - 0
+     - 22 s
    * - tile, release 1.5 (``build/xbar_tile_power``)
      - 0
      - 0
-     - 11 s
+     - 0
+     - 22 s
    * - tile, release 1.6 (``build/xbar_tile_clock``), delivered
      - 0
      - 0
-     - 11 s
+     - 0
+     - 28 s
    * - top, release 1.1 (``build/xbar_top``)
      - 12
      - 0
-     - 3 min
+     - 0
+     - 5.5 min
    * - top, release 1.2 (``build/xbar_top_eco``)
      - 12
      - 0
-     - 3 min
+     - 0
+     - 5.2 min
    * - top, release 1.3.1 (``build/xbar_top_spare``)
      - 12
      - 0
-     - 3 min
+     - 0
+     - 5.9 min
    * - top, release 1.4 (``build/xbar_top_metal``)
      - 12
      - 0
-     - 3 min
+     - 0
+     - 5.4 min
    * - top, release 1.5 (``build/xbar_top_power``)
      - 12
      - 0
-     - 3 min
-   * - top, release 1.1 with the straps drawn again
+     - 0
+     - 5.7 min
+   * - top, release 1.6 (``build/xbar_top_clock``)
+     - 12
      - 0
      - 0
-     - 3 min
+     - 4.9 min
+   * - top, release 1.1 with the straps drawn again (``build/probe_rails11``)
+     - 0
+     - 0
+     - 0
+     - 4.8 min
+   * - top, release 1.6.2 (``build/xbar_top_reset``), delivered
+     - 0
+     - 0
+     - 0
+     - 5.3 min
 
 Sign-off on release 1.1's top, before and after the stage (run rails-probe-1, ``--only drc --seed 23`` and ``--only power,ir``):
 
@@ -124,11 +145,60 @@ Sign-off on release 1.1's top, before and after the stage (run rails-probe-1, ``
 
 The V3 cuts of the strap's via stacks are 0.024 um wide, so in a 0.048 um strap they broke V3.M4.AUX.2, which sign-off counts with the grid's via arrays and does not judge. In the narrower strap they are as wide as the metal. The power of both runs is that of the top's own cells (18.31 mW), because this build folder held no sign-off run of the tile, so the two drops are estimates that serve only to compare the straps.
 
-M1 is not in the check. On release 1.1's tile the same gap rules give 6,526 markers on M1, 6,407 of them touching the rails or the router's via pads on the cells' pins, the class that sign-off counts as stock for the kit's cells (M1.S.2, M1.S.4-5).
+On M1 the check measures S.1 and S.3, and no level has a marker. The kit's cells and the router's vias on their pins break M1's other gap rules (S.2, S.4 and S.5), which sign-off counts as stock and does not judge, so the check leaves them out. On release 1.1's tile these three rules give 6,526 markers, 6,407 of them touching the rails or the via pads on the cells' pins. The other 119 were not sorted.
+
+Sign-off of release 1.6.2
+-------------------------
+
+The chain was rebuilt from committed files in the build folder of run metal-rules-1, and every level before the new top equals its committed digest. Release 1.6.2's top has release 1.6.1's netlist and a new DEF, whose digest is committed with it. Release 1.6's tile was signed off again in the same folder (run tile-clock-7), and then the new top (run top-reset-11), with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_tile-clock: 29 passed; not applicable: macros, antenna, levels, faults, record
+   PASS  drc          3 of 3 items passed, 2479 s
+           note: the deck ran on 134 of the die's 666 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 1041 s
+   SIGNOFF PASS xbar_top-reset: 32 passed; not applicable: antenna, record
+
+``--only drc --seed 23`` on the new top, whose windows hold tile 5's east edge, passed in 2,255 s (run top-reset-drc23-1). The two runs count 175,125 and 175,487 markers in 17 rules that stock blocks break too, which sign-off does not judge.
+
+.. list-table:: Release 1.6.1 (run top-reset-10) and release 1.6.2 (run top-reset-11)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6.1
+     - Release 1.6.2
+   * - setup slack, SS
+     - +13.3 ps
+     - +13.3 ps
+   * - hold slack, FF
+     - +8.0 ps
+     - +8.0 ps
+   * - clock reference, SS
+     - 445.6 ps
+     - 445.6 ps
+   * - power at the workload, TT
+     - 114.104 mW
+     - 114.102 mW
+   * - static drop, VDD
+     - 1.141%, 7.99 mV at a clock buffer of the top region
+     - 1.205%, 8.43 mV at ``spine_ctl_phase_1_tile5`` (465.264, 9.99)
+   * - static drop, VSS
+     - 1.181%
+     - 1.181%, 8.27 mV in ``u_tile5``
+   * - nets whose wires differ from release 1.6's top
+     - 6,598
+     - 6,600, the two supply nets added
+   * - whole-die metal rules (own check)
+     - not measured
+     - PASS, 0 markers
+
+The worst point on VDD moved to a spine repeater over tile 5, whose rail has a narrowed strap. To measure the change alone, sign-off's power and IR checks ran on release 1.6.1's layout as it stood before the new stage, in the same build folder and with the same tile run (run straps-probe-2, ``build/probe_straps1061``). They gave 1.141% on VDD and 1.181% on VSS, as in release 1.6.1's release run. Against that run, the repeater's drop rose from 6.91 to 8.43 mV, no pin's drop on VDD rose by more than 1.52 mV or on VSS by more than 1.18 mV, and the worst VSS drop stayed at 8.27 mV in tile 5.
 
 What is open
 ------------
 
-- Release 1.6.2's top, the reset ECO's build folder with the new stage, has not been built, so it has no whole-die check, sign-off run, digest or hand-off views yet. ``release/digests/xbar_top_reset.sha256`` is release 1.6.1's, and sign-off's rebuilt check fails on the new top until ``make commit-digests`` records it.
-- The tops of releases 1.1 to 1.6.1 and the 1.2 GHz grade's top keep the 0.048 um straps and their bends. The check was run on the rebuilt tops of releases 1.1 to 1.5 (12 bends each), not on those of releases 1.6 and 1.6.1, whose build had not finished, nor on the grade's.
-- The check leaves out M1, corner gaps (S.6) and every other rule of the deck outside sign-off's windows.
+- No release run from a clean checkout was made for release 1.6.2, and ``signoff run --release`` and ``make handoff`` were not run on its top.
+- The tops of releases 1.1 to 1.6.1 and the 1.2 GHz grade's top keep the 0.048 um straps and their bends. The check was run on the rebuilt tops of releases 1.1 to 1.6 (12 bends each), not on the grade's.
+- The narrower straps raise the worst static drop on VDD from 1.141% to 1.205%, against the limit of 1.6%.
+- The check leaves out M1's stock gap rules (S.2, S.4 and S.5), corner gaps (S.6) and every other rule of the deck outside sign-off's windows, which still cover 134 of the top's 666.

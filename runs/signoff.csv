@@ -176,7 +176,7 @@ xbar_top-reset,exceptions,8
 xbar_top-reset,hold_slack_ns,0.008016
 xbar_top-reset,max_delays_ns,2.941
 xbar_top-reset,period_ns,0.941
-xbar_top-reset,power_mw,114.104
+xbar_top-reset,power_mw,114.102
 xbar_top-reset,setup_slack_ns,0.013325
 xbar_top-reset,synth_cells,20540
 xbar_top-reset,timed_endpoints,28746

@@ -8,44 +8,44 @@ The routed top of release 1.6.1 (run top-reset-9), 732.672 x 87.480 um, with the
 
 ## Targets and results
 
-The 1.0625 GHz figures come from the release run of release 1.6.1 (runs tile-clock-6 and top-reset-10, equal to the development runs tile-clock-4 and top-reset-9) or from the run that the row names ([Runs](runs/index.rst)).
+The 1.0625 GHz figures come from the sign-off runs of release 1.6.2 (tile-clock-7 and top-reset-11, with the own checks on the same build) or from the run that the row names ([Runs](runs/index.rst)). Apart from the top's static drop on VDD they equal those of release 1.6.1's release run (tile-clock-6 and top-reset-10).
 
-| Target | Limit | 1.0625 GHz (release 1.6.1) | 1.2 GHz (release 1.7) | Run |
+| Target | Limit | 1.0625 GHz (release 1.6.2) | 1.2 GHz (release 1.7) | Run |
 |---|---|---|---|---|
-| Clock | 941 ps (833 ps at 1.2 GHz) at SS, 0.63 V, 100 C, uncertainty 30 ps setup, 10 ps hold | tile: setup +6.3 ps, hold +7.0 ps | tile: setup +14.8 ps, hold +7.9 ps (tile-1200-7) | tile-clock-6 |
-| | | top: setup +13.3 ps at SS, hold +8.0 ps at FF | top: not signed off, setup -3.6 ps and hold -15.7 ps at FF in the flow after its repair round (top-1200-6) | top-reset-10 |
+| Clock | 941 ps (833 ps at 1.2 GHz) at SS, 0.63 V, 100 C, uncertainty 30 ps setup, 10 ps hold | tile: setup +6.3 ps, hold +7.0 ps | tile: setup +14.8 ps, hold +7.9 ps (tile-1200-7) | tile-clock-7 |
+| | | top: setup +13.3 ps at SS, hold +8.0 ps at FF | top: not signed off, setup -3.6 ps and hold -15.7 ps at FF in the flow after its repair round (top-1200-6) | top-reset-11 |
 | Port budgets | 376, 425, 470, 500 ps | in the SDC, from the mean clock arrival | in the SDC, with the tile's control bus at 50 to 650 ps | early check, ci |
-| Setup and hold, flat | margins of +3.0 ps and +5.0 ps | setup +13.3 ps at SS, hold +7.7 ps at FF in func and shift | not run | top-reset-10, flat timing |
-| Insertion and skew, flat | 600 ps, 100 ps | 503.5 ps and 35.3 ps at SS func, 543.2 ps at SS shift | not run | top-reset-10, flat timing |
-| Clock reference at SS | 450 ps within 5 ps | 445.6 ps, mean at the top's registers | 452.2 ps in the flow (top-1200-6), goal 445 to 455 ps | top-reset-10, sign-off |
+| Setup and hold, flat | margins of +3.0 ps and +5.0 ps | setup +13.3 ps at SS, hold +7.7 ps at FF in func and shift | not run | top-reset-11, flat timing |
+| Insertion and skew, flat | 600 ps, 100 ps | 503.5 ps and 35.3 ps at SS func, 543.2 ps at SS shift | not run | top-reset-11, flat timing |
+| Clock reference at SS | 450 ps within 5 ps | 445.6 ps, mean at the top's registers | 452.2 ps in the flow (top-1200-6), goal 445 to 455 ps | top-reset-11, sign-off |
 | bank_write_pct at full load | 100 | 100.0 | 100.0 with the RTL and bench of release 1.4 | bench run workload |
 | First word to its bank | within 6 cycles of the start decision | 5 cycles, asserted in every run | as 1.0625 GHz, with the RTL of release 1.4 | bench |
-| Cells (estimate) | tile 21,500, top 12,500 | tile 15,832 at D = 11, top 20,540 from the RTL of release 1.6.1 (20,565 in release 1.1) | tile 15,832, top 20,539 at 833 ps | first synthesis, top-reset-10 |
-| Tile static IR drop | 0.8% | 0.532% VDD, 0.616% VSS, fed at the 77 M7 cuts of each net | 0.656% (tile-1200-7) | tile-clock-6 |
-| Top static IR drop | 1.6% | 1.141% VDD, 1.181% VSS | not run | top-reset-10 |
-| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 1.797% (2.246% at 1.25 times), tile 5 on VSS | not run | top-reset-10, own check |
-| Power at the workload, TT | 121.8 mW, 5% under release 1.4's 128.2 mW (135.0 mW at 1.2 GHz) | 114.10 mW, tiles 97.10 mW (12.137 mW each), 127.42 mW in release 1.5, **aim met** | tile 13.918 mW against 14.2 mW (tile-1200-7), block not run | top-reset-10, tile-clock-6 |
-| SLVT share | 28% a level | top 3.0%, tile 0.0% | tile 138 cells, 0.8%, own check not run | top-reset-10, own check |
+| Cells (estimate) | tile 21,500, top 12,500 | tile 15,832 at D = 11, top 20,540 from the RTL of release 1.6.1 (20,565 in release 1.1) | tile 15,832, top 20,539 at 833 ps | first synthesis, top-reset-11 |
+| Tile static IR drop | 0.8% | 0.532% VDD, 0.616% VSS, fed at the 77 M7 cuts of each net | 0.656% (tile-1200-7) | tile-clock-7 |
+| Top static IR drop | 1.6% | 1.205% VDD, 1.181% VSS (1.141% VDD in release 1.6.1) | not run | top-reset-11 |
+| IR drop of each placement | 2.4% at the workload's power (3% at 1.25 times) | worst 1.797% (2.247% at 1.25 times), tile 5 on VSS | not run | top-reset-11, own check |
+| Power at the workload, TT | 121.8 mW, 5% under release 1.4's 128.2 mW (135.0 mW at 1.2 GHz) | 114.10 mW, tiles 97.10 mW (12.137 mW each), 127.42 mW in release 1.5, **aim met** | tile 13.918 mW against 14.2 mW (tile-1200-7), block not run | top-reset-11, tile-clock-7 |
+| SLVT share | 28% a level | top 3.0%, tile 0.0% | tile 138 cells, 0.8%, own check not run | top-reset-11, own check |
 | Tile utilization | 52% | 50.8% at floorplan, 51.2% placed, 73.44 um square | 50.8% at floorplan, 51.2% placed (tile-1200-7) | tile-5 |
-| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | not run | top-reset-10, own check |
-| Reset on the final netlists | no unknown control output, `cfg_in_ready` low from A + 3, and from release 1.6.1 `bank_we` and `bank_addr` known and low from A + 7 | RESET SIM PASS with `--early-ready --bank-drain` | not run | top-reset-10, own check |
-| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins | not run | top-reset-10, `make handoff` |
-| Top GDS | each kit cell once | GDS CELLS PASS, 132 kit cells as in the kit | not run | top-reset-10, `make check-gds-cells` |
-| Metal rules over the whole die | no M4 to M7 bend, M2 and M3 gaps at wire ends of the kit | tops of releases 1.1 to 1.5 as rebuilt: **12 bends** each, at tile 5's east edge, and no gap marker; releases 1.6 and 1.6.1 not measured, release 1.6.2 not built; tiles of releases 1.1 to 1.6, the delivered tile among them: none | not run | metal-rules-1, own check |
+| Scan | 4 chains a level, at most 1,200 flops | 36 chains of 1,107 to 1,115 flops, shifted through on the final netlists, spare flops on no chain | not run | top-reset-11, own check |
+| Reset on the final netlists | no unknown control output, `cfg_in_ready` low from A + 3, and from release 1.6.1 `bank_we` and `bank_addr` known and low from A + 7 | RESET SIM PASS with `--early-ready --bank-drain` | not run | top-reset-11, own check |
+| Hand-off views | pins of LEF, netlist, Liberty and pin order agree | HANDOFF CHECK PASS, 592 and 5,457 pins | not run | top-reset-11, `make handoff-1062` |
+| Top GDS | each kit cell once | GDS CELLS PASS, 132 kit cells as in the kit | not run | top-reset-11, `make check-gds-cells` |
+| Metal rules over the whole die | no M4 to M7 bend, M1 to M3 gaps at wire ends of the kit | METAL RULES PASS on release 1.6's tile and release 1.6.2's top; the rebuilt tops of releases 1.1 to 1.6 have **12 bends** each, at tile 5's east edge | not run | metal-rules-2, own check |
 | Outline | about 9 to 1 | 732.672 x 87.480 um, 8.4 to 1 | as 1.0625 GHz | top-metal-3 |
 | Channels between tiles | at most 12 um | 10.368 um | as 1.0625 GHz | top-metal-3 |
 
 ## State of the releases
 
-### 1.0625 GHz grade (release 1.6.1, release 1.6.2 in progress)
+### 1.0625 GHz grade (release 1.6.2)
 
-Release 1.6.1 is the delivered release of this grade. It is release 1.6's tile with a new top that mends a reset defect of releases 1.1 to 1.6, in which a reset in traffic cleared the address rotator's output register at A + 4, so a cell whose `done_valid` came 1 to 3 cycles after `rst_n` was first sampled low lost its last bank writes although it was reported good. The RTL, model and bench changes are patches in `eco/reset` ([Interface](doc/interface.rst), section Reset). The bench run `reset_done` fails on release 1.4's RTL, every run passes on the repaired copy, and each of the nine planted faults fails the bench.
+Release 1.6.2 is the current release of this grade. It is release 1.6.1 with the top's 96 M4 rail straps drawn again at 0.024 um. The top's GDS of every release from 1.1 to 1.6.1 breaks the kit's rule that M4 may not bend (M4.AUX.3) on the east edge of tile 5, where the M4 pad of a grid via reaches 6 nm past the end of an M4 rail strap, and the rebuilt tops of releases 1.1 to 1.6 show 12 such places each over the whole die. The straps' old width of 0.048 um is also an even multiple of the M4 width, which the kit forbids. Sign-off's DRC passed because its deck reads a fifth of the top's 10 um windows, and none of them held these places. A last stage on release 1.6.1's routed top draws the straps again and extends them over the via pads at their ends ([Rail straps of release 1.6.2](runs/rail_straps.rst)). No cell or signal wire changes, and the netlist is release 1.6.1's.
 
-The top is a functional ECO on release 1.6's final top, and no cell of the base moves. It adds 1,514 cells for 933 registers and removes the 1,669 cells of the old cones, buffers the patched nets (76 buffers), and closes timing in two repair rounds (29 buffers) and two threshold swaps of the same footprint. Sign-off counts 1,619 cells added, 1,669 removed, 32 resized in place and 6,598 nets routed again ([Reset repair of release 1.6.1](runs/reset_repair.rst)). Release 1.6 built the clock trees of both levels again for power and meets the power aim, which release 1.5 missed ([Releases](doc/releases.rst)).
+Release 1.6.1 mends a reset defect of releases 1.1 to 1.6, in which a reset in traffic cleared the address rotator's output register at A + 4, so a cell whose `done_valid` came 1 to 3 cycles after `rst_n` was first sampled low lost its last bank writes although it was reported good. The RTL, model and bench changes are patches in `eco/reset` ([Interface](doc/interface.rst), section Reset). The bench run `reset_done` fails on release 1.4's RTL, every run passes on the repaired copy, and each of the nine planted faults fails the bench. Its top is a functional ECO on release 1.6's final top, and no cell of the base moves. It adds 1,514 cells for 933 registers and removes the 1,669 cells of the old cones, buffers the patched nets (76 buffers), and closes timing in two repair rounds (29 buffers) and two threshold swaps of the same footprint ([Reset repair of release 1.6.1](runs/reset_repair.rst)). Release 1.6 built the clock trees of both levels again for power and meets the power aim, which release 1.5 missed ([Releases](doc/releases.rst)).
 
-The top's GDS of release 1.6.1 breaks the kit's rule that M4 may not bend (M4.AUX.3) on the east edge of tile 5. There the M4 pad of a grid via reaches 6 nm past the end of an M4 rail strap, and the rebuilt tops of releases 1.1 to 1.5 show 12 such places each over the whole die. The straps' width of 0.048 um is also an even multiple of the M4 width, which the kit forbids. Every top since release 1.1 has the same straps. Sign-off's DRC passed because its deck reads a fifth of the top's 10 um windows, and none of them held these places. Release 1.6.2 draws the 96 straps again at 0.024 um in a last stage on release 1.6.1's routed top ([Rail straps of release 1.6.2](runs/rail_straps.rst)). On release 1.1's top the stage removes all 12 bends, sign-off's DRC with `--seed 23`, whose windows hold that place, fails before the stage and passes after it, and the static drop hardly moves (run rails-probe-1). **Release 1.6.2's top has not been built or signed off**, so release 1.6.1 stays the delivered release with this fault, and sign-off's rebuilt check fails on the new top until its digest is committed.
+The chain was rebuilt from committed files up to release 1.6.2, and every level equals its committed digest in `release/digests/`. Sign-off gave **SIGNOFF PASS** for release 1.6's tile (`xbar_tile-clock`, run tile-clock-7) and release 1.6.2's top (`xbar_top-reset`, run top-reset-11), and `--only drc --seed 23`, whose windows hold tile 5's east edge, passed on the new top (run top-reset-drc23-1). Every own check passed on that top with its tiles, the whole-die metal rules included, and the hand-off views passed their pin check. The narrower straps raise the top's worst static drop on VDD from 1.141% to 1.205%, within the limit of 1.6%, and every other figure equals release 1.6.1's. **No release run from a clean checkout and no `signoff run --release` were made for release 1.6.2.** Release 1.6.1 had both, from commit 06124c6 (runs tile-clock-6 and top-reset-10), with SIGNOFF PASS at both levels.
 
-From a clean checkout of commit 06124c6, `make signoff` gave **SIGNOFF PASS** for release 1.6's tile (`xbar_tile-clock`, run tile-clock-6) and release 1.6.1's top (`xbar_top-reset`, run top-reset-10), and every own check passed. `signoff run --release` gave **SIGNOFF PASS** for both, and the hand-off views passed their pin check. Every rebuilt level equals its committed digest in `release/digests/`. These items remain open:
+These items remain open:
 
 - `signoff/pending` holds the power goal of release 1.5's top (`xbar_top-power`, 127.4 mW), on which release 1.5 stays SIGNOFF OPEN, and the `tool:` row on sign-off's DRC deck named below.
 - The clock reference, 445.6 ps at SS, is within its goal of 445 to 455 ps by 0.6 ps. Keep-outs around the trunk's vias in the last repair round took 2.8 ps from it in development runs of release 1.6, so that round's routing is held to the form of run top-clock-10.
@@ -54,7 +54,9 @@ From a clean checkout of commit 06124c6, `make signoff` gave **SIGNOFF PASS** fo
 - The patch stage's electrical repair missed two read nets of the start control by 11 ps of slew at SS, and the threshold swaps that fixed them put one logic cell on SLVT.
 - The tile's hold buffers doubled in release 1.6 (1,165 against 542, 0.126 mW a tile).
 - The tile's smaller drives (0.22 mW a tile by the plan) and smaller or higher-threshold masters for the top's 165 SDFHx2_SL flops were not tried.
-- `make check-metal-rules` measures the kit's bend rule on M4 to M7 and the M2 and M3 gap rules at wire ends (S.1 to S.5) over each whole die, standing in for sign-off's DRC, whose deck reads a fifth of a large die and reports no such gap (`signoff/pending`, a row marked `tool:`). It does not measure M1, where the kit's cells and the vias onto their pins break the gap rules in stock blocks too, nor corner gaps (S.6) or the deck's other rules outside sign-off's windows.
+- No release run from a clean checkout of release 1.6.2 and no `signoff run --release` on its levels have been made.
+- The tops of releases 1.1 to 1.6.1 and of the 1.2 GHz grade keep the 0.048 um straps. The rebuilt tops of releases 1.1 to 1.6 have 12 bends each, and those of release 1.6.1 and the grade were not measured.
+- `make check-metal-rules` measures the kit's bend rule on M4 to M7, the M2 and M3 gap rules at wire ends (S.1 to S.5) and M1's S.1 and S.3 over each whole die, standing in for sign-off's DRC, whose deck reads a fifth of a large die and reports no such gap (`signoff/pending`, a row marked `tool:`, which sign-off 1.6d still needs). It leaves out M1's S.2, S.4 and S.5, which the kit's cells and the vias onto their pins break in stock blocks too and sign-off does not judge, corner gaps (S.6) and the deck's other rules outside sign-off's windows.
 - Sign-off's DRC deck checks 134 of the top die's 666 windows of about 10 um (53 of the 54 east of x = 673.3 um, which hold nearly all of the top region, and 81 of the other 612, the same windows in every run of the top since release 1.4). Its routing check finds no violation over the whole die. The metal and power stages' own check lists 116 markers of the base, all in the top of release 1.2 already, on the edges of its 3.99 um tiles and on no net of a change ([Metal change of release 1.4](runs/metal_change.rst), section Markers of the base).
 
 ### 1.2 GHz grade (release 1.7)

@@ -188,17 +188,19 @@ The chain was rebuilt from committed files in the build folder of run metal-rule
      - 1.181%, 8.27 mV in ``u_tile5``
    * - nets whose wires differ from release 1.6's top
      - 6,598
-     - 6,600, the two supply nets added
+     - 6,600
    * - whole-die metal rules (own check)
      - not measured
      - PASS, 0 markers
 
 The worst point on VDD moved to a spine repeater over tile 5, whose rail has a narrowed strap. To measure the change alone, sign-off's power and IR checks ran on release 1.6.1's layout as it stood before the new stage, in the same build folder and with the same tile run (run straps-probe-2, ``build/probe_straps1061``). They gave 1.141% on VDD and 1.181% on VSS, as in release 1.6.1's release run. Against that run, the repeater's drop rose from 6.91 to 8.43 mV, no pin's drop on VDD rose by more than 1.52 mV or on VSS by more than 1.18 mV, and the worst VSS drop stayed at 8.27 mV in tile 5.
 
+The own checks on the new top with release 1.6's tiles (``make own-checks``) all passed: RESET SIM PASS with ``--early-ready --bank-drain``, SCAN SHIFT PASS on 36 chains, SLVT SHARE PASS (3.0% top, 0.0% tile), FLAT TIMING PASS (setup +13.3 ps at SS, hold +7.7 ps at FF, insertion 503.5 ps, skew 35.3 ps), IR PLACEMENTS PASS (worst 1.797% on tile 5's VSS, 2.247% at 1.25 times) and METAL RULES PASS on both levels. The build's GDS cell check gave GDS CELLS PASS (132 kit cells), and ``make handoff-1062`` wrote the views of release 1.6's tile and the new top and gave HANDOFF CHECK PASS (592 and 5,457 signal pins).
+
 What is open
 ------------
 
-- No release run from a clean checkout was made for release 1.6.2, and ``signoff run --release`` and ``make handoff`` were not run on its top.
-- The tops of releases 1.1 to 1.6.1 and the 1.2 GHz grade's top keep the 0.048 um straps and their bends. The check was run on the rebuilt tops of releases 1.1 to 1.6 (12 bends each), not on the grade's.
+- No release run from a clean checkout was made for release 1.6.2, and ``signoff run --release`` was not run on its levels.
+- The tops of releases 1.1 to 1.6.1 and the 1.2 GHz grade's top keep the 0.048 um straps. The check was run on the rebuilt tops of releases 1.1 to 1.6 (12 bends each), not on those of release 1.6.1 or the grade.
 - The narrower straps raise the worst static drop on VDD from 1.141% to 1.205%, against the limit of 1.6%.
 - The check leaves out M1's stock gap rules (S.2, S.4 and S.5), corner gaps (S.6) and every other rule of the deck outside sign-off's windows, which still cover 134 of the top's 666.

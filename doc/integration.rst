@@ -51,7 +51,7 @@ Release 1.6.1
 
 Release 1.6.1 keeps the writes of reads issued before reset acts, so that a cell reported done is written in full when reset comes in traffic (see Reset and configuration). It changes the top only, as a functional change made on release 1.6's final top, and keeps release 1.6's tile, views included. No port, pin, register or outline changes, and the identification register still reads 0x581B (revision 1), so firmware cannot tell release 1.6.1 from release 1.6 by it. The runs are in the record *Reset repair of release 1.6.1*. The figures below come from the release run from a clean checkout of commit 06124c6 (runs tile-clock-6 and top-reset-10), which gave SIGNOFF PASS at both levels, with and without ``--release``.
 
-The top's GDS of release 1.6.1 breaks the kit's rule that M4 may not bend on the east edge of tile 5 (x = 492.912 um, in the spine and the band), where an M4 rail strap of the power grid ends under a via pad that reaches 6 nm past it, and its 96 M4 rail straps are 0.048 um wide, an even multiple of the M4 width. Sign-off's DRC windows missed them. Release 1.6.2 draws the straps again at 0.024 um and changes nothing else: no cell, signal wire, pin, port or timing view. Its top is signed off (run top-reset-11) and has no such marker over the whole die, so release 1.6.2's GDS should replace release 1.6.1's. The chip's DRC should expect these markers in the GDS of release 1.6.1 (12 on each rebuilt top of releases 1.1 to 1.6, the ones measured). The narrower straps raise the top's worst static drop on VDD from 1.141% to 1.205%.
+The top's GDS of release 1.6.1 breaks the kit's rule that M4 may not bend on the east edge of tile 5 (x = 492.912 um, in the spine and the band), where an M4 rail strap of the power grid ends under a via pad that reaches 6 nm past it, and its 96 M4 rail straps are 0.048 um wide, an even multiple of the M4 width. Release 1.6.2 draws the straps again at 0.024 um and changes nothing else: no cell, signal wire, pin, port or timing view. Its top is signed off (run top-reset-11) and has no such marker over the whole die, so release 1.6.2's GDS should replace release 1.6.1's. The chip's DRC should expect these markers in the GDS of release 1.6.1 (12 on each rebuilt top of releases 1.1 to 1.6, the ones measured). The narrower straps raise the top's worst static drop on VDD from 1.141% to 1.205%.
 
 .. list-table:: What chip integration will see
    :header-rows: 1

@@ -39,7 +39,7 @@ The 1.0625 GHz figures come from the sign-off runs of release 1.6.2 (tile-clock-
 
 ### 1.0625 GHz grade (release 1.6.2)
 
-Release 1.6.2 is the current release of this grade. It is release 1.6.1 with the top's 96 M4 rail straps drawn again at 0.024 um. The top's GDS of every release from 1.1 to 1.6.1 breaks the kit's rule that M4 may not bend (M4.AUX.3) on the east edge of tile 5, where the M4 pad of a grid via reaches 6 nm past the end of an M4 rail strap, and the rebuilt tops of releases 1.1 to 1.6 show 12 such places each over the whole die. The straps' old width of 0.048 um is also an even multiple of the M4 width, which the kit forbids. Sign-off's DRC passed because its deck reads a fifth of the top's 10 um windows, and none of them held these places. A last stage on release 1.6.1's routed top draws the straps again and extends them over the via pads at their ends ([Rail straps of release 1.6.2](runs/rail_straps.rst)). No cell or signal wire changes, and the netlist is release 1.6.1's.
+Release 1.6.2 is the current release of this grade. It is release 1.6.1 with the top's 96 M4 rail straps drawn again at 0.024 um. The top's GDS of every release from 1.1 to 1.6.1 breaks the kit's rule that M4 may not bend (M4.AUX.3) on the east edge of tile 5, where the M4 pad of a grid via reaches 6 nm past the end of an M4 rail strap, and the rebuilt tops of releases 1.1 to 1.6 show 12 such places each over the whole die. The straps' old width of 0.048 um is also an even multiple of the M4 width, which the kit forbids. A last stage on release 1.6.1's routed top draws the straps again and extends them over the via pads at their ends ([Rail straps of release 1.6.2](runs/rail_straps.rst)). No cell or signal wire changes, and the netlist is release 1.6.1's.
 
 Release 1.6.1 mends a reset defect of releases 1.1 to 1.6, in which a reset in traffic cleared the address rotator's output register at A + 4, so a cell whose `done_valid` came 1 to 3 cycles after `rst_n` was first sampled low lost its last bank writes although it was reported good. The RTL, model and bench changes are patches in `eco/reset` ([Interface](doc/interface.rst), section Reset). The bench run `reset_done` fails on release 1.4's RTL, every run passes on the repaired copy, and each of the nine planted faults fails the bench. Its top is a functional ECO on release 1.6's final top, and no cell of the base moves. It adds 1,514 cells for 933 registers and removes the 1,669 cells of the old cones, buffers the patched nets (76 buffers), and closes timing in two repair rounds (29 buffers) and two threshold swaps of the same footprint ([Reset repair of release 1.6.1](runs/reset_repair.rst)). Release 1.6 built the clock trees of both levels again for power and meets the power aim, which release 1.5 missed ([Releases](doc/releases.rst)).
 

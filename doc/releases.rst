@@ -82,7 +82,7 @@ Release 1.6.2
 
 Release 1.6.2 changes no function and no cell. The floorplan of every top since release 1.1 lays a 0.048 um M4 strap over each of the 96 rails beside the tiles that the cut-back M5 straps no longer reach. That width is an even multiple of the M4 width, which the kit forbids, and at the east edge of tile 5 the M4 pad of a grid via reaches 6 nm past six strap ends, so that the merged metal bends there (rule M4.AUX.3, 12 markers). A last stage on release 1.6.1's routed top (``flow/xbar_top/rail_straps.tcl``, stage ``5_eco`` of ``build/xbar_top_reset``) draws every strap again at 0.024 um, the height of the pads, and out to the end of any pad that crosses its end. The threshold swaps of release 1.6.1 become stage ``5_swaps``. The sign-off configuration stays ``signoff/xbar_top_reset.toml``. The own check ``make check-metal-rules`` measures the bend rule on M4 to M7 and the M1 to M3 gaps at wire ends that sign-off judges over each whole die, where sign-off's deck reads a fifth of the top's windows and does not report such gaps.
 
-On release 1.1's rebuilt top, which has the same straps, the stage removes all 12 bends, and sign-off's DRC at seed 23, whose windows hold that place, fails before it and passes after it (run rails-probe-1). Release 1.6.2's top, built from the chain in a development folder, has release 1.6.1's netlist and a new DEF, whose digest is committed. Sign-off gave SIGNOFF PASS for release 1.6's tile (run tile-clock-7) and for the new top (run top-reset-11), and ``--only drc --seed 23`` passed on the new top (run top-reset-drc23-1). The whole-die metal rules pass on both levels, and the reset simulation, scan shift and SLVT share pass as on release 1.6.1. Timing, power and the clock reference equal release 1.6.1's, and the worst static drop on VDD rose from 1.141% to 1.205%, within the limit of 1.6%. No release run from a clean checkout, ``signoff run --release`` or hand-off check was made for this release. The runs are in the record *Rail straps of release 1.6.2*.
+On release 1.1's rebuilt top, which has the same straps, the stage removes all 12 bends, and sign-off's DRC at seed 23, whose windows hold that place, fails before it and passes after it (run rails-probe-1). Release 1.6.2's top, built from the chain in a development folder, has release 1.6.1's netlist and a new DEF, whose digest is committed. Sign-off gave SIGNOFF PASS for release 1.6's tile (run tile-clock-7) and for the new top (run top-reset-11), and ``--only drc --seed 23`` passed on the new top (run top-reset-drc23-1). The whole-die metal rules pass on both levels, every other own check passes as on release 1.6.1, and the hand-off views pass their pin check. Timing, power and the clock reference equal release 1.6.1's, and the worst static drop on VDD rose from 1.141% to 1.205%, within the limit of 1.6%. No release run from a clean checkout and no ``signoff run --release`` were made for this release. The runs are in the record *Rail straps of release 1.6.2*.
 
 Release 1.6.1
 -------------

@@ -145,7 +145,28 @@ Sign-off on release 1.1's top, before and after the stage (run rails-probe-1, ``
 
 The V3 cuts of the strap's via stacks are 0.024 um wide, so in a 0.048 um strap they broke V3.M4.AUX.2, which sign-off counts with the grid's via arrays and does not judge. In the narrower strap they are as wide as the metal. The power of both runs is that of the top's own cells (18.31 mW), because this build folder held no sign-off run of the tile, so the two drops are estimates that serve only to compare the straps.
 
-On M1 the check measures S.1 and S.3, and no level has a marker. The kit's cells and the router's vias on their pins break M1's other gap rules (S.2, S.4 and S.5), which sign-off counts as stock and does not judge, so the check leaves them out. On release 1.1's tile these three rules give 6,526 markers, 6,407 of them touching the rails or the via pads on the cells' pins. The other 119 were not sorted.
+On M1 the check measures S.1 and S.3, and no level has a marker. The kit's cells and the router's vias on their pins break M1's other gap rules (S.2, S.4 and S.5), which sign-off counts as stock and does not judge, so the check leaves them out. A probe with KLayout (run m1-sort-1) measured these three rules on the GDS of release 1.1's tile and top from a release run of commit 0aded26, whose netlists and DEFs equal their committed digests, and sorted each marker by the cells that hold the M1 on its two sides. Every marker touches the M1 of a kit cell, and none lies between the level's own wires alone:
+
+.. list-table:: M1 S.2, S.4 and S.5 markers (run m1-sort-1)
+   :header-rows: 1
+
+   * - Sides of the gap
+     - Tile, release 1.1
+     - Top, release 1.1, tiles included
+   * - a kit cell's M1 and a via pad of the router on a pin
+     - 6,407
+     - 59,777
+   * - two shapes inside one kit cell
+     - 119
+     - 1,143
+   * - other
+     - 0
+     - 0
+   * - total
+     - 6,526
+     - 60,920
+
+The markers inside one kit cell come from the layouts of ten masters, most of them ``AND4x1``, ``OA211x2`` and ``ICGx2`` (18 to 25 nm gaps).
 
 Sign-off of release 1.6.2
 -------------------------
@@ -203,4 +224,4 @@ What is open
 - No release run from a clean checkout was made for release 1.6.2, and ``signoff run --release`` was not run on its levels.
 - The tops of releases 1.1 to 1.6.1 and the 1.2 GHz grade's top keep the 0.048 um straps. The check was run on the rebuilt tops of releases 1.1 to 1.6 (12 bends each), not on those of release 1.6.1 or the grade.
 - The narrower straps raise the worst static drop on VDD from 1.141% to 1.205%, against the limit of 1.6%.
-- The check leaves out M1's stock gap rules (S.2, S.4 and S.5), corner gaps (S.6) and every other rule of the deck outside sign-off's windows, which still cover 134 of the top's 666.
+- The check leaves out M1's stock gap rules (S.2, S.4 and S.5), which run m1-sort-1 measured on release 1.1's levels only, corner gaps (S.6) and every other rule of the deck outside sign-off's windows, which still cover 134 of the top's 666.

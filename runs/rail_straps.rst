@@ -166,7 +166,7 @@ On M1 the check measures S.1 and S.3, and no level has a marker. The kit's cells
      - 6,526
      - 60,920
 
-The markers inside one kit cell come from the layouts of ten masters, most of them ``AND4x1``, ``OA211x2`` and ``ICGx2`` (18 to 25 nm gaps).
+The markers inside one kit cell come from the layouts of 14 masters on the top and 11 on the tile, most of them ``AND4x1``, ``OA211x2`` and ``ICGx2`` (18 to 25 nm gaps).
 
 Sign-off of release 1.6.2
 -------------------------

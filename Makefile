@@ -1680,6 +1680,16 @@ check-metal-rules-cases:
 		echo "$$name: fails as it must"; \
 	done
 
+# M1's stock gap rules S.2, S.4 and S.5, which the check leaves out, sorted by
+# the cells on the two sides of each gap; a measurement, not a check
+GAP_SORT_TILE ?= $(FINAL_TILE)
+GAP_SORT_TOP ?= $(FINAL_TOP)
+
+.PHONY: m1-gap-sort
+m1-gap-sort: $(GAP_SORT_TILE)/6_final.gds $(GAP_SORT_TOP)/6_final.gds
+	$(PYTHON_EXE) scripts/m1_gap_sort.py $(GAP_SORT_TILE)/6_final.gds xbar_tile
+	$(PYTHON_EXE) scripts/m1_gap_sort.py $(GAP_SORT_TOP)/6_final.gds xbar_top
+
 # the base cells that the patch removes, which the frozen check lets go
 signoff/xbar_top_eco.removed.toml: $(ECO_TOP)/5_patch.odb
 	@{ echo "# written by make from the patch stage's report"; \

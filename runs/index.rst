@@ -1384,7 +1384,7 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
    * - m1-sort-1
      - 0aded26 (release run, levels of release 1.1)
      - tile and top of release 1.1, netlists and DEFs equal to the committed digests
-     - KLayout probe of M1's S.2, S.4 and S.5 over each whole die, each marker sorted by the cells on its two sides: tile 6,526 and top 60,920 markers, all touching a kit cell's M1 (119 and 1,143 inside one kit cell, the rest against the router's via pads on pins), none between the level's own wires
+     - ``scripts/m1_gap_sort.py`` (``make m1-gap-sort``) on M1's S.2, S.4 and S.5 over each whole die, each marker sorted by the cells on its two sides: tile 6,526 and top 60,920 markers, all touching a kit cell's M1 (119 and 1,143 inside one kit cell, the rest against the router's via pads on pins), none between the level's own wires
      - -
      - -
      - -

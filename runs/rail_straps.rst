@@ -145,7 +145,7 @@ Sign-off on release 1.1's top, before and after the stage (run rails-probe-1, ``
 
 The V3 cuts of the strap's via stacks are 0.024 um wide, so in a 0.048 um strap they broke V3.M4.AUX.2, which sign-off counts with the grid's via arrays and does not judge. In the narrower strap they are as wide as the metal. The power of both runs is that of the top's own cells (18.31 mW), because this build folder held no sign-off run of the tile, so the two drops are estimates that serve only to compare the straps.
 
-On M1 the check measures S.1 and S.3, and no level has a marker. The kit's cells and the router's vias on their pins break M1's other gap rules (S.2, S.4 and S.5), which sign-off counts as stock and does not judge, so the check leaves them out. A probe with KLayout (run m1-sort-1) measured these three rules on the GDS of release 1.1's tile and top from a release run of commit 0aded26, whose netlists and DEFs equal their committed digests, and sorted each marker by the cells that hold the M1 on its two sides. Every marker touches the M1 of a kit cell, and none lies between the level's own wires alone:
+On M1 the check measures S.1 and S.3, and no level has a marker. The kit's cells and the router's vias on their pins break M1's other gap rules (S.2, S.4 and S.5), which sign-off counts as stock and does not judge, so the check leaves them out. ``scripts/m1_gap_sort.py`` measures these three rules as the check would and sorts each marker by the cells that hold the M1 on its two sides (kit cells, the router's via cells, or the level's own wiring). Run m1-sort-1 (``make m1-gap-sort GAP_SORT_TILE=build/xbar_tile GAP_SORT_TOP=build/xbar_top``) measured the GDS of release 1.1's tile and top from a release run of commit 0aded26, whose netlists and DEFs equal their committed digests. Every marker touches the M1 of a kit cell, and none lies between the level's own wires alone:
 
 .. list-table:: M1 S.2, S.4 and S.5 markers (run m1-sort-1)
    :header-rows: 1

@@ -56,7 +56,7 @@ These items remain open:
 - The tile's smaller drives (0.22 mW a tile by the plan) and smaller or higher-threshold masters for the top's 165 SDFHx2_SL flops were not tried.
 - No release run from a clean checkout of release 1.6.2 and no `signoff run --release` on its levels have been made.
 - The tops of releases 1.1 to 1.6.1 and of the 1.2 GHz grade keep the 0.048 um straps. The rebuilt tops of releases 1.1 to 1.6 have 12 bends each, and those of release 1.6.1 and the grade were not measured.
-- `make check-metal-rules` measures the kit's bend rule on M4 to M7, the M2 and M3 gap rules at wire ends (S.1 to S.5) and M1's S.1 and S.3 over each whole die, standing in for sign-off's DRC, whose deck reads a fifth of a large die and reports no such gap (`signoff/pending`, a row marked `tool:`, which sign-off 1.6d still needs). It leaves out M1's S.2, S.4 and S.5, which the kit's cells and the vias onto their pins break in stock blocks too and sign-off does not judge, corner gaps (S.6) and the deck's other rules outside sign-off's windows. A probe measured those three M1 rules once, on release 1.1's tile and top (run m1-sort-1), and each of their markers (6,526 on the tile and 60,920 on the top with its tiles) touches the M1 of a kit cell, either inside the cell or against a via pad of the router on a pin.
+- `make check-metal-rules` measures the kit's bend rule on M4 to M7, the M2 and M3 gap rules at wire ends (S.1 to S.5) and M1's S.1 and S.3 over each whole die, standing in for sign-off's DRC, whose deck reads a fifth of a large die and reports no such gap (`signoff/pending`, a row marked `tool:`, which sign-off 1.6d still needs). It leaves out M1's S.2, S.4 and S.5, which the kit's cells and the vias onto their pins break in stock blocks too and sign-off does not judge, corner gaps (S.6) and the deck's other rules outside sign-off's windows. `make m1-gap-sort` sorts those three M1 rules' gaps by the cells on their two sides. It was run on release 1.1's tile and top only (run m1-sort-1), and each of their markers (6,526 on the tile and 60,920 on the top with its tiles) touches the M1 of a kit cell, either inside the cell or against a via pad of the router on a pin.
 - Sign-off's DRC deck checks 134 of the top die's 666 windows of about 10 um (53 of the 54 east of x = 673.3 um, which hold nearly all of the top region, and 81 of the other 612, the same windows in every run of the top since release 1.4). Its routing check finds no violation over the whole die. The metal and power stages' own check lists 116 markers of the base, all in the top of release 1.2 already, on the edges of its 3.99 um tiles and on no net of a change ([Metal change of release 1.4](runs/metal_change.rst), section Markers of the base).
 
 ### 1.2 GHz grade (release 1.7)
@@ -87,7 +87,7 @@ It runs sign-off's lock, design, bench, coverage and mutant checks at both level
 
 `make signoff` builds the delivered release under `make -j2` (`build-1062`): release 1.1 to GDS and each later release on the one before it (`final-eco gds-eco`, `final-tile-spare views-tile-spare gds-tile-spare final-top-spare gds-top-spare`, `final-metal gds-metal check-gds-layers`, `final-tile-power views-tile-power gds-tile-power final-top-power gds-top-power`, `final-tile-clock views-tile-clock gds-tile-clock final-top-clock gds-top-clock`, `final-top-reset gds-top-reset`), and checks that the final top's GDS holds each kit cell once (`check-gds-cells`). It then writes the digests (`digests`), runs `signoff run --record` on release 1.6's tile and then on the top of `build/xbar_top_reset`, which from this commit is release 1.6.2's, whose levels check needs the tile's run, and runs the project's own checks on that top with its tiles (`signoff-1062` with `own-checks`), the reset simulation with the rules of releases 1.4 and 1.6.1 and the metal rules over both whole dies. `final-top-reset` ends with the threshold swaps of release 1.6.1 (`5_swaps`) and the rail straps of release 1.6.2 (`5_eco`). The sign-off configurations of earlier levels, such as `signoff/xbar_top_clock.toml` of release 1.6's top, stay in `signoff/`, and each runs at the commit that the releases table gives for its release. `make signoff-grade-1200` builds the 1.2 GHz grade's levels from synthesis through their spare stages to GDS (`build-1200`) and runs `signoff-1200` with `own-checks-1200`. Sign-off's rebuilt check fails when a rebuilt netlist or DEF differs from its digest in `release/digests/`, and `make commit-digests` copies fresh ones there after an intended change.
 
-`make handoff` writes the views of both levels of each grade (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order), those of the delivered levels (release 1.6's tile and the top of `build/xbar_top_reset`, release 1.6.2's from this commit) into `build/handoff/` and those of the 1.2 GHz grade, under the same module names, into `build/handoff/1200/`, and checks their pins (`handoff-1062`, `handoff-1200`). It starts no flow stage, so the final stages must be built first. `make clock-tables` writes the clock power by tree level of releases 1.5 and 1.6, `make pictures` the layout pictures and `make spare-maps` the spare-cell maps. `make metal-bench` and `make metal-faults` run the bench of release 1.4 and its planted faults on the patched sources, and `make reset-bench`, `reset-faults`, `check-reset-bank` and `check-reset-bank-cases` do the same for release 1.6.1, with its reset simulation on the repaired RTL and three faults that must fail it. `make check-metal-rules-cases` shows the metal rules check failing on a drawn bend and on drawn gaps at wire ends and passing on a clean case. `make check-reset-cases`, `check-gds-layers-cases`, `check-metal-patch-cases` and `check-gds-cells-cases` show the reset simulation failing on release 1.3.1, the GDS layer check on the spare stage's GDS, the proof rejecting every form that the patch search proposes without its bias, and the GDS cell check on the old stream of release 1.4. `make patch-metal` finds a metal patch on the spares from two syntheses and the routed level (`scripts/metal_patch.py`), and `scripts/nearest_spare.py DEF FUNCTION X Y` lists the nearest unused spares of a function to a point of a level, for a metal-only fix.
+`make handoff` writes the views of both levels of each grade (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin order), those of the delivered levels (release 1.6's tile and the top of `build/xbar_top_reset`, release 1.6.2's from this commit) into `build/handoff/` and those of the 1.2 GHz grade, under the same module names, into `build/handoff/1200/`, and checks their pins (`handoff-1062`, `handoff-1200`). It starts no flow stage, so the final stages must be built first. `make m1-gap-sort` measures M1's gap rules S.2, S.4 and S.5 on the delivered levels, or on the levels that `GAP_SORT_TILE` and `GAP_SORT_TOP` name, and sorts each gap by the cells on its two sides. `make clock-tables` writes the clock power by tree level of releases 1.5 and 1.6, `make pictures` the layout pictures and `make spare-maps` the spare-cell maps. `make metal-bench` and `make metal-faults` run the bench of release 1.4 and its planted faults on the patched sources, and `make reset-bench`, `reset-faults`, `check-reset-bank` and `check-reset-bank-cases` do the same for release 1.6.1, with its reset simulation on the repaired RTL and three faults that must fail it. `make check-metal-rules-cases` shows the metal rules check failing on a drawn bend and on drawn gaps at wire ends and passing on a clean case. `make check-reset-cases`, `check-gds-layers-cases`, `check-metal-patch-cases` and `check-gds-cells-cases` show the reset simulation failing on release 1.3.1, the GDS layer check on the spare stage's GDS, the proof rejecting every form that the patch search proposes without its bias, and the GDS cell check on the old stream of release 1.4. `make patch-metal` finds a metal patch on the spares from two syntheses and the routed level (`scripts/metal_patch.py`), and `scripts/nearest_spare.py DEF FUNCTION X Y` lists the nearest unused spares of a function to a point of a level, for a metal-only fix.
 
 ## Layout of the repository
 

@@ -168,6 +168,8 @@ On M1 the check measures S.1 and S.3, and no level has a marker. The kit's cells
 
 The markers inside one kit cell come from the layouts of 14 masters on the top and 11 on the tile, most of them ``AND4x1``, ``OA211x2`` and ``ICGx2`` (18 to 25 nm gaps).
 
+Run m1-sort-2 (``make m1-gap-sort`` with ``GAP_SORT_TOP`` at release 1.1's top, in the same release run) measured the delivered tile of release 1.6, whose netlist and DEF equal their committed digests. It has 7,331 markers, 7,224 between a kit cell's M1 and a via pad on a pin and 107 inside one kit cell (8 masters), and none away from kit cells. Release 1.6.2's top was not measured by this script.
+
 Sign-off of release 1.6.2
 -------------------------
 
@@ -224,4 +226,4 @@ What is open
 - No release run from a clean checkout was made for release 1.6.2, and ``signoff run --release`` was not run on its levels.
 - The tops of releases 1.1 to 1.6.1 and the 1.2 GHz grade's top keep the 0.048 um straps. The check was run on the rebuilt tops of releases 1.1 to 1.6 (12 bends each), not on those of release 1.6.1 or the grade.
 - The narrower straps raise the worst static drop on VDD from 1.141% to 1.205%, against the limit of 1.6%.
-- The check leaves out M1's stock gap rules (S.2, S.4 and S.5), which run m1-sort-1 measured on release 1.1's levels only, corner gaps (S.6) and every other rule of the deck outside sign-off's windows, which still cover 134 of the top's 666.
+- The check leaves out M1's stock gap rules (S.2, S.4 and S.5), which runs m1-sort-1 and m1-sort-2 measured on release 1.1's levels and release 1.6's tile only, corner gaps (S.6) and every other rule of the deck outside sign-off's windows, which still cover 134 of the top's 666.

@@ -56,7 +56,7 @@ These items remain open:
 - The tile's smaller drives (0.22 mW a tile by the plan) and smaller or higher-threshold masters for the top's 165 SDFHx2_SL flops were not tried.
 - No release run from a clean checkout of release 1.6.2 and no `signoff run --release` on its levels have been made.
 - The tops of releases 1.1 to 1.6.1 and of the 1.2 GHz grade keep the 0.048 um straps. The rebuilt tops of releases 1.1 to 1.6 have 12 bends each, and those of release 1.6.1 and the grade were not measured.
-- `make check-metal-rules` measures the kit's bend rule on M4 to M7, the M2 and M3 gap rules at wire ends (S.1 to S.5) and M1's S.1 and S.3 over each whole die, standing in for sign-off's DRC, whose deck reads a fifth of a large die and reports no such gap (`signoff/pending`, a row marked `tool:`, which sign-off 1.6d still needs). It leaves out M1's S.2, S.4 and S.5, which the kit's cells and the vias onto their pins break in stock blocks too and sign-off does not judge, corner gaps (S.6) and the deck's other rules outside sign-off's windows. `make m1-gap-sort` sorts those three M1 rules' gaps by the cells on their two sides. It was run on release 1.1's tile and top only (run m1-sort-1), and each of their markers (6,526 on the tile and 60,920 on the top with its tiles) touches the M1 of a kit cell, either inside the cell or against a via pad of the router on a pin.
+- `make check-metal-rules` measures the kit's bend rule on M4 to M7, the M2 and M3 gap rules at wire ends (S.1 to S.5) and M1's S.1 and S.3 over each whole die, standing in for sign-off's DRC, whose deck reads a fifth of a large die and reports no such gap (`signoff/pending`, a row marked `tool:`, which sign-off 1.6d still needs). It leaves out M1's S.2, S.4 and S.5, which the kit's cells and the vias onto their pins break in stock blocks too and sign-off does not judge, corner gaps (S.6) and the deck's other rules outside sign-off's windows. `make m1-gap-sort` sorts those three M1 rules' gaps by the cells on their two sides. It was run on release 1.1's tile and top (run m1-sort-1) and on release 1.6's tile (run m1-sort-2), not on release 1.6.2's top, and each of their markers (6,526 and 7,331 on the tiles and 60,920 on release 1.1's top with its tiles) touches the M1 of a kit cell, either inside the cell or against a via pad of the router on a pin.
 - Sign-off's DRC deck checks 134 of the top die's 666 windows of about 10 um (53 of the 54 east of x = 673.3 um, which hold nearly all of the top region, and 81 of the other 612, the same windows in every run of the top since release 1.4). Its routing check finds no violation over the whole die. The metal and power stages' own check lists 116 markers of the base, all in the top of release 1.2 already, on the edges of its 3.99 um tiles and on no net of a change ([Metal change of release 1.4](runs/metal_change.rst), section Markers of the base).
 
 ### 1.2 GHz grade (release 1.7)

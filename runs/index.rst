@@ -1395,7 +1395,7 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
    * - m1-sort-2
      - c098de9 (release run of 0aded26, release 1.6's tile)
      - tile of release 1.6, delivered, netlist and DEF equal to the committed digests
-     - ``make m1-gap-sort`` on M1's S.2, S.4 and S.5: 7,331 markers, all touching a kit cell's M1 (107 inside one kit cell, 7,224 against the router's via pads on pins), none between the level's own wires
+     - ``scripts/m1_gap_sort.py`` on M1's S.2, S.4 and S.5: 7,331 markers, all touching a kit cell's M1 (107 inside one kit cell, 7,224 against the router's via pads on pins), none between the level's own wires
      - -
      - -
      - -

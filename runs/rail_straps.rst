@@ -168,7 +168,7 @@ On M1 the check measures S.1 and S.3, and no level has a marker. The kit's cells
 
 The markers inside one kit cell come from the layouts of 14 masters on the top and 11 on the tile, most of them ``AND4x1``, ``OA211x2`` and ``ICGx2`` (18 to 25 nm gaps).
 
-Run m1-sort-2 (``make m1-gap-sort`` with ``GAP_SORT_TOP`` at release 1.1's top, in the same release run) measured the delivered tile of release 1.6, whose netlist and DEF equal their committed digests. It has 7,331 markers, 7,224 between a kit cell's M1 and a via pad on a pin and 107 inside one kit cell (8 masters), and none away from kit cells. Release 1.6.2's top was not measured by this script.
+Run m1-sort-2 (``scripts/m1_gap_sort.py build/xbar_tile_clock/6_final.gds xbar_tile``, in the same release run) measured the delivered tile of release 1.6, whose netlist and DEF equal their committed digests. It has 7,331 markers, 7,224 between a kit cell's M1 and a via pad on a pin and 107 inside one kit cell (8 masters), and none away from kit cells. Release 1.6.2's top was not measured by this script.
 
 Sign-off of release 1.6.2
 -------------------------

@@ -1393,13 +1393,24 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
      - -
      - :doc:`rail_straps`
    * - m1-sort-2
-     - c098de9 (release run of 0aded26, release 1.6's tile)
-     - tile of release 1.6, delivered, netlist and DEF equal to the committed digests
-     - ``scripts/m1_gap_sort.py`` on M1's S.2, S.4 and S.5: 7,331 markers, all touching a kit cell's M1 (107 inside one kit cell, 7,224 against the router's via pads on pins), none between the level's own wires
+     - c098de9 (release run of 0aded26, delivered levels)
+     - tile of release 1.6 and top of release 1.6.2, netlists and DEFs equal to the committed digests
+     - ``scripts/m1_gap_sort.py`` on M1's S.2, S.4 and S.5: tile 7,331 and top 68,047 markers, all touching a kit cell's M1 (107 and 969 inside one kit cell, the rest against the router's via pads on pins), none between the level's own wires
      - -
      - -
      - -
      - -
      - 0 M1 gap markers away from kit cells
+     - -
+     - :doc:`rail_straps`
+   * - release-1062-1
+     - 0aded26 (clean clone, empty build folder)
+     - tiles and tops of releases 1.1 to 1.6.2
+     - ``make -j2 signoff SIGNOFF_JOBS=14``: chain rebuilt in 4 h 46 min, all 11 levels equal to the committed digests, GDS CELLS PASS (132), own metal rules pass on the delivered tile and top; stopped during the tile's sign-off, no sign-off result
+     - -
+     - -
+     - -
+     - -
+     - own metal rules 0 on the delivered levels
      - -
      - :doc:`rail_straps`

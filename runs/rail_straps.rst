@@ -147,28 +147,36 @@ The V3 cuts of the strap's via stacks are 0.024 um wide, so in a 0.048 um strap 
 
 On M1 the check measures S.1 and S.3, and no level has a marker. The kit's cells and the router's vias on their pins break M1's other gap rules (S.2, S.4 and S.5), which sign-off counts as stock and does not judge, so the check leaves them out. ``scripts/m1_gap_sort.py`` measures these three rules as the check would and sorts each marker by the cells that hold the M1 on its two sides (kit cells, the router's via cells, or the level's own wiring). Run m1-sort-1 (``make m1-gap-sort GAP_SORT_TILE=build/xbar_tile GAP_SORT_TOP=build/xbar_top``) measured the GDS of release 1.1's tile and top from a release run of commit 0aded26, whose netlists and DEFs equal their committed digests. Every marker touches the M1 of a kit cell, and none lies between the level's own wires alone:
 
-.. list-table:: M1 S.2, S.4 and S.5 markers (run m1-sort-1)
+.. list-table:: M1 S.2, S.4 and S.5 markers (runs m1-sort-1 and m1-sort-2)
    :header-rows: 1
 
    * - Sides of the gap
      - Tile, release 1.1
      - Top, release 1.1, tiles included
+     - Tile, release 1.6, delivered
+     - Top, release 1.6.2, delivered, tiles included
    * - a kit cell's M1 and a via pad of the router on a pin
      - 6,407
      - 59,777
+     - 7,224
+     - 67,078
    * - two shapes inside one kit cell
      - 119
      - 1,143
+     - 107
+     - 969
    * - other
+     - 0
+     - 0
      - 0
      - 0
    * - total
      - 6,526
      - 60,920
+     - 7,331
+     - 68,047
 
-The markers inside one kit cell come from the layouts of 14 masters on the top and 11 on the tile, most of them ``AND4x1``, ``OA211x2`` and ``ICGx2`` (18 to 25 nm gaps).
-
-Run m1-sort-2 (``scripts/m1_gap_sort.py build/xbar_tile_clock/6_final.gds xbar_tile``, in the same release run) measured the delivered tile of release 1.6, whose netlist and DEF equal their committed digests. It has 7,331 markers, 7,224 between a kit cell's M1 and a via pad on a pin and 107 inside one kit cell (8 masters), and none away from kit cells. Release 1.6.2's top was not measured by this script.
+Run m1-sort-2 ran the same script on the delivered levels of that release run, whose netlists and DEFs equal their committed digests (``scripts/m1_gap_sort.py`` on ``build/xbar_tile_clock`` and ``build/xbar_top_reset``). The markers inside one kit cell come from the layouts of 8 to 14 masters on each level, most of them ``AND4x1``, ``OA211x2`` and ``ICGx2`` (18 to 25 nm gaps).
 
 Sign-off of release 1.6.2
 -------------------------
@@ -223,7 +231,7 @@ The own checks on the new top with release 1.6's tiles (``make own-checks``) all
 What is open
 ------------
 
-- No release run from a clean checkout was made for release 1.6.2, and ``signoff run --release`` was not run on its levels.
+- No release run from a clean checkout of release 1.6.2 has ended, and ``signoff run --release`` was not run on its levels. Run release-1062-1 (``make -j2 signoff SIGNOFF_JOBS=14`` on a clean clone of commit 0aded26, with an empty build folder) rebuilt the chain in 4 h 46 min. Every one of the 11 levels equals its committed digest, the GDS cell check passed (132 kit cells), and ``checks/metal_rules.py`` passed on release 1.6's tile and release 1.6.2's top with 0 markers. The run was stopped during sign-off of the tile, so it gives no sign-off result.
 - The tops of releases 1.1 to 1.6.1 and the 1.2 GHz grade's top keep the 0.048 um straps. The check was run on the rebuilt tops of releases 1.1 to 1.6 (12 bends each), not on those of release 1.6.1 or the grade.
 - The narrower straps raise the worst static drop on VDD from 1.141% to 1.205%, against the limit of 1.6%.
-- The check leaves out M1's stock gap rules (S.2, S.4 and S.5), which runs m1-sort-1 and m1-sort-2 measured on release 1.1's levels and release 1.6's tile only, corner gaps (S.6) and every other rule of the deck outside sign-off's windows, which still cover 134 of the top's 666.
+- The check leaves out M1's stock gap rules (S.2, S.4 and S.5), which ``make m1-gap-sort`` measures but does not judge, corner gaps (S.6) and every other rule of the deck outside sign-off's windows, which still cover 134 of the top's 666.

@@ -3,7 +3,7 @@ Releases
 
 Waiheke-XBAR has had ten releases, from 1.0 to 1.6.2. Release 1.3 was not signed off and was replaced by release 1.3.1. The RTL of release 1.1 is frozen, and the outline is fixed at 732.672 x 87.480 um (64,094 um2). Every later release is a change made on the final databases of an earlier one, and none of them moves a cell of its base. ``make signoff`` rebuilds the chain from release 1.1 up to release 1.6.2, so every release stays buildable from a clean checkout of its commit.
 
-Release 1.6.2 is the current release and is signed off at both levels, though no release run from a clean checkout has been made for it. It is release 1.6.1 with the top's M4 rail straps drawn again, because the GDS of every top since release 1.1 breaks the kit's rule that M4 may not bend at the east edge of tile 5, where sign-off's DRC windows did not reach (12 places on each rebuilt top of releases 1.1 to 1.6). Release 1.6.1 keeps the bank writes of cells already reported done when reset acts in traffic. Its RTL, model and bench are patches in ``eco/reset``, and it changes release 1.6's top by a functional ECO and keeps release 1.6's tile.
+Release 1.6.2 is the current release and is signed off at both levels, in a release run from a clean checkout of commit 0aded26 (run release-1062-1). It is release 1.6.1 with the top's M4 rail straps drawn again, because the GDS of every top since release 1.1 breaks the kit's rule that M4 may not bend at the east edge of tile 5, where sign-off's DRC windows did not reach (12 places on each rebuilt top of releases 1.1 to 1.6). Release 1.6.1 keeps the bank writes of cells already reported done when reset acts in traffic. Its RTL, model and bench are patches in ``eco/reset``, and it changes release 1.6's top by a functional ECO and keeps release 1.6's tile.
 
 The table lists the releases newest first, and the sections below follow the same order.
 
@@ -82,7 +82,7 @@ Release 1.6.2
 
 Release 1.6.2 changes no function and no cell. The floorplan of every top since release 1.1 lays a 0.048 um M4 strap over each of the 96 rails beside the tiles that the cut-back M5 straps no longer reach. That width is an even multiple of the M4 width, which the kit forbids, and at the east edge of tile 5 the M4 pad of a grid via reaches 6 nm past six strap ends, so that the merged metal bends there (rule M4.AUX.3, 12 markers). A last stage on release 1.6.1's routed top (``flow/xbar_top/rail_straps.tcl``, stage ``5_eco`` of ``build/xbar_top_reset``) draws every strap again at 0.024 um, the height of the pads, and out to the end of any pad that crosses its end. The threshold swaps of release 1.6.1 become stage ``5_swaps``. The sign-off configuration stays ``signoff/xbar_top_reset.toml``. The own check ``make check-metal-rules`` measures the bend rule on M4 to M7 and the M1 to M3 gaps at wire ends that sign-off judges over each whole die, where sign-off's deck reads a fifth of the top's windows and does not report such gaps.
 
-On release 1.1's rebuilt top, which has the same straps, the stage removes all 12 bends, and sign-off's DRC at seed 23, whose windows hold that place, fails before it and passes after it (run rails-probe-1). Release 1.6.2's top, built from the chain in a development folder, has release 1.6.1's netlist and a new DEF, whose digest is committed. Sign-off gave SIGNOFF PASS for release 1.6's tile (run tile-clock-7) and for the new top (run top-reset-11), and ``--only drc --seed 23`` passed on the new top (run top-reset-drc23-1). The whole-die metal rules pass on both levels, every other own check passes as on release 1.6.1, and the hand-off views pass their pin check. Timing, power and the clock reference equal release 1.6.1's, and the worst static drop on VDD rose from 1.141% to 1.205%, within the limit of 1.6%. No release run from a clean checkout and no ``signoff run --release`` were made for this release. The runs are in the record *Rail straps of release 1.6.2*.
+On release 1.1's rebuilt top, which has the same straps, the stage removes all 12 bends, and sign-off's DRC at seed 23, whose windows hold that place, fails before it and passes after it (run rails-probe-1). Release 1.6.2's top, built from the chain in a development folder, has release 1.6.1's netlist and a new DEF, whose digest is committed. Sign-off gave SIGNOFF PASS for release 1.6's tile (run tile-clock-7) and for the new top (run top-reset-11), and ``--only drc --seed 23`` passed on the new top (run top-reset-drc23-1). The whole-die metal rules pass on both levels, every other own check passes as on release 1.6.1, and the hand-off views pass their pin check. Timing, power and the clock reference equal release 1.6.1's, and the worst static drop on VDD rose from 1.141% to 1.205%, within the limit of 1.6%. A release run from a clean checkout of commit 0aded26 (``make -j2 signoff SIGNOFF_JOBS=14``, run release-1062-1) ended with rc 0 in 5 h 18 min, with every level equal to its committed digest, SIGNOFF PASS at both levels with the same figures and every own check passing. ``signoff run --release`` was not run, because the ``tool:`` row ``xbar_*:drc`` of ``signoff/pending`` is open for its levels, and the release bars allow no open row. The runs are in the record *Rail straps of release 1.6.2*.
 
 Release 1.6.1
 -------------

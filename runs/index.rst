@@ -1406,11 +1406,11 @@ One row per run that reached a stage, newest last. Slack is at SS in mode func w
    * - release-1062-1
      - 0aded26 (clean clone, empty build folder)
      - tiles and tops of releases 1.1 to 1.6.2
-     - ``make -j2 signoff SIGNOFF_JOBS=14``: chain rebuilt in 4 h 46 min, all 11 levels equal to the committed digests, GDS CELLS PASS (132), own metal rules pass on the delivered tile and top; stopped during the tile's sign-off, no sign-off result
-     - -
-     - -
-     - -
-     - -
-     - own metal rules 0 on the delivered levels
-     - -
+     - ``make -j2 signoff SIGNOFF_JOBS=14``, rc 0 in 5 h 18 min: all 11 levels equal to the committed digests, GDS CELLS PASS (132), SIGNOFF PASS for ``xbar_tile-clock`` (29 checks) and ``xbar_top-reset`` (32 checks), every own check passes; static drop 1.205% VDD
+     - +13.3
+     - 0.0
+     - +8.0 at FF
+     - 0
+     - 0 (sign-off DRC and routing), own metal rules 0
+     - 4,206.1 of the top's own cells in sign-off
      - :doc:`rail_straps`

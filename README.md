@@ -43,7 +43,7 @@ Release 1.6.2 is the current release of this grade. It is release 1.6.1 with the
 
 Release 1.6.1 mends a reset defect of releases 1.1 to 1.6, in which a reset in traffic cleared the address rotator's output register at A + 4, so a cell whose `done_valid` came 1 to 3 cycles after `rst_n` was first sampled low lost its last bank writes although it was reported good. The RTL, model and bench changes are patches in `eco/reset` ([Interface](doc/interface.rst), section Reset). The bench run `reset_done` fails on release 1.4's RTL, every run passes on the repaired copy, and each of the nine planted faults fails the bench. Its top is a functional ECO on release 1.6's final top, and no cell of the base moves. It adds 1,514 cells for 933 registers and removes the 1,669 cells of the old cones, buffers the patched nets (76 buffers), and closes timing in two repair rounds (29 buffers) and two threshold swaps of the same footprint ([Reset repair of release 1.6.1](runs/reset_repair.rst)). Release 1.6 built the clock trees of both levels again for power and meets the power aim, which release 1.5 missed ([Releases](doc/releases.rst)).
 
-The chain was rebuilt from committed files up to release 1.6.2, and every level equals its committed digest in `release/digests/`. Sign-off gave **SIGNOFF PASS** for release 1.6's tile (`xbar_tile-clock`, run tile-clock-7) and release 1.6.2's top (`xbar_top-reset`, run top-reset-11), and `--only drc --seed 23`, whose windows hold tile 5's east edge, passed on the new top (run top-reset-drc23-1). Every own check passed on that top with its tiles, the whole-die metal rules included, and the hand-off views passed their pin check. The narrower straps raise the top's worst static drop on VDD from 1.141% to 1.205%, within the limit of 1.6%, and every other figure equals release 1.6.1's. **No release run from a clean checkout of release 1.6.2 has ended, and no `signoff run --release` was made for it.** One such run (`make -j2 signoff SIGNOFF_JOBS=14` on commit 0aded26, run release-1062-1) rebuilt the chain in 4 h 46 min with every level equal to its committed digest, GDS CELLS PASS and METAL RULES PASS on both delivered levels, and was stopped during sign-off. Release 1.6.1 had both, from commit 06124c6 (runs tile-clock-6 and top-reset-10), with SIGNOFF PASS at both levels.
+The chain was rebuilt from committed files up to release 1.6.2, and every level equals its committed digest in `release/digests/`. Sign-off gave **SIGNOFF PASS** for release 1.6's tile (`xbar_tile-clock`, run tile-clock-7) and release 1.6.2's top (`xbar_top-reset`, run top-reset-11), and `--only drc --seed 23`, whose windows hold tile 5's east edge, passed on the new top (run top-reset-drc23-1). Every own check passed on that top with its tiles, the whole-die metal rules included, and the hand-off views passed their pin check. The narrower straps raise the top's worst static drop on VDD from 1.141% to 1.205%, within the limit of 1.6%, and every other figure equals release 1.6.1's. A release run from a clean checkout of commit 0aded26 (`make -j2 signoff SIGNOFF_JOBS=14`, run release-1062-1) ended with rc 0 in 5 h 18 min. Every level equals its committed digest, **SIGNOFF PASS** at both levels with the figures of tile-clock-7 and top-reset-11, and every own check passed. **No `signoff run --release` was made for release 1.6.2**, because the `tool:` row `xbar_*:drc` of `signoff/pending` is open for its levels, and the release bars allow no open row. Release 1.6.1 had both, from commit 06124c6 (runs tile-clock-6 and top-reset-10), with SIGNOFF PASS at both levels.
 
 These items remain open:
 
@@ -54,7 +54,7 @@ These items remain open:
 - The patch stage's electrical repair missed two read nets of the start control by 11 ps of slew at SS, and the threshold swaps that fixed them put one logic cell on SLVT.
 - The tile's hold buffers doubled in release 1.6 (1,165 against 542, 0.126 mW a tile).
 - The tile's smaller drives (0.22 mW a tile by the plan) and smaller or higher-threshold masters for the top's 165 SDFHx2_SL flops were not tried.
-- No release run from a clean checkout of release 1.6.2 has ended, and no `signoff run --release` on its levels has been made. Run release-1062-1 rebuilt the chain and was stopped during sign-off.
+- No `signoff run --release` on the levels of release 1.6.2 has been made, because the `tool:` row `xbar_*:drc` of `signoff/pending` is open for them, and the release bars allow no open row.
 - The tops of releases 1.1 to 1.6.1 and of the 1.2 GHz grade keep the 0.048 um straps. The rebuilt tops of releases 1.1 to 1.6 have 12 bends each, and those of release 1.6.1 and the grade were not measured.
 - `make check-metal-rules` measures the kit's bend rule on M4 to M7, the M2 and M3 gap rules at wire ends (S.1 to S.5) and M1's S.1 and S.3 over each whole die, standing in for sign-off's DRC, whose deck reads a fifth of a large die and reports no such gap (`signoff/pending`, a row marked `tool:`, which sign-off 1.6d still needs). It leaves out M1's S.2, S.4 and S.5, which the kit's cells and the vias onto their pins break in stock blocks too and sign-off does not judge, corner gaps (S.6) and the deck's other rules outside sign-off's windows. `make m1-gap-sort` sorts those three M1 rules' gaps by the cells on their two sides. On release 1.1's levels and the delivered ones (runs m1-sort-1 and m1-sort-2) every marker touches the M1 of a kit cell, either inside the cell or against a via pad of the router on a pin.
 - Sign-off's DRC deck checks 134 of the top die's 666 windows of about 10 um (53 of the 54 east of x = 673.3 um, which hold nearly all of the top region, and 81 of the other 612, the same windows in every run of the top since release 1.4). Its routing check finds no violation over the whole die. The metal and power stages' own check lists 116 markers of the base, all in the top of release 1.2 already, on the edges of its 3.99 um tiles and on no net of a change ([Metal change of release 1.4](runs/metal_change.rst), section Markers of the base).

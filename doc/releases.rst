@@ -19,8 +19,8 @@ The table lists the releases newest first, and the sections below follow the sam
    * - 1.6.2
      - a1f337b
      - the top's 96 M4 rail straps drawn again at 0.024 um, out over the via pads at their ends, in a last stage on release 1.6.1's routed top
-     - not run
-     - SIGNOFF PASS at both levels (tile-clock-7, top-reset-11), ``--release`` not run
+     - release-1062-1 from 0aded26, rc 0 in 5 h 18 min
+     - SIGNOFF PASS at both levels (tile-clock-7 and top-reset-11, and again in release-1062-1), ``--release`` not run
      - *Rail straps of release 1.6.2*
    * - 1.6.1
      - 06124c6
